@@ -1,0 +1,512 @@
+.. ============================================================================
+.. spec.rst    Purus-PSEQ block specification
+.. ============================================================================
+
+==============================================
+Purus-PSEQ Pattern Sequencer: Specification
+==============================================
+
+1 Design
+========
+
+Purus-PSEQ is the compressed pattern sequencer of a 64-channel tester pin
+controller. It reads compressed records from vector memory, rebuilds the
+256-bit drive and expect word of all 64 pins every cycle of the 100 MHz
+pattern clock, and sends it south to the pin electronics. The comparator
+return comes back 128 bits wide after a programmable round trip, is compared
+with the delayed expect data, and every failing pin is counted and logged. A
+64-bit valid/ready host link loads the memories and reads results in band. A
+160-bit edge-placement bus passes through two register stages from west to
+east. Full scan, memory BIST and an IEEE 1149.1 TAP complete the block.
+
+The block is one flat level, ``pseq``, in IHP SG13G2. It holds 15 SRAM
+macros and about 30,000 placed cells.
+
+The following table lists the units. Each is one module in its own file.
+
+================== ==========================================================
+Unit               Function
+================== ==========================================================
+pseq_host_link     host-domain port registers, packet framing, two 8 x 64
+                   asynchronous FIFOs with Gray pointers, reset flush
+pseq_host_engine   packet decode and responses, registers, load and read-out
+pseq_vector_memory four 1024 x 64 banks, bank ownership, capture registers
+pseq_record_fetch  8-word prefetch FIFO, 24-byte aligner, record parser
+pseq_dict_group    one per group (8): 256 x 32 dictionary, 32 state bits
+pseq_drive_out     ``pe_vector`` register and expect extraction
+pseq_expect_align  ``EXPECT_DEPTH`` x 129-bit circular expect buffer
+pseq_compare       ``pe_compare`` input register, per-pin compare
+pseq_fail_counters 64 saturating 16-bit fail counters
+pseq_fail_log      512 x 96 fail-record FIFO over three two-port macros
+pseq_edge_pipe     two register stages on the edge-placement bus
+pseq_mbist         March C- sequencer with a comparator per macro
+pseq_tap           IEEE 1149.1 controller, IDCODE, SCAN_MODE, MBIST
+================== ==========================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``pseq_sram_1024x64``, ``pseq_sram_256x32``, ``pseq_sram_2p_512x32``,
+``pseq_clock_gate``, ``pseq_sync`` and ``pseq_reset_sync``. The ports and
+registers are specified in the Purus-PSEQ Interface document.
+
+2 Pin State
+===========
+
+Each pin ``p`` (0 to 63) owns the nibble ``pe_vector[4p+3:4p]`` and the
+comparator pair ``pe_compare[2p+1:2p]``. Group ``g`` (0 to 7) is pins ``8g``
+to ``8g+7``, which is ``pe_vector[32g+31:32g]``. In a dictionary word, pin
+``8g+i`` takes bits ``[4i+3:4i]``.
+
+The nibble bits are defined in the following table.
+
+=== ==================== ====================================================
+Bit Name                 Meaning
+=== ==================== ====================================================
+0   drive enable         1 drives the pin
+1   drive level          level driven
+2   compare enable       1 compares the pin in this vector
+3   expect level         level expected
+=== ==================== ====================================================
+
+The customary states are drive 0 (``0001``), drive 1 (``0011``), drive off
+(``0000``), expect low (``0100``), expect high (``1100``) and mask
+(``0000``). Any nibble is legal. A toggle of a pin inverts bits 1 and 3 of its
+nibble and nothing else, so a driven pin changes level and a compared pin
+changes its expected level.
+
+``pe_compare[2p]`` is 1 when pin ``p`` is above the high threshold and
+``pe_compare[2p+1]`` is 1 when it is below the low threshold. Pin ``p`` fails
+in a vector when that vector's compare enable is 1 and either the expect level
+is 1 with ``pe_compare[2p]`` at 0, or the expect level is 0 with
+``pe_compare[2p+1]`` at 0.
+
+3 Record Format
+===============
+
+A pattern is a byte stream packed into 64-bit words, byte 0 of a word in bits
+7:0. Records follow each other with no padding, and the first record starts at
+byte 0 of the start word. The record type is bits 1:0 of the first byte.
+
+The record types are listed in the following table.
+
+==== ======= ======== ========================================================
+Type Record  Length   Content
+==== ======= ======== ========================================================
+0    vector  3 to 11  3-byte header, then one payload byte for each group that
+                      is not kept, in ascending group order
+1    repeat  4        byte 0 = ``8'h01``, bytes 1 to 3 = N (little-endian)
+2    control 1        ``8'h02`` = END
+3    none             format error
+==== ======= ======== ========================================================
+
+The vector header is the 24-bit little-endian value of its first three bytes.
+Bits 1:0 are 0, the mode of group ``g`` is in bits ``[2g+3:2g+2]``, and bits
+23:18 must be 0. The modes are keep (0), index (1) and toggle (2). Mode 3 is a
+format error. An index payload is the dictionary address (0 to 255) of that
+group. A toggle payload is a pin mask in which bit ``i`` toggles pin ``8g+i``.
+A vector record makes one vector.
+
+A repeat record applies the most recent vector record again N more times, one
+vector a cycle, with N from 1 to 16,777,215. Index groups reload the same
+entry, so their state holds, and toggle groups toggle again each cycle, which
+is how clock-like pins fit in the byte budget. Before the first vector record
+of a pattern the most recent vector record is taken as all-keep.
+
+The END record ends the pattern. A format error (type 3, mode 3, a nonzero
+bit in header bits 23:18 or in bits 7:2 of a repeat record, N = 0, or a
+control byte other than ``8'h02``) stops the pattern as STOP does and sets
+the format-error status bit.
+
+4 Playback
+==========
+
+4.1 Vector Memory and Bank Ownership
+------------------------------------
+
+Vector memory holds 4,096 words. Word address ``A[11:0]`` selects bank
+``A[11:10]`` and row ``A[9:0]``. The player reads words in address order from
+the start address, and word 0 follows word 4,095.
+
+A bank is owned by the host while unarmed and by the player while armed. The
+host loads a bank and then arms it. Host writes to an armed bank are dropped
+with a REJECTED status, and the link never stalls for them. The player reads
+only armed banks and disarms a bank when it issues the read of the bank's last
+row (row 1,023), so that the host can reload it while another bank plays. The
+end record, STOP, a format error and an underrun each disarm every armed bank,
+discard the prefetched words and the reads in flight, and return the player
+to idle. Vectors already inside the dictionary and state pipeline still
+complete. The host can disarm a bank only while the player is idle.
+
+START is accepted only while the player is idle, BIST is not running, and the
+start bank is armed. When the next word lies in an unarmed bank, fetching
+waits. An underrun is a cycle in which the parser holds no complete record
+after the pattern's first vector while fetching waits on an unarmed bank. It
+sets the underrun status bit and stops the pattern. Words fetched past the END
+record are discarded and are never an underrun.
+
+4.2 Fetch and Aligner
+---------------------
+
+The following rules are exact to the cycle. The reference model follows them.
+
+#. A read is issued in cycle ``c`` when the player runs, has not passed END,
+   the word's bank is armed, and the FIFO count plus the reads in flight, as
+   registered at the start of cycle ``c``, is below 8.
+#. The bank samples the address at the end of cycle ``c``. Its data is
+   captured beside the macro at the end of cycle ``c+1`` and written into the
+   prefetch FIFO through the 4:1 bank select at the end of cycle ``c+2``. The
+   aligner can take the word in cycle ``c+3``.
+#. The aligner holds up to 24 bytes, ``occ`` of them valid, with the next
+   record at byte 0. In each cycle, it first consumes the record at byte 0 if
+   the whole record is present, then appends
+   ``k = min(FIFO count, 2, floor((24 - occ')/8))`` whole words, where
+   ``occ'`` is the occupancy after the consume.
+#. During a repeat the parser makes one vector a cycle from the saved record
+   and consumes nothing until N vectors are made. The repeat record itself is
+   consumed in the cycle that makes its first vector.
+
+A cycle after the first vector in which no vector is made while the player
+runs is a stall. During a stall ``pe_vector`` holds and the stall counter
+counts.
+
+4.3 Burst Rule
+--------------
+
+Playback from armed memory makes one vector every cycle while, over every run
+of n consecutive vectors, the bytes consumed are at most ``8n + S``, with the
+slack S = 40 bytes. A pattern that breaks the rule stalls, and the stalls are
+counted.
+
+S is derived from the buffer sizes. After a long repeat the FIFO holds 64
+bytes and the aligner at least 17, since it appends a word whenever 8 bytes are
+free. A FIFO entry popped in cycle ``c`` is refilled and usable in cycle
+``c+4``, so 32 bytes stand in the fetch loop during a burst. Up to 10 bytes of
+an incomplete record can stand in the aligner when it stalls. That leaves 64 +
+17 - 32 - 10 = 39 bytes beyond one word a cycle, and the first record of the
+run is counted whole, which gives S = 40.
+
+4.4 Streaming
+-------------
+
+Patterns held in the four banks play at the full rate under the burst rule. A
+longer pattern is streamed: the host reloads each bank after the player has
+disarmed it, and arms it again before the player needs it. The link carries
+one word per ``host_clk`` cycle (62.5 MHz), which is 5 bytes per pattern cycle.
+A load of 1,024 words takes 1,025 link words plus a one-word response, so
+streaming keeps up while the pattern consumes at most 5 x 1,024 / 1,026 =
+4.99 bytes per vector, averaged over a bank. A pattern that consumes more
+runs until the player reaches a bank that is not yet armed, and then stops
+with an underrun.
+
+4.5 Playback Pipeline
+---------------------
+
+The stages are counted from the cycle ``c`` in which a record is consumed.
+
+=========== ==================================================================
+Edge        Action
+=========== ==================================================================
+end of c    command (valid, 8 modes, 8 payload bytes) registered, one copy a
+            group
+end of c+1  dictionary samples the index; mode, mask and valid move to the
+            group's second register
+end of c+2  state update written: keep, dictionary output, or state XOR mask
+end of c+3  ``pe_vector`` takes all 256 state bits
+=========== ==================================================================
+
+The state update is the one loop that cannot be pipelined. Each group's copy
+of the command drives only its own 32 state bits, so no select fans out to 256
+bits.
+
+5 Compare and Fail Capture
+==========================
+
+5.1 Expect Alignment
+--------------------
+
+When a vector leaves on ``pe_vector``, its expect word (compare enable and
+expect level of every pin) enters a circular buffer of ``EXPECT_DEPTH``
+entries with a valid bit. A stall or idle cycle enters an invalid entry. The
+round trip R is the number of pattern cycles from the edge that launches a
+vector to the edge that samples its response into the ``pe_compare`` input
+register. R is programmed in ROUND_TRIP from 1 to ``EXPECT_DEPTH``. With the
+planned ``EXPECT_DEPTH`` of 12 the block supports round trips up to 120 ns.
+The depth changes the range only, never the throughput.
+
+5.2 Fail Counters and Fail Log
+------------------------------
+
+The compare in the cycle after sampling gives a fail mask for every valid
+entry. Each pin has a 16-bit counter that adds one for each failing vector of
+that pin and saturates at 65,535. The counters are cleared by CLEAR and not by
+START.
+
+The compare side numbers the vectors of a pattern from 0 at each accepted
+START. Every vector with at least one failing pin makes a 96-bit fail record,
+the pin mask in bits 95:32 and the vector number in bits 31:0. Records enter a
+512-entry FIFO held in three two-port macros, written on port A and read on
+port B. An entry is read only after it has been written, never in the same
+cycle. When the FIFO is full a record is dropped and the 32-bit overflow count
+adds one, saturating. CLEAR empties the log and clears the overflow count.
+
+6 Host Link Packets
+===================
+
+6.1 Requests and Responses
+--------------------------
+
+The host link carries 64-bit words. A request is a header word followed by
+its data words. Every request gets exactly one response, and responses leave in
+request order.
+
+The request header fields are given in the following table.
+
+======= =======================================================
+Bits    Field
+======= =======================================================
+63:56   opcode
+55:48   tag, returned in the response
+47:32   count
+31:0    address
+======= =======================================================
+
+The opcodes are listed in the following table.
+
+====== =========== ============ ===============================================
+Opcode Name        Data words   Response
+====== =========== ============ ===============================================
+0x00   NOP         0            header
+0x01   WRITE_REG   1            header
+0x02   READ_REG    0            header and one data word
+0x10   LOAD_VECTOR count        header; address[11:0] is the first word, and
+                                addresses wrap from 4,095 to 0
+0x11   LOAD_DICT   count        header; address[10:8] is the group and
+                                address[7:0] the first index, wrapping within
+                                the group; each word holds one entry in bits
+                                31:0
+0x20   READ_LOG    0            header and two words a record: the vector
+                                number in bits 31:0 and then the pin mask;
+                                count is the largest number of records wanted
+other              0            header with status BAD_OPCODE
+====== =========== ============ ===============================================
+
+The response header returns the opcode in bits 63:56 and the tag in bits
+55:48, gives the number of data words that follow in bits 47:32, and the
+status in bits 7:0. READ_LOG returns min(count, records held) records.
+
+The status codes are listed in the following table.
+
+====== =========== ============================================================
+Code   Name        Cause
+====== =========== ============================================================
+0      OK
+1      REJECTED    a write into an armed bank, a dictionary write while
+                   playing, a command not allowed in the present state, a
+                   memory access while BIST runs
+2      BAD_OPCODE  unknown opcode
+3      BAD_ADDRESS register address not in the map, or wrong direction
+4      ABORTED     the request was cut by a pattern-side reset
+====== =========== ============================================================
+
+A LOAD_VECTOR word whose bank is armed is dropped, the other words are still
+written, and the response reports REJECTED. LOAD_DICT words are dropped while
+the player runs or BIST runs. A rejection never stalls the link.
+
+6.2 Framing
+-----------
+
+The host link frames packets itself in the ``host_clk`` domain. It takes the
+length of each request from its opcode and count, and of each response from
+its count field. This is what lets one domain be reset alone without the other
+losing its place in the stream.
+
+7 Clocks, Resets and Modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. All three are asynchronous to
+each other in the functional mode.
+
+========= ========= ===========================================================
+Clock     Frequency Clocks
+========= ========= ===========================================================
+pat_clk   100 MHz   everything except the items below
+host_clk  62.5 MHz  host port registers and the host side of the link FIFOs
+tck       20 MHz    the TAP
+========= ========= ===========================================================
+
+The macros' clock pins are driven from an early branch of the ``pat_clk`` tree,
+about 0.8 ns ahead of the registers at the slow corner. This moves time from
+the macro input side, where setup has margin, to the 7.27 ns bank read path,
+and it cuts the hold that the macro inputs need.
+
+The modes are functional (``func``), scan shift (``shift``, every functional
+tree at 25 MHz), scan capture (``capture``) and memory BIST (``bist``, at the
+pattern clock). Setup uncertainty is 3% of each period and hold uncertainty is
+50 ps.
+
+7.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-flop ``pseq_reset_sync`` on its own clock. The TAP is reset
+directly by ``trst_n``. TMS must be high while ``trst_n`` rises, which holds
+the controller in Test-Logic-Reset across the release, so the first TMS bit
+after the release is taken.
+
+The effect of each reset alone is given in the following table. No port
+accepts a transfer while the logic behind it is in reset.
+
+=========== =============================== ===================================
+Reset       Minimum length                  Effect alone
+=========== =============================== ===================================
+pat_rst_n   4 cycles of pat_clk and 4 of    player idle, all banks disarmed,
+            host_clk, whichever is longer   state and ``pe_vector`` 0, counters,
+                                            log and ROUND_TRIP at reset values;
+                                            memory contents kept. The host side
+                                            drops the rest of the request being
+                                            received, pads a response being
+                                            sent with ``64'hDEAD_DEAD_DEAD_DEAD``
+                                            to its announced length, and sends
+                                            one ABORTED header for each request
+                                            it forwarded and had not answered.
+host_rst_n  4 cycles of host_clk and 4 of   host side cleared and both link
+            pat_clk, whichever is longer    FIFOs flushed; the engine drops the
+                                            request it is receiving, the
+                                            response it is sending and queued
+                                            responses. After the release the
+                                            link expects a header.
+trst_n      one tck period                  TAP in Test-Logic-Reset, IR =
+                                            IDCODE, test mode off, MBIST
+                                            request low
+=========== =============================== ===================================
+
+``host_rx_ready`` and ``host_tx_valid`` are low from the assertion of either
+link reset until the link flush is complete. The Gray pointers of the link
+FIFOs cross through four-stage synchronizers and the flush request and
+acknowledge through two-stage ones, so a pointer cleared by a reset never
+arrives ahead of the flush that blocks its FIFO.
+
+7.3 Clock-Domain Crossings
+--------------------------
+
+The crossings and their schemes are listed in the following table.
+
+================================ ============================================
+Crossing                         Scheme
+================================ ============================================
+link FIFO Gray pointers          synchronizer, four stages
+link FIFO words                  qualified by the synchronized pointers
+flush request and acknowledge    synchronizer, two stages
+test_mode                        static during test
+BIST request, done               synchronizer
+BIST pass and fail bits          qualified by the synchronized done
+pat_rst_n, host_rst_n            reset synchronizer in each domain that uses
+                                 them
+================================ ============================================
+
+8 Test
+======
+
+8.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions and data registers are given in the Purus-PSEQ Interface document.
+SCAN_MODE sets ``test_mode``, which makes every reset synchronizer pass its
+port reset straight through, so the port resets control every flop during
+scan. TAP flops are not scanned, because they hold the test mode during shift.
+
+8.2 Memory BIST
+---------------
+
+The MBIST instruction raises the BIST request at the first Run-Test/Idle after
+Update-IR and holds it until the instruction changes, whatever the TAP state
+does, so that polling the result never restarts or cancels a run. The pattern
+side starts March C- when it sees the synchronized request rise, only while
+the player is idle and no host memory access is in progress. After a
+``pat_rst_n`` it accepts a request only once it has seen the request low, so
+no reset of one domain can start a test.
+
+March C- is ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0) with solid
+backgrounds, run through the macros' BIST ports on all 15 macros, the three
+types in parallel. Two-port macros are written on port A and read on port B.
+Every MEN is held low for one cycle on each side of a BIST_EN change. Done
+rises only after the last compare has left the compare pipeline, and the pass
+and fail bits are read in the ``tck`` domain as data qualified by the
+synchronized done.
+
+8.3 Scan
+--------
+
+Sixteen chains are stitched in placement order, lengths within one flop of
+each other, with a lockup latch at every change of clock domain and no stitch
+longer than 200 um. ``scan_en`` has its own buffer tree and drives the test
+enable of every clock gate.
+
+9 Floorplan
+===========
+
+The core is about 2,830 x 1,770 um, which is 1.6:1 with the long side east to
+west, for a starting utilization of 52% (standard cells after scan
+replacement plus macros, 2.6 mm2 of 5.0 mm2). The outline is fixed at RTL
+freeze from the netlist's own area.
+
+The macros are placed as in the following table.
+
+================== ====== ================ ===================================
+Macros             Size   Place            Orientation
+================== ====== ================ ===================================
+banks 0, 1         784 x  north-west,      MX, pins facing north into their
+                   336 um upper row        strip
+banks 2, 3                north-west,      R0, pins facing south to the middle
+                          lower row        band, back to back with banks 0, 1
+fail log 0 to 2    685 x  north-east       column of three, one channel
+                   220 um column           between 1 and 2 opening west
+dictionaries 1,3,  417 x  upper middle row pins facing south to the channel
+5,7                119 um
+dictionaries 0,2,         lower middle row pins facing south to the lanes
+4,6
+================== ====== ================ ===================================
+
+The host column, about 500 um wide between the banks and the fail log, carries
+the north pins, the link and the engine. The dictionary column ``c`` holds
+groups ``2c`` (lower) and ``2c+1`` (upper) above lanes ``2c`` and ``2c+1`` of
+the south band. Stage 1 of the edge bus sits at the west end and stage 2 at the
+east end. Every channel is sized from the nets that leave it at no more than
+60% of the Metal2 to Metal5 tracks. Signals use Metal1 to Metal5.
+
+10 Power
+========
+
+Metal1 followpins join vertical TopMetal1 straps, which join horizontal
+TopMetal2 straps, with a TopMetal2 strap for each rail along the north and the
+south edges. Metal5 straps cross the macros to reach their Metal4 supply pins.
+Each rail is fed at five TopMetal2 taps, three on one edge and two on the
+other, interleaved with the other rail's. TopMetal2 lines wider than 5 um keep
+5 um of spacing where they run side by side for over 50 um.
+
+The static drop limit is 2% per rail at 1.25 times the power of full-rate
+playback with every pin toggling and fail capture running, which is 1.6% at the
+workload's own power.
+
+11 Timing Budget
+================
+
+The budgets at the slow corner, after 5% OCV and the clock uncertainty, are
+given in the following table.
+
+=============================================== ===============================
+Path                                            Budget
+=============================================== ===============================
+bank DOUT to capture register                   1.9 ns plus the early macro
+                                                clock
+fail-log DOUT to capture register               2.6 ns
+dictionary DOUT through the state update        4.1 ns
+``pe_compare`` to its register                  5.2 ns
+register to ``pe_vector``                       6.2 ns
+``tg_edge_in`` to stage 1, stage 2 to           4.2 ns, 4.7 ns
+``tg_edge_out``
+host and TAP ports                              60% of their periods
+=============================================== ===============================
