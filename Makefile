@@ -1,0 +1,25 @@
+# ============================================================================
+# Makefile    Build of the pseq block
+# ============================================================================
+
+.DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Design sources
+# ----------------------------------------------------------------------------
+
+DESIGN_VARIANT ?= rtl
+FLOW_DIR       := build/flow/$(DESIGN_VARIANT)
+EQUIV_NETLIST  := $(FLOW_DIR)/place_equiv.v
+
+ifeq ($(DESIGN_VARIANT),stub)
+RTL_FILES ?= build/flow/stub/pseq.sv
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+FUNC_SDC  := constraints/pseq_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+include tools/tools.mk
+include flow/flow.mk

@@ -1,0 +1,89 @@
+# ============================================================================
+# config.mk    Layout settings of pseq for the stock flow
+# ============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = pseq
+export DESIGN_NICKNAME = pseq
+
+FLOW_SCRIPTS := $(PSEQ_ROOT)/flow
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS       := RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(PSEQ_NETLIST)
+export SDC_FILE            = $(PSEQ_ROOT)/constraints/pseq_func.sdc
+export PSEQ_SDC            = $(SDC_FILE)
+
+# The flow times scan paths too, so both test pins stay free of case analysis.
+export TEST_PINS_FREE = 1
+
+export ADDITIONAL_LEFS      = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 2,830 x 1,770 um inside a 10 um margin
+export DIE_AREA  = 0 0 2850 1790
+export CORE_AREA = 10.08 11.34 2840.16 1780.38
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+
+# The floorplan script sets its own keep-outs around the macros.
+export MACRO_PLACE_HALO = 0 0
+
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_taps.tcl
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan flops go in ahead of the power grid, because the swap crashes once
+# the grid is built. The pins are placed in the floorplan, so the flow skips
+# its placement without them, and the chains are stitched after the one
+# global placement that runs.
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the built tree, so the constraints are read again
+# after it and repair runs in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells break M1.b beside the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,82 @@
+# ============================================================================
+# flow.mk    Layout stages from the netlist to global route
+# ============================================================================
+
+NUM_CORES ?= 8
+
+# ----------------------------------------------------------------------------
+# Stage folders
+# ----------------------------------------------------------------------------
+
+ORFS_HOME    := $(abspath $(FLOW_DIR)/layout)
+LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+                  flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl flow/post_cts.tcl \
+                  flow/scan_replace.tcl flow/scan_stitch.tcl)
+ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
+ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/pseq/base
+LAYOUT_INPUT := $(FLOW_DIR)/layout.sha
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(abspath flow/config.mk) \
+        WORK_HOME=$(ORFS_HOME) \
+        PSEQ_ROOT=$(abspath .) \
+        PSEQ_NETLIST=$(abspath $(SYNTH_DIR)/pseq.v) \
+        OPENROAD_EXE=$(LAYOUT_EXE) \
+        NUM_CORES=$(NUM_CORES) \
+        -o $(ORFS_RESULTS)/1_2_yosys.v \
+        -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# A change in the settings, hooks or constraints clears every layout stage,
+# because the stock flow follows file times only.
+$(LAYOUT_INPUT): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LAYOUT_SCRIPTS) $(SDC_FILES) > $@.new
+	@if ! cmp -s $@.new $@; then rm -rf $(ORFS_HOME)/results $(ORFS_HOME)/logs $(ORFS_HOME)/reports $(ORFS_HOME)/objects; mv $@.new $@; else rm $@.new; fi
+
+# The netlist enters the stock flow as its synthesis result, copied only
+# when its content changes.
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pseq.v $(LAYOUT_INPUT)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+	@printf 'source %s\n' $(abspath $(FUNC_SDC)) > $(@D)/1_2_yosys.sdc.new
+	@cmp -s $(@D)/1_2_yosys.sdc.new $(@D)/1_2_yosys.sdc && rm $(@D)/1_2_yosys.sdc.new || mv $(@D)/1_2_yosys.sdc.new $(@D)/1_2_yosys.sdc
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place groute layout_pictures congestion_picture
+
+synth: $(SYNTH_DIR)/pseq.v
+
+floorplan: $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+	DATABASE=$(ORFS_RESULTS)/2_floorplan.odb DEF=$(FLOW_DIR)/floorplan.def $(LAYOUT) flow/write_def.tcl
+
+# The placed block is held to its constraints, macros, supplies and the
+# floorplan and scan plan, and any miss stops the build.
+place: floorplan
+	$(ORFS) place
+	DATABASE=$(ORFS_RESULTS)/3_place.odb DEF=$(FLOW_DIR)/place.def $(LAYOUT) flow/write_def.tcl
+	DATABASE=$(ORFS_RESULTS)/3_place.odb $(LAYOUT) scripts/check_placed.tcl
+	DEF=$(FLOW_DIR)/place.def $(LAYOUT) scripts/check_floorplan.tcl
+	DATABASE=$(ORFS_RESULTS)/3_place.odb CHAINS=$(FLOW_DIR)/pseq_chains.stil $(LAYOUT) scripts/scan_chains.tcl
+
+# Placed netlist for the equivalence check, without the scan outputs
+$(EQUIV_NETLIST): $(ORFS_RESULTS)/3_place.odb
+	DATABASE=$< NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl
+
+# Trial global route straight after placement, ahead of the clock tree,
+# for the congestion of the macro plan.
+groute: place
+	@mkdir -p $(FLOW_DIR)/groute
+	DATABASE=$(ORFS_RESULTS)/3_place.odb GROUTE_DIR=$(FLOW_DIR)/groute \
+	  $(LAYOUT) flow/trial_groute.tcl \
+	  2>&1 | tee $(FLOW_DIR)/groute/groute.log
+
+layout_pictures:
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/pictures.tcl
+
+congestion_picture:
+	python3 flow/congestion_map.py --report $(FLOW_DIR)/groute/congestion.rpt --def $(FLOW_DIR)/place.def \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --output $(FLOW_DIR)/congestion_map.png
