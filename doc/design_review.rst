@@ -1,0 +1,371 @@
+.. ============================================================================
+.. design_review.rst    Plan review findings and their cover
+.. ============================================================================
+
+==============================================
+Purus-PSEQ Pattern Sequencer: Design Review
+==============================================
+
+1 Review
+========
+
+The plan of Purus-PSEQ (the Purus-PSEQ Block Architecture, and the
+Specification and Interface written from it) was reviewed three times before
+RTL freeze, each time by reviewers who had no part in it. Each review worked
+concrete cases through the plan cycle by cycle and recomputed its budgets:
+area and pins against the floorplan, timing across the boundaries and corners,
+the clock and power plans, and the block's own hazards (fetch and aligner
+timing, the burst rule, repeats, bank ownership at the bank boundary, resets,
+the link flush and the BIST start). Only faults shown by a failing case are
+listed.
+
+The third review also ran a cycle model of the fetch rules of Specification,
+section 4.2, an exhaustive search of record sequences under the burst rule, a
+cycle model of the two link FIFOs, and a resistive model of the top-metal
+grid. The macro figures come from the kit's LEF and Liberty views.
+
+2 Budgets Recomputed
+====================
+
+The main figures of the plan were recomputed as shown in the following table.
+Those that hold are kept as the plan gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Figure
+     - Plan
+     - Recomputed
+   * - macro area
+     - not given
+     - 1.904 mm2 (banks 1.056, dictionaries 0.396, fail log 0.452)
+   * - standard cells at 52% of the 5.009 mm2 core
+     - 2.6 mm2 with the macros
+     - 0.70 mm2, of which 7,250 scan flops (63.5 um2 each) take 0.46 mm2
+   * - host column
+     - about 500 um
+     - 575.6 um, holding 174 north pins at 2.88 um (498 um)
+   * - south edge
+     - 384 pins
+     - 7.37 um a pin, 15 Metal2 tracks of 0.48 um
+   * - bank DOUT to capture
+     - 1.9 ns plus the early macro clock
+     - 10 - 0.3 - 1.05 x 7.27 = 2.07 ns before setup
+   * - dictionary DOUT to state
+     - 4.1 ns
+     - 10 - 0.3 - 1.05 x 5.13 = 4.31 ns before setup
+   * - fail-log DOUT to capture
+     - 2.6 ns
+     - 10 - 0.3 - 1.05 x 6.56 = 2.82 ns before setup
+   * - one bank read and eight dictionary reads a cycle
+     - about 40 mW
+     - 30 mW (91.8 pJ and 26.0 pJ a read, typical corner)
+   * - top-metal drop at 100 mA
+     - 19 mV allowed
+     - 6 mV in TopMetal1 and TopMetal2 with five taps a rail
+
+The port budgets (5.2 ns at ``pe_compare``, 6.2 ns at ``pe_vector``, 4.2 ns
+and 4.7 ns on the edge bus, 60% of the host and TAP periods) follow directly
+from the delays in the requirements and hold.
+
+3 Findings
+==========
+
+Severity is high for a fault that corrupts the vector stream, the memories or
+the link, or that blocks the layout. It is medium for a fault that breaks a
+stated figure or rule without corrupting data, and low for a wrong figure or
+a missing outcome that verification would trip over.
+
+Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
+and T1 to T7 from the third. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With a 16-byte aligner fed whole words, a 6-byte record leaves 10
+       bytes. The next 11-byte record starts at byte 6 and needs byte 16, but
+       the word that holds it cannot fit in the 6 free bytes, so playback
+       hangs. An 11-byte record at offset 6 or 7, or a 10-byte record at
+       offset 7, does the same.
+     - high
+     - The aligner holds 24 bytes and takes up to two words a cycle whenever
+       8 bytes or more are free (Specification, section 4.2).
+     - ``+test=records`` (records of 10 and 11 bytes at every offset, back to
+       back and after short records)
+   * - D2
+     - A prefetch read holds its FIFO entry for four cycles from request to
+       pop. Four entries give at most one word a cycle with no slack, and with
+       a registered free count about 800 vectors per 1,000 cycles at 8 bytes
+       a vector.
+     - medium
+     - Reads in flight are counted against free entries, and the FIFO holds
+       8 words, which is the four-cycle loop plus the burst slack.
+     - ``+test=workload`` (``FIGURE vectors_per_1000_cycles`` at 8 bytes a
+       vector)
+   * - D3
+     - A burst rule counted from the pattern start allowed 64 all-group
+       records of 11 bytes after a long repeat (704 bytes in 64 cycles). The
+       bank delivers 512 bytes in that time plus 48 buffered, so at least 18
+       cycles stall where the rule promised none.
+     - medium
+     - The rule holds over every run of n consecutive vectors, at most 8n + S
+       bytes with S = 40 derived from the buffer sizes (Specification,
+       section 4.3). T1 and T2 correct it.
+     - ``+test=burst``
+   * - D4
+     - The link carries 5 bytes a pattern cycle before overhead. An
+       8,192-word pattern at 8 bytes a vector, streamed through the banks,
+       underruns at about word 7,168 although it meets the burst rule.
+     - medium
+     - The specification gives the full rate for patterns held in memory and
+       a separate rate for streamed ones (Specification, section 4.4). T4
+       corrects that rate.
+     - ``+test=stream`` (4 bytes a vector with no underrun, 8 bytes a vector
+       with the underrun flagged)
+   * - D5
+     - A pattern that ends at word 475 of bank 1 never reads row 1,023, so
+       bank 1 stays armed and every later load into it is rejected until
+       reset. Words fetched past the END record into an unarmed bank were
+       also taken as an underrun.
+     - medium
+     - END, STOP, a format error and an underrun disarm every armed bank and
+       discard the prefetched words. The host can disarm a bank while the
+       player is idle, and words past END are never an underrun.
+     - ``+test=records``, ``+test=stream``, ``make model`` (bank model with
+       pattern end and stop)
+   * - D6
+     - With a toggle-synchronized start, a ``trst_n`` pulse after a BIST
+       run, or a ``pat_rst_n`` pulse alone, made an edge on the pattern side,
+       and March C- overwrote every bank and dictionary during playback.
+     - high
+     - The request is a level, and a run starts only on a seen rise while
+       playback and host memory access are idle. Every MEN is held low for
+       one cycle on each side of a BIST_EN change. R4 refines the request.
+     - ``+test=bist``, ``+test=resets`` (each reset alone in mid-playback
+       after a BIST run, stream and memories checked against the model)
+   * - D7
+     - ``host_rst_n`` pulsed 300 words into a 1,024-word load left the
+       engine waiting for 724 more words, so the host's next packets were
+       written into the bank. The same reset during a fail-log read left the
+       old response's tail in the new stream.
+     - high
+     - A host reset flushes both link FIFOs, and the engine drops the packet
+       in both directions and its queued responses. ``host_rx_ready`` and
+       ``host_tx_valid`` stay low until the flush completes. R1 moves the
+       framing to the host link.
+     - ``+test=host_reset`` (minimum length in mid-load and in mid-response,
+       then a request in the first cycle after release)
+   * - D8
+     - Done was set when the address counter finished, one cycle before the
+       last compare reached pass, and each bit had its own synchronizer. A
+       capture in between could read done = 1 and pass = 1 for a failing
+       macro.
+     - medium
+     - Done rises after the compare pipeline has drained. Only done is
+       synchronized, and pass and fail are taken as data qualified by it. T5
+       covers the start of a run.
+     - ``+test=bist`` (pass never changes while the synchronized done is
+       high), crossing check at sign-off
+   * - D9
+     - Banks 2 and 3 beside two fail-log macros need 2 x 784.48 + 2 x 685.49
+       = 2,940 um against a core of 2,830 um, and the north pins fell over a
+       bank.
+     - high
+     - The three fail-log macros form one column in the north-east beside the
+       2 x 2 bank block, with the host column between them under the north
+       pins.
+     - floorplan stage (CI holds macro positions, orientations and pin
+       sides)
+   * - D10
+     - Banks 0 and 1 faced a 40 um channel above banks 2 and 3, with 296 to
+       438 nets that could leave only through an 83-track gap or along the
+       channel.
+     - high
+     - The upper bank row faces north into a 100 um strip and the lower row
+       faces south, back to back. The fail-log column has one 90 um channel
+       that opens west into the host column. Every channel is sized at no
+       more than 60% of the Metal2 to Metal5 tracks.
+     - trial global route with no overflow before RTL freeze, congestion map
+       in runs/
+   * - N1
+     - The locked cell ceiling of 60,000 is twice the 30,000 cells of the
+       requirements.
+     - medium
+     - Not taken. The requirements give cell counts as estimates, and
+       synthesis settings alone move the count by half, so the locked figure
+       is a ceiling. The placed count is reported against 30,000 and is set
+       by ``EXPECT_DEPTH``.
+     - cell count reported from global placement in CI
+   * - R1
+     - A pattern reset in mid-load cleared the engine's packet state while the
+       host went on sending the load, so the engine decoded the remaining
+       vector data as headers.
+     - high
+     - The host link frames packets in the ``host_clk`` domain. After a
+       pattern reset it drops the rest of the load, pads a cut response with
+       ``64'hDEAD_DEAD_DEAD_DEAD`` to its announced length, and sends an
+       ABORTED header for each forwarded request left unanswered. After a
+       host reset it expects a header.
+     - ``+test=pat_reset``, ``+test=host_reset``
+   * - R2
+     - A pointer cleared by a reset could reach the other domain before the
+       flush request, so stale FIFO words were executed as requests or sent
+       as responses.
+     - high
+     - The Gray pointers cross through four stages and the flush request and
+       acknowledge through two, so the flush always arrives first.
+       ``host_rx_ready`` and ``host_tx_valid`` go low asynchronously from
+       either reset. T4 gives the cost in link rate.
+     - ``+test=resets`` (each reset at minimum length in every cycle of a
+       transfer, from a random start state), ``+test=host_reset``,
+       ``+test=pat_reset``
+   * - R3
+     - The power workload hardly read the SRAMs, so IR drop would have been
+       signed off at about half the current.
+     - medium
+     - The workload is one all-index record followed by three all-toggle
+       records, each with a repeat of 1 (56 bytes per 7 vectors, 8 bytes a
+       vector). It reads a bank word every cycle and all eight dictionaries
+       every 7 cycles while every pin toggles. No pattern at 8 bytes a vector
+       with every pin toggling reads the dictionaries more often, because a
+       repeated index record holds its pins. The IR check takes its activity
+       from this run. T7 adds fail capture.
+     - ``+test=workload``, whose activity feeds the IR check at sign-off
+   * - R4
+     - Reading the BIST result (leaving Run-Test/Idle) or a pattern reset with
+       the request held made a new rise on the pattern side, which started
+       another test and erased the loaded memories.
+     - high
+     - The request is held from the first Run-Test/Idle after Update-IR until
+       the instruction changes, whatever the TAP state. After a pattern reset
+       a request is accepted only once it has been seen low.
+     - ``+test=bist``, ``+test=tap``, ``+test=pat_reset``
+   * - R5
+     - With ``trst_n`` released through a synchronizer, the TAP stayed in
+       reset for the first ``tck`` cycles after the release and missed the
+       first TMS bits.
+     - medium
+     - TAP flops are reset directly by ``trst_n``. TMS must be high while
+       ``trst_n`` rises, which keeps the controller in Test-Logic-Reset
+       across a release near a ``tck`` edge.
+     - ``+test=tap``
+   * - T1
+     - The FIFO and aligner are empty at START and fill by at most one word a
+       cycle, so the slack of 40 bytes exists only after the pattern has run
+       below 8 bytes a vector. A pattern that starts with an 8-byte and then a
+       9-byte vector record (17 bytes in 2 vectors, within 8n + 40) stalls
+       once before its second vector. A pattern that runs at 8 bytes a vector
+       for 100 vectors from START stalls at its first 9-byte record.
+     - high
+     - Open. It is proposed that the parser makes the first vector only once
+       the prefetch FIFO is full or fetching waits on an unarmed bank. This costs
+       about 9 cycles at START, and a search of the cycle rules finds no stall
+       under 8n + 40 from that state. Otherwise the specification must add
+       that the first n vectors of a pattern take at most 8n bytes.
+     - ``+test=burst`` with bursts from START, model agreeing
+   * - T2
+     - Under the cycle rules of Specification, section 4.2, the slack is 41
+       bytes, one more than its derivation gives. After a long repeat that
+       leaves 17 bytes in the aligner, thirteen 11-byte records and one
+       10-byte record (8n + 41) play without a stall. The smallest stalling
+       burst is fourteen 11-byte records (8n + 42), so the D3 check that one
+       byte over S stalls cannot pass.
+     - low
+     - Open. It is proposed to keep S = 40 in the rule as a margin of one
+       byte, correct the derivation, and put the stalling case of the burst
+       run at 8n + 42.
+     - ``+test=burst``
+   * - T3
+     - Specification, section 4.1, calls a cycle an underrun when the parser
+       has no complete record while fetching waits on an unarmed bank, with no
+       regard to words in the FIFO or in flight. Take START at word 1,021 with
+       bank 1 unarmed and a pattern of an 8-byte record, an 11-byte record and
+       END in words 1,021 to 1,023. Row 1,023 is read in cycle 2, and in cycle 5
+       the 11-byte record still lacks the word that the aligner takes in that
+       cycle, so the stated rule stops a complete pattern with an underrun.
+       The reference model, the bank model and the RTL already require an
+       empty FIFO and no read in flight.
+     - medium
+     - Open. It is proposed that the specification states the rule as the
+       reference model applies it (no complete record, FIFO empty, no read in
+       flight, fetching waiting on an unarmed bank), so that a testbench
+       written from it agrees.
+     - ``+test=records`` (this case), ``make model``
+   * - T4
+     - With four-stage pointer synchronizers (R2), a request word written by
+       the host frees its FIFO entry at ``host_rx_ready`` 120 to 146 ns later,
+       while eight entries cover only 128 ns at 62.5 MHz. A cycle model of the
+       link FIFOs gives 9 words in 10 host cycles on ``host_rx`` at every
+       phase of the clocks, so the link carries 4.5 bytes a pattern cycle, not
+       5. Each streamed bank also takes 1,027 request words (the load header,
+       1,024 data words and the ARM write), while the response travels on
+       ``host_tx``. Streaming keeps up only to 4.5 x 1,024 / 1,027 = 4.49
+       bytes a vector, and a pattern at the stated 4.99 underruns. The
+       response FIFO keeps one word a host cycle.
+     - medium
+     - Open. It is proposed to deepen the request FIFO to 16 entries with
+       5-bit Gray pointers, which the same model shows at one word a host
+       cycle, and to state the streaming limit as 5 x 1,024 / 1,027 = 4.98
+       bytes a vector.
+     - ``+test=stream`` at a rate between 4.49 and 4.98 bytes a vector
+   * - T5
+     - After a passing run the MBIST register reads done = 1 and pass = 1. If
+       MBIST is selected again while a pattern plays or a load runs, the
+       pattern side ignores the request and nothing changes, so the host reads
+       a pass for a test that never ran and has no way to see the refusal.
+       After an accepted start, the falling done takes two to four ``tck``
+       cycles to cross, so a Capture-DR on the shortest TMS path after
+       Run-Test/Idle still returns the previous run's done and pass.
+     - medium
+     - Open. It is proposed that the TAP reads done as 0 from the request's
+       rise until it has seen the synchronized done low, and that the MBIST
+       register gains a bit set when the pattern side refuses a rising
+       request.
+     - ``+test=bist``, ``+test=tap``
+   * - T6
+     - The armed bits are registered, so a LOAD_VECTOR word for bank 1 that
+       reaches the bank in the cycle in which the player reads row 1,023 of
+       bank 1 is dropped with REJECTED, while Interface, section 4, says that
+       it is written. In that same cycle an ARM whose mask includes bank 1
+       (a host that writes ``4'b1111`` after each reload) wins over the
+       player's disarm. Bank 1 then stays armed after its last read, its next
+       reload is rejected, and unless the host acts on that status the player
+       replays the old words of bank 1 when the address wraps.
+     - low
+     - Open. It is proposed that an ARM sets only banks that are unarmed at
+       the start of the cycle, so that the player's disarm always takes
+       effect, and that Interface, section 4, gives both outcomes.
+     - ``+test=stream``, ``make model``
+   * - T7
+     - The workload fails 4 of 64 pins in one vector of 13, which writes 312
+       fail records in 4,060 vectors. At 42.3 pJ a write and 36.0 pJ a read
+       in each of the three fail-log macros (typical corner), this adds about
+       1.8 mW, whereas capture at the rate that READ_LOG of 32 records can
+       drain (31 records in 100 vectors) adds about 7.2 mW. The fail counters
+       also count on 4 pins instead of 64. The IR check's power is low by
+       about 5 mW, some 6% of the estimate.
+     - low
+     - Open. It is proposed that every fourth vector fails on all 64 pins
+       while READ_LOG drains the log during playback, so that the log is
+       written near the drain rate and every counter counts.
+     - ``+test=workload``
+
+4 Limits
+========
+
+The fetch model and the search follow the rules of Specification, section
+4.2, and not the RTL, and they cover vector records of 3 to 11 bytes and
+repeats of up to 12 vectors. The link FIFO model takes every synchronizer
+stage as resolved within one cycle and holds ``host_rx_valid`` high
+throughout. The grid model contains the TopMetal1 and TopMetal2 straps and
+the five taps a rail only, with the load spread evenly. Metal1 rails, via
+stacks and the current drawn at the macros are left out, so its 6 mV is a
+lower bound. No timing, placement or route was run for this review.
