@@ -77,7 +77,9 @@ Addr   Name        Access Fields
 k
 ====== =========== ====== ===================================================
 
-Unused fields read 0 and are ignored on write. STATUS bits 8 to 11 are sticky
+Unused fields read 0 and are ignored on write. A READ_REG that returns
+BAD_ADDRESS still carries one data word of 0. Only header bits 7:0 select a
+register. STATUS bits 8 to 11 are sticky
 and clear at the next accepted START, as do VECTORS and STALLS.
 
 3 Test Access Port
@@ -100,7 +102,9 @@ The IDCODE carries version 1 and part number ``16'h0A5E``. Its manufacturer
 field is 0 and is assigned at chip level.
 
 The MBIST data register is given in the following table. Bit 0 is shifted out
-first. Pass and fail bits read 0 until done is 1.
+first. Pass and fail bits read 0 until done is 1. Done reads 0 from the rise
+of the request until the synchronized done has been seen low after it, so a
+refused request never shows the previous run's result.
 
 ====== =========================================================
 Bits   Field
@@ -123,10 +127,12 @@ Case                                            Outcome
 =============================================== =================================
 LOAD_VECTOR word into an armed bank             word dropped, status REJECTED,
                                                 other words written, no stall
-LOAD_VECTOR into a bank that the player          the player disarms a bank only
-disarmed in the same cycle                      when it issues its last read, so
-                                                the word is written and is never
-                                                read by the ending pattern
+LOAD_VECTOR word in the cycle in which the      word dropped, REJECTED, because
+player disarms its bank                         the bank is still armed in that
+                                                cycle
+ARM naming a bank that the player disarms in    the disarm wins and the bank
+the same cycle                                  ends unarmed; ARM sets only banks
+                                                that are unarmed
 LOAD_DICT during playback                       every word dropped, REJECTED
 LOAD_VECTOR or LOAD_DICT while BIST runs        every word dropped, REJECTED
 ARM while playing                               allowed; the bank joins the
@@ -141,10 +147,12 @@ fail-log write and READ_LOG in one cycle        both proceed; the reader sees
                                                 one cycle earlier
 fail record while the log is full               record dropped, overflow count
                                                 adds one
-CLEAR of the log during READ_LOG                order is free: the response
-                                                carries the records read before
-                                                the clear took effect, and its
-                                                count field is exact
+CLEAR of the log and READ_LOG                   requests are served in order, so
+                                                a CLEAR after a READ_LOG takes
+                                                effect after its response
+READ_LOG while BIST runs                        REJECTED with no records; BIST
+                                                empties the log and keeps the
+                                                overflow count
 MBIST request during playback or a load         ignored; the instruction must be
                                                 changed and selected again
 request word while its reset is held            not accepted (ready low)

@@ -138,10 +138,20 @@ complete. The host can disarm a bank only while the player is idle.
 
 START is accepted only while the player is idle, BIST is not running, and the
 start bank is armed. When the next word lies in an unarmed bank, fetching
-waits. An underrun is a cycle in which the parser holds no complete record
-after the pattern's first vector while fetching waits on an unarmed bank. It
-sets the underrun status bit and stops the pattern. Words fetched past the END
-record are discarded and are never an underrun.
+waits. An underrun is a cycle in which the parser holds no complete record,
+the pattern has made at least one vector, fetching waits on an unarmed bank,
+and the prefetch FIFO is empty with no read in flight. It sets the underrun
+status bit and stops the pattern. Words fetched past the END record are
+discarded and are never an underrun.
+
+ARM sets only banks that are unarmed. When the player disarms a bank in the
+same cycle as an ARM that names it, the disarm wins, so a bank that was never
+reloaded is not played twice. A host write in the cycle in which the player
+disarms its bank is dropped, because the armed bit changes at the end of that
+cycle.
+
+Every pattern must end with an END record. The zero bytes that pad the last
+word decode as all-keep vector records.
 
 4.2 Fetch and Aligner
 ---------------------
@@ -163,6 +173,10 @@ The following rules are exact to the cycle. The reference model follows them.
 #. During a repeat the parser makes one vector a cycle from the saved record
    and consumes nothing until N vectors are made. The repeat record itself is
    consumed in the cycle that makes its first vector.
+#. After an accepted START the parser consumes the first record only once the
+   FIFO holds 8 words, or once fetching waits on an unarmed bank with no read
+   in flight. This prefill costs about nine cycles of start latency and gives
+   the first vectors the same slack as later ones.
 
 A cycle after the first vector in which no vector is made while the player
 runs is a stall. During a stall ``pe_vector`` holds and the stall counter
@@ -173,29 +187,32 @@ counts.
 
 Playback from armed memory makes one vector every cycle while, over every run
 of n consecutive vectors, the bytes consumed are at most ``8n + S``, with the
-slack S = 40 bytes. A pattern that breaks the rule stalls, and the stalls are
+slack S = 41 bytes. A pattern that breaks the rule stalls, and the stalls are
 counted.
 
-S is derived from the buffer sizes. After a long repeat the FIFO holds 64
-bytes and the aligner at least 17, since it appends a word whenever 8 bytes are
-free. A FIFO entry popped in cycle ``c`` is refilled and usable in cycle
-``c+4``, so 32 bytes stand in the fetch loop during a burst. Up to 10 bytes of
-an incomplete record can stand in the aligner when it stalls. That leaves 64 +
-17 - 32 - 10 = 39 bytes beyond one word a cycle, and the first record of the
-run is counted whole, which gives S = 40.
+S is derived from the buffer sizes. After the prefill, and again after any
+repeat long enough to refill the buffers, the FIFO holds 64 bytes and the
+aligner at least 17, since it appends a word whenever 8 bytes are free. The
+first read issued once a burst starts is usable five cycles later, so the
+first five vectors of the burst take 40 bytes from storage before supply
+catches up. That leaves 64 + 17 - 40 = 41 bytes. The bound is exact: fourteen
+11-byte records starting at byte 7 of a word, which is 8n + 42, stall once.
 
 4.4 Streaming
 -------------
 
 Patterns held in the four banks play at the full rate under the burst rule. A
 longer pattern is streamed: the host reloads each bank after the player has
-disarmed it, and arms it again before the player needs it. The link carries
-one word per ``host_clk`` cycle (62.5 MHz), which is 5 bytes per pattern cycle.
-A load of 1,024 words takes 1,025 link words plus a one-word response, so
-streaming keeps up while the pattern consumes at most 5 x 1,024 / 1,026 =
-4.99 bytes per vector, averaged over a bank. A pattern that consumes more
-runs until the player reaches a bank that is not yet armed, and then stops
-with an underrun.
+disarmed it, and arms it again before the player needs it.
+
+The request FIFO of the link holds 8 words, and its pointers cross through
+four-stage synchronizers, so a freed entry is seen by the host side about
+nine host cycles after it is written. The link therefore carries 8 words in 9
+cycles of ``host_clk``, which at 62.5 MHz is 4.44 bytes per pattern cycle. A
+load of 1,024 words takes 1,025 request words and an ARM write two more, so
+streaming keeps up while the pattern consumes at most 4.4 bytes per vector,
+averaged over a bank. A pattern that consumes more runs until the player
+reaches a bank that is not yet armed, and then stops with an underrun.
 
 4.5 Playback Pipeline
 ---------------------
@@ -228,9 +245,22 @@ expect level of every pin) enters a circular buffer of ``EXPECT_DEPTH``
 entries with a valid bit. A stall or idle cycle enters an invalid entry. The
 round trip R is the number of pattern cycles from the edge that launches a
 vector to the edge that samples its response into the ``pe_compare`` input
-register. R is programmed in ROUND_TRIP from 1 to ``EXPECT_DEPTH``. With the
-planned ``EXPECT_DEPTH`` of 12 the block supports round trips up to 120 ns.
-The depth changes the range only, never the throughput.
+register. R is programmed in ROUND_TRIP from 1 to ``EXPECT_DEPTH``. ``EXPECT_DEPTH``
+is 8, so the block supports round trips up to 80 ns. The depth changes the
+range only, never the throughput.
+
+The depth was set from the cell count, as the following table gives. Each
+entry costs about 410 synthesized cells, against the 220 that the plan
+estimated, and the placed count lies above the planned 30,000 at every legal
+depth, so the smallest depth was taken. The figures come from the runs named
+in the Purus-PSEQ Run Records, section on sizing.
+
+============== ================= ============== ==============
+EXPECT_DEPTH   Synthesized cells Placed cells   Utilization
+============== ================= ============== ==============
+12             33,179            41,593         54.2%
+8              31,525            40,010         52.9%
+============== ================= ============== ==============
 
 5.2 Fail Counters and Fail Log
 ------------------------------
@@ -462,20 +492,55 @@ banks 0, 1         784 x  north-west,      MX, pins facing north into their
                    336 um upper row        strip
 banks 2, 3                north-west,      R0, pins facing south to the middle
                           lower row        band, back to back with banks 0, 1
-fail log 0 to 2    685 x  north-east       column of three, one channel
-                   220 um column           between 1 and 2 opening west
+fail log 0         685 x  north-east       MX, pins facing north into the
+                   220 um column, top      strip
+fail log 1, 2             north-east       R0 and MX, pins facing each other
+                          column, middle   across one channel that opens
+                          and bottom       west
 dictionaries 1,3,  417 x  upper middle row pins facing south to the channel
 5,7                119 um
 dictionaries 0,2,         lower middle row pins facing south to the lanes
 4,6
 ================== ====== ================ ===================================
 
-The host column, about 500 um wide between the banks and the fail log, carries
+The host column, about 466 um wide between the banks and the fail log, carries
 the north pins, the link and the engine. The dictionary column ``c`` holds
 groups ``2c`` (lower) and ``2c+1`` (upper) above lanes ``2c`` and ``2c+1`` of
 the south band. Stage 1 of the edge bus sits at the west end and stage 2 at the
 east end. Every channel is sized from the nets that leave it at no more than
 60% of the Metal2 to Metal5 tracks. Signals use Metal1 to Metal5.
+
+9.1 Channel Sizes
+-----------------
+
+Vertical routes use Metal2 and Metal4 at a pitch of 0.48 um, which gives 4.17
+tracks per um of width, or 2.5 nets per um at the 60% limit. Horizontal routes
+use Metal3 and Metal5 at 0.42 um, which gives 4.76 tracks per um, or 2.86 nets
+per um. The net counts below are signal nets without the byte-mask ties, taken
+from the first placement of the full netlist. Each macro keep-out adds 12 um on
+a pin edge.
+
+The channels are sized as shown in the following table.
+
+============== ===== ============================================== ========
+Channel        Nets  Sizing                                         Size
+============== ===== ============================================== ========
+north strip    270   270 / 2.86 = 94.5 um, plus the 12 um keep-out  120 um
+                     and rows for the bank capture registers
+west channel   169   every net of bank 0 on its way south,          70 um
+                     169 / 2.5 = 67.6 um
+fail-log       276   138 nets each of FAIL1 and FAIL2 running west, 121 um
+channel              276 / 2.86 = 96.5 um, plus two 12 um keep-outs
+east gap       76    76 / 2.5 = 30.4 um of free tracks, plus the    40 um
+                     16 um TopMetal1 strap pair at the core edge,
+                     less the 10 um die margin
+============== ===== ============================================== ========
+
+Both the strip and the west channel are needed because a net leaving the
+strip takes the shorter way round the bank block, and a fifth of them turn
+west. The fail-log channel and the east gap carry routes only, so cells are
+kept out of them. The west channel takes cells up to 30% of its area. The host
+column keeps 2,830 - 70 - 1,569 - 685 - 40 = 466 um.
 
 10 Power
 ========

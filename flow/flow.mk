@@ -26,11 +26,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         -o $(ORFS_RESULTS)/1_2_yosys.v \
         -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# A change in the settings, hooks or constraints clears every layout stage,
-# because the stock flow follows file times only.
-$(LAYOUT_INPUT): FORCE
+# A change in the netlist, settings, hooks or constraints clears every layout
+# stage, because the stock flow follows file times only and takes the netlist
+# as always up to date.
+$(LAYOUT_INPUT): $(SYNTH_DIR)/pseq.v FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LAYOUT_SCRIPTS) $(SDC_FILES) > $@.new
+	@sha256sum $(SYNTH_DIR)/pseq.v $(LAYOUT_SCRIPTS) $(SDC_FILES) > $@.new
 	@if ! cmp -s $@.new $@; then rm -rf $(ORFS_HOME)/results $(ORFS_HOME)/logs $(ORFS_HOME)/reports $(ORFS_HOME)/objects; mv $@.new $@; else rm $@.new; fi
 
 # The netlist enters the stock flow as its synthesis result, copied only

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pseq #(
-  parameter int EXPECT_DEPTH = 12
+  parameter int EXPECT_DEPTH = 8
 ) (
   input  logic         pat_clk,
   input  logic         pat_rst_n,

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh    Landing checks: bench, placement, equivalence, early sign-off
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+# Sign-off verdicts other than FAIL and ERROR exit 0
+signoff_step() {
+  signoff run signoff/pseq.toml "$@"
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+step lock-design-bench-mutants signoff_step --only lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Layout through global placement
+# ----------------------------------------------------------------------------
+
+step place make place
+step equivalence make equiv
+step early-signoff signoff_step --early build/flow/rtl/place.def --out build/signoff/pseq.early
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
