@@ -23,3 +23,12 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 include flow/flow.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -24,23 +24,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pat_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "host_clk", "period_ns": 16, "target_ns": 16},
-    {"port": "tck", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "pat_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 16,
+      "target_ns": 16
+    },
+    {
+      "port": "tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "pat_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "pat_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "host_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pseq_tb",
-    "files": ["model/pseq_model_pkg.sv", "tb/pseq_tb.sv"],
+    "files": [
+      "model/pseq_model_pkg.sv",
+      "tb/pseq_bench_pkg.sv",
+      "tb/pseq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=bist"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=records",
+      "+test=burst",
+      "+test=stream",
+      "+test=host_reset",
+      "+test=pat_reset",
+      "+test=resets",
+      "+test=compare",
+      "+test=tap"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pseq_model_pkg.sv",
@@ -50,7 +89,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pseq_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pseq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
