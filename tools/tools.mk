@@ -86,5 +86,13 @@ equiv: $(EQUIV_DIR)/job.yaml $(EQUIV_NETLIST)
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml
 
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Four-state run of a file list with its top, $(call simulate,LIST,TOP,ARGS).
+# Timing is off, so a netlist runs at zero delay.
+simulate = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 --error-exit 1 -f $(1) --top $(2) $(3)
+
 .PHONY: FORCE
 FORCE:
