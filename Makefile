@@ -24,6 +24,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/dft.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
