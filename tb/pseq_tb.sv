@@ -20,9 +20,9 @@ module pseq_tb;
   localparam real HOST_PERIOD_NS = 16.0;
   localparam real TCK_PERIOD_NS  = 50.0;
 
-  // Inputs change this long after the clock edge, so that no simulator
-  // orders them against the design's own edge
   localparam real DRIVE_NS       = 1.0;
+  localparam real SAMPLE_NS      = 0.1;
+  localparam real RESET_NS       = 0.4;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -38,21 +38,11 @@ module pseq_tb;
   logic host_clk = 1'b0;
   logic tck      = 1'b0;
 
-  // The three clocks start at unrelated phases, and resets are moved at
-  // quarter-nanosecond offsets so that no reset edge meets a clock edge.
+  // The three clocks start at unrelated phases, so that no input or reset
+  // change of one domain meets an edge of another.
   initial begin
     #0.1;
     forever #(pat_period_ns / 2.0) pat_clk = ~pat_clk;
-  end
-
-  initial begin
-    #3.3;
-    forever #(HOST_PERIOD_NS / 2.0) host_clk = ~host_clk;
-  end
-
-  initial begin
-    #7.7;
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
 
   // ==========================================================================
@@ -108,6 +98,114 @@ module pseq_tb;
   assign scan_in = '0;
 
   // ==========================================================================
+  // Port drivers
+  // ==========================================================================
+
+  // The bench class writes only the *_drive values, and these processes
+  // copy them onto the inputs at fixed offsets after a clock edge. An input
+  // that only class code writes does not wake the design's combinational
+  // logic in Verilator, so the design would act on stale values.
+  logic         pat_rst_n_drive  = 1'b0;
+  logic         host_rst_n_drive = 1'b0;
+  logic         trst_n_drive     = 1'b0;
+  logic         tms_drive        = 1'b1;
+  logic         tdi_drive        = 1'b0;
+  logic         rx_valid_drive   = 1'b0;
+  logic [63:0]  rx_data_drive    = '0;
+  logic         tx_ready_drive   = 1'b0;
+  logic [127:0] compare_drive    = '0;
+  logic [159:0] edge_drive       = '0;
+
+  initial begin
+    pat_rst_n     = 1'b0;
+    host_rst_n    = 1'b0;
+    trst_n        = 1'b0;
+    tap_tms       = 1'b1;
+    tap_tdi       = 1'b0;
+    host_rx_valid = 1'b0;
+    host_rx_data  = '0;
+    host_tx_ready = 1'b0;
+    pe_compare    = '0;
+    tg_edge_in    = '0;
+  end
+
+  // Resets move RESET_NS after the falling pattern edge
+  always @(negedge pat_clk) begin
+    #(RESET_NS);
+    pat_rst_n  = pat_rst_n_drive;
+    host_rst_n = host_rst_n_drive;
+    #(DRIVE_NS - RESET_NS);
+    pe_compare = compare_drive;
+    tg_edge_in = edge_drive;
+  end
+
+  always @(posedge host_clk) begin
+    #(DRIVE_NS);
+    host_rx_valid = rx_valid_drive;
+    host_rx_data  = rx_data_drive;
+    host_tx_ready = tx_ready_drive;
+  end
+
+  always @(negedge tck) begin
+    #(RESET_NS);
+    trst_n  = trst_n_drive;
+    #(DRIVE_NS - RESET_NS);
+    tap_tms = tms_drive;
+    tap_tdi = tdi_drive;
+  end
+
+  // ==========================================================================
+  // Output samples
+  // ==========================================================================
+
+  // Outputs are read SAMPLE_NS before the rising edge, or at the falling
+  // edge, and never by a process that wakes on the rising edge. What such a
+  // process sees depends on the order in which the simulator runs it.
+
+  // Host outputs, as they stand at the next rising edge
+  logic         sampled_rx_valid;
+  logic         sampled_rx_ready;
+  logic [63:0]  sampled_rx_data;
+  logic         sampled_tx_valid;
+  logic [63:0]  sampled_tx_data;
+  logic         sampled_tx_ready;
+  logic         sampled_host_rst_n;
+  logic         sampled_pat_rst_n;
+
+  initial begin
+    #3.3;
+    forever begin
+      #(HOST_PERIOD_NS / 2.0);
+      host_clk = 1'b0;
+      #(HOST_PERIOD_NS / 2.0 - SAMPLE_NS);
+      sampled_rx_valid   = host_rx_valid;
+      sampled_rx_ready   = host_rx_ready;
+      sampled_rx_data    = host_rx_data;
+      sampled_tx_valid   = host_tx_valid;
+      sampled_tx_data    = host_tx_data;
+      sampled_tx_ready   = host_tx_ready;
+      sampled_host_rst_n = host_rst_n;
+      sampled_pat_rst_n  = pat_rst_n;
+      #(SAMPLE_NS);
+      host_clk     = 1'b1;
+    end
+  end
+
+  logic sampled_tdo;
+
+  initial begin
+    #7.7;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0 - SAMPLE_NS);
+      sampled_tdo = tap_tdo;
+      #(SAMPLE_NS);
+      tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0);
+      tck = 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Error bookkeeping
   // ==========================================================================
 
@@ -140,34 +238,34 @@ module pseq_tb;
   // Rules checked in every run
   // ==========================================================================
 
-  property no_transfer_in_reset(logic reset_n);
-    @(posedge host_clk) !reset_n |-> !host_rx_ready && !host_tx_valid;
-  endproperty
+  logic        previous_tx_valid;
+  logic        previous_tx_ready;
+  logic [63:0] previous_tx_data;
+  logic        previous_host_rst_n;
+  logic        previous_pat_rst_n;
 
-  host_quiet_in_host_reset:
-    assert property (no_transfer_in_reset(host_rst_n))
-    else fail("host link active while host_rst_n is low");
+  always @(posedge host_clk) begin
+    if (!sampled_host_rst_n && (sampled_rx_ready !== 1'b0 || sampled_tx_valid !== 1'b0))
+      fail("host link active while host_rst_n is low");
+    if (!sampled_pat_rst_n && (sampled_rx_ready !== 1'b0 || sampled_tx_valid !== 1'b0))
+      fail("host link active while pat_rst_n is low");
+    if (sampled_host_rst_n && previous_host_rst_n === 1'b0 && (sampled_rx_ready || sampled_tx_valid))
+      fail("host link active in the first cycle after host_rst_n");
+    if (sampled_pat_rst_n && previous_pat_rst_n === 1'b0 && (sampled_rx_ready || sampled_tx_valid))
+      fail("host link active in the first host cycle after pat_rst_n");
+    if (sampled_host_rst_n && sampled_pat_rst_n && previous_host_rst_n && previous_pat_rst_n
+        && previous_tx_valid && !previous_tx_ready
+        && (sampled_tx_valid !== 1'b1 || sampled_tx_data !== previous_tx_data))
+      fail("host_tx word withdrawn or changed before it was taken");
+    previous_tx_valid   = sampled_tx_valid;
+    previous_tx_ready   = sampled_tx_ready;
+    previous_tx_data    = sampled_tx_data;
+    previous_host_rst_n = sampled_host_rst_n;
+    previous_pat_rst_n  = sampled_pat_rst_n;
+  end
 
-  host_quiet_in_pat_reset:
-    assert property (no_transfer_in_reset(pat_rst_n))
-    else fail("host link active while pat_rst_n is low");
-
-  host_quiet_after_host_reset:
-    assert property (@(posedge host_clk) $rose(host_rst_n) |-> !host_rx_ready && !host_tx_valid)
-    else fail("host link active in the first cycle after host_rst_n");
-
-  host_quiet_after_pat_reset:
-    assert property (@(posedge host_clk) $rose(pat_rst_n) |-> !host_rx_ready && !host_tx_valid)
-    else fail("host link active in the first host cycle after pat_rst_n");
-
-  response_held:
-    assert property (@(posedge host_clk) disable iff (!host_rst_n || !pat_rst_n)
-                     host_tx_valid && !host_tx_ready |=> host_tx_valid && $stable(host_tx_data))
-    else fail("host_tx word withdrawn or changed before it was taken");
-
-  vector_cleared_in_reset:
-    assert property (@(negedge pat_clk) !pat_rst_n |-> pe_vector == '0)
-    else fail("pe_vector nonzero while pat_rst_n is low");
+  always @(negedge pat_clk)
+    if (!pat_rst_n && pe_vector !== '0) fail("pe_vector nonzero while pat_rst_n is low");
 
   // ==========================================================================
   // Bench
@@ -207,7 +305,7 @@ module pseq_tb;
     endtask
 
     // Present one word and hold it until it is taken. With immediate set the
-    // word is driven at once, even while the link is held in reset.
+    // word is presented at once, even while the link is held in reset.
     task automatic put_word(input logic [63:0] word, input bit immediate, output bit taken);
       taken = 1'b0;
       if (!immediate) begin
@@ -215,28 +313,25 @@ module pseq_tb;
           @(posedge host_clk);
           if (send_abort) return;
         end
-        host_rx_valid <= #(DRIVE_NS) 1'b1;
-        host_rx_data  <= #(DRIVE_NS) word;
-      end else begin
-        host_rx_valid = 1'b1;
-        host_rx_data  = word;
       end
+      rx_data_drive  = word;
+      rx_valid_drive = 1'b1;
       for (int cycles = 0; ; cycles++) begin
         @(posedge host_clk);
         if (send_abort) begin
-          host_rx_valid <= #(DRIVE_NS) 1'b0;
+          rx_valid_drive = 1'b0;
           return;
         end
-        if (host_rx_valid && host_rx_ready) break;
+        if (sampled_rx_valid === 1'b1 && sampled_rx_ready === 1'b1 && sampled_rx_data === word) break;
         if (cycles == 20000) begin
           fail("host_rx_ready stays low");
-          host_rx_valid <= #(DRIVE_NS) 1'b0;
+          rx_valid_drive = 1'b0;
           return;
         end
       end
-      host_rx_valid <= #(DRIVE_NS) 1'b0;
-      taken = 1'b1;
       words_taken++;
+      taken = 1'b1;
+      rx_valid_drive = 1'b0;
     endtask
 
     function automatic logic [7:0] allocate_tag();
@@ -368,12 +463,12 @@ module pseq_tb;
     endfunction
 
     task automatic collect_responses();
-      host_tx_ready = 1'b0;
+      tx_ready_drive = 1'b0;
       forever begin
         @(posedge host_clk);
-        if (host_tx_valid === 1'b1 && host_tx_ready && host_rst_n === 1'b1)
-          take_response_word(host_tx_data);
-        host_tx_ready <= #(DRIVE_NS) ($urandom_range(99) >= tx_stall_pct);
+        if (sampled_tx_valid === 1'b1 && sampled_tx_ready && sampled_host_rst_n === 1'b1)
+          take_response_word(sampled_tx_data);
+        tx_ready_drive = ($urandom_range(99) >= tx_stall_pct);
       end
     endtask
 
@@ -462,11 +557,10 @@ module pseq_tb;
 
     task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
       @(negedge tck);
-      #(DRIVE_NS);
-      tap_tms = tms;
-      tap_tdi = tdi;
+      tms_drive = tms;
+      tdi_drive = tdi;
       @(posedge tck);
-      tdo = tap_tdo;
+      tdo = sampled_tdo;
     endtask
 
     task automatic tap_moves(input string moves);
@@ -494,11 +588,10 @@ module pseq_tb;
 
     task automatic tap_trst_pulse();
       @(negedge tck);
-      tap_tms = 1'b1;
-      #0.25;
-      trst_n = 1'b0;
-      #(TCK_PERIOD_NS);
-      trst_n = 1'b1;
+      tms_drive    = 1'b1;
+      trst_n_drive = 1'b0;
+      @(negedge tck);
+      trst_n_drive = 1'b1;
     endtask
 
     // From Run-Test/Idle
@@ -565,14 +658,14 @@ module pseq_tb;
         // responder
         launch_history[pat_cycle % 64] = pe_vector;
         launch = pat_cycle + 1 - round_trip;
-        pe_compare = pin_response(launch_history[launch % 64], injection_for(launch),
+        compare_drive = pin_response(launch_history[launch % 64], injection_for(launch),
                                   {$urandom, $urandom, $urandom, $urandom});
 
         // edge bus, two cycles pin to pin
         if (pat_cycle - last_pat_reset_cycle > 8 && tg_edge_out !== edge_history[(pat_cycle - 2) % 4])
           fail($sformatf("tg_edge_out %h, expected %h", tg_edge_out, edge_history[(pat_cycle - 2) % 4]));
-        tg_edge_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
-        edge_history[pat_cycle % 4] = tg_edge_in;
+        edge_drive = {$urandom, $urandom, $urandom, $urandom, $urandom};
+        edge_history[pat_cycle % 4] = edge_drive;
 
         // stream
         if (check_on) begin
@@ -660,11 +753,11 @@ module pseq_tb;
 
     task automatic wait_link_ready();
       int cycles = 0;
-      while (host_rx_ready !== 1'b1 && cycles < 400) begin
+      do begin
         @(posedge host_clk);
         cycles++;
-      end
-      if (host_rx_ready !== 1'b1) fail("host_rx_ready stays low after reset");
+      end while (sampled_rx_ready !== 1'b1 && cycles < 400);
+      if (sampled_rx_ready !== 1'b1) fail("host_rx_ready stays low after reset");
     endtask
 
     // A fresh model loaded from the shadows, for a pattern domain that was reset
@@ -687,22 +780,14 @@ module pseq_tb;
 
     task automatic power_on();
       logic [63:0] value;
-      pat_rst_n     = 1'b0;
-      host_rst_n    = 1'b0;
-      trst_n        = 1'b0;
-      tap_tms       = 1'b1;
-      tap_tdi       = 1'b0;
-      host_rx_valid = 1'b0;
-      host_rx_data  = '0;
-      pe_compare    = '0;
-      tg_edge_in    = '0;
       reset_ns = (pat_period_ns > HOST_PERIOD_NS) ? 4.0 * pat_period_ns : 4.0 * HOST_PERIOD_NS;
       foreach (memory_shadow[i]) memory_shadow[i] = '0;
       foreach (dictionary[g, i]) dictionary[g][i] = '0;
       #100.25;
-      trst_n     = 1'b1;
-      pat_rst_n  = 1'b1;
-      host_rst_n = 1'b1;
+      trst_n_drive     = 1'b1;
+      pat_rst_n_drive  = 1'b1;
+      host_rst_n_drive = 1'b1;
+      wait_resets_applied();
       wait_link_ready();
       read_register(REG_ID, value);
       check_equal("ID", value, ID_VALUE);
@@ -893,7 +978,7 @@ module pseq_tb;
           break;
         end
         foreach (records[i]) begin
-          logic [95:0] expected = log_expected.size() > 0 ? log_expected.pop_front() : 'x;
+          logic [95:0] expected = next_expected(log_expected);
           if (records[i] !== expected)
             fail($sformatf("%s: fail record %h, expected %h", what, records[i], expected));
         end
@@ -914,6 +999,13 @@ module pseq_tb;
       round_trip = value;
     endtask
 
+    // The pop stays out of a conditional operator. Verilator evaluates both
+    // arms first, so the last record came back as the empty value.
+    function automatic logic [95:0] next_expected(ref logic [95:0] queue[$]);
+      if (queue.size() == 0) return 'x;
+      return queue.pop_front();
+    endfunction
+
     // ==========================================================================
     // Fail log drain during playback
     // ==========================================================================
@@ -932,7 +1024,7 @@ module pseq_tb;
         read_log(chunk, records);
         drain_reads++;
         foreach (records[i]) begin
-          logic [95:0] expected = drain_expected.size() > 0 ? drain_expected.pop_front() : 'x;
+          logic [95:0] expected = next_expected(drain_expected);
           if (records[i] !== expected)
             fail($sformatf("drained fail record %h, expected %h", records[i], expected));
         end
@@ -1024,6 +1116,8 @@ module pseq_tb;
     // Resets
     // ==========================================================================
 
+    int words_at_reset;
+
     task automatic mark_abortable();
       foreach (pending_tag[i]) abort_allowed[pending_tag[i]] = 1'b1;
       if (collecting != null) abort_allowed[collecting.tag] = 1'b1;
@@ -1033,45 +1127,80 @@ module pseq_tb;
       end
     endtask
 
-    task automatic pulse_pat_reset();
+    // Returns once the reset driver has applied the *_rst_n_drive values
+    task automatic wait_resets_applied();
+      @(negedge pat_clk);
+      #(RESET_NS + 0.05);
+    endtask
+
+    // Releases both resets. With a check named, a READ_REG of ID follows.
+    // When the link is free, that request is presented while the reset still
+    // stands, so that it is on the port from the first host edge after the
+    // release.
+    task automatic release_resets(input string check);
+      if (check != "" && !host_link_lock) begin
+        fork
+          first_request_check(check);
+          begin
+            @(posedge host_clk);
+            #(DRIVE_NS + 0.05);
+            pat_rst_n_drive  = 1'b1;
+            host_rst_n_drive = 1'b1;
+            wait_resets_applied();
+          end
+        join
+        return;
+      end
+      pat_rst_n_drive  = 1'b1;
+      host_rst_n_drive = 1'b1;
+      wait_resets_applied();
+      if (check != "") first_request_check(check);
+    endtask
+
+    // Requests are marked as abortable only once the reset stands, since a
+    // header can still be taken before that.
+    task automatic pulse_pat_reset(input string check = "");
+      pat_rst_n_drive = 1'b0;
+      wait_resets_applied();
       mark_abortable();
-      pat_rst_n = 1'b0;
+      words_at_reset = 0;
+      if (collecting != null) words_at_reset = collecting.data.size();
       #(reset_ns);
       if (pe_vector !== '0) fail("pe_vector not cleared by pat_rst_n");
-      pat_rst_n = 1'b1;
+      release_resets(check);
       forget_pattern_state();
     endtask
 
     // The bench host is reset with the link, so its own packet and every
     // outstanding request are dropped.
-    task automatic pulse_host_reset();
-      send_abort = 1'b1;
-      host_rst_n = 1'b0;
+    task automatic pulse_host_reset(input string check = "");
+      send_abort       = 1'b1;
+      host_rst_n_drive = 1'b0;
+      rx_valid_drive   = 1'b0;
+      wait_resets_applied();
       drop_pending();
-      host_rx_valid = 1'b0;
       #(reset_ns);
       while (host_link_lock) @(posedge host_clk);
       drop_pending();
-      host_rst_n = 1'b1;
       send_abort = 1'b0;
+      release_resets(check);
     endtask
 
-    task automatic pulse_both_resets();
-      send_abort = 1'b1;
-      host_rst_n = 1'b0;
-      pat_rst_n  = 1'b0;
+    task automatic pulse_both_resets(input string check = "");
+      send_abort       = 1'b1;
+      host_rst_n_drive = 1'b0;
+      pat_rst_n_drive  = 1'b0;
+      rx_valid_drive   = 1'b0;
+      wait_resets_applied();
       drop_pending();
-      host_rx_valid = 1'b0;
       #(reset_ns);
       while (host_link_lock) @(posedge host_clk);
       drop_pending();
-      pat_rst_n  = 1'b1;
-      host_rst_n = 1'b1;
       send_abort = 1'b0;
+      release_resets(check);
       forget_pattern_state();
     endtask
 
-    // A request presented in the first host cycle after a release
     task automatic first_request_check(input string what);
       logic [7:0]   tag;
       host_response response;
@@ -1112,11 +1241,12 @@ module pseq_tb;
       longint       cycles;
       int           figure;
 
-      // entry pairs 2k+1 and 2k+2, the second with every level inverted
+      // entry pairs 2k+1 and 2k+2, the second with every level inverted,
+      // every pin driven and compared
       for (int group = 0; group < 8; group++) begin
         entries.delete();
         for (int k = 0; k < 4; k++) begin
-          logic [31:0] state = random_group_state(85) | 32'h1111_1111;
+          logic [31:0] state = random_group_state(85) | 32'h5555_5555;
           entries.push_back(state);
           entries.push_back(invert_levels(state));
         end
@@ -1137,24 +1267,22 @@ module pseq_tb;
       pattern.add_end();
       place_pattern(pattern, 0);
 
-      // mismatches on four pins of every thirteenth vector
-      inject_table.delete();
-      for (int number = 0; number < 4060; number++)
-        if (number % 13 == 5) begin
-          logic [63:0] pins = '0;
-          for (int p = 0; p < 64; p++) pins[p] = ((p * 7 + number) % 16 == 0);
-          inject_table[number] = pins;
-        end
-      inject_on = 1'b1;
+      // every fourth vector fails on all 64 pins
+      inject_table = workload_mismatch_plan(4060);
+      inject_on    = 1'b1;
+      inject_all   = 1'b0;
 
       model_run(0, 20000);
       if (model.stalls != 0) fail($sformatf("model stalls %0d times in the workload", model.stalls));
       expected_records(records);
+      if (records.size() != 1015) fail($sformatf("workload: %0d fail records expected", records.size()));
+      foreach (records[i])
+        if (records[i][95:32] !== '1) fail($sformatf("workload: record %h does not fail every pin", records[i]));
       count_fails(records, 1'b0);
       drain_expected = records;
       drain_stop     = 1'b0;
       fork
-        drain_log(32);
+        drain_log(64);
       join_none
 
       stream_begin(last_stream);
@@ -1166,7 +1294,9 @@ module pseq_tb;
       while (!drain_done) @(posedge host_clk);
       if (drain_expected.size() != 0)
         fail($sformatf("workload: %0d fail records never read", drain_expected.size()));
-      if (drain_reads < 4) fail("workload: the log was not drained during playback");
+      if (drain_reads < 8) fail("workload: the log was not drained during playback");
+      for (int p = 0; p < 64; p++)
+        if (fail_count_expected[p] != 1015) fail($sformatf("workload: pin %0d counted %0d fails", p, fail_count_expected[p]));
       check_pattern_registers("workload");
       check_fail_counters("workload");
       check_fail_log("workload");
@@ -1204,12 +1334,16 @@ module pseq_tb;
       logic [63:0] status;
       logic [63:0] words[$];
       longint      request_cycle;
+      host_response response;
       int          polls = 0;
       bit          done = 1'b0;
 
       tap_load_ir(IR_MBIST, captured);
       request_cycle = tap_idle_cycle;
       if (captured !== IR_CAPTURE) fail($sformatf("%s: IR capture %b", what, captured));
+      tap_scan_dr(17, '0, result);
+      if (result[16:0] !== '0)
+        fail($sformatf("%s: MBIST register %b right after the request", what, result[16:0]));
 
       // host view of a running test
       wait_host(20);
@@ -1219,6 +1353,10 @@ module pseq_tb;
       load_vector_words(3000, words, ST_REJECTED);
       load_dict_words(2, 7, words, ST_REJECTED);
       write_register(REG_START, 64'h0, ST_REJECTED);
+      host_call(OP_READ_LOG, 8, 32'h0, no_data, response);
+      if (response == null || response.dropped || response.status !== ST_REJECTED
+          || response.count != 0 || response.data.size() != 0)
+        fail($sformatf("%s: READ_LOG during BIST not rejected without records", what));
 
       // polls in mid-run must not restart it
       while (!done && polls < 400) begin
@@ -1253,6 +1391,7 @@ module pseq_tb;
       pseq_pattern pattern = new();
       longint      cycles;
       logic [3:0]  captured;
+      logic [63:0] result;
 
       tap_moves("0");
       run_mbist_to_done("bist", cycles);
@@ -1272,6 +1411,18 @@ module pseq_tb;
       pattern.add_end();
       place_pattern(pattern, 900);
       play_pattern(900, "after BIST");
+
+      // a request refused during playback hides the previous pass
+      arm_banks(banks_of(900, pattern.num_words()));
+      start_pattern(900, 20000);
+      tap_load_ir(IR_BYPASS, captured);
+      tap_load_ir(IR_MBIST, captured);
+      tap_scan_dr(17, '0, result);
+      if (result[16:0] !== '0) fail($sformatf("refused MBIST request reads %b", result[16:0]));
+      finish_pattern("refused MBIST request");
+      tap_scan_dr(17, '0, result);
+      if (result[16:0] !== '0) fail($sformatf("refused MBIST request reads %b after playback", result[16:0]));
+      bist_status_quiet("refused MBIST request", 4);
 
       // pat_rst_n alone with the MBIST instruction still current
       pulse_pat_reset();
@@ -1520,9 +1671,25 @@ module pseq_tb;
           fail($sformatf("model finds no stalling burst at offset %0d", offset));
           continue;
         end
+        if (excess <= burst_slack())
+          fail($sformatf("model stalls on 8n + %0d bytes at offset %0d", excess, offset));
         place_pattern(pattern, address);
         play_pattern(address, $sformatf("burst at 8n + %0d, offset %0d", excess, offset));
         $display("offset %0d: first stalling burst 8n + %0d, %0d stalls", offset, excess, model.stalls);
+        address += pattern.num_words();
+      end
+
+      // the bound at its tightest start: 8n + 41 plays clean, 8n + 42 stalls once
+      for (excess = 41; excess <= 42; excess++) begin
+        int stalls;
+        pattern = new();
+        stalls  = slack_burst(pattern, excess);
+        if (stalls != excess - 41)
+          fail($sformatf("model gives %0d stalls for the slack burst at 8n + %0d", stalls, excess));
+        place_pattern(pattern, address);
+        play_pattern(address, $sformatf("slack burst at 8n + %0d", excess));
+        if (model.stalls != stalls)
+          fail($sformatf("slack burst at 8n + %0d: %0d stalls placed, %0d at word 0", excess, model.stalls, stalls));
         address += pattern.num_words();
       end
     endtask
@@ -1653,6 +1820,9 @@ module pseq_tb;
       int           held;
       int           read_total;
       logic [7:0]   read_refused[8]  = '{8'h07, 8'h0D, 8'h20, 8'h01, 8'h02, 8'h03, 8'h04, 8'h06};
+      logic [31:0]  overflow;
+      longint       cycles;
+      logic [3:0]   captured;
       logic [7:0]   write_refused[9] = '{8'h00, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h10, 8'h1F};
 
       load_random_dictionaries(70);
@@ -1768,6 +1938,26 @@ module pseq_tb;
       place_pattern(pattern, 2048);
       play_pattern(2048, "rejected dictionary write");
 
+      // ARM of a bank that is still armed changes nothing, so the player's
+      // disarm at row 1023 stands
+      pattern = new();
+      pattern.add_toggle_all();
+      repeat (700) add_vector_of_length(pattern, 8, 100);
+      pattern.add_repeat(4000);
+      pattern.add_end();
+      place_pattern(pattern, 400);
+      start_pattern(400, 20000);
+      for (int i = 0; i < 3; i++) write_register(REG_ARM, 64'h3);
+      read_status(value);
+      check_equal("STATUS after ARM of armed banks", value, 64'h31);
+      wait_pat(1200);
+      read_status(value);
+      check_equal("STATUS after the player left bank 0", value, 64'h21);
+      write_register(REG_ARM, 64'h1);
+      read_status(value);
+      check_equal("STATUS after ARM of the released bank", value, 64'h31);
+      finish_pattern("ARM of armed banks");
+
       // bad opcodes and addresses; the count field of an unknown opcode carries no data
       send_request(8'h7F, 3, 32'h0, no_data, 1'b0, tag);
       wait_response(tag, response);
@@ -1837,6 +2027,16 @@ module pseq_tb;
       check_equal("FAIL_COUNT after CLEAR bit 0", value, 64'h0);
       read_register(REG_LOG_STATUS, value);
       if (value[9:0] != 10'd512) fail("CLEAR bit 0 touched the log");
+      overflow = value[63:32];
+
+      // BIST turns READ_LOG away, then leaves the log empty with its overflow count
+      tap_moves("0");
+      run_mbist_to_done("BIST with a full log", cycles);
+      tap_load_ir(IR_IDCODE, captured);
+      read_register(REG_LOG_STATUS, value);
+      check_equal("LOG_STATUS after BIST", value, {overflow, 32'h0});
+      read_log(4, records);
+      if (records.size() != 0) fail("fail log not empty after BIST");
       write_register(REG_CLEAR, 64'h2);
       read_register(REG_LOG_STATUS, value);
       check_equal("LOG_STATUS after CLEAR bit 1", value, 64'h0);
@@ -2026,6 +2226,7 @@ module pseq_tb;
       logic [7:0]   tag;
       host_response response;
       int           taken_before;
+      logic [95:0]  records_sent[$];
 
       load_random_dictionaries();
 
@@ -2047,13 +2248,10 @@ module pseq_tb;
         join_none
         wait_words($urandom_range(650, 3));
         if (pattern_side) begin
-          pulse_pat_reset();
-          while (host_link_lock) @(posedge host_clk);
-          first_request_check({name, " in mid-load"});
+          pulse_pat_reset({name, " in mid-load"});
           check_cleared_pattern_state({name, " in mid-load"});
         end else begin
-          pulse_host_reset();
-          first_request_check({name, " in mid-load"});
+          pulse_host_reset({name, " in mid-load"});
         end
         wait_host(100);
         for (int i = 0; i < 1024; i++) memory_shadow[2048 + i] = 'x;
@@ -2076,10 +2274,10 @@ module pseq_tb;
           @(posedge host_clk);
         end
         #($urandom_range(15) + 0.25);
-        taken_before = collecting == null ? 0 : collecting.data.size();
         if (pattern_side) begin
-          pulse_pat_reset();
-          first_request_check({name, " in mid-response"});
+          records_sent = log_expected;
+          pulse_pat_reset({name, " in mid-response"});
+          taken_before = words_at_reset;
           wait_response(tag, response);
           if (response == null || response.dropped) begin
             fail("response cut by pat_rst_n lost");
@@ -2093,15 +2291,14 @@ module pseq_tb;
               end
             end
             for (int i = 0; i + 1 < taken_before && i + 1 < response.data.size(); i += 2) begin
-              logic [95:0] expected = log_expected.size() > 0 ? log_expected.pop_front() : 'x;
+              logic [95:0] expected = next_expected(records_sent);
               if ({response.data[i+1], response.data[i][31:0]} !== expected)
                 fail("record sent before pat_rst_n is wrong");
             end
           end
           check_cleared_pattern_state({name, " in mid-response"});
         end else begin
-          pulse_host_reset();
-          first_request_check({name, " in mid-response"});
+          pulse_host_reset({name, " in mid-response"});
           wait_response(tag, response);
           write_register(REG_CLEAR, 64'h2);
         end
@@ -2119,14 +2316,12 @@ module pseq_tb;
         #($urandom_range(9) + 0.25);
         if (pattern_side) begin
           check_on = 1'b0;
-          pulse_pat_reset();
-          first_request_check({name, " in mid-playback"});
+          pulse_pat_reset({name, " in mid-playback"});
           check_cleared_pattern_state({name, " in mid-playback"});
           arm_banks(banks_of(256 * trial, pattern.num_words()));
           play_pattern(256 * trial, {name, ": memory kept"});
         end else begin
-          pulse_host_reset();
-          first_request_check({name, " in mid-playback"});
+          pulse_host_reset({name, " in mid-playback"});
           finish_pattern({name, " in mid-playback"});
         end
       end
@@ -2143,16 +2338,14 @@ module pseq_tb;
         wait_host($urandom_range(400, 10));
         #($urandom_range(15) + 0.25);
         if (pattern_side) begin
-          pulse_pat_reset();
-          if (!host_link_lock) first_request_check({name, " in traffic"});
+          pulse_pat_reset({name, " in traffic"});
           wait_host($urandom_range(100));
           traffic_stop = 1'b1;
           while (!traffic_done) @(posedge host_clk);
           check_cleared_pattern_state({name, " in traffic"});
         end else begin
           traffic_stop = 1'b1;
-          pulse_host_reset();
-          first_request_check({name, " in traffic"});
+          pulse_host_reset({name, " in traffic"});
           while (!traffic_done) @(posedge host_clk);
         end
       end
@@ -2162,16 +2355,22 @@ module pseq_tb;
     endtask
 
     // ==========================================================================
-    // Run: reset sweep over a link crossing
+    // Run: resets
     // ==========================================================================
 
-    task automatic run_reset_sweep();
+    task automatic run_resets();
       logic [7:0]   tag;
       host_response response;
       logic [63:0]  words[$];
-      string        kinds[3] = '{"both resets", "pat_rst_n", "host_rst_n"};
+      string        name;
+      string        check;
 
       for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          0:       name = "both resets";
+          1:       name = "pat_rst_n";
+          default: name = "host_rst_n";
+        endcase
         for (int offset = 0; offset <= 30; offset++) begin
           for (int carrier = 0; carrier < 2; carrier++) begin
             if (carrier == 0) begin
@@ -2181,22 +2380,22 @@ module pseq_tb;
               send_request(OP_LOAD_VECTOR, 2, 32'd3500, words, 1'b0, tag);
             end
             #(offset * pat_period_ns + 0.25);
+            check = $sformatf("%s %0d cycles after a word", name, offset);
             case (kind)
-              0: pulse_both_resets();
-              1: pulse_pat_reset();
-              2: pulse_host_reset();
+              0: pulse_both_resets(check);
+              1: pulse_pat_reset(check);
+              2: pulse_host_reset(check);
             endcase
-            first_request_check($sformatf("%s %0d cycles after a word", kinds[kind], offset));
             wait_response(tag, response);
             if (response != null && !response.dropped && response.status == ST_OK) begin
               if (carrier == 0 && !response.padded && (response.data.size() != 1 || response.data[0] !== ID_VALUE))
-                fail($sformatf("%s %0d: crossing request answered wrongly", kinds[kind], offset));
+                fail($sformatf("%s %0d: crossing request answered wrongly", name, offset));
             end else if (response != null && !response.dropped && response.status != ST_ABORTED) begin
-              fail($sformatf("%s %0d: crossing request got status %0d", kinds[kind], offset, response.status));
+              fail($sformatf("%s %0d: crossing request got status %0d", name, offset, response.status));
             end
           end
         end
-        if (kind < 2) check_cleared_pattern_state(kinds[kind]);
+        if (kind < 2) check_cleared_pattern_state(name);
       end
       load_random_dictionaries();
       reload_and_play(0, "after the sweep");
@@ -2226,7 +2425,7 @@ module pseq_tb;
       "stream":      run.run_stream();
       "host_reset":  run.run_resets_alone(1'b0);
       "pat_reset":   run.run_resets_alone(1'b1);
-      "reset_sweep": run.run_reset_sweep();
+      "resets":      run.run_resets();
       "compare":     run.run_compare();
       "tap":         run.run_tap();
       default:       fail($sformatf("no test named %s", test_name));
