@@ -6,9 +6,9 @@ include = "signoff/pseq.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/synth/pseq.v"
-def   = "build/flow/results/ihp-sg13g2/pseq/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/pseq/base/6_final.gds"
+synth = "build/flow/rtl/synth/pseq.v"
+def   = "build/flow/rtl/final.def"
+gds   = "build/flow/rtl/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -42,3 +42,175 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Ports the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# Scan ports: one tenth of the 40 ns shift period each way
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+# Clocks and resets come from the same pad buffers as the data ports
+[[timing.port]]
+name   = "pat_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "host_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "tck"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "trst_n"
+driver = "sg13g2_buf_2"
+
+# Functional ports during shift keep their functional budgets
+[[timing.port]]
+name      = "pe_vector*"
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name     = "pe_compare*"
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+driver   = "sg13g2_buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name     = "tg_edge_in*"
+modes    = ["shift"]
+input_ns = [0.0, 5.5]
+driver   = "sg13g2_buf_2"
+load_ff  = 10
+
+[[timing.port]]
+name      = "tg_edge_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name       = "host_rx_*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+[[timing.port]]
+name       = "host_tx_*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+# ----------------------------------------------------------------------------
+# Scan and lockup latches
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain segment where the chain changes clock domain"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Five TopMetal2 taps a rail on the north and south straps, placed by the
+# power grid script
+[power]
+sources.VDD = [["TopMetal2",  293.088,   26.34], ["TopMetal2", 1425.120,   26.34], ["TopMetal2", 2557.152,   26.34],
+               ["TopMetal2",  859.104, 1770.32], ["TopMetal2", 1991.136, 1770.32]]
+sources.VSS = [["TopMetal2",  859.104,   11.34], ["TopMetal2", 1991.136,   11.34],
+               ["TopMetal2",  293.088, 1755.32], ["TopMetal2", 1425.120, 1755.32], ["TopMetal2", 2557.152, 1755.32]]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Two chains end on host_clk flops, whose scan outputs the ports time against
+# pat_clk. The outputs are read only in shift, where both trees run from the
+# tester's one clock.
+[[crossing]]
+scheme = "other"
+from   = ["u_host_link.queue_entry", "u_host_link.rx_storage"]
+to     = ["scan_out"]
+reason = "scan outputs are read only in shift mode, where pat_clk and host_clk come from one tester clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.rx_write_gray", "u_host_link.rx_read_gray", "u_host_link.tx_write_gray", "u_host_link.tx_read_gray"]
+stages = 4
+reason = "Gray pointers of the link FIFOs, four stages so that a pointer cleared by a reset never arrives ahead of the flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.flush_request", "u_host_link.flush_ack"]
+reason = "flush request and acknowledge of the link, two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_req", "u_mbist.bist_done"]
+reason = "BIST request level into pat_clk and done back into tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_link.rx_storage", "u_host_link.tx_storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.bist_pass", "u_mbist.bist_fail"]
+reason = "BIST result bits, sampled in tck once the synchronized done is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pat_rst_n", "host_rst_n"]
+modes  = ["func", "bist"]
+reason = "port resets, released through pseq_reset_sync in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["pat_rst_n", "host_rst_n"]
+modes  = ["capture"]
+reason = "SCAN_MODE passes the port resets straight to every flop, and the tester holds them inactive through capture"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the TAP flops are reset directly by trst_n, and TMS is held high while it rises, so the controller stays in Test-Logic-Reset across the release"
