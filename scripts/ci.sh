@@ -25,14 +25,14 @@ step() {
 
 # Sign-off verdicts other than FAIL and ERROR exit 0
 signoff_step() {
-  signoff run signoff/pseq.toml "$@"
+  signoff run signoff/pseq.toml -j 8 "$@"
 }
 
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
 
-step lock-design-bench-mutants signoff_step --only lock,design,bench,mutants
+step function signoff_step --only lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Layout through global placement
