@@ -349,6 +349,12 @@ length of each request from its opcode and count, and of each response from
 its count field. This is what lets one domain be reset alone without the other
 losing its place in the stream.
 
+Responses wait in the 8-word response FIFO and in one response register of the
+engine. Only a word that completes a request (a header without data words, or
+the last data word of a packet) waits for that register to be free. Every
+other word is taken at the link rate, so a load that directly follows a
+READ_LOG is taken whole while the host holds back the READ_LOG's response.
+
 7 Clocks, Resets and Modes
 ==========================
 
@@ -417,6 +423,14 @@ link reset until the link flush is complete. The Gray pointers of the link
 FIFOs cross through four-stage synchronizers and the flush request and
 acknowledge through two-stage ones, so a pointer cleared by a reset never
 arrives ahead of the flush that blocks its FIFO.
+
+The flush is a four-phase handshake. After the release the host side spends
+two ``host_clk`` cycles in its reset synchronizer and two more before it sees
+the acknowledge, and then drops its request. The pattern side sees the request
+fall two ``pat_clk`` cycles later and drops the acknowledge on the next edge,
+which the host side sees after two more ``host_clk`` cycles. ``host_rx_ready``
+rises on the following edge. The link therefore opens 9 to 12 ``host_clk``
+cycles after a reset is released, depending on the phase of the two clocks.
 
 7.3 Clock-Domain Crossings
 --------------------------

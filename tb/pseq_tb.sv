@@ -187,11 +187,13 @@ module pseq_tb;
       sampled_host_rst_n = host_rst_n;
       sampled_pat_rst_n  = pat_rst_n;
       #(SAMPLE_NS);
+      host_cycle++;
       host_clk     = 1'b1;
     end
   end
 
-  logic sampled_tdo;
+  longint host_cycle = 0;
+  logic   sampled_tdo;
 
   initial begin
     #7.7;
@@ -266,6 +268,36 @@ module pseq_tb;
 
   always @(negedge pat_clk)
     if (!pat_rst_n && pe_vector !== '0) fail("pe_vector nonzero while pat_rst_n is low");
+
+  // Link closed until the flush handshake is complete
+  localparam int LINK_OPEN_MIN = 9;
+  localparam int LINK_OPEN_MAX = 12;
+
+  int    link_closed     = -1;
+  bit    link_closed_pat = 1'b0;
+  string link_reset;
+
+  always @(posedge host_clk) begin
+    if (!sampled_host_rst_n || !sampled_pat_rst_n) begin
+      link_closed     = 0;
+      link_closed_pat = link_closed_pat | !sampled_pat_rst_n;
+    end else if (link_closed >= 0) begin
+      link_closed++;
+      link_reset = "host_rst_n";
+      if (link_closed_pat) link_reset = "pat_rst_n";
+      if (sampled_rx_ready === 1'b1 || sampled_tx_valid === 1'b1) begin
+        if (link_closed < LINK_OPEN_MIN)
+          fail($sformatf("host link open %0d host cycles after %s, before the flush can be complete",
+                         link_closed, link_reset));
+        link_closed     = -1;
+        link_closed_pat = 1'b0;
+      end else if (link_closed == LINK_OPEN_MAX) begin
+        fail($sformatf("host link still closed %0d host cycles after %s", link_closed, link_reset));
+        link_closed     = -1;
+        link_closed_pat = 1'b0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Bench
@@ -528,8 +560,13 @@ module pseq_tb;
 
     task automatic read_log(input int requested, output logic [95:0] records[$]);
       host_response response;
-      records.delete();
       host_call(OP_READ_LOG, requested, 32'h0, no_data, response);
+      unpack_log(response, requested, records);
+    endtask
+
+    function automatic void unpack_log(input host_response response, input int requested,
+                                       output logic [95:0] records[$]);
+      records.delete();
       if (response == null || response.dropped || response.status !== ST_OK) begin
         fail("READ_LOG: unexpected response");
         return;
@@ -541,7 +578,7 @@ module pseq_tb;
           fail($sformatf("READ_LOG record word %h has nonzero upper half", response.data[i]));
         records.push_back({response.data[i+1], response.data[i][31:0]});
       end
-    endtask
+    endfunction
 
     task automatic read_status(output logic [63:0] status);
       read_register(REG_STATUS, status);
@@ -574,6 +611,23 @@ module pseq_tb;
       data_out = '0;
       for (int i = 0; i < length; i++) begin
         tap_step(i == length - 1, data_in[i], tdo);
+        data_out[i] = tdo;
+      end
+    endtask
+
+    // As tap_shift, with a stay in Pause after bit split - 1, resumed
+    // through Exit2
+    task automatic tap_shift_paused(input int length, input int split, input int pause_cycles,
+                                    input logic [63:0] data_in, output logic [63:0] data_out);
+      bit tdo;
+      data_out = '0;
+      for (int i = 0; i < length; i++) begin
+        if (i == split) begin
+          repeat (pause_cycles) tap_step(1'b0, 1'b0, tdo);
+          tap_step(1'b1, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+        end
+        tap_step(i == length - 1 || i == split - 1, data_in[i], tdo);
         data_out[i] = tdo;
       end
     endtask
@@ -1005,6 +1059,60 @@ module pseq_tb;
       if (queue.size() == 0) return 'x;
       return queue.pop_front();
     endfunction
+
+    // ==========================================================================
+    // Responses held back
+    // ==========================================================================
+
+    bit          held_load_done;
+    logic [7:0]  held_load_tag;
+    longint      held_load_cycles;
+
+    task automatic send_held_load(input int address, input logic [63:0] words[$]);
+      longint first = host_cycle;
+      send_request(OP_LOAD_VECTOR, words.size(), 32'(address), words, 1'b0, held_load_tag);
+      held_load_cycles = host_cycle - first;
+      held_load_done   = 1'b1;
+    endtask
+
+    // A READ_LOG whose response the host does not take, and a load behind it.
+    // Only a word that completes a request waits for room for its response,
+    // so the load must still go through whole at the link rate.
+    task automatic held_back_read(input int requested, input int address, output logic [95:0] records[$]);
+      logic [7:0]   log_tag;
+      logic [63:0]  words[$];
+      host_response response;
+      int           limit;
+
+      tx_stall_pct = 100;
+      wait_host(4);
+      send_request(OP_READ_LOG, requested, 32'h0, no_data, 1'b0, log_tag);
+      wait_host(40);
+      for (int i = 0; i < 48; i++) words.push_back({$urandom, $urandom});
+      limit          = (words.size() + 1) * 9 / 8 + 24;
+      held_load_done = 1'b0;
+      fork
+        send_held_load(address, words);
+      join_none
+      for (int cycles = 0; cycles < limit && !held_load_done; cycles++) @(posedge host_clk);
+      if (!held_load_done)
+        fail($sformatf("load behind a held-back READ_LOG not taken in %0d host cycles", limit));
+      if (sampled_tx_ready !== 1'b0) fail("bench: host_tx_ready was not held low");
+      tx_stall_pct = 0;
+      while (!held_load_done) @(posedge host_clk);
+      $display("load of %0d words behind a held-back READ_LOG taken in %0d host cycles",
+               words.size(), held_load_cycles);
+
+      wait_response(log_tag, response);
+      unpack_log(response, requested, records);
+      wait_response(held_load_tag, response);
+      if (response == null || response.dropped || response.status !== ST_OK || response.count != 0)
+        fail("load behind a held-back READ_LOG answered wrongly");
+      foreach (words[i]) begin
+        memory_shadow[address + i] = words[i];
+        model.write_vector_word(address + i, words[i]);
+      end
+    endtask
 
     // ==========================================================================
     // Fail log drain during playback
@@ -1824,6 +1932,7 @@ module pseq_tb;
       longint       cycles;
       logic [3:0]   captured;
       logic [7:0]   write_refused[9] = '{8'h00, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h10, 8'h1F};
+      int           read_sizes[3]    = '{16, 300, 600};
 
       load_random_dictionaries(70);
 
@@ -1999,7 +2108,12 @@ module pseq_tb;
       read_total = 0;
       previous = -1;
       for (int i = 0; i < 3; i++) begin
-        read_log(16, records);
+        int requested = read_sizes[i];
+        if (i == 1) held_back_read(requested, 1100, records);
+        else read_log(requested, records);
+        // every vector fails, so the log is full again before each read
+        if (records.size() != (requested < 512 ? requested : 512))
+          fail($sformatf("READ_LOG of %0d from a full log returned %0d records", requested, records.size()));
         foreach (records[k]) begin
           if (longint'(records[k][31:0]) <= previous)
             fail($sformatf("fail record numbers out of order: %0d after %0d", records[k][31:0], previous));
@@ -2008,7 +2122,7 @@ module pseq_tb;
             fail($sformatf("fail record %h has the wrong pins", records[k]));
         end
         read_total += records.size();
-        wait_pat(500);
+        wait_pat(800);
       end
       finish_pattern("saturation");
       inject_on  = 1'b0;
@@ -2082,6 +2196,31 @@ module pseq_tb;
       if (data_out[3:0] !== IR_CAPTURE) fail($sformatf("IR capture %b after TRST", data_out[3:0]));
       tap_scan_dr(32, 64'hFFFF_FFFF, data_out);
       check_equal("IDCODE", data_out[31:0], IDCODE_VALUE);
+
+      // scans split by a pause, resumed from Exit2 or left through it
+      tap_moves("100");
+      tap_shift_paused(32, 13, 3, '0, data_out);
+      tap_update_to_idle();
+      check_equal("IDCODE across Pause-DR", data_out[31:0], IDCODE_VALUE);
+      tap_moves("1100");
+      tap_shift_paused(4, 2, 2, {60'h0, IR_BYPASS}, data_out);
+      tap_update_to_idle();
+      if (data_out[3:0] !== IR_CAPTURE) fail($sformatf("IR capture %b across Pause-IR", data_out[3:0]));
+      value = {$urandom, $urandom};
+      tap_moves("100");
+      tap_shift_paused(40, 1, 1, value, data_out);
+      tap_moves("0110");
+      if (data_out[0] !== 1'b0 || data_out[39:1] !== value[38:0])
+        fail("BYPASS loaded across Pause-IR: data register is not one bit long");
+      tap_moves("1100");
+      tap_shift(4, {60'h0, IR_IDCODE}, data_out);
+      tap_moves("0110");
+      tap_scan_dr(32, '0, data_out);
+      check_equal("IDCODE loaded through Exit2-IR", data_out[31:0], IDCODE_VALUE);
+      tap_moves("100");
+      tap_shift_paused(32, 31, 1, '0, data_out);
+      tap_update_to_idle();
+      check_equal("IDCODE with a pause before its last bit", data_out[31:0], IDCODE_VALUE);
 
       check_bypass(IR_BYPASS, "BYPASS");
       check_bypass(4'b0011, "unused instruction");
@@ -2326,6 +2465,38 @@ module pseq_tb;
         end
       end
 
+      // pat_rst_n in each of the first cycles after START, while the first
+      // reads are in flight, then a different pattern of the same bank
+      if (pattern_side) begin
+        pseq_pattern second = new();
+        pattern = new();
+        pattern.add_toggle_all();
+        repeat (200) add_vector_of_length(pattern, $urandom_range(11, 3));
+        pattern.add_end();
+        place_pattern(pattern, 1500, 1'b0);
+        second.add_toggle_all();
+        repeat (40) add_vector_of_length(second, $urandom_range(11, 3));
+        second.add_end();
+        place_pattern(second, 1900, 1'b0);
+        for (int offset = 0; offset < 28; offset++) begin
+          string check = $sformatf("%s %0d pattern cycles after START", name, offset);
+          logic [63:0] value;
+          arm_banks(4'b0010);
+          words = '{64'd1500};
+          send_request(OP_WRITE_REG, 1, {24'h0, REG_START}, words, 1'b0, tag);
+          wait_pat(offset);
+          #($urandom_range(9) + 0.25);
+          pulse_pat_reset(check);
+          wait_response(tag, response);
+          if (response == null || response.dropped || (response.status !== ST_OK && response.status !== ST_ABORTED))
+            fail({check, ": START answered wrongly"});
+          read_status(value);
+          check_equal({check, ": STATUS"}, value, 64'h0);
+          arm_banks(4'b0010);
+          play_pattern(1900, {check, ": next pattern"});
+        end
+      end
+
       // random traffic, random cycle
       for (int trial = 0; trial < 6; trial++) begin
         $display("%s in random traffic, trial %0d", name, trial);
@@ -2397,6 +2568,18 @@ module pseq_tb;
         end
         if (kind < 2) check_cleared_pattern_state(name);
       end
+
+      // a second host_rst_n while the link is still closed by the first, or just after it opens
+      for (int gap = 0; gap <= 16; gap++) begin
+        check = $sformatf("host_rst_n again %0d host cycles after the first", gap);
+        send_request(OP_READ_REG, 0, {24'h0, REG_ID}, no_data, 1'b0, tag);
+        pulse_host_reset();
+        wait_host(gap);
+        #($urandom_range(15) + 0.25);
+        pulse_host_reset(check);
+        wait_response(tag, response);
+      end
+
       load_random_dictionaries();
       reload_and_play(0, "after the sweep");
     endtask
