@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/dft.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -1,0 +1,131 @@
+# ============================================================================
+# handoff.mk    Views and files for chip integration
+# ============================================================================
+
+HANDOFF_DIR  := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+
+FINAL_ODB    := $(ORFS_RESULTS)/6_final.odb
+FINAL_GDS    := $(FLOW_DIR)/final.gds
+FINAL_CHAINS := $(FLOW_DIR)/pseq_chains.stil
+
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift capture bist
+
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+CORNER_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                               $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+CORNER_LIBS_typ_1p20V_25C   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                               $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                               $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Maximum capacitance at the slow corner and minimum at the fast one
+CAPACITANCE_SCALE_slow_1p08V_125C := 1.12
+CAPACITANCE_SCALE_typ_1p20V_25C   := 1
+CAPACITANCE_SCALE_fast_1p32V_m40C := 0.88
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+HANDOFF_GDS      := $(HANDOFF_DIR)/pseq.gds
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/pseq.lef
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/pseq.v $(HANDOFF_DIR)/pseq_pg.v
+HANDOFF_VIEWS    := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_%.lib)
+HANDOFF_SPEFS    := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_%.spef)
+HANDOFF_SDCS     := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/pseq_%.sdc)
+HANDOFF_CHAINS   := $(HANDOFF_DIR)/pseq_chains.stil
+
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS) $(HANDOFF_VIEWS) \
+                 $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
+
+FIGURE_PORTS := pe_vector[0] pe_compare[0] tg_edge_in[0] tg_edge_out[0] \
+                host_rx_data[0] host_tx_data[0] tap_tdi tap_tdo scan_in[0] scan_out[0]
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	python3 scripts/liberty_figures.py $(foreach port,$(FIGURE_PORTS),--port '$(port)') $(HANDOFF_VIEWS) \
+	  > $(HANDOFF_DIR)/figures.txt
+	cat $(HANDOFF_DIR)/figures.txt
+
+# ----------------------------------------------------------------------------
+# Inputs from the routed flow
+# ----------------------------------------------------------------------------
+
+# These files are never made here. The rule only stops the build with the
+# name of the file that is missing.
+$(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS) $(RC_RULES):
+	@echo "handoff: $@ is missing, it comes from the routed flow or the platform" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Layout, chains and abstract
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CHAINS): $(FINAL_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS) &: $(FINAL_ODB) flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DATABASE=$(FINAL_ODB) ABSTRACT=$(HANDOFF_ABSTRACT) \
+	  NETLIST=$(HANDOFF_DIR)/pseq.v POWER_NETLIST=$(HANDOFF_DIR)/pseq_pg.v \
+	  $(LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing views, one corner a session
+# ----------------------------------------------------------------------------
+
+# The views are written from the functional constraints without their
+# driving cells, because the model would otherwise count the clock port's
+# driver into every arc.
+VIEW_SDC_DIR := $(HANDOFF_WORK)/view_sdc
+VIEW_SDC     := $(VIEW_SDC_DIR)/pseq_func.sdc
+
+$(VIEW_SDC): constraints/pseq_func.sdc constraints/pseq_ports.sdc constraints/pseq_crossings.sdc
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(@D)/$$(basename $$file); done
+	@! grep -n set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/pseq_%.lib: $(FINAL_ODB) $(RC_RULES) $(VIEW_SDC) flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	env -u TEST_PINS_FREE \
+	  DATABASE=$(FINAL_ODB) RC_RULES=$(RC_RULES) SDC=$(VIEW_SDC) \
+	  LIBERTY="$(CORNER_LIBS_$*)" CAPACITANCE_SCALE=$(CAPACITANCE_SCALE_$*) \
+	  SPEF=$(HANDOFF_DIR)/pseq_$*.spef LIBRARY=$@ LIBRARY_NAME=pseq_$* \
+	  $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
+
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/pseq_%.spef: $(HANDOFF_DIR)/pseq_%.lib
+	@test -s $@ || { echo "handoff: $@ was not written, see $(HANDOFF_WORK)/views_$*.log" >&2; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+
+# Each mode is read as sign-off reads it, with the test pins held, and
+# written out with the port budgets resolved on this layout, so that it reads
+# without the repository.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/pseq_%.sdc: constraints/pseq_%.sdc constraints/pseq_ports.sdc \
+                 constraints/pseq_crossings.sdc $(FINAL_ODB) $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	env -u TEST_PINS_FREE \
+	  DATABASE=$(FINAL_ODB) MODE_SDC=$< FLAT_SDC=$@ \
+	  CORNER_LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(CORNER_LIBS_$(corner))})" \
+	  CORNER_SPEF="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/pseq_$(corner).spef)" \
+	  $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
