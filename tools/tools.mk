@@ -12,6 +12,10 @@ EQUIVALENCE ?= eqcheck
 LAYOUT       = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 LAYOUT_VIEW  = openroad -exit -no_init
 
+# The tree builder spends skew on data paths unless a limit bounds it. The
+# clock tree hook appends these to the flow's own options.
+CTS_TOOL_ARGS := -max_skew 0.2
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
