@@ -46,7 +46,7 @@ export MACRO_PLACE_HALO = 0 0
 
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_taps.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/post_pdn.tcl
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
 
@@ -66,24 +66,45 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 export PLACE_DENSITY = 0.60
 
+# Slew and load margins for every repair of the design, because routed
+# wires at the macro pins came out longer than the estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree too.
+# The Liberty fanout limit of 8 binds the tree too. The hook repeats both
+# as flags. Cells 400 um apart gave the register tree 17 to 21 levels and
+# 2.4 ns at the slow corner, against 37 to 42 levels and 3.7 ns at 160 um,
+# with the leaves' slew unchanged.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_tree.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
 # after it and repair runs in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
+# Hold into the SRAM inputs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break M1.b beside the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
-# Decap cells break M1.b beside the rails.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Fixes for the last violations run as a scripted step on the routed
+# database, ahead of the final reports and the GDS.
+export POST_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/eco.tcl

@@ -83,9 +83,9 @@ set bank_top [expr {$core_h - $north_strip}]
 # the middle band, back to back in the north-west. The west channel lets
 # the strip's nets down to the middle band without the host column.
 lassign [put_macro [lindex $banks 2] $west_channel [expr {$bank_top - 2 * $bank_h}] R0 down] bank_x lower_bank_y
-put_macro [lindex $banks 3] [expr {$bank_x + $bank_w}] $lower_bank_y R0
+put_macro [lindex $banks 3] [expr {$bank_x + $bank_w + $bank_gap}] $lower_bank_y R0
 lassign [put_macro [lindex $banks 0] $bank_x [expr {$lower_bank_y + $bank_h}] MX] - upper_bank_y
-put_macro [lindex $banks 1] [expr {$bank_x + $bank_w}] $upper_bank_y MX
+put_macro [lindex $banks 1] [expr {$bank_x + $bank_w + $bank_gap}] $upper_bank_y MX
 
 # ----------------------------------------------------------------------------
 # Fail-log column

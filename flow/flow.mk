@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk    Layout stages from the netlist to global route
+# flow.mk    Layout stages from the netlist to the GDS
 # ============================================================================
 
 NUM_CORES ?= 8
@@ -10,11 +10,15 @@ NUM_CORES ?= 8
 
 ORFS_HOME    := $(abspath $(FLOW_DIR)/layout)
 LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
-                  flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl flow/post_cts.tcl \
+                  flow/post_pdn.tcl flow/pdn_edges.tcl flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_replace.tcl flow/scan_stitch.tcl)
+CTS_SCRIPTS    := flow/clock_tree.tcl flow/post_cts.tcl
+FINAL_SCRIPTS  := flow/eco.tcl
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
 ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/pseq/base
 LAYOUT_INPUT := $(FLOW_DIR)/layout.sha
+CTS_INPUT    := $(FLOW_DIR)/cts.sha
+FINAL_INPUT  := $(FLOW_DIR)/final.sha
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -22,6 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         PSEQ_ROOT=$(abspath .) \
         PSEQ_NETLIST=$(abspath $(SYNTH_DIR)/pseq.v) \
         OPENROAD_EXE=$(LAYOUT_EXE) \
+        CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
         NUM_CORES=$(NUM_CORES) \
         -o $(ORFS_RESULTS)/1_2_yosys.v \
         -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -33,6 +38,16 @@ $(LAYOUT_INPUT): $(SYNTH_DIR)/pseq.v FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(SYNTH_DIR)/pseq.v $(LAYOUT_SCRIPTS) $(SDC_FILES) > $@.new
 	@if ! cmp -s $@.new $@; then rm -rf $(ORFS_HOME)/results $(ORFS_HOME)/logs $(ORFS_HOME)/reports $(ORFS_HOME)/objects; mv $@.new $@; else rm $@.new; fi
+
+# The clock tree and the finishing step follow their own scripts, so a
+# change there clears that stage and the ones after it.
+$(CTS_INPUT): $(LAYOUT_INPUT) FORCE
+	@{ sha256sum $(LAYOUT_INPUT) $(CTS_SCRIPTS); echo '$(CTS_TOOL_ARGS)'; } > $@.new
+	@if ! cmp -s $@.new $@; then rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*; mv $@.new $@; else rm $@.new; fi
+
+$(FINAL_INPUT): $(CTS_INPUT) FORCE
+	@sha256sum $(CTS_INPUT) $(FINAL_SCRIPTS) > $@.new
+	@if ! cmp -s $@.new $@; then rm -f $(ORFS_RESULTS)/6_*; mv $@.new $@; else rm $@.new; fi
 
 # The netlist enters the stock flow as its synthesis result, copied only
 # when its content changes.
@@ -46,7 +61,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pseq.v $(LAYOUT_INPUT)
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place groute layout_pictures congestion_picture
+.PHONY: synth floorplan place groute cts route final layout_pictures congestion_picture
 
 synth: $(SYNTH_DIR)/pseq.v
 
@@ -74,6 +89,22 @@ groute: place
 	DATABASE=$(ORFS_RESULTS)/3_place.odb GROUTE_DIR=$(FLOW_DIR)/groute \
 	  $(LAYOUT) flow/trial_groute.tcl \
 	  2>&1 | tee $(FLOW_DIR)/groute/groute.log
+
+# Clock trees, the early macro branch and repair on the built trees
+cts: place $(CTS_INPUT)
+	$(ORFS) cts
+
+# Global and detailed routing, antenna repair and fill
+route: cts
+	$(ORFS) route
+
+# Timing fixes on the routed database, final reports and the merged GDS,
+# with the pins copied to the metal datatype that the DRC deck reads.
+final: route $(FINAL_INPUT)
+	$(ORFS) finish
+	DATABASE=$(ORFS_RESULTS)/6_final.odb DEF=$(FLOW_DIR)/final.def $(LAYOUT) flow/write_def.tcl
+	klayout -b -r flow/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/final.gds
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/final_picture.tcl
 
 layout_pictures:
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/pictures.tcl

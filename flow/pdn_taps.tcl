@@ -12,6 +12,7 @@ set layer [$tech findLayer TopMetal2]
 set core  [$block getCoreArea]
 
 set tap_length 20.0
+set grid       [$tech getManufacturingGrid]
 
 # TopMetal2 straps of one net, lowest first, as {yMin yMax}.
 proc straps_of {net layer} {
@@ -49,7 +50,8 @@ foreach {net_name edge fractions} $taps {
     lassign [lindex $straps end] y0 y1
   }
   foreach fraction $fractions {
-    set center [expr {[$core xMin] + round($fraction * [$core dx])}]
+    # Centers snap to the manufacturing grid, or the deck flags the pin edges.
+    set center [expr {round(([$core xMin] + $fraction * [$core dx]) / $grid) * $grid}]
     set half   [expr {round($tap_length * $dbu / 2)}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [expr {$center - $half}] $y0 [expr {$center + $half}] $y1

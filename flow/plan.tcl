@@ -15,5 +15,10 @@ set east_gap        40.0
 set pin_halo  12.0
 set side_halo  4.0
 
+# Gap between the bank columns. Abutted, the banks' n-wells and buried
+# n-layers stood 1.66 and 0.32 um apart at the joint, under the kit's 1.8 and
+# 3.2 um between regions of different nets.
+set bank_gap 3.84
+
 # Cells allowed in a channel that carries routes past macros, in percent
 set channel_density 30

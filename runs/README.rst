@@ -5,11 +5,14 @@
 Runs
 ====
 
-The runs below decided the floorplan and the scan plan. Figures are at
-placement with ideal clocks at the slow corner (WNS, TNS and hold in ns) and
-from the trial global route (overflow in tracks). No run has reached detailed
-routing, so no DRC count exists yet. Area is the placed design area with
-macros.
+The runs below decided the floorplan, the scan plan, the clock trees and
+the routing. WNS, TNS and hold are in ns at the slow corner (hold at the
+worst corner from the final runs on). Up to scan-stitched they come from
+placement with ideal clocks, for the route runs from the flow after the
+clock tree, and for the final runs from the sign-off slack check on the
+extracted layout in every mode. Overflow is in tracks of the adjusted
+capacity, and DRC is the router's marker count. Area is the placed design
+area with macros.
 
 ==================== ========= ======= ======= ======= ======== ===== ============
 Run                  Stage     WNS     TNS     Hold    Overflow DRC   Area (mm2)
@@ -21,7 +24,19 @@ east-gap-30          groute    -1.95   -2.95   n/r     10       n/r   n/r
 log-channel-ties     groute    0.00    0.00    n/r     1,589    n/r   n/r
 east-gap-40          groute    -0.80   -1.58   n/r     3        n/r   n/r
 scan-stitched        groute    -0.08   -0.40   -0.67   9        n/r   2.70
+route-first          route     0.00    0.00    0.10    12       76    2.74
+route-distance-400   route     0.00    0.00    0.10    13       76    2.70
+route-pdn-edges      route     0.00    0.00    0.10    19       0     2.70
+final-first          final     1.63    0.00    -1.23   4        0     2.70
+final-host-balanced  final     0.77    0.00    -0.06   19       0     2.70
+final-channel-open   final     1.25    0.00    -0.01   18       0     2.70
+final-eco-shift      final     1.25    0.00    0.07    18       0     2.70
+final-bank-gap       final     1.13    0.00    0.08    22       0     2.71
 ==================== ========= ======= ======= ======= ======== ===== ============
 
-The record of these runs is in ``floorplan-channels.rst``. "n/r" marks a
-figure that was not recorded for that run.
+The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
+``clock-tree.rst`` and ``route-pdn-vias.rst`` for the route runs,
+``final-timing.rst`` for the final runs and ``signoff-first.rst`` for the
+first whole sign-off run, which led to final-bank-gap. "n/r" marks a figure
+that was not recorded for that run. The routed layout is shown in
+``routed_layout.png``.

@@ -124,7 +124,8 @@ lassign [box $bank2] b2x0 b2y0 b2x1 b2y1
 lassign [box $bank3] b3x0 b3y0 b3x1 b3y1
 check [expr {[near $b0x0 [expr {$core_x0 + $west_channel}] 1.0] && [near $b2x0 $b0x0 0.5]}] \
   [format "west channel of %.1f um beside banks 0 and 2" [expr {$b0x0 - $core_x0}]]
-check [expr {$b1x0 >= $b0x1 && $b3x0 >= $b2x1 && [near $b1x0 $b0x1 1.0]}] "banks 1 and 3 east of banks 0 and 2"
+check [expr {$b1x0 >= $b0x1 + $bank_gap - 0.5 && $b3x0 >= $b2x1 + $bank_gap - 0.5 && [near $b1x0 [expr {$b0x1 + $bank_gap}] 1.0]}] \
+  "banks 1 and 3 east of banks 0 and 2, $bank_gap um apart"
 check [expr {$b0y0 >= $b2y1 && [near $b0y0 $b2y1 $row_h]}] "upper bank row back to back with the lower row"
 check [expr {$core_y1 - $b0y1 >= $north_strip - 4.0}] [format "north strip %.1f um above the banks" [expr {$core_y1 - $b0y1}]]
 

@@ -154,10 +154,10 @@ reason = "lockup latches hold the last bit of a chain segment where the chain ch
 # Five TopMetal2 taps a rail on the north and south straps, placed by the
 # power grid script
 [power]
-sources.VDD = [["TopMetal2",  293.088,   26.34], ["TopMetal2", 1425.120,   26.34], ["TopMetal2", 2557.152,   26.34],
-               ["TopMetal2",  859.104, 1770.32], ["TopMetal2", 1991.136, 1770.32]]
-sources.VSS = [["TopMetal2",  859.104,   11.34], ["TopMetal2", 1991.136,   11.34],
-               ["TopMetal2",  293.088, 1755.32], ["TopMetal2", 1425.120, 1755.32], ["TopMetal2", 2557.152, 1755.32]]
+sources.VDD = [["TopMetal2",  293.090,   26.34], ["TopMetal2", 1425.120,   26.34], ["TopMetal2", 2557.150,   26.34],
+               ["TopMetal2",  859.105, 1770.32], ["TopMetal2", 1991.135, 1770.32]]
+sources.VSS = [["TopMetal2",  859.105,   11.34], ["TopMetal2", 1991.135,   11.34],
+               ["TopMetal2",  293.090, 1755.32], ["TopMetal2", 1425.120, 1755.32], ["TopMetal2", 2557.150, 1755.32]]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
