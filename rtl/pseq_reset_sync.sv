@@ -20,7 +20,14 @@ module pseq_reset_sync (
     end
   end
 
-  // The port reset drives every flop directly during scan
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // The port reset drives every flop directly during scan. The bypass is a
+  // kit mux so that synthesis cannot fold it into a form in which the raw
+  // reset reaches the flops past the select, which case analysis then misses.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
