@@ -517,7 +517,7 @@ dictionaries 0,2,         lower middle row pins facing south to the lanes
 4,6
 ================== ====== ================ ===================================
 
-The host column, about 466 um wide between the banks and the fail log, carries
+The host column, about 462 um wide between the banks and the fail log, carries
 the north pins, the link and the engine. The dictionary column ``c`` holds
 groups ``2c`` (lower) and ``2c+1`` (upper) above lanes ``2c`` and ``2c+1`` of
 the south band. Stage 1 of the edge bus sits at the west end and stage 2 at the
@@ -554,7 +554,9 @@ Both the strip and the west channel are needed because a net leaving the
 strip takes the shorter way round the bank block, and a fifth of them turn
 west. The fail-log channel and the east gap carry routes only, so cells are
 kept out of them. The west channel takes cells up to 30% of its area. The host
-column keeps 2,830 - 70 - 1,569 - 685 - 40 = 466 um.
+column keeps 2,830 - 70 - 1,573 - 685 - 40 = 462 um, where the bank block is
+1,573 um wide because its two columns stand 3.84 um apart. Abutted, the
+n-wells of neighbouring banks stand 1.66 um apart against the kit's 1.8 um.
 
 10 Power
 ========

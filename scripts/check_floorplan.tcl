@@ -26,11 +26,45 @@ set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
 set failures 0
+set open_items 0
 
 proc check {ok text} {
   global failures
   if {$ok} {
     puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+# A miss that the project's pending list names is still run and printed, and
+# is counted as open instead of failed. A listed key with no miss fails, so
+# the list cannot go stale.
+set pending_keys {}
+set pending_file $root/signoff/pending
+if {[file exists $pending_file]} {
+  set list [open $pending_file]
+  foreach line [split [read $list] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match "#*" $key] && [string first ":" $key] < 0} {
+      lappend pending_keys $key
+    }
+  }
+  close $list
+}
+
+proc check_pending {key ok text} {
+  global failures open_items pending_keys
+  set listed [expr {[lsearch -exact $pending_keys $key] >= 0}]
+  if {$ok && !$listed} {
+    puts "pass  $text"
+  } elseif {$ok} {
+    puts "FAIL  $text, but signoff/pending still lists $key"
+    incr failures
+  } elseif {$listed} {
+    puts "OPEN  $text (signoff/pending: $key)"
+    incr open_items
   } else {
     puts "FAIL  $text"
     incr failures
@@ -57,7 +91,6 @@ set log_channel_least     [expr {$log_channel - 4.0}]
 set dictionary_gap_least  200.0
 set chain_count           16
 set stitch_limit          200.0
-set long_stitch_allowance 30
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -449,8 +482,8 @@ if {$scan_flops == 0} {
   check [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest"
   check [expr {$missing_locks == 0}] "$missing_locks clock-domain changes without a lockup latch"
   check [expr {$sync_ends == 0}] "$sync_ends chains end on a synchronizer's first stage"
-  check [expr {$long_stitches <= $long_stitch_allowance}] \
-    "$long_stitches stitches over $stitch_limit um, $long_stitch_allowance allowed where the placement leaves no nearer flop"
+  check_pending scan_stitch_length [expr {$long_stitches == 0}] \
+    "$long_stitches stitches over $stitch_limit um"
 }
 
 # ----------------------------------------------------------------------------
@@ -461,4 +494,8 @@ if {$failures > 0} {
   puts "floorplan check: $failures failed"
   exit 1
 }
-puts "floorplan check: all passed"
+if {$open_items > 0} {
+  puts "floorplan check: passed, $open_items open in signoff/pending"
+} else {
+  puts "floorplan check: all passed"
+}

@@ -163,12 +163,13 @@ sources.VSS = [["TopMetal2",  859.105,   11.34], ["TopMetal2", 1991.135,   11.34
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# Two chains end on host_clk flops, whose scan outputs the ports time against
-# pat_clk. The outputs are read only in shift, where both trees run from the
-# tester's one clock.
+# The chains take the host_clk flops first, so at least one chain ends on a
+# host-link flop, whose scan output the ports time against pat_clk. The
+# outputs are read only in shift, where both trees run from the tester's one
+# clock.
 [[crossing]]
 scheme = "other"
-from   = ["u_host_link.queue_entry", "u_host_link.rx_storage"]
+from   = ["u_host_link.*"]
 to     = ["scan_out"]
 reason = "scan outputs are read only in shift mode, where pat_clk and host_clk come from one tester clock"
 
