@@ -26,6 +26,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/dft.mk
 include flow/handoff.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks

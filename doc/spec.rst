@@ -591,3 +591,21 @@ register to ``pe_vector``                       6.2 ns
 ``tg_edge_out``
 host and TAP ports                              60% of their periods
 =============================================== ===============================
+
+12 Outline and RTL Freeze
+=========================
+
+The RTL is frozen as of the commit that builds the reset-synchronizer bypass
+from a kit mux. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it.
+
+The outline follows from the frozen netlist. After scan replacement the
+standard cells and the 15 macros cover 2,620,752 um2, of which the macros take
+1,903,643 um2 (4 x 784.48 x 336.46, 8 x 416.64 x 118.78 and 3 x 685.49 x
+219.77 um). At 52% the core needs 2,620,752 / 0.52 = 5,039,900 um2, which at
+1.6:1 is 2,840 x 1,775 um. The core keeps the plan's 2,830 x 1,770 um,
+snapped to the site and row grid as 2,830.08 x 1,769.04 um, which is
+5,006,449 um2, 1.600:1 and 52.3% at the start, within 0.7% of the derived
+area. The die adds a margin
+of 10.08 um east and west and 11.34 um north and south for the edge straps and
+the pins, which gives 2,850 x 1,790 um.

@@ -1,0 +1,51 @@
+# ============================================================================
+# checks.mk    Own layout checks and the full sign-off run
+# ============================================================================
+
+PYTHON_EXE  ?= python3
+FINAL_DB    := $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF  := $(ORFS_RESULTS)/6_final.spef
+CHECK_MODES := func shift capture bist
+
+.PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed block
+# ----------------------------------------------------------------------------
+
+check_layout:
+	DATABASE=$(FINAL_DB) $(LAYOUT) scripts/check_layout.tcl
+
+check_tm2_spacing:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FLOW_DIR)/final.gds
+
+check_clock_slew:
+	@status=0; for mode in $(CHECK_MODES); do \
+	  DATABASE=$(FINAL_DB) SPEF=$(FINAL_SPEF) MODE=$$mode $(LAYOUT) scripts/check_clock_slew.tcl || status=1; \
+	done; exit $$status
+
+# Every check runs, and any failure fails the target.
+own_checks:
+	@status=0; \
+	for target in check_layout check_tm2_spacing check_clock_slew; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "own_checks: $$target FAILED"; }; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# The layout is rebuilt from the checkout first, and nothing is judged if
+# that fails. The sign-off command exits 0 on PASS and OPEN and nonzero on
+# FAIL and ERROR, and the own checks pass items listed in signoff/pending.
+signoff:
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
+	step "sign-off command" signoff run signoff/pseq.toml -j 8; \
+	step "scan shift" $(MAKE) --no-print-directory scan_shift; \
+	step "four-state reset" $(MAKE) --no-print-directory xcheck; \
+	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
+	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
+	echo "signoff: all steps passed"
