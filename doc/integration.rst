@@ -91,20 +91,24 @@ that order from west to east. The north pins stand over the host column, with
 --------
 
 Each rail is fed at five TopMetal2 taps, 20 x 10 um, which are the only
-supply pins of the abstract. Their centres are given in the following table.
+supply pins of the abstract. Every tap lies on the outer line of its edge,
+so a TopMetal2 feed of the same net that crosses the block edge at right
+angles reaches it without passing over the other rail. Their centres are
+given in the following table.
 
 ==== ====== ================================= =========
 Net  Edge   x (um)                            y (um)
 ==== ====== ================================= =========
-VDD  south  293.088, 1,425.120, 2,557.152     26.34
-VDD  north  859.104, 1,991.136                1,770.32
-VSS  south  859.104, 1,991.136                11.34
-VSS  north  293.088, 1,425.120, 2,557.152     1,755.32
+VDD  south  293.090, 1,425.120, 2,557.150     11.34
+VDD  north  859.105, 1,991.135                1,770.32
+VSS  south  859.105, 1,991.135                11.34
+VSS  north  293.090, 1,425.120, 2,557.150     1,770.32
 ==== ====== ================================= =========
 
-The top must join every tap with TopMetal2 of the same net. The block's
-static IR drop is analysed with the supply entering at these ten points
-only.
+The top must join every tap with TopMetal2 of the same net, and keep 5 um
+from the neighbouring straps of the other rail where its feed is wider than
+5 um. The block's static IR drop is analysed with the supply entering at
+these ten points only.
 
 4.2 Grid Layers
 ---------------
@@ -127,12 +131,12 @@ TopMetal2  east-west eight pairs at 249.14 um pitch, each pair a 10 um VSS
 ========== ========= ========================================================
 
 Note that the edge pairs put one rail outside the other. On the south edge
-the VSS strap (y = 6.34 to 16.34 um) lies outside the VDD strap that holds
-the three VDD taps, and on the north edge the VDD strap (y = 1,765.32 to
-1,775.32 um) lies outside the VSS strap that holds the three VSS taps. A
-TopMetal2 feed that crosses the block edge at right angles reaches only the
-two outer taps of each edge. The inner taps must be fed along their own strap,
-which runs the full width of the block and ends on the east and west edges.
+the VSS strap (y = 6.34 to 16.34 um) lies outside the VDD strap (y = 21.34
+to 31.34 um), and on the north edge the VDD strap (y = 1,765.32 to 1,775.32
+um) lies outside the VSS strap (y = 1,750.32 to 1,760.32 um). At each tap of
+the inner strap, the outer strap has a gap of 30 um, and a 20 um stub of the
+inner strap's net runs through it to the tap. The outer strap's pieces are
+joined through the TopMetal1 straps below.
 
 5 Clocks and Timing Views
 =========================
@@ -384,5 +388,3 @@ The hand-off has the following limits at this build:
   the BIST run on the final netlist, have not been run.
 - The RC corners scale capacitance only, and the fast corner uses the SRAMs'
   -55 C view.
-- The inner supply taps cannot be reached across the block edge (section
-  4.2). This must be settled with the top's power plan.

@@ -568,6 +568,14 @@ Each rail is fed at five TopMetal2 taps, three on one edge and two on the
 other, interleaved with the other rail's. TopMetal2 lines wider than 5 um keep
 5 um of spacing where they run side by side for over 50 um.
 
+Along each edge one rail's strap lies outside the other's, so the inner
+strap's taps are brought out through the outer strap. The outer strap has a
+gap of 30 um at each of them, and a 20 um stub of the inner rail runs
+through the gap, 5 um clear of both ends, to a tap pin in line with the
+outer strap. The pieces of the outer strap stay joined through the TopMetal1
+straps, and every tap can be reached from beyond the edge on TopMetal2
+without crossing the other rail.
+
 The static drop limit is 2% per rail at 1.25 times the power of full-rate
 playback with every pin toggling and fail capture running, which is 1.6% at the
 workload's own power.

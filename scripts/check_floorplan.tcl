@@ -375,36 +375,81 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Next element of a chain: a scan input, a lockup latch or the scan output,
-# through the buffers that repair added.
-proc successor {net {depth 0}} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list port [$bterm getName]]
+# Cells with one signal input and one signal output, as {input output odd},
+# where odd marks an inverting output. Repair puts buffers, inverter pairs
+# and delay cells of any kind on the chains, so they are told apart by their
+# Liberty function and not by name.
+read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+set repeaters [dict create]
+proc repeater {master} {
+  global repeaters
+  set name [$master getName]
+  if {[dict exists $repeaters $name]} {
+    return [dict get $repeaters $name]
+  }
+  set inputs  {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT   { lappend inputs [$mterm getName] }
+      OUTPUT  { lappend outputs [$mterm getName] }
+      default { lappend inputs {} }
     }
   }
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set inst [$iterm getInst]
-    if {$pin eq "SCD"} {
-      return [list cell $inst]
-    }
-    if {$pin eq "D" && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
-      return [list lockup $inst]
+  set entry {}
+  set cell [sta::find_liberty_cell $name]
+  if {[llength $inputs] == 1 && [llength $outputs] == 1 && $cell ne "NULL"} {
+    lassign $inputs input
+    lassign $outputs output
+    set function [string map {" " "" "(" "" ")" ""} [[$cell find_liberty_port $output] function]]
+    if {$function eq $input} {
+      set entry [list $input $output 0]
+    } elseif {$function eq "!$input"} {
+      set entry [list $input $output 1]
     }
   }
-  if {$depth < 6} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-        set found [successor [[$inst findITerm X] getNet] [expr {$depth + 1}]]
-        if {$found ne ""} {
-          return $found
-        }
+  dict set repeaters $name $entry
+  return $entry
+}
+
+# Chain elements behind a net, as {kind object odd}: scan inputs, lockup
+# latches and scan outputs, through repeaters to any depth.
+proc successors {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen  [dict create [$net getId] 1]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net odd
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $odd]
       }
     }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin    [[$iterm getMTerm] getName]
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {$pin eq "SCD"} {
+        lappend found [list cell $inst $odd]
+        continue
+      }
+      if {$pin eq "D" && [$master getName] eq "sg13g2_dllrq_1"} {
+        lappend found [list lockup $inst $odd]
+        continue
+      }
+      set repeater [repeater $master]
+      if {$repeater eq "" || $pin ne [lindex $repeater 0]} continue
+      set next [[$inst findITerm [lindex $repeater 1]] getNet]
+      if {$next eq "NULL" || [dict exists $seen [$next getId]]} continue
+      dict set seen [$next getId] 1
+      lappend queue [list $next [expr {$odd ^ [lindex $repeater 2]}]]
+    }
   }
-  return {}
+  return $found
 }
 
 proc clock_port_of {inst} {
@@ -440,15 +485,28 @@ if {$scan_flops == 0} {
   set missing_locks 0
   set long_stitches 0
   set broken        0
+  set inverted      0
   set sync_ends     0
+  set walked        [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set previous ""
     set locked 0
+    set odd 0
     while {1} {
-      lassign [successor $net] kind inst
+      set next [successors $net]
+      lassign [lindex $next 0] kind inst step
+      if {[llength $next] != 1 || ($kind ne "port" && [dict exists $walked $inst])} {
+        incr broken
+        break
+      }
+      dict set walked $inst 1
+      set odd [expr {$odd ^ $step}]
       if {$kind eq "cell"} {
+        if {$odd} {
+          incr inverted
+        }
         if {$previous ne ""} {
           if {[clock_port_of $inst] ne [clock_port_of $previous] && !$locked} {
             incr missing_locks
@@ -461,18 +519,19 @@ if {$scan_flops == 0} {
         }
         set previous $inst
         set locked 0
+        set odd 0
         incr length
         set net [[$inst findITerm Q] getNet]
       } elseif {$kind eq "lockup"} {
         set locked 1
         set net [[$inst findITerm Q] getNet]
-      } elseif {$kind eq "port"} {
-        if {[regexp {(sync|reset)[^.]*\.stage\\?\[0\\?\]} [$previous getName]]} {
+      } else {
+        if {$odd} {
+          incr inverted
+        }
+        if {$previous ne "" && [regexp {(sync|reset)[^.]*\.stage\\?\[0\\?\]} [$previous getName]]} {
           incr sync_ends
         }
-        break
-      } else {
-        incr broken
         break
       }
     }
@@ -482,6 +541,7 @@ if {$scan_flops == 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   check [expr {[llength $lengths] == $chain_count && $shortest > 0 && $broken == 0}] \
     "$chain_count chains from scan_in to scan_out, $broken broken"
+  check [expr {$inverted == 0}] "$inverted scan inputs and outputs behind an odd number of inverters"
   check [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest"
   check [expr {$missing_locks == 0}] "$missing_locks clock-domain changes without a lockup latch"
   check [expr {$sync_ends == 0}] "$sync_ends chains end on a synchronizer's first stage"

@@ -151,13 +151,13 @@ reason = "lockup latches hold the last bit of a chain segment where the chain ch
 # Power
 # ----------------------------------------------------------------------------
 
-# Five TopMetal2 taps a rail on the north and south straps, placed by the
-# power grid script
+# Five TopMetal2 taps a rail on the outer line of the north and south edges,
+# placed by the power grid script
 [power]
-sources.VDD = [["TopMetal2",  293.090,   26.34], ["TopMetal2", 1425.120,   26.34], ["TopMetal2", 2557.150,   26.34],
+sources.VDD = [["TopMetal2",  293.090,   11.34], ["TopMetal2", 1425.120,   11.34], ["TopMetal2", 2557.150,   11.34],
                ["TopMetal2",  859.105, 1770.32], ["TopMetal2", 1991.135, 1770.32]]
 sources.VSS = [["TopMetal2",  859.105,   11.34], ["TopMetal2", 1991.135,   11.34],
-               ["TopMetal2",  293.090, 1755.32], ["TopMetal2", 1425.120, 1755.32], ["TopMetal2", 2557.150, 1755.32]]
+               ["TopMetal2",  293.090, 1770.32], ["TopMetal2", 1425.120, 1770.32], ["TopMetal2", 2557.150, 1770.32]]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
