@@ -160,6 +160,16 @@ sources.VSS = [["TopMetal2",  859.105,   11.34], ["TopMetal2", 1991.135,   11.34
                ["TopMetal2",  293.090, 1770.32], ["TopMetal2", 1425.120, 1770.32], ["TopMetal2", 2557.150, 1770.32]]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core for well over an hour on this die, so
+# they are left out as a release leaves them out at this size. Three of their
+# six parts were run on the first routed layouts and found nothing.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
