@@ -39,4 +39,4 @@ The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
 ``final-timing.rst`` for the final runs and ``signoff-first.rst`` for the
 first whole sign-off run, which led to final-bank-gap. "n/r" marks a figure
 that was not recorded for that run. The routed layout is shown in
-``routed_layout.png``.
+``layout.png``.

@@ -1,0 +1,96 @@
+# Purus-PSEQ
+
+Purus-PSEQ is the compressed pattern sequencer of a 64-channel tester pin
+controller. It reads compressed records from four 1024 x 64 vector-memory
+banks, rebuilds the 256-bit drive and expect word of all 64 pins every cycle
+of the 100 MHz pattern clock from eight 256 x 32 dictionaries, and sends it to
+the pin electronics. The comparator return is compared after a programmable
+round trip, and fails are counted per pin and logged into three 512 x 32
+two-port macros. A 64-bit host link loads memories and reads results in band,
+a 160-bit edge-placement bus passes through two register stages, and full
+scan, March C- memory BIST and an IEEE 1149.1 TAP complete the block. It is
+one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
+
+![Routed layout](runs/layout.png)
+
+**Status: not signed off.** The design is routed to GDS and the RTL is
+frozen. The whole sign-off run on the final layout is recorded in
+`runs/signoff-final.rst`, and every open item stands in `signoff/pending`.
+
+## Targets
+
+Each figure names the run that made it. The run records are under `runs/`,
+and `runs/README.rst` holds the table of layout runs.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | bench `+test=workload` in the final sign-off run |
+| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | bench `+test=bist` in the final sign-off run |
+| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains passes | final sign-off run (gatesim); `make scan_shift` |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | met in func, shift, capture and bist at both corners | final sign-off run (slack) |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | see `runs/signoff-final.rst` | final sign-off run (ir) |
+| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 52.3% after scan replacement | specification, section 12 |
+| Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
+| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` |
+| Hold buffers | under 10% of cell area | 0.88% | `make check_layout` (final-taps run) |
+| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, `make scan_shift` |
+| Lockup latch at each domain change | every change | 1 change, 1 latch | floorplan check |
+| Scan stitch length | 200 um at most | **17 stitches over 200 um** (open) | floorplan check on the final layout |
+| TAP selects scan and starts BIST | | passes | bench `+test=tap`, `+test=bist` |
+| Cells as placed | about 30,000 | 40,010 (`EXPECT_DEPTH` = 8) | `runs/sizing.rst` |
+
+## Open items
+
+- Scan stitches: 17 stitches exceed 200 um. The stitching walks to the nearest
+  flop and jumps where a region runs out; it has no local improvement pass.
+- The trial global route before the clock tree reports 468 tracks over the
+  adjusted capacity on 441 gcell edges, with no edge short of real tracks.
+  Detailed routing of the final layout ends with no violation.
+- Signals cross the macros on Metal5, which the plan meant to avoid. The
+  route is clean and the macros' own Metal5 grid connects, but the top-level
+  integration should know it.
+- The placed count is 40,010 cells against the planned 30,000. The aligner
+  and the expect buffer take about twice their estimates.
+- The kit's extra DRC rules are left out of the whole run, as a release
+  leaves them out at this size. Three of their six parts ran clean on an
+  earlier layout.
+
+## Build and test
+
+The test command is `make ci`. It runs the sign-off command on the design
+description, the testbench (ten runs), coverage and mutants, then synthesis,
+floorplan, scan insertion and placement with their checks, the equivalence of
+the placed netlist with the RTL, and the early sign-off of the constraints.
+
+| Target | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, scan swap, placement, stitching, floorplan and placement checks |
+| `make final` | clock trees, routing, repair on the routed database, fill and GDS |
+| `make groute` | trial global route after placement and its congestion report |
+| `make equiv` | equivalence of the placed netlist with the RTL |
+| `make scan_shift` | shift simulation through all 16 chains of the placed netlist |
+| `make xcheck` | four-state simulation: no control output unknown after each reset |
+| `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew |
+| `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
+| `make signoff` | rebuild to GDS, the whole sign-off run and every own check |
+| `make model` | the Murphi models of bank ownership and the fail log (needs `rumur` from Debian) |
+| `make ci` | the landing checks |
+
+The project needs these installed tools: the `signoff` command, which is the
+project's sign-off, the synthesis, layout, simulation and equivalence tools
+named in `tools/README.rst`, OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP
+SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD and KLayout. Every
+command, option and message of the four project tools stays in `tools/`.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/spec.rst` | specification: record format, playback, burst rule, compare, packets, clocks, resets, test, floorplan, power, budgets, outline |
+| `doc/interface.rst` | ports, registers, TAP registers, and the outcome where requests meet |
+| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration |
+| `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
+| `model/README.rst` | the protocol models and what they leave out |
+| `tests/README.rst` | the scan-shift and four-state tests |
+| `runs/README.rst` | the table of layout runs and their records |
