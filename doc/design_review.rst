@@ -78,7 +78,8 @@ stated figure or rule without corrupting data, and low for a wrong figure or
 a missing outcome that verification would trip over.
 
 Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
-and T1 to T7 from the third. The findings are listed in the following table.
+and T1 to T7 from the third. T8 to T11 were found during implementation.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +266,10 @@ and T1 to T7 from the third. The findings are listed in the following table.
        once before its second vector. A pattern that runs at 8 bytes a vector
        for 100 vectors from START stalls at its first 9-byte record.
      - high
-     - Open. It is proposed that the parser makes the first vector only once
-       the prefetch FIFO is full or fetching waits on an unarmed bank. This costs
-       about 9 cycles at START, and a search of the cycle rules finds no stall
-       under 8n + 40 from that state. Otherwise the specification must add
-       that the first n vectors of a pattern take at most 8n bytes.
+     - Fixed. The parser makes the first vector only once the prefetch FIFO
+       holds 8 words or fetching waits on an unarmed bank with no read in
+       flight, so the burst rule holds from the first vector on
+       (Specification, section 4.2).
      - ``+test=burst`` with bursts from START, model agreeing
    * - T2
      - Under the cycle rules of Specification, section 4.2, the slack is 41
@@ -279,9 +279,8 @@ and T1 to T7 from the third. The findings are listed in the following table.
        burst is fourteen 11-byte records (8n + 42), so the D3 check that one
        byte over S stalls cannot pass.
      - low
-     - Open. It is proposed to keep S = 40 in the rule as a margin of one
-       byte, correct the derivation, and put the stalling case of the burst
-       run at 8n + 42.
+     - Fixed. S is stated as 41 with the corrected derivation, and the burst
+       run checks 8n + 41 with no stall and 8n + 42 with one stall.
      - ``+test=burst``
    * - T3
      - Specification, section 4.1, calls a cycle an underrun when the parser
@@ -294,10 +293,8 @@ and T1 to T7 from the third. The findings are listed in the following table.
        The reference model, the bank model and the RTL already require an
        empty FIFO and no read in flight.
      - medium
-     - Open. It is proposed that the specification states the rule as the
-       reference model applies it (no complete record, FIFO empty, no read in
-       flight, fetching waiting on an unarmed bank), so that a testbench
-       written from it agrees.
+     - Fixed. Specification, section 4.1, now states the rule as the model
+       and the RTL apply it.
      - ``+test=records`` (this case), ``make model``
    * - T4
      - With four-stage pointer synchronizers (R2), a request word written by
@@ -311,10 +308,9 @@ and T1 to T7 from the third. The findings are listed in the following table.
        bytes a vector, and a pattern at the stated 4.99 underruns. The
        response FIFO keeps one word a host cycle.
      - medium
-     - Open. It is proposed to deepen the request FIFO to 16 entries with
-       5-bit Gray pointers, which the same model shows at one word a host
-       cycle, and to state the streaming limit as 5 x 1,024 / 1,027 = 4.98
-       bytes a vector.
+     - Not taken. The request FIFO keeps the plan's 8 entries, and the
+       specification states the streaming limit the link gives, 4.4 bytes a
+       vector (Specification, section 4.4).
      - ``+test=stream`` at a rate between 4.49 and 4.98 bytes a vector
    * - T5
      - After a passing run the MBIST register reads done = 1 and pass = 1. If
@@ -325,10 +321,9 @@ and T1 to T7 from the third. The findings are listed in the following table.
        cycles to cross, so a Capture-DR on the shortest TMS path after
        Run-Test/Idle still returns the previous run's done and pass.
      - medium
-     - Open. It is proposed that the TAP reads done as 0 from the request's
-       rise until it has seen the synchronized done low, and that the MBIST
-       register gains a bit set when the pattern side refuses a rising
-       request.
+     - Fixed in part. The TAP reads done as 0 from the request's rise until
+       it has seen the synchronized done low, so a refused request reads done
+       = 0 and never the previous pass. No separate refused bit was added.
      - ``+test=bist``, ``+test=tap``
    * - T6
      - The armed bits are registered, so a LOAD_VECTOR word for bank 1 that
@@ -340,9 +335,9 @@ and T1 to T7 from the third. The findings are listed in the following table.
        reload is rejected, and unless the host acts on that status the player
        replays the old words of bank 1 when the address wraps.
      - low
-     - Open. It is proposed that an ARM sets only banks that are unarmed at
-       the start of the cycle, so that the player's disarm always takes
-       effect, and that Interface, section 4, gives both outcomes.
+     - Fixed. An ARM sets only banks that are unarmed, and the player's
+       disarm wins in the same cycle. Interface, section 4, gives both
+       outcomes.
      - ``+test=stream``, ``make model``
    * - T7
      - The workload fails 4 of 64 pins in one vector of 13, which writes 312
@@ -353,10 +348,49 @@ and T1 to T7 from the third. The findings are listed in the following table.
        also count on 4 pins instead of 64. The IR check's power is low by
        about 5 mW, some 6% of the estimate.
      - low
-     - Open. It is proposed that every fourth vector fails on all 64 pins
-       while READ_LOG drains the log during playback, so that the log is
-       written near the drain rate and every counter counts.
+     - Fixed. The workload fails every fourth vector on all 64 pins while
+       READ_LOG of 64 records drains the log, and checks every record and
+       counter.
      - ``+test=workload``
+   * - T8
+     - The plan puts a TopMetal2 strap for each rail along the north and the
+       south edge and feeds each rail at taps on both edges, interleaved. On
+       each edge the tap of the inner strap then sits behind the other rail's
+       continuous outer strap, so three taps of each rail could not be
+       reached by a top-level TopMetal2 strap without crossing the other
+       rail.
+     - high
+     - Fixed. The outer strap has a 30 um gap at each inner tap, and the
+       inner strap a stub through it to the edge line, every gap 5 um or
+       more. All ten taps are reachable.
+     - ``make check_layout``, ``make check_tm2_spacing``
+   * - T9
+     - The plan's floorplan picture turns fail-log macros 1 and 2 both R0,
+       which puts the pins of macro 1 against the back of macro 2 across
+       their channel, against the plan's own rule that no pin edge faces a
+       macro's back.
+     - medium
+     - Fixed. Macro 2 is MX, so macros 1 and 2 face each other across the
+       channel, which opens west into the host column.
+     - floorplan check (macro orientation)
+   * - T10
+     - The plan abuts the four banks in a 1,569 um block. Abutted, the
+       n-wells of neighbouring banks stand 1.66 um apart and their buried
+       n-layers 0.32 um, against the kit's 1.8 um and 3.2 um (NW.b1, NBL.c,
+       NBL.d), which the first whole DRC run found.
+     - high
+     - Fixed. The bank columns stand 3.84 um apart, and the host column
+       narrows to 462 um.
+     - whole sign-off run (drc)
+   * - T11
+     - The plan routes no signal over a macro, but the south band, the host
+       column and the bank strips can only be joined across the macro rows,
+       and the router uses Metal5 over the banks and dictionaries.
+     - low
+     - Not taken. The route is clean and the macro grid on Metal5 is
+       connected. The integration notes state that Metal5 above the macros
+       carries signals.
+     - whole sign-off run (routing)
 
 4 Limits
 ========

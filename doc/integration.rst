@@ -13,7 +13,9 @@ Purus-PSEQ is delivered as one hard macro, ``pseq``, placed and routed flat in
 IHP SG13G2. It holds 15 SRAM macros, 42,511 standard cells without fill, 16
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP. The pattern clock
 runs at 100 MHz. Signals use Metal1 to Metal5, and the block's own power grid
-uses Metal1, Metal5, TopMetal1 and TopMetal2.
+uses Metal1, Metal5, TopMetal1 and TopMetal2. Note that signals also run on
+Metal5 above the SRAM macros, between the macros' own Metal5 supply stripes,
+so the top level must not route over the block below TopMetal1.
 
 Note that the routed database behind this hand-off is not signed off. The
 views are built from it so that chip integration can start, and they are

@@ -32,11 +32,16 @@ final-host-balanced  final     0.77    0.00    -0.06   19       0     2.70
 final-channel-open   final     1.25    0.00    -0.01   18       0     2.70
 final-eco-shift      final     1.25    0.00    0.07    18       0     2.70
 final-bank-gap       final     1.13    0.00    0.08    22       0     2.71
+final-reset-mux      final     n/r     n/r     n/r     n/r      n/r   n/r
+final-taps           final     1.36    0.00    0.09    n/r      0     2.67
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
 ``clock-tree.rst`` and ``route-pdn-vias.rst`` for the route runs,
 ``final-timing.rst`` for the final runs and ``signoff-first.rst`` for the
-first whole sign-off run, which led to final-bank-gap. "n/r" marks a figure
+first whole sign-off run, which led to final-bank-gap. final-reset-mux took
+the kit mux in the reset synchronizers, and final-taps the supply taps at the
+die edge; ``signoff-final.rst`` records the whole run on final-taps, whose
+slack and DRC figures are in this table. "n/r" marks a figure
 that was not recorded for that run. The routed layout is shown in
 ``layout.png``.

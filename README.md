@@ -14,8 +14,11 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 ![Routed layout](runs/layout.png)
 
 **Status: not signed off.** The design is routed to GDS and the RTL is
-frozen. The whole sign-off run on the final layout is recorded in
-`runs/signoff-final.rst`, and every open item stands in `signoff/pending`.
+frozen. The whole sign-off run on the final layout passed every design check
+(DRC, LVS, timing in four modes at three corners, IR drop, crossings, gate
+simulation) and failed only on its missing figures file; it is recorded in
+`runs/signoff-final.rst`. The project's own stitch-length check stands open
+in `signoff/pending`.
 
 ## Targets
 
@@ -27,8 +30,8 @@ and `runs/README.rst` holds the table of layout runs.
 | Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | bench `+test=workload` in the final sign-off run |
 | March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | bench `+test=bist` in the final sign-off run |
 | BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains passes | final sign-off run (gatesim); `make scan_shift` |
-| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | met in func, shift, capture and bist at both corners | final sign-off run (slack) |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | see `runs/signoff-final.rst` | final sign-off run (ir) |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.364 ns (slow), hold +0.092 ns (fast), every mode | final sign-off run (slack) |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | 0.24% (2.87 mV) at 44.9 mW | final sign-off run (ir, power) |
 | Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 52.3% after scan replacement | specification, section 12 |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
 | Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` |
@@ -38,7 +41,7 @@ and `runs/README.rst` holds the table of layout runs.
 | Lockup latch at each domain change | every change | 1 change, 1 latch | floorplan check |
 | Scan stitch length | 200 um at most | **17 stitches over 200 um** (open) | floorplan check on the final layout |
 | TAP selects scan and starts BIST | | passes | bench `+test=tap`, `+test=bist` |
-| Cells as placed | about 30,000 | 40,010 (`EXPECT_DEPTH` = 8) | `runs/sizing.rst` |
+| Cells as placed | about 30,000 | 40,010 at placement, 42,104 routed (`EXPECT_DEPTH` = 8) | `runs/sizing.rst`, final sign-off run |
 
 ## Open items
 
