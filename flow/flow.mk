@@ -112,3 +112,13 @@ layout_pictures:
 congestion_picture:
 	python3 flow/congestion_map.py --report $(FLOW_DIR)/groute/congestion.rpt --def $(FLOW_DIR)/place.def \
 	  $(addprefix --lef ,$(MACRO_LEFS)) --output $(FLOW_DIR)/congestion_map.png
+
+# ----------------------------------------------------------------------------
+# Committed chain definition
+# ----------------------------------------------------------------------------
+
+# The tester program loads views/pseq_chains.stil. After a new placement,
+# make chains_view copies the definition over it for the next commit.
+.PHONY: chains_view
+chains_view: place
+	cp $(FLOW_DIR)/pseq_chains.stil views/pseq_chains.stil
