@@ -28,7 +28,20 @@ The verdict was SIGNOFF FAIL on one item only, ``record``, because
            error run: runs/signoff.csv has no row for pseq: run once with --record
    SIGNOFF FAIL pseq (not signed off): 29 passed; failed: record
 
-A second whole run with ``--record`` was started to write the figures file.
+A second whole run with ``--record`` on the same layout wrote the main
+figures to ``runs/signoff.csv`` and ended with SIGNOFF PASS, every figure of
+the table below holding within the run-to-run spread.
+
+::
+
+   PASS  lvs          12 of 12 items passed, 1130 s
+   PASS  drc          3 of 3 items passed, 1161 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pseq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The block is still not signed off as a whole, because the project's own
+stitch-length check stands open in ``signoff/pending``.
 
 2 Figures
 ---------

@@ -14,11 +14,11 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 ![Routed layout](runs/layout.png)
 
 **Status: not signed off.** The design is routed to GDS and the RTL is
-frozen. The whole sign-off run on the final layout passed every design check
-(DRC, LVS, timing in four modes at three corners, IR drop, crossings, gate
-simulation) and failed only on its missing figures file; it is recorded in
-`runs/signoff-final.rst`. The project's own stitch-length check stands open
-in `signoff/pending`.
+frozen. The whole run of the sign-off command on the final layout gave
+SIGNOFF PASS (DRC, LVS, timing in four modes at three corners, IR drop,
+crossings, gate simulation; `runs/signoff-final.rst`), but the project's own
+stitch-length check stands open in `signoff/pending`, so the block as a whole
+is not signed off.
 
 ## Targets
 
