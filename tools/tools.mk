@@ -100,3 +100,17 @@ simulate = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 
 
 .PHONY: FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Trial global route
+# ----------------------------------------------------------------------------
+
+# The trial route passes only on a final congestion table whose total is
+# zero. A log without the table fails.
+.PHONY: groute_check
+groute_check: groute
+	@awk '/Final congestion report/ { table = 1 } \
+	  table && $$1 == "Total" { found = 1; total = $$NF } \
+	  END { if (!found) { print "groute_check: no final congestion table in " FILENAME; exit 1 } \
+	        print "groute_check: " total " tracks over the adjusted capacity"; exit (total != 0) }' \
+	  $(FLOW_DIR)/groute/groute.log
