@@ -78,7 +78,7 @@ stated figure or rule without corrupting data, and low for a wrong figure or
 a missing outcome that verification would trip over.
 
 Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
-and T1 to T7 from the third. T8 to T11 were found during implementation.
+and T1 to T7 from the third. T8 to T12 were found during implementation.
 The findings are listed in the following table.
 
 .. list-table::
@@ -194,8 +194,8 @@ The findings are listed in the following table.
        faces south, back to back. The fail-log column has one 90 um channel
        that opens west into the host column. Every channel is sized at no
        more than 60% of the Metal2 to Metal5 tracks.
-     - trial global route with no overflow before RTL freeze, congestion map
-       in runs/
+     - trial global route with no overflow (CI step trial-route), congestion
+       map in runs/
    * - N1
      - The locked cell ceiling of 60,000 is twice the 30,000 cells of the
        requirements.
@@ -379,8 +379,8 @@ The findings are listed in the following table.
        n-layers 0.32 um, against the kit's 1.8 um and 3.2 um (NW.b1, NBL.c,
        NBL.d), which the first whole DRC run found.
      - high
-     - Fixed. The bank columns stand 3.84 um apart, and the host column
-       narrows to 462 um.
+     - Fixed. The bank columns stand apart, first by 3.84 um and then by
+       the 60 um bank channel of row T12.
      - whole sign-off run (drc)
    * - T11
      - The plan routes no signal over a macro, but the south band, the host
@@ -391,6 +391,17 @@ The findings are listed in the following table.
        connected. The integration notes state that Metal5 above the macros
        carries signals.
      - whole sign-off run (routing)
+   * - T12
+     - The trial global route of the placed design overflowed by 468 tracks
+       of the adjusted capacity. 190 lay in the 3.84 um gap between the bank
+       columns, where 12 nets ran the whole bank height, and most of the rest
+       in the columns under the TopMetal1 straps, whose 6 um row via stacks
+       closed Metal2 and Metal4.
+     - medium
+     - Fixed. A 60 um bank channel between the columns (west channel
+       narrowed to 58 um), row via stacks four cuts across, and a placement
+       density of 45% in place of 60%. The trial route has no overflow.
+     - CI step trial-route, runs/trial-route.rst
 
 4 Limits
 ========

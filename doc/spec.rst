@@ -517,7 +517,7 @@ dictionaries 0,2,         lower middle row pins facing south to the lanes
 4,6
 ================== ====== ================ ===================================
 
-The host column, about 462 um wide between the banks and the fail log, carries
+The host column, about 417 um wide between the banks and the fail log, carries
 the north pins, the link and the engine. The dictionary column ``c`` holds
 groups ``2c`` (lower) and ``2c+1`` (upper) above lanes ``2c`` and ``2c+1`` of
 the south band. Stage 1 of the edge bus sits at the west end and stage 2 at the
@@ -541,8 +541,11 @@ Channel        Nets  Sizing                                         Size
 ============== ===== ============================================== ========
 north strip    270   270 / 2.86 = 94.5 um, plus the 12 um keep-out  120 um
                      and rows for the bank capture registers
-west channel   169   every net of bank 0 on its way south,          70 um
-                     169 / 2.5 = 67.6 um
+bank channel   148   nets of the strip running south between the    60 um
+                     bank columns, 148 / 2.5 = 59.2 um
+west channel   25    nets of the strip's west end running south,    58 um
+                     25 / 2.5 = 10 um, and cells up to 30% of the
+                     area
 fail-log       276   138 nets each of FAIL1 and FAIL2 running west, 121 um
 channel              276 / 2.86 = 96.5 um, plus two 12 um keep-outs
 east gap       76    76 / 2.5 = 30.4 um of free tracks, plus the    40 um
@@ -550,21 +553,29 @@ east gap       76    76 / 2.5 = 30.4 um of free tracks, plus the    40 um
                      less the 10 um die margin
 ============== ===== ============================================== ========
 
-Both the strip and the west channel are needed because a net leaving the
-strip takes the shorter way round the bank block, and a fifth of them turn
-west. The fail-log channel and the east gap carry routes only, so cells are
-kept out of them. The west channel takes cells up to 30% of its area. The host
-column keeps 2,830 - 70 - 1,573 - 685 - 40 = 462 um, where the bank block is
-1,573 um wide because its two columns stand 3.84 um apart. Abutted, the
-n-wells of neighbouring banks stand 1.66 um apart against the kit's 1.8 um.
+The bank channel and the west channel are needed because a net leaving the
+strip takes the shorter way down past a bank column. The net counts of both
+come from the trial global route of the final floorplan. A gap of 3.84 um
+between the columns, kept only for the n-well spacing, drew 12 nets and
+overflowed along the whole bank height. The fail-log channel, the east gap
+and the bank channel carry routes only, so cells are kept out of them. The
+west channel takes cells up to 30% of its area, and its width is what is left
+once the host column holds the north pins at their 2.4 um pitch. The host
+column keeps 2,830 - 58 - 1,629 - 685 - 40 = 417 um, where the bank block is
+1,629 um wide with the channel between its columns.
+
+Cells are placed at a target density of 45%. At 60% the middle band filled to
+the target and its east-west traffic overflowed the trial route where it
+crosses a TopMetal1 strap pair.
 
 10 Power
 ========
 
 Metal1 followpins join vertical TopMetal1 straps, which join horizontal
 TopMetal2 straps, with a TopMetal2 strap for each rail along the north and the
-south edges. Metal5 straps cross the macros to reach their Metal4 supply pins.
-Each rail is fed at five TopMetal2 taps, three on one edge and two on the
+south edges. The via stacks from the rows up to TopMetal1 are four cuts
+across, so that Metal2 and Metal4 stay open to signals under the straps.
+Metal5 straps cross the macros to reach their Metal4 supply pins. Each rail is fed at five TopMetal2 taps, three on one edge and two on the
 other, interleaved with the other rail's. TopMetal2 lines wider than 5 um keep
 5 um of spacing where they run side by side for over 50 um.
 

@@ -64,7 +64,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 
 # Slew and load margins for every repair of the design, because routed
 # wires at the macro pins came out longer than the estimates.

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import struct
 import zlib
@@ -60,7 +61,10 @@ vertical = np.zeros((height_px, width_px))
 entry = re.compile(r"violation type: (\w+) congestion.*?congestion:(\d+)\s+bbox = "
                    r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
 total = {"Horizontal": 0, "Vertical": 0}
-for match in entry.finditer(open(arguments.report).read()):
+# The router writes the report only where edges overflow. Whether the run
+# overflowed at all is judged from its log, not from this picture.
+report_text = open(arguments.report).read() if os.path.exists(arguments.report) else ""
+for match in entry.finditer(report_text):
     kind = match.group(1)
     overflow = int(match.group(2))
     x0, y0, x1, y1 = (float(value) for value in match.groups()[2:])
@@ -88,11 +92,11 @@ for x0, y0, x1, y1 in macros:
     image[row0:row1, [column0, column1 - 1]] = (90, 90, 90)
     image[[row0, row1 - 1], column0:column1] = (90, 90, 90)
 
-strength = np.clip(horizontal / 10.0, 0.0, 1.0)
+strength = np.clip(horizontal / 3.0, 0.0, 1.0)
 shown = strength > 0
 image[shown] = np.stack([np.full(shown.sum(), 230), 200 * (1 - strength[shown]), 200 * (1 - strength[shown])],
                         axis=1).astype(np.uint8)
-strength = np.clip(vertical / 10.0, 0.0, 1.0)
+strength = np.clip(vertical / 3.0, 0.0, 1.0)
 shown = strength > 0
 image[shown] = np.stack([200 * (1 - strength[shown]), 200 * (1 - strength[shown]), np.full(shown.sum(), 230)],
                         axis=1).astype(np.uint8)

@@ -149,9 +149,9 @@ foreach inst [concat $banks $dictionaries $fail_logs] {
 # Placement blockages
 # ----------------------------------------------------------------------------
 
-# The fail-log channel and the east gap are sized for routes alone, so no
-# cell stands in them. The west channel carries the north strip's nets
-# south, so few cells may stand in it.
+# The fail-log channel, the east gap and the channel between the bank
+# columns are sized for routes alone, so no cell stands in them. The west
+# channel carries the north strip's nets south, so few cells may stand in it.
 set channel_x0 [expr {$core_x + $log_x}]
 set channel_y0 [expr {$core_y + $fail2_y + $log_h + $pin_halo}]
 set channel_y1 [expr {$core_y + $fail1_y - $pin_halo}]
@@ -162,3 +162,6 @@ add_blockage $block [expr {$core_x + $log_x + $log_w}] [expr {$core_y + $fail2_y
 
 add_blockage $block $core_x [expr {$core_y + $lower_bank_y}] [expr {$core_x + $bank_x - $side_halo}] \
   [expr {$core_y + $upper_bank_y + $bank_h}] $channel_density
+
+add_blockage $block [expr {$core_x + $bank_x + $bank_w}] [expr {$core_y + $lower_bank_y}] \
+  [expr {$core_x + $bank_x + $bank_w + $bank_gap}] [expr {$core_y + $upper_bank_y + $bank_h}]

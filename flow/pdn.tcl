@@ -42,7 +42,10 @@ set strap_pitch   [format %.2f [expr {floor(100 * ($core_h - $pair_height) / ($s
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset 0.0 -extend_to_boundary
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The row via stacks are kept to four cuts across. At the full 6 um of the
+# strap they closed Metal2 and Metal4 under every strap, and most of the
+# trial route's overflow lay in those columns.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

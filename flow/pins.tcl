@@ -99,7 +99,7 @@ proc master_width {name} {
 }
 
 set core_w    [expr {[$core dx] / double($dbu)}]
-set bank_edge [expr {$core_x + $west_channel + 2 * [master_width RM_IHPSG13_1P_1024x64_c2_bm_bist]}]
+set bank_edge [expr {$core_x + $west_channel + 2 * [master_width RM_IHPSG13_1P_1024x64_c2_bm_bist] + $bank_gap}]
 set log_edge  [expr {$core_x + $core_w - $east_gap - [master_width RM_IHPSG13_2P_512x32_c2_bm_bist]}]
 
 set north_pitch 2.40

@@ -7,7 +7,7 @@
 set south_band     330.0
 set group_channel  150.0
 set north_strip    120.0
-set west_channel    70.0
+set west_channel    58.0
 set log_channel    121.0
 set east_gap        40.0
 
@@ -15,10 +15,10 @@ set east_gap        40.0
 set pin_halo  12.0
 set side_halo  4.0
 
-# Gap between the bank columns. Abutted, the banks' n-wells and buried
-# n-layers stood 1.66 and 0.32 um apart at the joint, under the kit's 1.8 and
-# 3.2 um between regions of different nets.
-set bank_gap 3.84
+# Channel between the bank columns for the strip's nets that run south near
+# the middle of the block. A gap of 3.84 um, kept only for the n-well spacing,
+# drew 12 of them and overflowed along the whole bank height.
+set bank_gap 60.0
 
 # Cells allowed in a channel that carries routes past macros, in percent
 set channel_density 30

@@ -18,7 +18,9 @@ are shorter round the west end had no channel there.
 
    Metal2  533186  88096  16.52%  0 / 5 / 688
    Metal4  603205  97608  16.18%  0 / 5 / 695
-   Tightest area (0.0, 1008.0) (28.8, 1036.8) um: 137% of what detailed routing can fill
+
+The tightest area, at (0.0, 1008.0) to (28.8, 1036.8) um, was filled to 137%
+of what detailed routing can take.
 
 Fixes
 -----

@@ -86,7 +86,7 @@ proc near {a b tolerance} {
 set utilization_target    52.0
 set utilization_tolerance 5.0
 set pin_halo_least        10.0
-set host_column_least     450.0
+set host_column_least     400.0
 set log_channel_least     [expr {$log_channel - 4.0}]
 set dictionary_gap_least  200.0
 set chain_count           16

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh    Landing checks: bench, placement, equivalence, early sign-off
+# ci.sh    Landing checks: bench, placement, routing, equivalence, sign-off
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -35,10 +35,11 @@ signoff_step() {
 step function signoff_step --only lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
-# Layout through global placement
+# Layout through placement and a trial global route
 # ----------------------------------------------------------------------------
 
 step place make place
+step trial-route make groute_check
 step equivalence make equiv
 step early-signoff signoff_step --early build/flow/rtl/place.def --out build/signoff/pseq.early
 
