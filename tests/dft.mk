@@ -50,9 +50,12 @@ endif
 XCHECK_RESETS := all pat host tap
 XCHECK_RTL    ?= $(RTL_FILES)
 
-xcheck:
+# The reset synchronizers instantiate a kit mux, whose model comes from
+# Liberty with the flops.
+xcheck: $(DFT_DIR)/cells/cells.v
 	@mkdir -p $(DFT_DIR)/xcheck
-	printf '%s\n' $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	printf '%s\n' $(DFT_DIR)/cells/cells.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) \
 	  tests/fixtures/sg13g2_slgcp_1.v $(XCHECK_RTL) tests/xcheck_tb.sv > $(DFT_DIR)/xcheck/files.f
