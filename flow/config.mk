@@ -64,6 +64,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# At 0.60 the middle band filled to the target, and the trial route
+# overflowed where its east-west traffic crosses a strap pair.
 export PLACE_DENSITY = 0.45
 
 # Slew and load margins for every repair of the design, because routed

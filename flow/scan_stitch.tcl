@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-set chain_count  16
-set stitch_limit 200.0
+set chain_count     16
+set ::stitch_limit  200.0
+set ::stitch_margin 180.0
 
 # ----------------------------------------------------------------------------
 # Flops by clock domain
@@ -116,6 +117,478 @@ foreach domain [lsort [dict keys $domains]] {
 }
 
 # ----------------------------------------------------------------------------
+# Local improvement
+# ----------------------------------------------------------------------------
+
+# Chain lengths and cuts
+set total [llength $ordered]
+set lengths {}
+set cuts {}
+set chain_end -1
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  lappend lengths $length
+  incr chain_end $length
+  lappend cuts $chain_end
+}
+
+proc stitch_figures {ordered cuts} {
+  set long_stitches 0
+  set longest 0.0
+  for {set k 1} {$k < [llength $ordered]} {incr k} {
+    if {$k - 1 in $cuts} continue
+    lassign [lindex $ordered $k-1] - previous_x previous_y
+    lassign [lindex $ordered $k] - x y
+    set distance [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+    set longest [expr {max($longest, $distance)}]
+    if {$distance > $::stitch_limit} {
+      incr long_stitches
+    }
+  }
+  list $long_stitches $longest
+}
+
+# A stitch over the margin costs eleven times its excess, so the search
+# gives up total length for fewer long stitches. The margin stays below the
+# limit because detailed placement and the later stages still move flops.
+# The open ends of the order are empty flops and cost nothing.
+proc span {from to} {
+  global flop_x flop_y stitch_margin
+  if {$from eq "" || $to eq ""} {
+    return 0.0
+  }
+  set distance [expr {abs([lindex $flop_x $from] - [lindex $flop_x $to]) + abs([lindex $flop_y $from] - [lindex $flop_y $to])}]
+  if {$distance > $stitch_margin} {
+    set distance [expr {$distance + 10 * ($distance - $stitch_margin)}]
+  }
+  return $distance
+}
+
+proc near_flops {buckets_name flop count} {
+  upvar $buckets_name buckets
+  set x [lindex $::flop_x $flop]
+  set y [lindex $::flop_y $flop]
+  set column [expr {int($x / $::bucket_size)}]
+  set row    [expr {int($y / $::bucket_size)}]
+  set found {}
+  set enough -1
+  for {set ring 0} {$ring < 200 && ($enough < 0 || $ring <= $enough + 1)} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      set step [expr {abs($i - $column) == $ring ? 1 : 2 * $ring}]
+      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
+        if {![info exists buckets($i,$j)]} continue
+        foreach id $buckets($i,$j) {
+          if {$id != $flop} {
+            lappend found [list $id [expr {abs([lindex $::flop_x $id] - $x) + abs([lindex $::flop_y $id] - $y)}]]
+          }
+        }
+      }
+    }
+    if {$enough < 0 && [llength $found] >= $count} {
+      set enough $ring
+    }
+  }
+  lrange [lmap pair [lsort -real -index 1 $found] {lindex $pair 0}] 0 $count-1
+}
+
+proc reverse_range {order_name position_name first last} {
+  upvar $order_name order $position_name position
+  set order [lreplace $order $first $last {*}[lreverse [lrange $order $first $last]]]
+  for {set k $first} {$k <= $last} {incr k} {
+    lset position [lindex $order $k] $k
+  }
+}
+
+proc move_range {order_name position_name first last edge reversed} {
+  upvar $order_name order $position_name position
+  set moved [lrange $order $first $last]
+  if {$reversed} {
+    set moved [lreverse $moved]
+  }
+  set order [lreplace $order $first $last]
+  if {$edge > $last} {
+    set order [linsert $order [expr {$edge - [llength $moved] + 1}] {*}$moved]
+    set from $first
+    set to $edge
+  } else {
+    set order [linsert $order [expr {$edge + 1}] {*}$moved]
+    set from [expr {$edge + 1}]
+    set to $last
+  }
+  for {set k $from} {$k <= $to} {incr k} {
+    lset position [lindex $order $k] $k
+  }
+}
+
+# First improving move around one flop
+proc improve_at {order_name position_name gain_name lo hi a} {
+  upvar $order_name order $position_name position $gain_name gain
+  global neighbours
+  set i [lindex $position $a]
+  set next [lindex $order $i+1]
+  set previous [lindex $order $i-1]
+  set to_next [span $a $next]
+  set to_previous [span $previous $a]
+
+  # Reversal
+  foreach c [lindex $neighbours $a] {
+    set a_c [span $a $c]
+    if {$a_c >= $to_next && $a_c >= $to_previous} break
+    set j [lindex $position $c]
+    if {$a_c < $to_next && $j != $i + 1} {
+      set c_next [lindex $order $j+1]
+      set delta [expr {$to_next + [span $c $c_next] - $a_c - [span $next $c_next]}]
+      if {$delta > 1e-6} {
+        set gain [expr {$gain + $delta}]
+        reverse_range order position [expr {min($i, $j) + 1}] [expr {max($i, $j)}]
+        return [list $a $c $next $c_next]
+      }
+    }
+    if {$a_c < $to_previous && $j != $i - 1} {
+      set c_previous [lindex $order $j-1]
+      set delta [expr {$to_previous + [span $c_previous $c] - $a_c - [span $previous $c_previous]}]
+      if {$delta > 1e-6} {
+        set gain [expr {$gain + $delta}]
+        reverse_range order position [expr {min($i, $j)}] [expr {max($i, $j) - 1}]
+        return [list $a $c $previous $c_previous]
+      }
+    }
+  }
+
+  # Short segment move
+  for {set size 1} {$size <= 3} {incr size} {
+    foreach first [lsort -unique [list $i [expr {$i - $size + 1}]]] {
+      set last [expr {$first + $size - 1}]
+      if {$first < $lo || $last > $hi} continue
+      set head [lindex $order $first]
+      set tail [lindex $order $last]
+      set before [lindex $order $first-1]
+      set after [lindex $order $last+1]
+      set removed [expr {[span $before $head] + [span $tail $after] - [span $before $after]}]
+      set best_gain 1e-6
+      set best {}
+      foreach end [list $head $tail] {
+        foreach c [lindex $neighbours $end] {
+          if {[span $end $c] >= $removed} break
+          set j [lindex $position $c]
+          foreach edge [list $j [expr {$j - 1}]] {
+            if {$edge >= $first - 1 && $edge <= $last} continue
+            set left [lindex $order $edge]
+            set right [lindex $order $edge+1]
+            set joined [span $left $right]
+            set forward  [expr {$removed + $joined - [span $left $head] - [span $tail $right]}]
+            set backward [expr {$removed + $joined - [span $left $tail] - [span $head $right]}]
+            if {$forward > $best_gain} {
+              set best_gain $forward
+              set best [list $edge 0 $left $right]
+            }
+            if {$backward > $best_gain} {
+              set best_gain $backward
+              set best [list $edge 1 $left $right]
+            }
+          }
+        }
+      }
+      if {$best eq ""} continue
+      lassign $best edge reversed left right
+      set gain [expr {$gain + $best_gain}]
+      move_range order position $first $last $edge $reversed
+      return [list $a $head $tail $before $after $left $right]
+    }
+  }
+  return {}
+}
+
+# Moves until none improves, starting from the given flops. Returns the
+# priced length saved.
+proc improve {order_name position_name lo hi flops} {
+  upvar $order_name order $position_name position
+  set queue {}
+  foreach id $flops {
+    if {![info exists queued($id)]} {
+      set queued($id) 1
+      lappend queue $id
+    }
+  }
+  set gain 0.0
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set a [lindex $queue $head]
+    unset queued($a)
+    foreach id [improve_at order position gain $lo $hi $a] {
+      if {$id eq "" || [info exists queued($id)]} continue
+      set k [lindex $position $id]
+      if {$k >= $lo && $k <= $hi} {
+        set queued($id) 1
+        lappend queue $id
+      }
+    }
+  }
+  return $gain
+}
+
+# A stitch still over the margin gets a random double bridge with two
+# stitches that start at flops near its ends. The order is then improved
+# around the six flops touched, and the kick is kept only if the priced
+# length falls.
+proc kick {order_name position_name lo hi k} {
+  upvar $order_name order $position_name position
+  global neighbours
+  set edges [list $k]
+  foreach end [lrange $order $k $k+1] {
+    set near [lindex $neighbours $end]
+    set c [lindex $near [expr {int(rand() * [llength $near])}]]
+    lappend edges [expr {[lindex $position $c] - int(rand() * 2)}]
+  }
+  set edges [lsort -integer -unique $edges]
+  if {[llength $edges] < 3} {
+    return {}
+  }
+  lassign $edges first second third
+  if {$first < $lo || $third >= $hi} {
+    return {}
+  }
+
+  # Segments A B C D become A C B D
+  set ends [concat [lrange $order $first $first+1] [lrange $order $second $second+1] [lrange $order $third $third+1]]
+  lassign $ends a_tail b_head b_tail c_head c_tail d_head
+  set cost [expr {[span $a_tail $c_head] + [span $c_tail $b_head] + [span $b_tail $d_head] \
+    - [span $a_tail $b_head] - [span $b_tail $c_head] - [span $c_tail $d_head]}]
+  move_range order position [expr {$first + 1}] $second $third 0
+  list $cost $ends
+}
+
+proc relieve {order_name position_name lo hi} {
+  upvar $order_name order $position_name position
+  global stitch_margin
+  for {set round 0} {$round < 20} {incr round} {
+    set long {}
+    for {set k $lo} {$k < $hi} {incr k} {
+      set a [lindex $order $k]
+      set b [lindex $order $k+1]
+      if {[span $a $b] > $stitch_margin} {
+        lappend long [list $a $b]
+      }
+    }
+    if {$long eq ""} break
+
+    foreach stitch $long {
+      lassign $stitch a b
+      for {set try 0} {$try < 50} {incr try} {
+        set k [lindex $position $a]
+        if {[lindex $order $k-1] eq $b} {
+          incr k -1
+        } elseif {[lindex $order $k+1] ne $b} {
+          break
+        }
+        set saved [list $order $position]
+        set kicked [kick order position $lo $hi $k]
+        if {$kicked eq ""} continue
+        lassign $kicked cost ends
+        if {[improve order position $lo $hi $ends] - $cost > 1e-6} break
+        lassign $saved order position
+      }
+    }
+  }
+}
+
+# A stitch that stays long is carried onto a chain cut, where it is no
+# stitch at all. Flops cross it one at a time to places where their own
+# stitches stay within the margin, and each crossing moves it one position.
+proc shift_stitch {order_name position_name k cut first_edge last_edge} {
+  upvar $order_name order $position_name position
+  global neighbours stitch_margin
+  while {$k != $cut} {
+    set options {}
+    if {$cut > $k} {
+      set sources [list [expr {$k + 2}] $last_edge]
+      set edges   [list $first_edge [expr {$k - 1}]]
+    } else {
+      set sources [list [expr {$first_edge + 1}] [expr {$k - 1}]]
+      set edges   [list [expr {$k + 1}] $last_edge]
+    }
+    for {set j [lindex $sources 0]} {$j <= [lindex $sources 1]} {incr j} {
+      set f [lindex $order $j]
+      set before [lindex $order $j-1]
+      set after [lindex $order $j+1]
+      if {[span $before $after] > $stitch_margin} continue
+      set removed [expr {[span $before $f] + [span $f $after] - [span $before $after]}]
+      foreach c [lindex $neighbours $f] {
+        set m [lindex $position $c]
+        foreach edge [list $m [expr {$m - 1}]] {
+          if {$edge < [lindex $edges 0] || $edge > [lindex $edges 1]} continue
+          set left [lindex $order $edge]
+          set right [lindex $order $edge+1]
+          set to_left [span $left $f]
+          set to_right [span $f $right]
+          if {$to_left > $stitch_margin || $to_right > $stitch_margin} continue
+          lappend options [list [expr {$to_left + $to_right - [span $left $right] - $removed}] $f $left $right]
+        }
+      }
+    }
+    if {$options eq ""} {
+      return 0
+    }
+
+    # Crossings near the cheapest
+    set options [lsort -real -index 0 $options]
+    set ceiling [expr {max(0.0, [lindex $options 0 0]) + 10.0}]
+    foreach option $options {
+      lassign $option cost f left right
+      if {$cost > $ceiling || $k == $cut} break
+      set j [lindex $position $f]
+      set edge [expr {$left eq "" ? -1 : [lindex $position $left]}]
+      if {$cut > $k} {
+        set valid [expr {$j > $k + 1 && $edge < $k}]
+      } else {
+        set valid [expr {$j < $k && $edge > $k}]
+      }
+      if {!$valid || [lindex $order $edge+1] ne $right} continue
+      set before [lindex $order $j-1]
+      set after [lindex $order $j+1]
+      if {[span $before $after] > $stitch_margin} continue
+      set added [expr {[span $left $f] + [span $f $right] - [span $left $right]}]
+      set removed [expr {[span $before $f] + [span $f $after] - [span $before $after]}]
+      if {$added - $removed > $cost + 1e-6} continue
+      move_range order position $j $j $edge 0
+      incr k [expr {$cut > $k ? 1 : -1}]
+    }
+  }
+  return 1
+}
+
+# A stitch held on a cut closes the range that another one may need, so a
+# stitch left over goes first in the next attempt, and the best attempt is
+# kept.
+proc align_stitches {order_name position_name lo hi cuts} {
+  upvar $order_name order $position_name position
+  global stitch_margin
+
+  # Long stitches, and cuts that already take one
+  set held_before {}
+  set sequence {}
+  for {set k $lo} {$k < $hi} {incr k} {
+    set a [lindex $order $k]
+    set b [lindex $order $k+1]
+    if {[span $a $b] <= $stitch_margin} continue
+    if {$k in $cuts} {
+      lappend held_before $k
+    } else {
+      lappend sequence [list $a $b [span $a $b]]
+    }
+  }
+  set sequence [lsort -real -decreasing -index 2 $sequence]
+  set start [list $order $position]
+  set best {}
+
+  # Attempts
+  for {set attempt 0} {$attempt <= min([llength $sequence], 3)} {incr attempt} {
+    lassign $start order position
+    set held $held_before
+    set failed {}
+    foreach stitch $sequence {
+      lassign $stitch a b
+      set k [lindex $position $a]
+      if {[lindex $order $k+1] ne $b} continue
+      set first_edge [expr {$lo - 1}]
+      set last_edge $hi
+      foreach cut $held {
+        if {$cut < $k} {
+          set first_edge [expr {max($first_edge, $cut + 1)}]
+        } else {
+          set last_edge [expr {min($last_edge, $cut - 1)}]
+        }
+      }
+      set below {}
+      set above {}
+      foreach cut $cuts {
+        if {$cut > $first_edge && $cut < $k} {
+          set below $cut
+        } elseif {$cut > $k && $cut < $last_edge && $above eq ""} {
+          set above $cut
+        }
+      }
+      set targets {}
+      foreach cut [concat $below $above] {
+        lappend targets [list $cut [expr {abs($cut - $k)}]]
+      }
+      set aligned 0
+      foreach target [lsort -integer -index 1 $targets] {
+        set cut [lindex $target 0]
+        set saved [list $order $position]
+        if {[shift_stitch order position $k $cut $first_edge $last_edge]} {
+          lappend held $cut
+          set aligned 1
+          break
+        }
+        lassign $saved order position
+      }
+      if {!$aligned} {
+        lappend failed $stitch
+      }
+    }
+
+    set score [list [llength $failed] [lindex [lsort -real -decreasing -index 2 $failed] 0 2]]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
+        ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
+      set best [list $score $order $position]
+    }
+    set next $failed
+    foreach stitch $sequence {
+      if {$stitch ni $failed} {
+        lappend next $stitch
+      }
+    }
+    if {$failed eq "" || $next eq $sequence} break
+    set sequence $next
+  }
+  lassign $best - order position
+}
+
+set start_time [clock milliseconds]
+lassign [stitch_figures $ordered $cuts] long_before longest_before
+
+set ::flop_x [lmap entry $ordered {lindex $entry 1}]
+set ::flop_y [lmap entry $ordered {lindex $entry 2}]
+set ::neighbours [lrepeat $total {}]
+set order {}
+for {set id 0} {$id < $total} {incr id} {
+  lappend order $id
+}
+set position $order
+
+# The kicks draw from a fixed seed, so every run gives the same chains.
+expr {srand(3)}
+
+# Domain by domain
+set lo 0
+for {set index 1} {$index <= $total} {incr index} {
+  if {$index < $total && [lindex $ordered $index 3] eq [lindex $ordered $lo 3]} continue
+  set hi [expr {$index - 1}]
+
+  # Near flops
+  array unset near_buckets
+  for {set id $lo} {$id <= $hi} {incr id} {
+    lappend near_buckets([expr {int([lindex $::flop_x $id] / $::bucket_size)}],[expr {int([lindex $::flop_y $id] / $::bucket_size)}]) $id
+  }
+  set count [expr {min(10, $hi - $lo)}]
+  for {set id $lo} {$id <= $hi} {incr id} {
+    lset ::neighbours $id [near_flops near_buckets $id $count]
+  }
+
+  # Search
+  improve order position $lo $hi [lrange $order $lo $hi]
+  relieve order position $lo $hi
+  align_stitches order position $lo $hi $cuts
+  set lo $index
+}
+set ordered [lmap id $order {lindex $ordered $id}]
+
+lassign [stitch_figures $ordered $cuts] long_after longest_after
+puts [format "scan_stitch: local pass %.1f s, stitches over %.0f um %d before and %d after, longest %.1f um before and %.1f um after" \
+  [expr {([clock milliseconds] - $start_time) / 1000.0}] $::stitch_limit \
+  $long_before $long_after $longest_before $longest_after]
+
+# ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 
@@ -125,11 +598,9 @@ proc first_stage {inst} {
   regexp {(sync|reset)[^.]*\.stage\\?\[0\\?\]} [$inst getName]
 }
 
-set total [llength $ordered]
 set chains {}
 set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+foreach length $lengths {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
@@ -173,7 +644,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lassign $previous_entry previous_inst previous_x previous_y previous_domain
       set distance [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
       set longest [expr {max($longest, $distance)}]
-      if {$distance > $stitch_limit} {
+      if {$distance > $::stitch_limit} {
         incr long_stitches
       }
 
@@ -242,4 +713,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 global_connect
 
 puts [format "scan_stitch: %d lockup latches, %d stitches over %.0f um, longest %.1f um" \
-  $lockups $long_stitches $stitch_limit $longest]
+  $lockups $long_stitches $::stitch_limit $longest]
