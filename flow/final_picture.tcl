@@ -15,3 +15,7 @@ read_def $flow_dir/final.def
 
 save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $flow_dir/final.png
+
+# README size
+save_image -resolution 4.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $flow_dir/final_small.png

@@ -22,6 +22,9 @@ save_image -resolution 1.5 -display_option {Nets/Signal false} -display_option {
 
 save_image -resolution 1.5 -display_option {Nets/Signal false} $flow_dir/place_grid.png
 
+save_image -resolution 3.8 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $flow_dir/place_small.png
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
