@@ -575,6 +575,8 @@ Metal1 followpins join vertical TopMetal1 straps, which join horizontal
 TopMetal2 straps, with a TopMetal2 strap for each rail along the north and the
 south edges. The via stacks from the rows up to TopMetal1 are four cuts
 across, so that Metal2 and Metal4 stay open to signals under the straps.
+The rows in the bank channel get a TopMetal1 pair of their own, because no
+strap of the 100 um pitch crosses the channel.
 Metal5 straps cross the macros to reach their Metal4 supply pins. Each rail is fed at five TopMetal2 taps, three on one edge and two on the
 other, interleaved with the other rail's. TopMetal2 lines wider than 5 um keep
 5 um of spacing where they run side by side for over 50 um.

@@ -58,7 +58,8 @@ scan-stitched     9        -0.08    east margin and strap stacks
 The pictures are ``groute_congestion_first_fix.png`` (the west-channel run)
 and ``groute_congestion.png`` (the scan-stitched run), both drawn from the
 router's congestion report with horizontal overflow in red and vertical in
-blue, and ``placed_layout.png``.
+blue. ``placed_layout.png`` shows the floorplan as it stands after the later
+runs of ``trial-route.rst``, with the channel between the bank columns.
 
 Open Items
 ----------

@@ -4,16 +4,16 @@ pseq,bench_cycles,4060
 pseq,bench_playback_end_ns,116580
 pseq,bench_playback_start_ns,75990
 pseq,bench_vectors_per_1000_cycles,1000
-pseq,cell_area_um2,767767
+pseq,cell_area_um2,779722
 pseq,core_area_um2,5.00652e+06
 pseq,die_area_um2,5.1015e+06
 pseq,excepted_endpoints,16450
 pseq,exceptions,18
-pseq,hold_slack_ns,0.092086
+pseq,hold_slack_ns,0.076979
 pseq,max_delays_ns,10
 pseq,period_ns,10
-pseq,power_mw,44.9291
-pseq,setup_slack_ns,1.36408
+pseq,power_mw,45.8613
+pseq,setup_slack_ns,1.99653
 pseq,synth_cells,31443
 pseq,timed_endpoints,81192
-pseq,wire_length_um,3.92819e+06
+pseq,wire_length_um,3.96632e+06

@@ -27,7 +27,8 @@ overflow fell into two groups.
   strap pair and the cells stood at the 60% target density.
 
 The map of that run is ``groute_congestion_taps.png``, with horizontal
-overflow in red and vertical in blue.
+overflow in red and vertical in blue. ``groute_congestion_channel.png`` is
+the map of the final placement, which shows the macros and no overflow.
 
 Fixes
 -----
@@ -78,9 +79,17 @@ final congestion table:
 The same check fails on the log of the density-50 run (10 tracks) and on a
 log cut off before the table. At placement with ideal clocks the worst setup
 slack at the slow corner was +0.21 ns at density 0.50 and +0.20 ns at 0.45.
-Results of the whole flow on this floorplan are recorded in
-``final-timing.rst`` and ``signoff-final.rst``.
 
-Not checked here: the narrower via stacks were not judged apart from the
-rest of the change; IR drop, grid, DRC and LVS of the layout are judged by
-the sign-off run on the routed design.
+The placement of final-bank-channel, with the improved scan stitching, also
+routes with no overflow. Its margin was probed by one more trial route with
+the Metal2 to Metal5 adjustment raised from 0.30 to 0.36, which takes a
+further 8.6% of their capacity. Only four gcell edges then went over, by one
+track each, in the middle band and beside the fail-log column. The margin is
+thin at those few edges, because two other seeds of the stitching pass gave
+placements that overflowed by one and two tracks at single edges. Those
+placements were not taken further.
+
+The whole flow and sign-off on this floorplan are recorded in
+``signoff-bank-channel.rst``. The narrower via stacks were not judged apart
+from the rest of the change. The sign-off run judged the grid, IR drop, DRC
+and LVS of the routed layout with them.

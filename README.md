@@ -13,12 +13,12 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design is routed to GDS and the RTL is
-frozen. The whole run of the sign-off command on the final layout gave
-SIGNOFF PASS (DRC, LVS, timing in four modes at three corners, IR drop,
-crossings, gate simulation; `runs/signoff-final.rst`), but the project's own
-stitch-length check stands open in `signoff/pending`, so the block as a whole
-is not signed off.
+**Status: signed off.** The design is routed to GDS and the RTL is frozen.
+The whole run of the sign-off command on the final layout (final-bank-channel)
+gave SIGNOFF PASS: DRC, LVS, timing in four modes at three corners, IR drop,
+crossings and gate simulation (`runs/signoff-bank-channel.rst`). The
+project's own checks pass on the same layout, and `signoff/pending` is empty.
+The weaknesses that remain are listed under open items.
 
 ## Targets
 
@@ -30,47 +30,51 @@ and `runs/README.rst` holds the table of layout runs.
 | Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | bench `+test=workload` in the final sign-off run |
 | March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | bench `+test=bist` in the final sign-off run |
 | BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains passes | final sign-off run (gatesim); `make scan_shift` |
-| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.364 ns (slow), hold +0.092 ns (fast), every mode | final sign-off run (slack) |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | 0.24% (2.87 mV) at 44.9 mW | final sign-off run (ir, power) |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.997 ns (slow), hold +0.077 ns (fast), every mode | final sign-off run (slack) |
+| Static IR drop | 1.6% at the workload (2% at 1.25 times) | 0.28% (3.37 mV) at 45.9 mW | final sign-off run (ir, power) |
 | Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 52.3% after scan replacement | specification, section 12 |
+| Trial global route after placement | no overflow | 0 tracks over the adjusted capacity | density-45 and final-bank-channel placements, CI step `trial-route` (`runs/trial-route.rst`) |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
 | Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` |
-| Hold buffers | under 10% of cell area | 0.88% | `make check_layout` (final-taps run) |
+| Hold buffers | under 10% of cell area | 1.33% | `make check_layout` (final-bank-channel) |
 | Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, `make scan_shift` |
 | Lockup latch at each domain change | every change | 1 change, 1 latch | floorplan check |
-| Scan stitch length | 200 um at most | **17 stitches over 200 um** (open) | floorplan check on the final layout |
+| Scan stitch length | 200 um at most | longest 184.5 um, none over 200 um | floorplan check on the final layout (final-bank-channel) |
 | TAP selects scan and starts BIST | | passes | bench `+test=tap`, `+test=bist` |
-| Cells as placed | about 30,000 | 40,010 at placement, 42,104 routed (`EXPECT_DEPTH` = 8) | `runs/sizing.rst`, final sign-off run |
+| Cells as placed | about 30,000 | 40,010 at placement in the sizing run, 42,920 routed (`EXPECT_DEPTH` = 8) | `runs/sizing.rst`, final sign-off run |
+
+Every run named "final sign-off run" is the whole run on final-bank-channel.
 
 ## Open items
 
-- Scan stitches: 17 stitches exceed 200 um. The stitching walks to the nearest
-  flop and jumps where a region runs out; it has no local improvement pass.
-- The trial global route before the clock tree reports 468 tracks over the
-  adjusted capacity on 441 gcell edges, with no edge short of real tracks.
-  Detailed routing of the final layout ends with no violation.
+- The trial global route has little margin at a few gcell edges. With a
+  further 8.6% of the Metal2 to Metal5 capacity taken away, four edges go
+  over by one track, and two other seeds of the stitching pass gave
+  placements one and two tracks over.
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
   integration should know it.
 - The placed count is 40,010 cells against the planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
-- The kit's extra DRC rules are left out of the whole run, as a release
-  leaves them out at this size. Three of their six parts ran clean on an
-  earlier layout.
+- The kit's extra DRC rules and the density rules are left out of the whole
+  run, as a release leaves them out at this size. Three of the six parts of
+  the extra rules ran clean on an earlier layout.
 
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command on the design
 description, the testbench (ten runs), coverage and mutants, then synthesis,
-floorplan, scan insertion and placement with their checks, the equivalence of
-the placed netlist with the RTL, and the early sign-off of the constraints.
+floorplan, scan insertion and placement with their checks, a trial global
+route that must end with no overflow, the equivalence of the placed netlist
+with the RTL, and the early sign-off of the constraints.
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, placement, stitching, floorplan and placement checks |
 | `make final` | clock trees, routing, repair on the routed database, fill and GDS |
 | `make groute` | trial global route after placement and its congestion report |
+| `make groute_check` | the trial global route, failing on any overflow |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make scan_shift` | shift simulation through all 16 chains of the placed netlist |
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
