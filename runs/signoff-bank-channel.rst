@@ -68,9 +68,25 @@ cuts, are the likely cause, but they were not judged apart. The
 flow's own global route after the clock tree ended 3 tracks over the
 adjusted capacity, and detailed routing ended with no marker.
 
-3 Not Checked
+3 Extra DRC Rules
+-----------------
+
+The kit's extra rules were run in a separate ``drc`` run on the same GDS,
+from a copy of the configuration with ``extra_rules = true``, which is the
+copy that ``make drc_extra`` writes. It used 4 jobs and took 39.5 minutes.
+
+::
+
+   PASS  drc          3 of 3 items passed, 2369 s
+   SIGNOFF PARTIAL pseq_extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+Each of the six parts of the extra rules reported 0 errors. Among them are
+the latch-up rules (LU.a, LU.d, LU.d1), the slot rules (Slt) and the fill
+rules (M1Fil to TM2Fil). The main rules passed again in the same run.
+
+4 Not Checked
 -------------
 
-The kit's extra DRC rules and the density rules were not run. The macros are
-black boxes in LVS and DRC. The activity for power comes from a simulation
+The density rules were not run, because the layout has no metal fill. The
+macros are black boxes in LVS and DRC. The activity for power comes from a simulation
 without cell delays, so glitch power is left out.

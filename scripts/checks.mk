@@ -7,7 +7,7 @@ FINAL_DB    := $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF  := $(ORFS_RESULTS)/6_final.spef
 CHECK_MODES := func shift capture bist
 
-.PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff
+.PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff drc_extra
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed block
@@ -49,3 +49,15 @@ signoff:
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
 	echo "signoff: all steps passed"
+
+# ----------------------------------------------------------------------------
+# Extra DRC rules
+# ----------------------------------------------------------------------------
+
+# The whole run leaves the kit's extra rules out at this size. They run
+# alone here, from a copy of the configuration with them switched on.
+drc_extra:
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pseq.toml > build/signoff/pseq_extra_rules.toml
+	@grep -q '^extra_rules = true$$' build/signoff/pseq_extra_rules.toml || { echo "drc_extra: extra_rules not switched on"; exit 1; }
+	signoff run build/signoff/pseq_extra_rules.toml -j 4 --only drc --out build/signoff/extra_rules

@@ -57,9 +57,10 @@ Every run named "final sign-off run" is the whole run on final-bank-channel.
   integration should know it.
 - The placed count is 40,010 cells against the planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
-- The kit's extra DRC rules and the density rules are left out of the whole
-  run, as a release leaves them out at this size. Three of the six parts of
-  the extra rules ran clean on an earlier layout.
+- The whole run leaves the kit's extra DRC rules out, as a release does at
+  this size. They passed with 0 errors in a separate run on the final GDS
+  (`make drc_extra`, `runs/signoff-bank-channel.rst`). The density rules were
+  not run, because the layout has no metal fill.
 
 ## Build and test
 
@@ -81,6 +82,7 @@ with the RTL, and the early sign-off of the constraints.
 | `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make signoff` | rebuild to GDS, the whole sign-off run and every own check |
+| `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition of a new placement to `views/pseq_chains.stil` |
 | `make model` | the Murphi models of bank ownership and the fail log (needs `rumur` from Debian) |
 | `make ci` | the landing checks |
