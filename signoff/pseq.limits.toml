@@ -129,3 +129,12 @@ min    = 1000
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 49999
+
+# Outline at RTL freeze. Standard cells after scan replacement and the 15
+# macros of the frozen netlist cover 2,620,752 um2, so 52% starting
+# utilization gives a core of 5,039,900 um2 (2,840 x 1,775 um at 1.6:1).
+# About 10 um of edge margin a side for the edge straps and pins gives
+# 2,860 x 1,798 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 5150000
