@@ -8,15 +8,9 @@
 # Design sources
 # ----------------------------------------------------------------------------
 
-DESIGN_VARIANT ?= rtl
-FLOW_DIR       := build/flow/$(DESIGN_VARIANT)
+FLOW_DIR       := build/flow/rtl
 EQUIV_NETLIST  := $(FLOW_DIR)/place_equiv.v
-
-ifeq ($(DESIGN_VARIANT),stub)
-RTL_FILES ?= build/flow/stub/pseq.sv
-else
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-endif
+RTL_FILES      := $(sort $(wildcard rtl/*.sv))
 
 FUNC_SDC  := constraints/pseq_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))

@@ -611,7 +611,16 @@ register to ``pe_vector``                       6.2 ns
 ``tg_edge_in`` to stage 1, stage 2 to           4.2 ns, 4.7 ns
 ``tg_edge_out``
 host and TAP ports                              60% of their periods
+``scan_in``, ``scan_en`` to their registers,    60% of the pattern period of
+register to ``scan_out``                        the mode: 6 ns, and 24 ns in
+                                                shift
 =============================================== ===============================
+
+The scan ports have one budget in each mode: the outside takes 40% of the
+mode's pattern-clock period each way, which is 4 ns in the functional,
+capture and BIST modes (10 ns) and 16 ns in shift (40 ns), the same share as
+the host and TAP ports. The port constraints and the sign-off configuration
+state it as that percentage, so the two cannot drift apart.
 
 12 Outline and RTL Freeze
 =========================
@@ -629,4 +638,5 @@ snapped to the site and row grid as 2,830.08 x 1,769.04 um, which is
 5,006,449 um2, 1.600:1 and 52.3% at the start, within 0.7% of the derived
 area. The die adds a margin
 of 10.08 um east and west and 11.34 um north and south for the edge straps and
-the pins, which gives 2,850 x 1,790 um.
+the pins, which gives 2,850 x 1,790 um, or 5,101,500 um2. The sign-off limits
+hold the die to 5,150,000 um2 at most.

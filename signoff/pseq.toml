@@ -47,24 +47,25 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Ports the specification leaves to the block
 # ----------------------------------------------------------------------------
 
-# Scan ports: one tenth of the 40 ns shift period each way
+# Scan ports: 40% of the mode's pattern-clock period each way, as the port
+# constraints set them (4 ns at 10 ns, 16 ns in shift at 40 ns)
 [[timing.port]]
-name      = "scan_in*"
-input_ns  = [0.0, 4.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 10
+name       = "scan_in*"
+input_pct  = [0.0, 40.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 10
 
 [[timing.port]]
-name      = "scan_out*"
-output_ns = [0.0, 4.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 10
+name       = "scan_out*"
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 10
 
 [[timing.port]]
-name      = "scan_en"
-input_ns  = [0.0, 4.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 10
+name       = "scan_en"
+input_pct  = [0.0, 40.0]
+driver     = "sg13g2_buf_2"
+load_ff    = 10
 
 # Clocks and resets come from the same pad buffers as the data ports
 [[timing.port]]

@@ -16,7 +16,8 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Flops and latches come from Liberty with nonblocking updates, so a flop
 # behind a clock gate never samples a neighbour's new value at zero delay.
-# The clock gate has no Liberty function and comes from tests/fixtures.
+# The clock gate has no Liberty function; its model is the project's own, in
+# tests/cases.
 $(DFT_DIR)/cells/cells.v: $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS)
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(STD_SLOW_LIB); write_verilog -noattr $@"
@@ -37,7 +38,7 @@ ifeq ($(SCAN_NETLIST),$(DFT_DIR)/scan/pseq_scan.v)
 endif
 	tclsh tests/scan_chain_table.tcl $(SCAN_CHAINS) $(DFT_DIR)/scan/scan_chains.svh
 	printf '%s\n' +incdir+$(DFT_DIR)/scan $(DFT_DIR)/cells/cells.v $(DFT_DIR)/cells/macros.v \
-	  tests/fixtures/sg13g2_slgcp_1.v $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(DFT_DIR)/scan/files.f
+	  tests/cases/sg13g2_slgcp_1.v $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(DFT_DIR)/scan/files.f
 	@$(call simulate,$(DFT_DIR)/scan/files.f,scan_shift_tb) > $(DFT_DIR)/scan/scan_shift.log 2>&1; \
 	  result=$$?; cat $(DFT_DIR)/scan/scan_shift.log; \
 	  if [ $$result -ne 0 ] || ! grep -q 'scan shift: all' $(DFT_DIR)/scan/scan_shift.log; then \
@@ -58,7 +59,7 @@ xcheck: $(DFT_DIR)/cells/cells.v
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) \
-	  tests/fixtures/sg13g2_slgcp_1.v $(XCHECK_RTL) tests/xcheck_tb.sv > $(DFT_DIR)/xcheck/files.f
+	  tests/cases/sg13g2_slgcp_1.v $(XCHECK_RTL) tests/xcheck_tb.sv > $(DFT_DIR)/xcheck/files.f
 	@status=0; for reset in $(XCHECK_RESETS); do \
 	  echo "xcheck: reset $$reset"; \
 	  $(call simulate,$(DFT_DIR)/xcheck/files.f,xcheck_tb,+reset=$$reset) > $(DFT_DIR)/xcheck/$$reset.log 2>&1; \
