@@ -7,7 +7,7 @@ FINAL_DB    := $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF  := $(ORFS_RESULTS)/6_final.spef
 CHECK_MODES := func shift capture bist
 
-.PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff drc_extra
+.PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff drc_extra tap_currents clock_report
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed block
@@ -30,6 +30,21 @@ own_checks:
 	for target in check_layout check_tm2_spacing check_clock_slew; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own_checks: $$target FAILED"; }; \
 	done; exit $$status
+
+# Clock arrivals of each tree at every hand-off corner, one corner a session,
+# with the hand-off parasitics
+clock_report: $(HANDOFF_SPEFS)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
+	    $(LAYOUT) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(clock|pat_clk|host_clk|tck|FAIL) ' $(HANDOFF_WORK)/clock_$$corner.log; \
+	done; exit $$status
+
+# Current of each supply tap in a sign-off run's IR analysis
+SIGNOFF_RUN ?= build/signoff/pseq
+
+tap_currents:
+	python3 scripts/tap_currents.py $(SIGNOFF_RUN)
 
 # ----------------------------------------------------------------------------
 # Full sign-off
