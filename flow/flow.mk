@@ -99,10 +99,13 @@ route: cts
 	$(ORFS) route
 
 # Timing fixes on the routed database, final reports and the merged GDS,
-# with the pins copied to the metal datatype that the DRC deck reads.
+# with the pins copied to the metal datatype that the DRC deck reads. The
+# chain definition is written again, because repair puts buffers, delay cells
+# and inverters on scan paths.
 final: route $(FINAL_INPUT)
 	$(ORFS) finish
 	DATABASE=$(ORFS_RESULTS)/6_final.odb DEF=$(FLOW_DIR)/final.def $(LAYOUT) flow/write_def.tcl
+	DATABASE=$(ORFS_RESULTS)/6_final.odb CHAINS=$(FINAL_CHAINS) $(LAYOUT) scripts/scan_chains.tcl
 	klayout -b -r flow/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/final.gds
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/final_picture.tcl
 
@@ -117,8 +120,9 @@ congestion_picture:
 # Committed chain definition
 # ----------------------------------------------------------------------------
 
-# The tester program loads views/pseq_chains.stil. After a new placement,
-# make chains_view copies the definition over it for the next commit.
+# The tester program loads views/pseq_chains.stil. After a new final
+# layout, make chains_view copies its definition over it for the next commit.
 .PHONY: chains_view
-chains_view: place
-	cp $(FLOW_DIR)/pseq_chains.stil views/pseq_chains.stil
+chains_view:
+	@test -f $(FINAL_CHAINS) || { echo "chains_view: no chain definition $(FINAL_CHAINS), run make final"; exit 1; }
+	cp $(FINAL_CHAINS) views/pseq_chains.stil

@@ -7,7 +7,7 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 FINAL_ODB    := $(ORFS_RESULTS)/6_final.odb
 FINAL_GDS    := $(FLOW_DIR)/final.gds
-FINAL_CHAINS := $(FLOW_DIR)/pseq_chains.stil
+FINAL_CHAINS := $(FLOW_DIR)/final_chains.stil
 
 RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 

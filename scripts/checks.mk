@@ -58,7 +58,8 @@ signoff:
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
 	step "sign-off command" signoff run signoff/pseq.toml -j 8; \
-	step "scan shift" $(MAKE) --no-print-directory scan_shift; \
+	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
+	step "scan shift, two chain cells swapped" $(MAKE) --no-print-directory scan_shift_swapped; \
 	step "four-state reset" $(MAKE) --no-print-directory xcheck; \
 	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \

@@ -226,3 +226,12 @@ reason = "SCAN_MODE passes the port resets straight to every flop, and the teste
 scheme = "other"
 from   = ["trst_n"]
 reason = "the TAP flops are reset directly by trst_n, and TMS is held high while it rises, so the controller stays in Test-Logic-Reset across the release"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The tester loads the chain definition traced on the final routed database.
+[[rebuilt]]
+committed = "views/pseq_chains.stil"
+built     = "build/flow/rtl/final_chains.stil"

@@ -3,12 +3,9 @@
 # ============================================================================
 
 DFT_DIR      := build/dft
-PLACED_DB    ?= $(ORFS_RESULTS)/3_place.odb
-SCAN_CHAINS  ?= $(FLOW_DIR)/pseq_chains.stil
-SCAN_NETLIST ?= $(DFT_DIR)/scan/pseq_scan.v
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: scan_shift xcheck
+.PHONY: scan_shift scan_shift_swapped xcheck
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -24,25 +21,67 @@ $(DFT_DIR)/cells/cells.v: $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS)
 	yosys -q -p "$(foreach lib,$(MACRO_SLOW_LIBS),read_liberty -lib $(lib);) write_verilog -noattr -blackboxes $(@D)/macros.v"
 
 # ----------------------------------------------------------------------------
-# Scan shift on the placed netlist
+# Scan shift
 # ----------------------------------------------------------------------------
 
-# The netlist and chain table are written on every run, because the placed
+# The shift runs on the placed database, or on the final one with
+# SCAN_STAGE=final, each with the chain definition written from it.
+SCAN_STAGE          ?= place
+SCAN_DATABASE_place  = $(ORFS_RESULTS)/3_place.odb
+SCAN_CHAINS_place    = $(FLOW_DIR)/pseq_chains.stil
+SCAN_DATABASE_final  = $(ORFS_RESULTS)/6_final.odb
+SCAN_CHAINS_final    = $(FINAL_CHAINS)
+
+SCAN_DIR      ?= $(DFT_DIR)/scan_$(SCAN_STAGE)
+SCAN_DATABASE ?= $(SCAN_DATABASE_$(SCAN_STAGE))
+SCAN_CHAINS   ?= $(SCAN_CHAINS_$(SCAN_STAGE))
+SCAN_NETLIST  ?= $(SCAN_DIR)/pseq_scan.v
+
+# The netlist and chain table are written on every run, because the
 # database can be rebuilt under them.
 scan_shift: $(DFT_DIR)/cells/cells.v
-	@mkdir -p $(DFT_DIR)/scan
-	@test -f $(PLACED_DB) || { echo "scan_shift: no placed database $(PLACED_DB), run make place"; exit 1; }
-	@test -f $(SCAN_CHAINS) || { echo "scan_shift: no chain definition $(SCAN_CHAINS), run make place"; exit 1; }
-ifeq ($(SCAN_NETLIST),$(DFT_DIR)/scan/pseq_scan.v)
-	DATABASE=$(PLACED_DB) NETLIST=$(SCAN_NETLIST) $(LAYOUT) tests/scan_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_DATABASE) || { echo "scan_shift: no database $(SCAN_DATABASE), run make $(SCAN_STAGE)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "scan_shift: no chain definition $(SCAN_CHAINS), run make $(SCAN_STAGE)"; exit 1; }
+ifeq ($(SCAN_NETLIST),$(SCAN_DIR)/pseq_scan.v)
+	DATABASE=$(SCAN_DATABASE) NETLIST=$(SCAN_NETLIST) $(LAYOUT) tests/scan_netlist.tcl
 endif
-	tclsh tests/scan_chain_table.tcl $(SCAN_CHAINS) $(DFT_DIR)/scan/scan_chains.svh
-	printf '%s\n' +incdir+$(DFT_DIR)/scan $(DFT_DIR)/cells/cells.v $(DFT_DIR)/cells/macros.v \
-	  tests/cases/sg13g2_slgcp_1.v $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(DFT_DIR)/scan/files.f
-	@$(call simulate,$(DFT_DIR)/scan/files.f,scan_shift_tb) > $(DFT_DIR)/scan/scan_shift.log 2>&1; \
-	  result=$$?; cat $(DFT_DIR)/scan/scan_shift.log; \
-	  if [ $$result -ne 0 ] || ! grep -q 'scan shift: all' $(DFT_DIR)/scan/scan_shift.log; then \
-	    echo "scan_shift: FAILED, log in $(DFT_DIR)/scan/scan_shift.log"; exit 1; fi
+	tclsh tests/scan_chain_table.tcl $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
+	printf '%s\n' +incdir+$(SCAN_DIR) $(DFT_DIR)/cells/cells.v $(DFT_DIR)/cells/macros.v \
+	  tests/cases/sg13g2_slgcp_1.v $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@$(call simulate,$(SCAN_DIR)/files.f,scan_shift_tb) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	  result=$$?; cat $(SCAN_DIR)/scan_shift.log; \
+	  if [ $$result -ne 0 ] || ! grep -q 'scan shift: all' $(SCAN_DIR)/scan_shift.log; then \
+	    echo "scan_shift: FAILED, log in $(SCAN_DIR)/scan_shift.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Swapped cells in the final chain definition
+# ----------------------------------------------------------------------------
+
+# Two neighbouring cells of one chain change places in a copy of the
+# definition, and the shift on the final netlist must then report exactly
+# these two cells.
+SWAP_DIR   := $(DFT_DIR)/scan_swapped
+SWAP_CHAIN := 5
+SWAP_CELL  := 200
+
+scan_shift_swapped:
+	@mkdir -p $(SWAP_DIR)
+	tclsh tests/scan_chain_swap.tcl $(FINAL_CHAINS) $(SWAP_DIR)/swapped_chains.stil $(SWAP_CHAIN) $(SWAP_CELL) \
+	  > $(SWAP_DIR)/swapped_cells.txt
+	@cat $(SWAP_DIR)/swapped_cells.txt
+	@if $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final SCAN_DIR=$(SWAP_DIR) \
+	      SCAN_CHAINS=$(SWAP_DIR)/swapped_chains.stil > $(SWAP_DIR)/make.log 2>&1; then \
+	  echo "scan_shift_swapped: FAILED, the shift passed with two cells swapped"; exit 1; fi
+	@grep -E '^  chain [0-9]+ cell [0-9]+ ' $(SWAP_DIR)/scan_shift.log > $(SWAP_DIR)/mismatches.txt || \
+	  { tail -20 $(SWAP_DIR)/make.log; echo "scan_shift_swapped: FAILED, the shift failed without a cell mismatch"; exit 1; }
+	@cat $(SWAP_DIR)/mismatches.txt
+	@awk 'NR == FNR { swapped[$$0] = 1; next } \
+	  { name = $$5; sub(/:$$/, "", name); seen[name] = 1; \
+	    if (!(name in swapped)) { print "scan_shift_swapped: FAILED, mismatch at " name ", which was not swapped"; bad = 1 } } \
+	  END { for (name in swapped) if (!(name in seen)) { print "scan_shift_swapped: FAILED, no mismatch at " name; bad = 1 } \
+	        exit bad }' $(SWAP_DIR)/swapped_cells.txt $(SWAP_DIR)/mismatches.txt
+	@echo "scan_shift_swapped: the shift failed at exactly the two swapped cells, as it must"
 
 # ----------------------------------------------------------------------------
 # Four-state reset check on the RTL

@@ -123,6 +123,32 @@ module scan_shift_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Cell contents
+  // --------------------------------------------------------------------------
+
+  // After the edges of cycle k, the cell at position p from the scan input
+  // holds the bit driven before cycle k - p, inverted where the chain
+  // definition marks an odd number of inversions ahead of the cell. The
+  // cells are read twice a pass: at the end of the flush, where neighbours
+  // hold opposite bits, and at the end of the random run.
+  localparam int FLUSH_END  = FLUSH - 1;
+  localparam int RANDOM_END = FLUSH + WALK + RANDOM - 1;
+
+  int cell_errors [CHAINS];
+
+  task automatic check_cell(input int cycle, input int chain, input int position, input logic inverted,
+                            input logic value, input string name);
+    logic expected = sent[chain][cycle - position] ^ inverted;
+    if (value !== expected) begin
+      if (cell_errors[chain] < REPORT_LIMIT) begin
+        $display("  chain %0d cell %0d %s: Q = %b, expected %b at cycle %0d", chain, position, name,
+                 value, expected, cycle);
+      end
+      cell_errors[chain]++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Shift pass
   // --------------------------------------------------------------------------
 
@@ -130,7 +156,8 @@ module scan_shift_tb;
 
   // The bit driven before cycle k is taken at its rising edges, and the
   // output sampled after them is the bit driven L cycles earlier, for a
-  // chain of L flops. A lockup latch adds no cycle.
+  // chain of L flops, inverted for a chain marked inverted. A lockup latch
+  // adds no cycle.
   task automatic shift_pass(input string name, input real host_lag, input real pat_lag);
     int errors [CHAINS];
     int measured;
@@ -139,6 +166,7 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = sent[chain][0];
+      cell_errors[chain] = 0;
     end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       fork
@@ -146,17 +174,20 @@ module scan_shift_tb;
         begin
           #(PERIOD - 8.0);
           for (int chain = 0; chain < CHAINS; chain++) begin
-            seen[chain][cycle] = scan_out[CHAIN_OUTPUT[chain]];
+            seen[chain][cycle] = scan_out[CHAIN_OUTPUT[chain]] ^ CHAIN_INVERTED[chain];
             if (cycle + 1 < CYCLES) begin
               scan_in[chain] = sent[chain][cycle + 1];
             end
+          end
+          if (cycle == FLUSH_END || cycle == RANDOM_END) begin
+            check_cells(cycle);
           end
         end
       join
     end
 
     $display("Pass %s: %0d shift cycles, host_clk +%0.1f ns, pat_clk +%0.1f ns", name, CYCLES, host_lag, pat_lag);
-    $display("  chain  output  defined  measured  lockups  errors");
+    $display("  chain  output  defined  measured  lockups  inverted  errors  cell errors");
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length = CHAIN_LENGTH[chain];
       errors[chain] = 0;
@@ -164,7 +195,8 @@ module scan_shift_tb;
         if (seen[chain][cycle] !== sent[chain][cycle + 1 - length]) begin
           if (errors[chain] < REPORT_LIMIT) begin
             $display("  chain %0d cycle %0d: scan_out[%0d] = %b, expected %b", chain, cycle,
-                     CHAIN_OUTPUT[chain], seen[chain][cycle], sent[chain][cycle + 1 - length]);
+                     CHAIN_OUTPUT[chain], seen[chain][cycle] ^ CHAIN_INVERTED[chain],
+                     sent[chain][cycle + 1 - length] ^ CHAIN_INVERTED[chain]);
           end
           errors[chain]++;
         end
@@ -179,9 +211,9 @@ module scan_shift_tb;
         end
       end
 
-      $display("  %5d  %6d  %7d  %8d  %7d  %6d", chain, CHAIN_OUTPUT[chain], length, measured,
-               CHAIN_LOCKUPS[chain], errors[chain]);
-      if (errors[chain] > 0 || measured != length) begin
+      $display("  %5d  %6d  %7d  %8d  %7d  %8d  %6d  %11d", chain, CHAIN_OUTPUT[chain], length, measured,
+               CHAIN_LOCKUPS[chain], CHAIN_INVERTED[chain], errors[chain], cell_errors[chain]);
+      if (errors[chain] > 0 || cell_errors[chain] > 0 || measured != length) begin
         failures++;
       end
     end
