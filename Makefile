@@ -21,6 +21,7 @@ include model/model.mk
 include tests/dft.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks

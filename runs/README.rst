@@ -53,5 +53,7 @@ records its whole sign-off run. final-reset-mux took
 the kit mux in the reset synchronizers, and final-taps the supply taps at the
 die edge; ``signoff-final.rst`` records the whole run on final-taps, whose
 slack and DRC figures are in this table. "n/r" marks a figure
-that was not recorded for that run. The routed layout is shown in
+that was not recorded for that run. ``power-window.rst`` records the power
+and IR drop of final-bank-channel over playback and over March C-, with the
+macro power taken from counted accesses. The routed layout is shown in
 ``layout.png``.

@@ -58,6 +58,8 @@ signoff:
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
 	step "sign-off command" signoff run signoff/pseq.toml -j 8; \
+	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
+	step "macro power against counted accesses" $(MAKE) --no-print-directory macro_accesses macro_power; \
 	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
 	step "scan shift, two chain cells swapped" $(MAKE) --no-print-directory scan_shift_swapped; \
 	step "four-state reset" $(MAKE) --no-print-directory xcheck; \

@@ -160,6 +160,21 @@ sources.VDD = [["TopMetal2",  293.090,   11.34], ["TopMetal2", 1425.120,   11.34
 sources.VSS = [["TopMetal2",  859.105,   11.34], ["TopMetal2", 1991.135,   11.34],
                ["TopMetal2",  293.090, 1770.32], ["TopMetal2", 1425.120, 1770.32], ["TopMetal2", 2557.150, 1770.32]]
 
+# Full-rate playback alone, from the first aligned vector to the last change
+# of pe_vector. The loads ahead of it draw far less.
+workload = "test=workload"
+from_ns  = "playback_start_ns"
+to_ns    = "playback_end_ns"
+
+# The power check weighs each SRAM access by the product of the enables'
+# separate duties. MEN is high exactly when WEN or REN is, so the product
+# finds a quarter or less of the accesses. Each type gets the largest
+# shortfall of its instances against the counted accesses (make
+# macro_accesses macro_power, runs/power-window.rst).
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.724
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.315
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.315
+
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------

@@ -1500,10 +1500,17 @@ module pseq_tb;
       longint      cycles;
       logic [3:0]  captured;
       logic [63:0] result;
+      real         request_ns;
 
+      // The request rises when the MBIST instruction is in, ten TCK cycles on.
+      // The window for power ends at the last poll that still read busy, one
+      // 17-bit scan (22 TCK cycles) before done was read.
       tap_moves("0");
+      request_ns = $realtime + 10 * TCK_PERIOD_NS;
       run_mbist_to_done("bist", cycles);
       $display("FIGURE bist_cycles %0d", cycles);
+      $display("FIGURE bist_start_ns %0d", longint'(request_ns));
+      $display("FIGURE bist_end_ns %0d", longint'(request_ns + cycles * pat_period_ns - 22 * TCK_PERIOD_NS));
       if (cycles >= 50000) fail($sformatf("BIST takes %0d cycles", cycles));
 
       // March C- leaves zeros, so the host loads both memories again

@@ -1,0 +1,55 @@
+# ============================================================================
+# power.mk    Macro access counts and macro power
+# ============================================================================
+
+POWER_DIR    := build/power
+POWER_RUNS   := workload bist
+BENCH_FILES  := model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv tb/pseq_tb.sv
+TYPICAL_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Sign-off runs whose power/instances.tsv and activity/activity.tcl the
+# macro power is compared with, one for each bench run
+SIGNOFF_RUN_workload ?= build/signoff/pseq
+SIGNOFF_RUN_bist     ?= build/signoff/pseq_bist
+POWER_CONFIG_workload := signoff/pseq.toml
+POWER_CONFIG_bist     := signoff/pseq_bist.toml
+
+.PHONY: macro_accesses macro_power
+
+# ----------------------------------------------------------------------------
+# Access trace of every macro port on the RTL
+# ----------------------------------------------------------------------------
+
+$(POWER_DIR)/files.f: $(DFT_DIR)/cells/cells.v FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(DFT_DIR)/cells/cells.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) \
+	  tests/cases/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_FILES) tests/macro_access_count.sv > $@
+
+# A run counts only if the bench passes, since a failing run can stop short
+# of the window.
+macro_accesses: $(POWER_DIR)/files.f
+	@status=0; for run in $(POWER_RUNS); do \
+	  echo "macro_accesses: +test=$$run"; \
+	  $(call simulate,$(POWER_DIR)/files.f,pseq_tb,+test=$$run) > $(POWER_DIR)/$$run.log 2>&1; \
+	  result=$$?; grep -E '^FIGURE|BENCH' $(POWER_DIR)/$$run.log; \
+	  if [ $$result -ne 0 ] || ! tail -n 20 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+	    echo "macro_accesses: +test=$$run FAILED, log in $(POWER_DIR)/$$run.log"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Macro power from the counts and the typical Liberty
+# ----------------------------------------------------------------------------
+
+WINDOW_workload := playback_start_ns playback_end_ns
+WINDOW_bist     := bist_start_ns bist_end_ns
+
+macro_power:
+	@status=0; \
+	$(foreach run,$(POWER_RUNS),$(PYTHON_EXE) scripts/macro_power.py --trace $(POWER_DIR)/$(run).log \
+	  --from $(word 1,$(WINDOW_$(run))) --to $(word 2,$(WINDOW_$(run))) --signoff $(SIGNOFF_RUN_$(run)) --config $(POWER_CONFIG_$(run)) \
+	  $(addprefix --lib ,$(TYPICAL_LIBS)) > $(POWER_DIR)/macro_power_$(run).txt || status=1; \
+	  cat $(POWER_DIR)/macro_power_$(run).txt;) \
+	exit $$status

@@ -31,7 +31,7 @@ and `runs/README.rst` holds the table of layout runs.
 | March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | bench `+test=bist` in the final sign-off run |
 | BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains passes | final sign-off run (gatesim); `make scan_shift SCAN_STAGE=final` |
 | Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.997 ns (slow), hold +0.077 ns (fast), every mode | final sign-off run (slack) |
-| Static IR drop | 1.6% at the workload (2% at 1.25 times) | 0.28% (3.37 mV) at 45.9 mW | final sign-off run (ir, power) |
+| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.37% (4.38 mV) at 71.6 mW in playback; 0.45% (5.45 mV) at 99.6 mW in March C- | power-macro and bist-macro runs, macro power added from counted accesses (`runs/power-window.rst`) |
 | Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 52.3% after scan replacement | specification, section 12 |
 | Trial global route after placement | no overflow | 0 tracks over the adjusted capacity | density-45 and final-bank-channel placements, CI step `trial-route` (`runs/trial-route.rst`) |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
@@ -82,9 +82,11 @@ with the RTL, and the early sign-off of the constraints.
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
 | `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
-| `make signoff` | rebuild to GDS, the whole sign-off run and every own check |
+| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, and every own check |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
+| `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
+| `make macro_power` | macro power from the traced accesses and the typical Liberty against the sign-off power runs, failing where the configured `macro_mw` falls short |
 | `make model` | the Murphi models of bank ownership and the fail log (needs `rumur` from Debian) |
 | `make ci` | the landing checks |
 
