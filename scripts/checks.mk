@@ -53,11 +53,15 @@ tap_currents:
 # The layout is rebuilt from the checkout first, and nothing is judged if
 # that fails. The sign-off command exits 0 on PASS and OPEN and nonzero on
 # FAIL and ERROR, and the own checks pass items listed in signoff/pending.
+# SIGNOFF_ARGS passes options such as --release and --record to the whole
+# run.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory final
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
-	step "sign-off command" signoff run signoff/pseq.toml -j 8; \
+	step "sign-off command" signoff run signoff/pseq.toml -j 8 $(SIGNOFF_ARGS); \
 	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
 	step "macro power against counted accesses" $(MAKE) --no-print-directory macro_accesses macro_power; \
 	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
