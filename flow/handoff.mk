@@ -129,3 +129,45 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/pseq_%.sdc: constraints/pseq_%.sdc constraints/p
 	  CORNER_SPEF="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/pseq_$(corner).spef)" \
 	  $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views held to the layout
+# ----------------------------------------------------------------------------
+
+CHECK_VIEWS_DIR := build/check_views
+FINAL_DEF       := $(FLOW_DIR)/final.def
+
+CHECK_PORTS := pe_vector[0] pe_vector[255] pe_compare[0] pe_compare[127] \
+               tg_edge_in[0] tg_edge_in[159] tg_edge_out[0] tg_edge_out[159] \
+               host_rx_valid host_rx_data[0] host_rx_data[63] host_rx_ready \
+               host_tx_valid host_tx_data[0] host_tx_data[63] host_tx_ready \
+               tap_tdi tap_tms tap_tdo scan_in[0] scan_in[15] scan_out[0] scan_out[15]
+
+# $(call run_check_views,VIEWS,WORK) checks the views in VIEWS and keeps its
+# sessions' tables and logs in WORK.
+run_check_views = python3 scripts/check_views.py check --layout "$(LAYOUT)" --views $(1) --work $(2) \
+  --database $(FINAL_ODB) --def $(FINAL_DEF) --sdc $(VIEW_SDC) --tech-lef $(TECH_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(CORNER_LIBS_$(corner))") \
+  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) $(foreach port,$(CHECK_PORTS),--port '$(port)')
+
+DAMAGES := liberty abstract netlist corner unparsed
+
+.PHONY: check_views check_views_damaged
+
+check_views: $(VIEW_SDC)
+	$(call run_check_views,$(HANDOFF_DIR),$(CHECK_VIEWS_DIR)/handoff)
+
+# Each damaged copy must fail the check with the line that its damage
+# calls for, and any other outcome fails this target.
+check_views_damaged: $(VIEW_SDC)
+	@status=0; for kind in $(DAMAGES); do \
+	  out=$(CHECK_VIEWS_DIR)/damaged_$$kind; \
+	  python3 scripts/check_views.py damage --kind $$kind --views $(HANDOFF_DIR) --out $$out || exit 1; \
+	  if $(call run_check_views,$$out/views,$$out/work) > $$out/check.log 2>&1; then \
+	    echo "check_views_damaged: $$kind damage passed the check"; status=1; \
+	  elif ! grep -qF -f $$out/expected.txt $$out/check.log; then \
+	    echo "check_views_damaged: $$kind damage failed without the line: $$(cat $$out/expected.txt)"; status=1; \
+	  else \
+	    echo "check_views_damaged: $$kind damage fails as it should"; grep '^FAIL' $$out/check.log; \
+	  fi; \
+	done; exit $$status

@@ -69,6 +69,7 @@ signoff:
 	step "four-state reset" $(MAKE) --no-print-directory xcheck; \
 	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
+	step "hand-off views held to the layout" $(MAKE) --no-print-directory handoff check_views; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
 	echo "signoff: all steps passed"
 

@@ -82,7 +82,11 @@ with the RTL, and the early sign-off of the constraints.
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
 | `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
-| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, and every own check |
+| `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps, abstract pins against the DEF, netlists against the instances |
+| `make check_views_damaged` | the view check on five damaged copies, passing only when each fails for its own damage |
+| `make clock_report` | late clock arrivals at the registers and SRAM clock pins of each tree at every corner |
+| `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
+| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, hand-off views and their check, and every own check |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
@@ -95,6 +99,26 @@ project's sign-off, the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP
 SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD and KLayout. Every
 command, option and message of the four project tools stays in `tools/`.
+
+## Hand-off Views
+
+`make handoff` builds every view from the final routed database into
+`build/handoff/`, as given in the following table.
+
+| View | File | How it is made |
+|---|---|---|
+| Layout | `pseq.gds` | copy of the merged final GDS, pins on the metal and pin datatypes |
+| Abstract | `pseq.lef` | written from the final database, supply pins cut to the ten TopMetal2 taps, every layer obstructed |
+| Timing views | `pseq_slow_1p08V_125C.lib`, `pseq_typ_1p20V_25C.lib`, `pseq_fast_1p32V_m40C.lib` | one session a corner with that corner's libraries and SPEF, from the functional constraints without driving cells |
+| Parasitics | `pseq_<corner>.spef` | extracted from the final database with the kit's reference rules, capacitance times 1.12 (slow) and 0.88 (fast) |
+| Netlist | `pseq.v` | final database with scan and BIST, fill cells left out |
+| Netlist with supplies | `pseq_pg.v` | the same with VDD and VSS |
+| Constraints | `pseq_func.sdc`, `pseq_shift.sdc`, `pseq_capture.sdc`, `pseq_bist.sdc` | each mode read on the final database at all three corners and written out flat |
+| Chain definition | `pseq_chains.stil` | STIL ScanStructures of the 16 chains, traced on the final database |
+| Checks | `SHA256SUMS`, `figures.txt` | checksums, and port figures read back from the timing views |
+
+`make check_views` holds them to the database (`doc/integration.rst`,
+section 2.1).
 
 ## Documents
 
