@@ -78,7 +78,9 @@ stated figure or rule without corrupting data, and low for a wrong figure or
 a missing outcome that verification would trip over.
 
 Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
-and T1 to T7 from the third. T8 to T12 were found during implementation.
+and T1 to T7 from the third. T8 to T12 were found during implementation, and
+T13 to T20 in a reading of the signed-off repository against the
+requirements.
 The findings are listed in the following table.
 
 .. list-table::
@@ -402,6 +404,70 @@ The findings are listed in the following table.
        narrowed to 58 um), row via stacks four cuts across, and a placement
        density of 45% in place of 60%. The trial route has no overflow.
      - CI step trial-route, runs/trial-route.rst
+   * - T13
+     - The power of the sign-off run was averaged over the whole workload
+       run, 76 us of which loads the memories, and only 40.6 us plays
+       vectors. The IR limit holds at the power of full-rate playback, so
+       the drop was judged at 45.9 mW where playback draws more.
+     - medium
+     - Fixed. Power is averaged from ``playback_start_ns`` to
+       ``playback_end_ns``, the figures that the workload run prints.
+     - release-1.0 run (power, ir), runs/power-window.rst
+   * - T14
+     - The power check gave the 15 macros 2.0 mW, where the counted
+       accesses and the typical Liberty give 17.3 mW in playback. It weighs
+       each Liberty condition of a clock pin by the product of the enables'
+       separate duties, and MEN is high exactly when WEN or REN is, so a
+       bank that reads a quarter of the time is charged for a sixteenth.
+     - medium
+     - Fixed. The accesses of every macro port are counted in the
+       simulator, and ``power.macro_mw`` adds the shortfall of each macro
+       type, so the drop is judged at no less than the counted current.
+     - ``make macro_accesses macro_power`` in ``make signoff``,
+       runs/power-window.rst
+   * - T15
+     - March C- runs all 15 macros at once, and BIST power was never
+       judged. It draws 99.6 mW with the macro shortfall added, 1.39 times
+       the playback power, more than the factor of 1.25 in the IR limit.
+     - medium
+     - Fixed. A second configuration judges power and drop on the BIST
+       run in the ``bist`` mode over the March window. The drop is 0.454%
+       on VDD and 0.410% on VSS, so no change to BIST was needed.
+     - BIST power step of ``make signoff``, runs/power-window.rst
+   * - T16
+     - The scan shift ran on the placed netlist, and the chain definition
+       for the tester came from stitching. Clock trees, hold repair and the
+       routing repair then put 138 buffers, inverter pairs and delay cells
+       on scan paths and resize 42 scan flops, so neither was shown on the
+       final netlist that is handed off.
+     - medium
+     - Fixed. The chain definition is traced on the final routed database,
+       inverters included, the shift runs on the final netlist, and the
+       committed definition is held equal to the built one. The shift
+       fails on a definition with two neighbouring cells swapped.
+     - ``make scan_shift SCAN_STAGE=final``, ``make scan_shift_swapped``,
+       sign-off rebuilt check
+   * - T17
+     - The scan port budgets were stated twice and disagreed. The sign-off
+       configuration gave 4.0 ns in every mode, and the port constraints
+       40% of the mode's pattern period, 16 ns in shift.
+     - low
+     - Fixed. The specification gives one budget a mode (section 11), and
+       the configuration states the same percentage as the constraints.
+     - release-1.0 run (timing, port budgets)
+   * - T18
+     - The Makefile kept a branch that built a reduced design from a file
+       that nothing made, while the repository holds one design at full
+       size.
+     - low
+     - Fixed. The branch is removed.
+     - CI
+   * - T19
+     - The project's own model of the clock-gate cell lay among the files
+       taken from elsewhere (``tests/fixtures``).
+     - low
+     - Fixed. It moved to ``tests/cases``.
+     - ``make scan_shift``, ``make xcheck``
 
 4 Limits
 ========
