@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh    Landing checks: bench, placement, routing, equivalence, sign-off
+# ci.sh    Landing checks: bench, layout, equivalence, sign-off, scan
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -42,6 +42,14 @@ step place make place
 step trial-route make groute_check
 step equivalence make equiv
 step early-signoff signoff_step --early build/flow/rtl/place.def --out build/signoff/pseq.early
+
+# ----------------------------------------------------------------------------
+# Final layout, its chain definition and the shift of its netlist
+# ----------------------------------------------------------------------------
+
+step final make final
+step chain-view signoff_step --only rebuilt --out build/signoff/pseq.rebuilt
+step scan-shift-final make scan_shift SCAN_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -68,7 +68,9 @@ The test command is `make ci`. It runs the sign-off command on the design
 description, the testbench (ten runs), coverage and mutants, then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
 route that must end with no overflow, the equivalence of the placed netlist
-with the RTL, and the early sign-off of the constraints.
+with the RTL, and the early sign-off of the constraints. It then builds the
+final layout, holds the committed chain definition equal to the one traced
+on it, and shifts all 16 chains of the final netlist.
 
 | Target | What it does |
 |---|---|
