@@ -64,6 +64,8 @@ signoff:
 	step "sign-off command" signoff run signoff/pseq.toml -j 8 $(SIGNOFF_ARGS); \
 	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
 	step "macro power against counted accesses" $(MAKE) --no-print-directory macro_accesses macro_power; \
+	step "supply tap currents, playback" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq; \
+	step "supply tap currents, BIST" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq_bist; \
 	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
 	step "scan shift, two chain cells swapped" $(MAKE) --no-print-directory scan_shift_swapped; \
 	step "four-state reset" $(MAKE) --no-print-directory xcheck; \
