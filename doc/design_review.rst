@@ -468,6 +468,18 @@ The findings are listed in the following table.
      - low
      - Fixed. It moved to ``tests/cases``.
      - ``make scan_shift``, ``make xcheck``
+   * - T20
+     - The hand-off views were built but never compared with the layout
+       they came from, and the slow and fast parasitics scaled capacitance
+       by 1.12 and 0.88 with no source given.
+     - low
+     - Fixed. ``make check_views`` holds the timing views to flat timing
+       of the same database at each corner within 20 ps, the abstract to the
+       DEF and the netlists to the database, and fails on each of five
+       damaged copies. The factors are the spread of the kit's minimum and
+       maximum extraction rule sets on this layout, and the integration
+       notes call the corner parasitics estimates.
+     - ``make check_views`` in ``make signoff``, ``make check_views_damaged``
 
 4 Limits
 ========
