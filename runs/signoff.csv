@@ -1,5 +1,7 @@
 name,figure,value
 pseq,bench_bist_cycles,10370
+pseq,bench_bist_end_ns,103783
+pseq,bench_bist_start_ns,1183
 pseq,bench_cycles,4060
 pseq,bench_playback_end_ns,116580
 pseq,bench_playback_start_ns,75990
@@ -12,7 +14,7 @@ pseq,exceptions,18
 pseq,hold_slack_ns,0.076979
 pseq,max_delays_ns,10
 pseq,period_ns,10
-pseq,power_mw,45.8613
+pseq,power_mw,71.646
 pseq,setup_slack_ns,1.99653
 pseq,synth_cells,31443
 pseq,timed_endpoints,81192
