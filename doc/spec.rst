@@ -593,6 +593,16 @@ The static drop limit is 2% per rail at 1.25 times the power of full-rate
 playback with every pin toggling and fail capture running, which is 1.6% at the
 workload's own power.
 
+The drop is judged over the playback window of the workload run and, since
+March C- runs all 15 SRAMs at once, over the March window of the BIST run
+too. The power check weighs the SRAM clock pins by the product of the
+enables' separate duties, so the SRAM power is taken from the accesses
+counted in the simulator and the typical Liberty's energy for each read and
+write, and the shortfall is added to each SRAM type. In the release-1.0 run
+the block draws 71.65 mW over playback (17.41 mW in the SRAMs) and 99.61 mW
+over March C- (58.06 mW), with drops of 0.365% and 0.454% on VDD and 0.346%
+and 0.410% on VSS.
+
 11 Timing Budget
 ================
 

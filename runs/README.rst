@@ -40,20 +40,23 @@ west-channel-58      groute    n/r     n/r     n/r     40       n/r   n/r
 density-50           groute    0.21    0.00    n/r     10       n/r   n/r
 density-45           groute    0.20    0.00    n/r     0        n/r   n/r
 final-bank-channel   final     2.00    0.00    0.08    3        0     2.68
+release-1.0          final     2.00    0.00    0.08    3        0     2.68
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
-``clock-tree.rst`` and ``route-pdn-vias.rst`` for the route runs,
-``final-timing.rst`` for the final runs and ``signoff-first.rst`` for the
-first whole sign-off run, which led to final-bank-gap. ``trial-route.rst``
-records the runs from bank-channel-48 to density-45, which cleared the
-overflow of the trial global route. final-bank-channel is the whole flow on
-that floorplan with the improved scan stitching, and ``signoff-bank-channel.rst``
-records its whole sign-off run. final-reset-mux took
-the kit mux in the reset synchronizers, and final-taps the supply taps at the
-die edge; ``signoff-final.rst`` records the whole run on final-taps, whose
-slack and DRC figures are in this table. "n/r" marks a figure
-that was not recorded for that run. ``power-window.rst`` records the power
+``clock-tree.rst`` and ``route-pdn-vias.rst`` for the route runs, ``final-
+timing.rst`` for the final runs and ``signoff-first.rst`` for the first
+whole sign-off run, which led to final-bank-gap. ``trial-route.rst`` records
+the runs from bank-channel-48 to density-45, which cleared the overflow of
+the trial global route. final-bank-channel is the whole flow on that
+floorplan with the improved scan stitching, and ``signoff-bank-channel.rst``
+records its whole sign-off run. final-reset-mux took the kit mux in the
+reset synchronizers, and final-taps the supply taps at the die edge;
+``signoff-final.rst`` records the whole run on final-taps, whose slack and
+DRC figures are in this table. "n/r" marks a figure that was not recorded
+for that run. ``release-1.0.rst`` records the release run from a clean
+checkout and the final-record run that wrote ``signoff.csv``, both on the
+same layout as final-bank-channel. ``power-window.rst`` records the power
 and IR drop of final-bank-channel over playback and over March C-, with the
 macro power taken from counted accesses. The routed layout is shown in
 ``layout.png``.

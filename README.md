@@ -13,12 +13,32 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** The design is routed to GDS and the RTL is frozen.
-The whole run of the sign-off command on the final layout (final-bank-channel)
-gave SIGNOFF PASS: DRC, LVS, timing in four modes at three corners, IR drop,
-crossings and gate simulation (`runs/signoff-bank-channel.rst`). The
-project's own checks pass on the same layout, and `signoff/pending` is empty.
-The weaknesses that remain are listed under open items.
+**Status: release 1.0.** The design is routed to GDS, signed off and handed
+off. From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt
+the block from synthesis to GDS, and the sign-off command's release run gave
+SIGNOFF PASS with nothing open. Every own step passed on the same build.
+
+## Release 1.0
+
+The figures of this release come from commit b69f603 and from these runs:
+
+- release-1.0: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  b69f603 with an empty build folder. It rebuilt the layout, ran the whole
+  sign-off with the release bars, the BIST power run and every own step,
+  and built and checked the hand-off views (`runs/release-1.0.rst`).
+- final-record: `make signoff SIGNOFF_ARGS=--record` on the same layout,
+  whose figures are in `runs/signoff.csv`. The command refuses to record in
+  a release run.
+- The kit's extra DRC rules, run alone with `make drc_extra` on the GDS of
+  final-bank-channel, whose DEF is identical to the release build's
+  (`runs/signoff-bank-channel.rst`).
+
+Signed off: function (bench, coverage, mutants, gate simulation),
+equivalence, clock-domain crossings, timing in the four modes at three
+corners, electrical rules, placement, routing, antennas, power grid, static
+IR drop over playback and over March C-, DRC on the kit's main rules and
+LVS, the outline goal, the chain definition against its build, and the
+project's own checks. What stays open is listed under open items.
 
 ## Targets
 
@@ -27,24 +47,24 @@ and `runs/README.rst` holds the table of layout runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | bench `+test=workload` in the final sign-off run |
-| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | bench `+test=bist` in the final sign-off run |
-| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains passes | final sign-off run (gatesim); `make scan_shift SCAN_STAGE=final` |
-| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.997 ns (slow), hold +0.077 ns (fast), every mode | final sign-off run (slack) |
-| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.37% (4.38 mV) at 71.6 mW in playback; 0.45% (5.45 mV) at 99.6 mW in March C- | power-macro and bist-macro runs, macro power added from counted accesses (`runs/power-window.rst`) |
+| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | release-1.0 (bench `+test=workload`) |
+| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | release-1.0 (bench `+test=bist`) |
+| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | release-1.0 (gatesim, `make scan_shift SCAN_STAGE=final`) |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.997 ns (slow), hold +0.077 ns (fast), every mode | release-1.0 (slack) |
+| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.365% VDD, 0.346% VSS at 71.6 mW in playback; 0.454% VDD, 0.410% VSS at 99.6 mW in March C- | release-1.0 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
+| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | release-1.0 (goals) |
 | Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 52.3% after scan replacement | specification, section 12 |
 | Trial global route after placement | no overflow | 0 tracks over the adjusted capacity | density-45 and final-bank-channel placements, CI step `trial-route` (`runs/trial-route.rst`) |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
-| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` |
-| Hold buffers | under 10% of cell area | 1.33% | `make check_layout` (final-bank-channel) |
-| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, `make scan_shift` |
-| Lockup latch at each domain change | every change | 1 change, 1 latch | floorplan check |
-| Scan stitch length | 200 um at most | longest 184.5 um, none over 200 um | floorplan check on the final layout (final-bank-channel) |
-| TAP selects scan and starts BIST | | passes | bench `+test=tap`, `+test=bist` |
-| Cells as placed | about 30,000 | 40,010 at placement in the sizing run, 42,920 routed (`EXPECT_DEPTH` = 8) | `runs/sizing.rst`, final sign-off run |
-
-Every run named "final sign-off run" is the whole run on final-bank-channel.
+| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (release-1.0) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (release-1.0) |
+| Hold buffers | under 10% of cell area | 1.33% | `make check_layout` (release-1.0) |
+| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, chain tracer on the final database (release-1.0) |
+| Lockup latch at each domain change | every change | 1 change, 1 latch | floorplan check (release-1.0) |
+| Scan stitch length | 200 um at most | longest 184.5 um, none over 200 um | floorplan check on the final DEF (release-1.0) |
+| TAP selects scan and starts BIST | | passes | release-1.0 (bench `+test=tap`, `+test=bist`) |
+| Cells as placed | about 30,000 | 40,010 at placement in the sizing run, 42,920 routed (`EXPECT_DEPTH` = 8) | `runs/sizing.rst`, release-1.0 |
+| Hand-off views against the layout | within 20 ps | largest difference 17 ps (setup of `tg_edge_in[0]`, slow corner) | release-1.0 (`make check_views`) |
 
 ## Open items
 
@@ -54,13 +74,23 @@ Every run named "final sign-off run" is the whole run on final-bank-channel.
   placements one and two tracks over.
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
-  integration should know it.
-- The placed count is 40,010 cells against the planned 30,000. The aligner
+  integration must know it.
+- The placed count is 42,920 cells against the planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed with 0 errors in a separate run on the final GDS
-  (`make drc_extra`, `runs/signoff-bank-channel.rst`). The density rules were
-  not run, because the layout has no metal fill.
+  this size. They passed with 0 errors in a separate run on a GDS of the
+  same layout (`make drc_extra`, `runs/signoff-bank-channel.rst`). The
+  density rules were not run, because the layout has no metal fill; the
+  chip's fill must cover the block.
+- The SRAM power rests on counted accesses and the typical Liberty only, and
+  the drop analysis is static and averaged over each window. Scan shift and
+  capture power were not analysed.
+- The slow and fast parasitics, and the timing views made from them, are
+  estimates: capacitance is scaled by the kit's extraction corners and
+  resistance stays nominal. The views give the `tg_edge_in` pins too little
+  setup once their input slew exceeds about 0.3 ns.
+- One control mutant survives (`captured_valid` of the vector memory is
+  never reset), within the bar of 14 in 20.
 
 ## Build and test
 
