@@ -80,7 +80,7 @@ a missing outcome that verification would trip over.
 Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
 and T1 to T7 from the third. T8 to T12 were found during implementation, and
 T13 to T20 in a reading of the signed-off repository against the
-requirements.
+requirements, and T21 in the shift power run after release 1.0.
 The findings are listed in the following table.
 
 .. list-table::
@@ -480,6 +480,18 @@ The findings are listed in the following table.
        maximum extraction rule sets on this layout, and the integration
        notes call the corner parasitics estimates.
      - ``make check_views`` in ``make signoff``, ``make check_views_damaged``
+   * - T21
+     - The enables of every SRAM come from scan flops, so during scan shift
+       they follow the shifted data. In a flush the banks read and the
+       fail-log macros write on about half of the cycles, and the BIST
+       select of every macro toggles.
+     - low
+     - Not taken at release 1.0, because the RTL is frozen. The scan
+       patterns load no SRAM contents, and the ATPG tool must take the SRAM
+       outputs as unknown in capture in any case. The shift power of
+       41.4 mW includes the accesses, and the integration notes state it.
+       Gating the enables with ``scan_en`` is the fix for a later release.
+     - ``make shift_power``, runs/shift-power.rst
 
 4 Limits
 ========

@@ -72,6 +72,7 @@ signoff:
 	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
 	step "hand-off views held to the layout" $(MAKE) --no-print-directory handoff check_views; \
+	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
 	echo "signoff: all steps passed"
 

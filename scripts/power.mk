@@ -1,5 +1,5 @@
 # ============================================================================
-# power.mk    Macro access counts and macro power
+# power.mk    Macro access counts, macro power and shift power
 # ============================================================================
 
 POWER_DIR    := build/power
@@ -53,3 +53,30 @@ macro_power:
 	  $(addprefix --lib ,$(TYPICAL_LIBS)) > $(POWER_DIR)/macro_power_$(run).txt || status=1; \
 	  cat $(POWER_DIR)/macro_power_$(run).txt;) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Shift power on the final netlist
+# ----------------------------------------------------------------------------
+
+# The shift simulation of the final netlist dumps the end of its first flush,
+# where every scan cell toggles on every edge, and power is taken from that
+# activity with the typical libraries and parasitics in the shift mode.
+SHIFT_POWER_DIR := $(DFT_DIR)/shift_power
+SHIFT_POWER_VCD := $(SHIFT_POWER_DIR)/flush.vcd
+TYPICAL_SPEF    := $(HANDOFF_DIR)/pseq_typ_1p20V_25C.spef
+
+.PHONY: shift_power
+
+shift_power: $(TYPICAL_SPEF)
+	@mkdir -p $(SHIFT_POWER_DIR)
+	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=final
+	@$(call simulate,$(DFT_DIR)/scan_final/files.f,scan_shift_tb,+dump_flush=$(SHIFT_POWER_VCD)) \
+	  > $(SHIFT_POWER_DIR)/simulation.log 2>&1; \
+	  result=$$?; grep -E '^dump:|scan shift:' $(SHIFT_POWER_DIR)/simulation.log; \
+	  if [ $$result -ne 0 ] || ! grep -q 'scan shift: all' $(SHIFT_POWER_DIR)/simulation.log; then \
+	    echo "shift_power: FAILED, log in $(SHIFT_POWER_DIR)/simulation.log"; exit 1; fi
+	python3 scripts/vcd_window.py $(SHIFT_POWER_VCD) $(SHIFT_POWER_DIR)/window.vcd
+	DATABASE=$(ORFS_RESULTS)/6_final.odb SPEF=$(TYPICAL_SPEF) VCD=$(SHIFT_POWER_DIR)/window.vcd \
+	  $(LAYOUT) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/power.log 2>&1 || { tail -5 $(SHIFT_POWER_DIR)/power.log; exit 1; }
+	@grep -E '^(pass|FAIL|shift power)' $(SHIFT_POWER_DIR)/power.log
+	@grep -q '^shift power: all passed' $(SHIFT_POWER_DIR)/power.log

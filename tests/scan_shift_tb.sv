@@ -154,6 +154,28 @@ module scan_shift_tb;
 
   int failures = 0;
 
+  // Activity for shift power: the last cycles of the first flush, in which
+  // every scan cell toggles on every edge, are dumped with +dump_flush=FILE.
+  string dump_file = "";
+
+  initial begin
+    if (!$value$plusargs("dump_flush=%s", dump_file)) begin
+      dump_file = "";
+    end
+  end
+
+  task automatic dump_flush(input int cycle);
+    if (cycle == LONGEST_CHAIN) begin
+      $dumpfile(dump_file);
+      $dumpvars(0, dut);
+      $display("dump: flush activity from %0t", $realtime);
+    end else if (cycle == FLUSH_END) begin
+      $dumpflush;
+      $dumpoff;
+      $display("dump: flush activity to %0t", $realtime);
+    end
+  endtask
+
   // The bit driven before cycle k is taken at its rising edges, and the
   // output sampled after them is the bit driven L cycles earlier, for a
   // chain of L flops, inverted for a chain marked inverted. A lockup latch
@@ -181,6 +203,9 @@ module scan_shift_tb;
           end
           if (cycle == FLUSH_END || cycle == RANDOM_END) begin
             check_cells(cycle);
+          end
+          if (dump_file != "" && name == "pat_clk late") begin
+            dump_flush(cycle);
           end
         end
       join

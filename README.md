@@ -83,8 +83,12 @@ and `runs/README.rst` holds the table of layout runs.
   density rules were not run, because the layout has no metal fill; the
   chip's fill must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
-  the drop analysis is static and averaged over each window. Scan shift and
-  capture power were not analysed.
+  the drop analysis is static and averaged over each window. Shift power is
+  an upper estimate from a flush (41.4 mW, `runs/shift-power.rst`, made
+  after the release), and capture power was not analysed.
+- The SRAM enables come from scan flops, so during scan shift the SRAMs
+  read and write on about half of the cycles and lose their contents. Scan
+  test does not rely on them, but it costs shift power (review T21).
 - The slow and fast parasitics, and the timing views made from them, are
   estimates: capacitance is scaled by the kit's extraction corners and
   resistance stays nominal. The views give the `tg_edge_in` pins too little
@@ -118,6 +122,7 @@ on it, and shifts all 16 chains of the final netlist.
 | `make check_views_damaged` | the view check on five damaged copies, passing only when each fails for its own damage |
 | `make clock_report` | late clock arrivals at the registers and SRAM clock pins of each tree at every corner |
 | `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
+| `make shift_power` | power of the final netlist during scan shift, from a simulated flush |
 | `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, hand-off views and their check, and every own check |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
