@@ -15,6 +15,7 @@ RTL_FILES      := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/pseq_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
+include eco/sources.mk
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk

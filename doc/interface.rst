@@ -99,7 +99,14 @@ BYPASS      1111   1        bypass
 =========== ====== ======== =================================================
 
 The IDCODE carries version 1 and part number ``16'h0A5E``. Its manufacturer
-field is 0 and is assigned at chip level.
+field is 0 and is assigned at chip level. Release 1.1 keeps this IDCODE,
+because it changes nothing that is seen outside scan shift.
+
+From release 1.1, every SRAM port is idle while SCAN_MODE is current and
+``scan_en`` is high (specification section 8.4). A vector-memory or
+dictionary load, a fail record or a fail-log read that falls in that time is
+not carried out in the macro. Registers and responses are unchanged, so a
+load is still answered OK.
 
 The MBIST data register is given in the following table. Bit 0 is shifted out
 first. Pass and fail bits read 0 until done is 1. Done reads 0 from the rise

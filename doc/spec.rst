@@ -489,6 +489,34 @@ each other, with a lockup latch at every change of clock domain and no stitch
 longer than 200 um. ``scan_en`` has its own buffer tree and drives the test
 enable of every clock gate.
 
+8.4 SRAMs in Scan Shift
+-----------------------
+
+From release 1.1, no SRAM port is enabled while scan shift is on. Shift is on
+while the TAP holds SCAN_MODE (``test_mode`` high) and ``scan_en`` is high.
+The TAP then drives ``sram_hold``, which is ``test_mode`` and ``scan_en``, and
+each of the three SRAM wrappers forces every enable of its macro low. These
+are MEN, WEN and REN of each port and the BIST select BIST_EN with BIST_MEN,
+BIST_WEN and BIST_REN. The contents are kept through shift, and the outputs
+hold the data of the last read. A host load that arrives during the hold is
+not written.
+
+The enables come from scan flops. Without the hold they follow the shifted
+data, so in release 1.0 the banks read, the fail-log macros write and the BIST
+select toggles on about half of the shift cycles.
+
+In capture (SCAN_MODE with ``scan_en`` low) the ports work as in function, so
+a capture cycle can read or write a macro at the address that the chains
+hold. This is left as it is because the macro outputs are unknown to scan
+patterns in either case. No pattern model holds the contents, so the flops
+that capture DOUT are masked, and the shift keeps the contents only for the
+memory BIST and the functional test that follow.
+
+``sram_hold`` is low whenever ``scan_en`` is low, so function, capture and
+BIST, including BIST started through the TAP, are those of release 1.0.
+``scan_en`` high outside SCAN_MODE holds nothing, and the tester keeps
+``scan_en`` low in function.
+
 9 Floorplan
 ===========
 
@@ -638,6 +666,12 @@ state it as that percentage, so the two cannot drift apart.
 The RTL is frozen as of the commit that builds the reset-synchronizer bypass
 from a kit mux. From then on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it.
+
+Release 1.1 changes the function once, for the SRAM hold of section 8.4,
+whose reason is the shift power record. The frozen sources stay as released,
+so that make still rebuilds the 1.0 database. The change is a patch that make
+applies to a copy of the sources, and the layout is an ECO on the routed 1.0
+database that adds the gates and leaves every 1.0 cell in its place.
 
 The outline follows from the frozen netlist. After scan replacement the
 standard cells and the 15 macros cover 2,620,752 um2, of which the macros take
