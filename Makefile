@@ -18,6 +18,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 include eco/sources.mk
 include tools/tools.mk
 include flow/flow.mk
+include eco/layout.mk
 include model/model.mk
 include tests/dft.mk
 include flow/handoff.mk
