@@ -245,6 +245,24 @@ module scan_shift_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // SRAM enables during shift
+  // --------------------------------------------------------------------------
+
+  // With +sram_hold every enable pin of the 15 macros must be low on every
+  // rising edge of the macro clocks while scan_en is high in SCAN_MODE.
+  bit sram_hold = 1'b0;
+  int hold_cycles = 0;
+  int hold_faults = 0;
+
+  initial begin
+    sram_hold = $test$plusargs("sram_hold");
+  end
+
+  always @(posedge pat_clk) begin
+    if (sram_hold_pkg::check_on) hold_cycles++;
+  end
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -263,14 +281,25 @@ module scan_shift_tb;
     repeat (2) clock_cycle();
 
     scan_en = 1'b1;
+    sram_hold_pkg::report_on = sram_hold;
+    sram_hold_pkg::check_on  = sram_hold;
     repeat (2) clock_cycle();
     shift_pass("pat_clk late", 0.0, 5.0);
     shift_pass("host_clk late", 5.0, 0.0);
+    sram_hold_pkg::check_on = 1'b0;
 
+    if (sram_hold) begin
+      hold_faults = sram_hold_pkg::summary("SRAM hold", hold_cycles, 1'b0);
+    end
     if (failures > 0) begin
       $error("scan shift: %0d chain results FAILED", failures);
+    end else if (hold_faults > 0) begin
+      $error("scan shift: chains passed, SRAM hold FAILED at %0d of 18 macro ports", hold_faults);
     end else begin
       $display("scan shift: all %0d chains PASSED in both passes", CHAINS);
+      if (sram_hold) begin
+        $display("scan shift: no SRAM enable high in %0d shift cycles", hold_cycles);
+      end
     end
     $finish;
   end
