@@ -484,6 +484,7 @@ if {$scan_flops == 0} {
   set lengths       {}
   set missing_locks 0
   set long_stitches 0
+  set longest_stitch 0.0
   set broken        0
   set inverted      0
   set sync_ends     0
@@ -513,7 +514,9 @@ if {$scan_flops == 0} {
           }
           lassign [center $inst] x y
           lassign [center $previous] px py
-          if {abs($x - $px) + abs($y - $py) > $stitch_limit} {
+          set stitch [expr {abs($x - $px) + abs($y - $py)}]
+          set longest_stitch [expr {max($longest_stitch, $stitch)}]
+          if {$stitch > $stitch_limit} {
             incr long_stitches
           }
         }
@@ -546,7 +549,7 @@ if {$scan_flops == 0} {
   check [expr {$missing_locks == 0}] "$missing_locks clock-domain changes without a lockup latch"
   check [expr {$sync_ends == 0}] "$sync_ends chains end on a synchronizer's first stage"
   check_pending scan_stitch_length [expr {$long_stitches == 0}] \
-    "$long_stitches stitches over $stitch_limit um"
+    [format "%d stitches over %.1f um, longest %.1f um" $long_stitches $stitch_limit $longest_stitch]
 }
 
 # ----------------------------------------------------------------------------
