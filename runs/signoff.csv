@@ -19,3 +19,23 @@ pseq,setup_slack_ns,1.99653
 pseq,synth_cells,31443
 pseq,timed_endpoints,81192
 pseq,wire_length_um,3.96632e+06
+pseq_sram_hold,bench_bist_cycles,10370
+pseq_sram_hold,bench_bist_end_ns,103783
+pseq_sram_hold,bench_bist_start_ns,1183
+pseq_sram_hold,bench_cycles,4060
+pseq_sram_hold,bench_playback_end_ns,116580
+pseq_sram_hold,bench_playback_start_ns,75990
+pseq_sram_hold,bench_vectors_per_1000_cycles,1000
+pseq_sram_hold,cell_area_um2,781094
+pseq_sram_hold,core_area_um2,5.00652e+06
+pseq_sram_hold,die_area_um2,5.1015e+06
+pseq_sram_hold,excepted_endpoints,16450
+pseq_sram_hold,exceptions,18
+pseq_sram_hold,hold_slack_ns,0.076991
+pseq_sram_hold,max_delays_ns,10
+pseq_sram_hold,period_ns,10
+pseq_sram_hold,power_mw,71.6595
+pseq_sram_hold,setup_slack_ns,1.99687
+pseq_sram_hold,synth_cells,31469
+pseq_sram_hold,timed_endpoints,79564
+pseq_sram_hold,wire_length_um,3.98048e+06
