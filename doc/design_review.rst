@@ -80,7 +80,8 @@ a missing outcome that verification would trip over.
 Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
 and T1 to T7 from the third. T8 to T12 were found during implementation, and
 T13 to T20 in a reading of the signed-off repository against the
-requirements, and T21 in the shift power run after release 1.0.
+requirements, and T21 in the shift power run after release 1.0. T21 was
+closed in release 1.1.
 The findings are listed in the following table.
 
 .. list-table::
@@ -486,12 +487,18 @@ The findings are listed in the following table.
        fail-log macros write on about half of the cycles, and the BIST
        select of every macro toggles.
      - low
-     - Not taken at release 1.0, because the RTL is frozen. The scan
-       patterns load no SRAM contents, and the ATPG tool must take the SRAM
-       outputs as unknown in capture in any case. The shift power of
-       41.4 mW includes the accesses, and the integration notes state it.
-       Gating the enables with ``scan_en`` is the fix for a later release.
-     - ``make shift_power``, runs/shift-power.rst
+     - Closed in release 1.1. Not taken at release 1.0, because the RTL is
+       frozen. Release 1.1 holds every enable and the BIST select of the 15
+       macros low while SCAN_MODE is current and ``scan_en`` is high
+       (Specification, section 8.4), as a patch on the frozen sources and
+       an ECO on the routed 1.0 database. Capture is left as it is,
+       because the SRAM outputs are unknown to the patterns in either case.
+     - ``make rtl_equiv`` and ``rtl_equiv_fault`` (1.1 equal to 1.0 with
+       ``scan_en`` at 0), bench ``+test=scan_hold`` and the fault
+       ``sram_hold_removed`` of the 1.1 sign-off, ``make sram_hold_rtl``,
+       ``make scan_shift SCAN_STAGE=eco``, ``make
+       scan_shift_sram_hold_1v0``, ``make shift_power``; release-1.1 run,
+       runs/eco-sram-hold.rst
 
 4 Limits
 ========

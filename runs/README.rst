@@ -41,6 +41,8 @@ density-50           groute    0.21    0.00    n/r     10       n/r   n/r
 density-45           groute    0.20    0.00    n/r     0        n/r   n/r
 final-bank-channel   final     2.00    0.00    0.08    3        0     2.68
 release-1.0          final     2.00    0.00    0.08    3        0     2.68
+eco-record           eco       2.00    0.00    0.08    n/r      0     2.68
+release-1.1          eco       2.00    0.00    0.08    n/r      0     2.68
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -58,5 +60,9 @@ for that run. ``release-1.0.rst`` records the release run from a clean
 checkout and the final-record run that wrote ``signoff.csv``, both on the
 same layout as final-bank-channel. ``power-window.rst`` records the power
 and IR drop of final-bank-channel over playback and over March C-, with the
-macro power taken from counted accesses. The routed layout is shown in
-``layout.png``.
+macro power taken from counted accesses. ``eco-sram-hold.rst`` records the
+ECO of release 1.1 on the routed 1.0 database and its figures against 1.0
+from the eco-record run, and ``release-1.1.rst`` the release run from a
+clean checkout. The ECO routes only the changed nets after an incremental
+global route, which reports no overflow figure. The routed layout of
+release 1.1 is shown in ``layout.png``.
