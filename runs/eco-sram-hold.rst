@@ -37,8 +37,12 @@ The script logged these lines on the final run:
 
    eco: scan_en taken from net13351 of 1360 nets of true polarity, 55.0 um from the TAP
    eco: 105 gates, 12 enable pins tied low
-   [INFO RSZ-0038] Inserted 35 buffers in 3 nets.
    eco: 238 nets routed again
+
+Repair then put 35 buffers on three nets. The hold net, which reaches all
+15 macros, took 33. The ``scan_en`` net that the NAND joined went over the
+fanout limit of 8, so one buffer now drives its other loads, and the
+``test_mode`` net took one for its added load.
 
 The 12 pins tied low are ``A_REN``, ``A_BIST_REN``, ``B_WEN`` and
 ``B_BIST_WEN`` of the three fail-log slices, which need no gate. The
@@ -67,13 +71,6 @@ logic cells                             28,994             29,114
 cell area (um2)                         779,722            781,094
 cells added, moved, resized, removed    n/a                141, 0, 0, 0
 nets routed again                       n/a                273
-setup slack, slow, func/capture/bist    1.997              1.997
-setup slack, slow, shift                3.100              3.100
-setup slack, typical, func              3.184              3.184
-setup slack, fast, func                 3.330              3.330
-hold slack, fast, every mode            0.077              0.077
-hold slack, typical, every mode         0.159              0.159
-hold slack, slow, every mode            0.288              0.288
 power, playback (mW)                    71.65              71.66
 IR drop, playback, VDD / VSS            0.365% / 0.346%    0.365% / 0.346%
 power, BIST (mW)                        99.61              99.62
@@ -84,6 +81,18 @@ chains                                  16 of 448 and 447  16 of 448 and 447
 longest stitch (um)                     184.5              184.5
 DRC and LVS                             pass               pass
 ======================================= ================== ==================
+
+The worst slack in each mode and at each corner is given in the following
+table as 1.0 / 1.1, from the same two runs.
+
+======= ============= ============= ============= ============= ============= =============
+Mode    Setup, slow   Setup, typ    Setup, fast   Hold, slow    Hold, typ     Hold, fast
+======= ============= ============= ============= ============= ============= =============
+func    1.997 / 1.997 3.184 / 3.184 3.330 / 3.330 0.288 / 0.288 0.159 / 0.159 0.077 / 0.077
+shift   3.100 / 3.100 3.241 / 3.241 3.330 / 3.330 0.288 / 0.288 0.159 / 0.159 0.077 / 0.077
+capture 1.997 / 1.997 3.184 / 3.184 3.330 / 3.330 0.288 / 0.288 0.159 / 0.159 0.077 / 0.077
+bist    1.997 / 1.997 3.184 / 3.184 3.330 / 3.330 0.288 / 0.288 0.159 / 0.159 0.077 / 0.077
+======= ============= ============= ============= ============= ============= =============
 
 The slack is in ns. The sign-off slack check gives the same worst path in
 the functional, capture and BIST modes, which share the 10 ns period. The
@@ -120,9 +129,16 @@ again in the release-1.1 run.
 
 - ``make rtl_equiv``: the 1.1 netlist equals the 1.1 RTL with every input
   free, equals the 1.0 RTL of commit b69f603 with ``scan_en`` held at 0, and
-  differs from it with ``scan_en`` free, at 114 enable pins. ``scan_en`` may
-  be held because the tester keeps it low in function and BIST and lowers it
-  for capture, and holding it covers ``test_mode`` in either state.
+  differs from it with ``scan_en`` free, at 114 enable pins. The first two
+  together make the 1.1 RTL equal to the 1.0 RTL with ``scan_en`` at 0. The
+  equivalence tool takes only a gate netlist as the second design and
+  refused the word-level reference of the 1.1 RTL there, so the 1.1
+  synthesis netlist stands between the two RTL versions. Only ``scan_en`` is held. It may be held because the tester
+  keeps it low in function and BIST and lowers it for every capture, so
+  every cycle that is not a shift cycle has it at 0. ``test_mode`` is a TAP
+  register and stays free, so capture in SCAN_MODE is covered, and
+  ``scan_in`` is read by nothing in the RTL, whose chains are stitched
+  after placement.
 - ``make rtl_equiv_fault``: the same proof fails (exit 1) on a netlist with a
   deliberate functional change, writes to the upper half of each bank lost.
 - Bench ``+test=scan_hold`` in the 1.1 sign-off, and its fault
