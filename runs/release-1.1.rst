@@ -90,6 +90,13 @@ The own steps of ``make signoff`` ended as follows.
                  (tg_edge_in[0] setup); 878 of 878 signal pins agree
    shift power   32.100 mW (SRAMs 3.6 mW)
 
+1.0-check ran ``make signoff RELEASE=1.0`` in the working checkout at
+e3b6784, on the frozen layout, which the same checkout rebuilds with a DEF
+identical to release-1.0's. It gave "SIGNOFF PASS pseq: 31 passed" with
+``signoff/pseq.toml``, and its twelve own steps passed, with the shift power
+of 1.0 (41.4 mW). Release 1.0 is therefore still signed off from this
+checkout.
+
 2 Figures
 ---------
 

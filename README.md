@@ -48,8 +48,10 @@ identical to 1.0's, and no slack moved by more than 1 ps.
 Release 1.0 is still built by `make final` (layout) and `make signoff
 RELEASE=1.0` (its sign-off configuration `signoff/pseq.toml`, with the views
 in `build/handoff-1.0`), because the frozen sources and scripts are
-unchanged. Its release commit b69f603 also rebuilds it alone, as the
-Release 1.0 section says.
+unchanged. In the run 1.0-check, `make signoff RELEASE=1.0` at e3b6784 gave
+SIGNOFF PASS with 31 passed and every own step passed, on a 1.0 DEF
+identical to release-1.0's. Its release commit b69f603 also rebuilds it
+alone, as the Release 1.0 section says.
 
 ## Release 1.0
 
