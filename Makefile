@@ -11,14 +11,13 @@
 FLOW_DIR       := build/flow/rtl
 EQUIV_NETLIST  := $(FLOW_DIR)/place_equiv.v
 RTL_FILES      := $(sort $(wildcard rtl/*.sv))
+BENCH_FILES    := model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv tb/pseq_tb.sv
 
 FUNC_SDC  := constraints/pseq_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-include eco/sources.mk
 include tools/tools.mk
 include flow/flow.mk
-include eco/layout.mk
 include model/model.mk
 include tests/dft.mk
 include flow/handoff.mk

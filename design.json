@@ -78,7 +78,8 @@
       "+test=pat_reset",
       "+test=resets",
       "+test=compare",
-      "+test=tap"
+      "+test=tap",
+      "+test=scan_hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,14 +2,11 @@
 # handoff.mk    Views and files for chip integration
 # ============================================================================
 
-# Release 1.1 in build/handoff, release 1.0 (RELEASE=1.0) beside it
-HANDOFF_DIR_1.0 := build/handoff-1.0
-HANDOFF_DIR_1.1 := build/handoff
-HANDOFF_DIR     := $(HANDOFF_DIR_$(RELEASE))
+HANDOFF_DIR     := build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 
-FINAL_ODB    := $(SIGNED_RESULTS)/6_final.odb
-FINAL_GDS    := $(SIGNED_FLOW_DIR)/final.gds
+FINAL_ODB    := $(ORFS_RESULTS)/6_final.odb
+FINAL_GDS    := $(FLOW_DIR)/final.gds
 FINAL_CHAINS := $(FLOW_DIR)/final_chains.stil
 
 RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -66,7 +63,7 @@ handoff: $(HANDOFF_FILES)
 
 # These files are never made here. The rule only stops the build with the
 # name of the file that is missing.
-$(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS) $(SIGNED_CHAINS) $(RC_RULES):
+$(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS) $(RC_RULES):
 	@echo "handoff: $@ is missing, it comes from the routed flow or the platform" >&2
 	@exit 1
 
@@ -78,7 +75,7 @@ $(HANDOFF_GDS): $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_CHAINS): $(SIGNED_CHAINS)
+$(HANDOFF_CHAINS): $(FINAL_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -137,8 +134,8 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/pseq_%.sdc: constraints/pseq_%.sdc constraints/p
 # Views held to the layout
 # ----------------------------------------------------------------------------
 
-CHECK_VIEWS_DIR := build/check_views$(if $(filter 1.0,$(RELEASE)),-1.0)
-FINAL_DEF       := $(SIGNED_FLOW_DIR)/final.def
+CHECK_VIEWS_DIR := build/check_views
+FINAL_DEF       := $(FLOW_DIR)/final.def
 
 CHECK_PORTS := pe_vector[0] pe_vector[255] pe_compare[0] pe_compare[127] \
                tg_edge_in[0] tg_edge_in[159] tg_edge_out[0] tg_edge_out[159] \
@@ -176,15 +173,17 @@ check_views_damaged: $(VIEW_SDC)
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Release 1.1 against release 1.0
+# Against the views of an earlier release
 # ----------------------------------------------------------------------------
 
-# The abstract must not change, and the port figures of the timing views are
-# listed side by side. Both releases' views are built first.
+# The earlier release is built from its own commit into a folder of its own
+# (README, releases). The abstracts are compared and the port figures of the
+# timing views are listed side by side.
+HANDOFF_BEFORE ?= build/handoff-1.1
+
 .PHONY: handoff_compare
 
-handoff_compare:
-	$(MAKE) --no-print-directory handoff RELEASE=1.0
-	$(MAKE) --no-print-directory handoff RELEASE=1.1
-	python3 scripts/compare_handoff.py --before $(HANDOFF_DIR_1.0) --after $(HANDOFF_DIR_1.1) \
-	  > $(HANDOFF_DIR_1.1)/compare_1.0.txt; status=$$?; cat $(HANDOFF_DIR_1.1)/compare_1.0.txt; exit $$status
+handoff_compare: handoff
+	@test -f $(HANDOFF_BEFORE)/pseq.lef || { echo "handoff_compare: no views in $(HANDOFF_BEFORE)"; exit 1; }
+	python3 scripts/compare_handoff.py --before $(HANDOFF_BEFORE) --after $(HANDOFF_DIR) \
+	  > $(HANDOFF_DIR)/compare.txt; status=$$?; cat $(HANDOFF_DIR)/compare.txt; exit $$status

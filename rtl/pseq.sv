@@ -39,6 +39,7 @@ module pseq #(
   // --------------------------------------------------------------------------
 
   logic test_mode;
+  logic sram_hold;
   logic pat_rst_sync_n;
 
   pseq_reset_sync u_pat_reset (
@@ -191,6 +192,7 @@ module pseq #(
   pseq_vector_memory u_vector_memory (
     .clk           (pat_clk),
     .rst_n         (pat_rst_sync_n),
+    .sram_hold     (sram_hold),
     .vm_wr_valid   (vm_wr_valid),
     .vm_wr_addr    (vm_wr_addr),
     .vm_wr_data    (vm_wr_data),
@@ -260,6 +262,7 @@ module pseq #(
     ) u_dict_group (
       .clk           (pat_clk),
       .rst_n         (pat_rst_sync_n),
+      .sram_hold     (sram_hold),
       .cmd_valid     (cmd_valid[group]),
       .cmd_mode      (cmd_mode[2*group +: 2]),
       .cmd_payload   (cmd_payload[8*group +: 8]),
@@ -349,6 +352,7 @@ module pseq #(
   pseq_fail_log u_fail_log (
     .clk          (pat_clk),
     .rst_n        (pat_rst_sync_n),
+    .sram_hold    (sram_hold),
     .fail_valid   (fail_valid),
     .fail_mask    (fail_mask),
     .fail_vector  (fail_vector),
@@ -426,7 +430,9 @@ module pseq #(
     .tap_tms   (tap_tms),
     .tap_tdi   (tap_tdi),
     .tap_tdo   (tap_tdo),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
+    .sram_hold (sram_hold),
     .mbist_req (mbist_req),
     .bist_done (bist_done),
     .bist_pass (bist_pass),

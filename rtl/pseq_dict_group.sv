@@ -7,6 +7,7 @@ module pseq_dict_group #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_hold,
 
   input  logic        cmd_valid,
   input  logic [1:0]  cmd_mode,
@@ -47,6 +48,7 @@ module pseq_dict_group #(
 
   pseq_sram_256x32 u_sram (
     .clk       (clk),
+    .sram_hold (sram_hold),
     .men       (dict_read || dict_write),
     .wen       (dict_write),
     .ren       (dict_read),

@@ -5,6 +5,7 @@
 module pseq_fail_log (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_hold,
 
   input  logic        fail_valid,
   input  logic [63:0] fail_mask,
@@ -121,6 +122,7 @@ module pseq_fail_log (
     for (slice = 0; slice < 3; slice++) begin : g_slice
       pseq_sram_2p_512x32 u_sram (
         .clk         (clk),
+        .sram_hold   (sram_hold),
         .a_men       (write_fire),
         .a_wen       (write_fire),
         .a_ren       (1'b0),

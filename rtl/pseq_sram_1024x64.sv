@@ -4,6 +4,7 @@
 
 module pseq_sram_1024x64 (
   input  logic        clk,
+  input  logic        sram_hold,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -18,22 +19,27 @@ module pseq_sram_1024x64 (
   input  logic [63:0] bist_din
 );
 
+  // Scan shift holds every port idle
+  logic port_on;
+
+  assign port_on = !sram_hold;
+
   // Every write is a full word, and the delay select must stay at 1.
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
-    .A_WEN       (wen),
-    .A_REN       (ren),
+    .A_MEN       (men && port_on),
+    .A_WEN       (wen && port_on),
+    .A_REN       (ren && port_on),
     .A_ADDR      (addr),
     .A_DIN       (din),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
+    .A_BIST_EN   (bist_en && port_on),
+    .A_BIST_MEN  (bist_men && port_on),
+    .A_BIST_WEN  (bist_wen && port_on),
+    .A_BIST_REN  (bist_ren && port_on),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({64{1'b1}})

@@ -8,7 +8,9 @@ module pseq_tap (
     input  logic        tap_tms,
     input  logic        tap_tdi,
     output logic        tap_tdo,
+    input  logic        scan_en,
     output logic        test_mode,
+    output logic        sram_hold,
     output logic        mbist_req,
     input  logic        bist_done,
     input  logic        bist_pass,
@@ -108,6 +110,10 @@ module pseq_tap (
             test_mode   <= (ir_shift == SCAN_MODE);
         end
     end
+
+    // Every SRAM port is held idle while SCAN_MODE shifts the chains, because
+    // the enables come from scan flops and would follow the shifted data.
+    assign sram_hold = test_mode && scan_en;
 
     // ------------------------------------------------------------------------
     // BIST request

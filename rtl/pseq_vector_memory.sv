@@ -5,6 +5,7 @@
 module pseq_vector_memory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_hold,
 
   input  logic         vm_wr_valid,
   input  logic [11:0]  vm_wr_addr,
@@ -63,6 +64,7 @@ module pseq_vector_memory (
 
       pseq_sram_1024x64 u_sram (
         .clk       (clk),
+        .sram_hold (sram_hold),
         .men       (bank_read[bank] || bank_write[bank]),
         .wen       (bank_write[bank]),
         .ren       (bank_read[bank]),

@@ -3,8 +3,8 @@
 # ============================================================================
 
 PYTHON_EXE  ?= python3
-FINAL_DB    := $(SIGNED_RESULTS)/6_final.odb
-FINAL_SPEF  := $(SIGNED_RESULTS)/6_final.spef
+FINAL_DB    := $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF  := $(ORFS_RESULTS)/6_final.spef
 CHECK_MODES := func shift capture bist
 
 .PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff drc_extra tap_currents clock_report
@@ -17,7 +17,7 @@ check_layout:
 	DATABASE=$(FINAL_DB) $(LAYOUT) scripts/check_layout.tcl
 
 check_tm2_spacing:
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(SIGNED_FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FLOW_DIR)/final.gds
 
 check_clock_slew:
 	@status=0; for mode in $(CHECK_MODES); do \
@@ -41,7 +41,7 @@ clock_report: $(HANDOFF_SPEFS)
 	done; exit $$status
 
 # Current of each supply tap in a sign-off run's IR analysis
-SIGNOFF_RUN ?= build/signoff/$(SIGNED_NAME)
+SIGNOFF_RUN ?= build/signoff/pseq
 
 tap_currents:
 	python3 scripts/tap_currents.py $(SIGNOFF_RUN)
@@ -54,30 +54,23 @@ tap_currents:
 # that fails. The sign-off command exits 0 on PASS and OPEN and nonzero on
 # FAIL and ERROR, and the own checks pass items listed in signoff/pending.
 # SIGNOFF_ARGS passes options such as --release and --record to the whole
-# run. RELEASE=1.0 signs off the frozen layout instead of the ECO.
+# run.
 SIGNOFF_ARGS ?=
-SIGNED_LAYOUT_1.0 := final
-SIGNED_LAYOUT_1.1 := eco_final eco_synth
-ECO_STEPS_1.1 = \
-	step "SRAM hold at RTL" $(MAKE) --no-print-directory sram_hold_rtl; \
-	step "SRAM hold fails on the 1.0 netlist" $(MAKE) --no-print-directory scan_shift_sram_hold_1v0; \
-	step "1.1 equal to 1.0 outside shift" $(MAKE) --no-print-directory rtl_equiv; \
-	step "equivalence fails on a functional change" $(MAKE) --no-print-directory rtl_equiv_fault;
 
 signoff:
-	$(MAKE) --no-print-directory $(SIGNED_LAYOUT_$(RELEASE))
+	$(MAKE) --no-print-directory final
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
-	step "sign-off command" signoff run signoff/$(SIGNED_NAME).toml -j 8 $(SIGNOFF_ARGS); \
-	step "power and IR drop in BIST" signoff run signoff/$(SIGNED_BIST).toml --only power,ir -j 8 --out build/signoff/$(SIGNED_BIST); \
+	step "sign-off command" signoff run signoff/pseq.toml -j 8 $(SIGNOFF_ARGS); \
+	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
 	step "macro power against counted accesses" $(MAKE) --no-print-directory macro_accesses macro_power; \
-	step "supply tap currents, playback" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/$(SIGNED_NAME); \
-	step "supply tap currents, BIST" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/$(SIGNED_BIST); \
-	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=$(SIGNED_STAGE); \
+	step "supply tap currents, playback" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq; \
+	step "supply tap currents, BIST" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq_bist; \
+	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
 	step "scan shift, two chain cells swapped" $(MAKE) --no-print-directory scan_shift_swapped; \
-	$(ECO_STEPS_$(RELEASE)) \
-	step "four-state reset" $(MAKE) --no-print-directory xcheck XCHECK_RTL="$(SIGNED_RTL)"; \
-	step "floorplan on the final layout" env DEF=$(SIGNED_FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
+	step "SRAM hold at RTL" $(MAKE) --no-print-directory sram_hold_rtl; \
+	step "four-state reset" $(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RTL_FILES)"; \
+	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
 	step "hand-off views held to the layout" $(MAKE) --no-print-directory handoff check_views; \
 	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
@@ -92,6 +85,6 @@ signoff:
 # alone here, from a copy of the configuration with them switched on.
 drc_extra:
 	@mkdir -p build/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(SIGNED_NAME).toml > build/signoff/pseq_extra_rules.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pseq.toml > build/signoff/pseq_extra_rules.toml
 	@grep -q '^extra_rules = true$$' build/signoff/pseq_extra_rules.toml || { echo "drc_extra: extra_rules not switched on"; exit 1; }
 	signoff run build/signoff/pseq_extra_rules.toml -j 4 --only drc --out build/signoff/extra_rules

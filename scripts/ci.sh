@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh    Landing checks: bench, layout, equivalence, sign-off, scan, ECO
+# ci.sh    Landing checks: bench, layout, equivalence, sign-off, scan
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -28,15 +28,12 @@ signoff_step() {
   signoff run signoff/pseq.toml -j 8 "$@"
 }
 
-eco_signoff_step() {
-  signoff run signoff/pseq_sram_hold.toml -j 8 "$@"
-}
-
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
 
 step function signoff_step --only lock,design,bench,mutants,coverage
+step sram-hold-rtl make sram_hold_rtl
 
 # ----------------------------------------------------------------------------
 # Layout through placement and a trial global route
@@ -54,17 +51,6 @@ step early-signoff signoff_step --early build/flow/rtl/place.def --out build/sig
 step final make final
 step chain-view signoff_step --only rebuilt --out build/signoff/pseq.rebuilt
 step scan-shift-final make scan_shift SCAN_STAGE=final
-
-# ----------------------------------------------------------------------------
-# Release 1.1: patched sources, their bench and the ECO layout
-# ----------------------------------------------------------------------------
-
-step eco-sources make eco_sources
-step eco-function eco_signoff_step --only lock,design,bench,mutants,coverage --out build/signoff/pseq_sram_hold.function
-step sram-hold-rtl make sram_hold_rtl
-step eco-final make eco_final
-step eco-chain-view eco_signoff_step --only rebuilt,frozen --out build/signoff/pseq_sram_hold.rebuilt
-step scan-shift-eco make scan_shift SCAN_STAGE=eco
 
 # ----------------------------------------------------------------------------
 # Summary

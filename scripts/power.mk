@@ -8,10 +8,10 @@ TYPICAL_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # Sign-off runs whose power/instances.tsv and activity/activity.tcl the
 # macro power is compared with, one for each bench run
-SIGNOFF_RUN_workload ?= build/signoff/$(SIGNED_NAME)
-SIGNOFF_RUN_bist     ?= build/signoff/$(SIGNED_BIST)
-POWER_CONFIG_workload := signoff/$(SIGNED_NAME).toml
-POWER_CONFIG_bist     := signoff/$(SIGNED_BIST).toml
+SIGNOFF_RUN_workload ?= build/signoff/pseq
+SIGNOFF_RUN_bist     ?= build/signoff/pseq_bist
+POWER_CONFIG_workload := signoff/pseq.toml
+POWER_CONFIG_bist     := signoff/pseq_bist.toml
 
 .PHONY: macro_accesses macro_power
 
@@ -19,13 +19,13 @@ POWER_CONFIG_bist     := signoff/$(SIGNED_BIST).toml
 # Access trace of every macro port on the RTL
 # ----------------------------------------------------------------------------
 
-$(POWER_DIR)/files.f: $(DFT_DIR)/cells/cells.v $(if $(filter 1.1,$(RELEASE)),$(ECO_INPUT)) FORCE
+$(POWER_DIR)/files.f: $(DFT_DIR)/cells/cells.v FORCE
 	@mkdir -p $(@D)
 	printf '%s\n' $(DFT_DIR)/cells/cells.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) \
-	  tests/cases/sg13g2_slgcp_1.v $(SIGNED_RTL) $(SIGNED_BENCH) tests/macro_access_count.sv > $@
+	  tests/cases/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_FILES) tests/macro_access_count.sv > $@
 
 # A run counts only if the bench passes, since a failing run can stop short
 # of the window.
@@ -68,14 +68,14 @@ TYPICAL_SPEF    := $(HANDOFF_DIR)/pseq_typ_1p20V_25C.spef
 
 shift_power: $(TYPICAL_SPEF)
 	@mkdir -p $(SHIFT_POWER_DIR)
-	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=$(SIGNED_STAGE)
-	@$(call simulate,$(DFT_DIR)/scan_$(SIGNED_STAGE)/files.f,scan_shift_tb,+dump_flush=$(SHIFT_POWER_VCD)) \
+	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=final
+	@$(call simulate,$(DFT_DIR)/scan_final/files.f,scan_shift_tb,+dump_flush=$(SHIFT_POWER_VCD)) \
 	  > $(SHIFT_POWER_DIR)/simulation.log 2>&1; \
 	  result=$$?; grep -E '^dump:|scan shift:' $(SHIFT_POWER_DIR)/simulation.log; \
 	  if [ $$result -ne 0 ] || ! grep -q 'scan shift: all' $(SHIFT_POWER_DIR)/simulation.log; then \
 	    echo "shift_power: FAILED, log in $(SHIFT_POWER_DIR)/simulation.log"; exit 1; fi
 	python3 scripts/vcd_window.py $(SHIFT_POWER_VCD) $(SHIFT_POWER_DIR)/window.vcd
-	DATABASE=$(SIGNED_RESULTS)/6_final.odb SPEF=$(TYPICAL_SPEF) VCD=$(SHIFT_POWER_DIR)/window.vcd \
+	DATABASE=$(ORFS_RESULTS)/6_final.odb SPEF=$(TYPICAL_SPEF) VCD=$(SHIFT_POWER_DIR)/window.vcd \
 	  $(LAYOUT) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/power.log 2>&1 || { tail -5 $(SHIFT_POWER_DIR)/power.log; exit 1; }
 	@grep -E '^(pass|FAIL|shift power)' $(SHIFT_POWER_DIR)/power.log
 	@grep -q '^shift power: all passed' $(SHIFT_POWER_DIR)/power.log

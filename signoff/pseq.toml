@@ -11,6 +11,21 @@ def   = "build/flow/rtl/final.def"
 gds   = "build/flow/rtl/final.gds"
 
 # ----------------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------------
+
+# Playback power over the workload's window, 71.66 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 65.0
+
+# Removing the SRAM hold fails the bench run that loads memory during shift.
+[[fault]]
+name    = "sram_hold_removed"
+build   = "sh tests/faults/remove_sram_hold.sh"
+fails   = "bench:run/test=scan_hold"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -5,7 +5,7 @@
 DFT_DIR      := build/dft
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: scan_shift scan_shift_swapped scan_shift_sram_hold_1v0 sram_hold_rtl xcheck
+.PHONY: scan_shift scan_shift_swapped sram_hold_rtl xcheck
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -26,14 +26,11 @@ $(DFT_DIR)/cells/cells.v: $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 # The shift runs on the placed database, or on the final one with
 # SCAN_STAGE=final, each with the chain definition written from it.
-# SCAN_STAGE=eco takes the final database of release 1.1.
 SCAN_STAGE          ?= place
 SCAN_DATABASE_place  = $(ORFS_RESULTS)/3_place.odb
 SCAN_CHAINS_place    = $(FLOW_DIR)/pseq_chains.stil
 SCAN_DATABASE_final  = $(ORFS_RESULTS)/6_final.odb
 SCAN_CHAINS_final    = $(FINAL_CHAINS)
-SCAN_DATABASE_eco    = $(ECO_FINAL_DB)
-SCAN_CHAINS_eco      = $(ECO_FINAL_CHAINS)
 
 SCAN_DIR      ?= $(DFT_DIR)/scan_$(SCAN_STAGE)
 SCAN_DATABASE ?= $(SCAN_DATABASE_$(SCAN_STAGE))
@@ -41,11 +38,8 @@ SCAN_CHAINS   ?= $(SCAN_CHAINS_$(SCAN_STAGE))
 SCAN_NETLIST  ?= $(SCAN_DIR)/pseq_scan.v
 
 # SRAM_HOLD=1 also requires every SRAM enable to stay low through the
-# shift. Release 1.0 has no hold, so it is on by default for the ECO only.
-SRAM_HOLD_place ?= 0
-SRAM_HOLD_final ?= 0
-SRAM_HOLD_eco   ?= 1
-SRAM_HOLD       ?= $(SRAM_HOLD_$(SCAN_STAGE))
+# shift.
+SRAM_HOLD       ?= 1
 SCAN_PLUSARGS   := $(if $(filter 1,$(SRAM_HOLD)),+sram_hold)
 
 # The netlist and chain table are written on every run, because the
@@ -79,10 +73,10 @@ SWAP_CELL  := 200
 
 scan_shift_swapped:
 	@mkdir -p $(SWAP_DIR)
-	tclsh tests/scan_chain_swap.tcl $(SIGNED_CHAINS) $(SWAP_DIR)/swapped_chains.stil $(SWAP_CHAIN) $(SWAP_CELL) \
+	tclsh tests/scan_chain_swap.tcl $(FINAL_CHAINS) $(SWAP_DIR)/swapped_chains.stil $(SWAP_CHAIN) $(SWAP_CELL) \
 	  > $(SWAP_DIR)/swapped_cells.txt
 	@cat $(SWAP_DIR)/swapped_cells.txt
-	@if $(MAKE) --no-print-directory scan_shift SCAN_STAGE=$(SIGNED_STAGE) SCAN_DIR=$(SWAP_DIR) \
+	@if $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final SCAN_DIR=$(SWAP_DIR) \
 	      SCAN_CHAINS=$(SWAP_DIR)/swapped_chains.stil > $(SWAP_DIR)/make.log 2>&1; then \
 	  echo "scan_shift_swapped: FAILED, the shift passed with two cells swapped"; exit 1; fi
 	@grep -E '^  chain [0-9]+ cell [0-9]+ ' $(SWAP_DIR)/scan_shift.log > $(SWAP_DIR)/mismatches.txt || \
@@ -94,27 +88,6 @@ scan_shift_swapped:
 	  END { for (name in swapped) if (!(name in seen)) { print "scan_shift_swapped: FAILED, no mismatch at " name; bad = 1 } \
 	        exit bad }' $(SWAP_DIR)/swapped_cells.txt $(SWAP_DIR)/mismatches.txt
 	@echo "scan_shift_swapped: the shift failed at exactly the two swapped cells, as it must"
-
-# ----------------------------------------------------------------------------
-# SRAM enables during shift on the release 1.0 netlist
-# ----------------------------------------------------------------------------
-
-# Release 1.0 has no SRAM hold, so with SRAM_HOLD=1 its final netlist must
-# shift every chain right and still fail on enables that rise during the
-# shift. The target passes only on that failure.
-HOLD_1V0_DIR := $(DFT_DIR)/scan_sram_hold_1v0
-
-scan_shift_sram_hold_1v0:
-	@mkdir -p $(HOLD_1V0_DIR)
-	@if $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final SRAM_HOLD=1 SCAN_DIR=$(HOLD_1V0_DIR) \
-	      > $(HOLD_1V0_DIR)/make.log 2>&1; then \
-	  echo "scan_shift_sram_hold_1v0: FAILED, the shift passed with SRAM enables free"; exit 1; fi
-	@grep -q 'scan shift: chains passed, SRAM hold FAILED' $(HOLD_1V0_DIR)/scan_shift.log || \
-	  { tail -20 $(HOLD_1V0_DIR)/make.log; \
-	    echo "scan_shift_sram_hold_1v0: FAILED, the shift did not fail on the SRAM hold alone"; exit 1; }
-	@grep -E '^sram probe: .* is 1 at' $(HOLD_1V0_DIR)/scan_shift.log | head -n 8
-	@grep -E 'SRAM hold FAILED' $(HOLD_1V0_DIR)/scan_shift.log
-	@echo "scan_shift_sram_hold_1v0: the 1.0 netlist enables its SRAMs during shift, as it must without the hold"
 
 # ----------------------------------------------------------------------------
 # Four-state reset check on the RTL
@@ -144,19 +117,17 @@ xcheck: $(DFT_DIR)/cells/cells.v
 # SRAM hold during scan shift on the RTL
 # ----------------------------------------------------------------------------
 
-# The patched RTL unless given. The release 1.0 RTL, given with
-# SRAM_HOLD_RTL='$(RTL_FILES)', must fail.
 SRAM_HOLD_DIR := $(DFT_DIR)/sram_hold_rtl
-SRAM_HOLD_RTL ?= $(ECO_RTL_FILES)
+SRAM_HOLD_RTL ?= $(RTL_FILES)
 
-sram_hold_rtl: $(DFT_DIR)/cells/cells.v $(ECO_INPUT)
+sram_hold_rtl: $(DFT_DIR)/cells/cells.v
 	@mkdir -p $(SRAM_HOLD_DIR)
 	printf '%s\n' $(DFT_DIR)/cells/cells.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) \
 	  tests/cases/sg13g2_slgcp_1.v $(SRAM_HOLD_RTL) \
-	  $(ECO_SRC)/model/pseq_model_pkg.sv $(ECO_SRC)/tb/pseq_bench_pkg.sv \
+	  model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv \
 	  tests/sram_hold_probe.sv tests/sram_hold_tb.sv > $(SRAM_HOLD_DIR)/files.f
 	@$(call simulate,$(SRAM_HOLD_DIR)/files.f,sram_hold_tb) > $(SRAM_HOLD_DIR)/sram_hold.log 2>&1; \
 	  result=$$?; cat $(SRAM_HOLD_DIR)/sram_hold.log; \
