@@ -5,6 +5,7 @@
 module pseq_fail_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_open,
 
   input  logic [63:0] fail_pins,
   input  logic        clear_counters,
@@ -22,8 +23,17 @@ module pseq_fail_counters (
   genvar pin;
   generate
     for (pin = 0; pin < 64; pin++) begin : g_pin
+      logic counter_clk;
+
+      pseq_clock_gate u_counter_gate (
+        .clk       (clk),
+        .enable    (clear_counters || fail_pins[pin]),
+        .scan_en   (gate_open),
+        .gated_clk (counter_clk)
+      );
+
       // A clear wins over a fail in the same cycle.
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
           fail_count[pin] <= 16'd0;
         end else if (clear_counters) begin

@@ -6,6 +6,7 @@ module pseq_fail_log (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sram_hold,
+  input  logic        gate_open,
 
   input  logic        fail_valid,
   input  logic [63:0] fail_mask,
@@ -44,7 +45,16 @@ module pseq_fail_log (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  pseq_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (fail_valid),
+    .scan_en   (gate_open),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (fail_valid) begin
       record <= {fail_mask, fail_vector};
     end
@@ -100,7 +110,16 @@ module pseq_fail_log (
   // Overflow count
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic overflow_clk;
+
+  pseq_clock_gate u_overflow_gate (
+    .clk       (clk),
+    .enable    (clear_log || record_drop),
+    .scan_en   (gate_open),
+    .gated_clk (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk or negedge rst_n) begin
     if (!rst_n) begin
       log_overflow <= 32'd0;
     end else if (clear_log) begin

@@ -7,6 +7,7 @@ module pseq_host_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_open,
 
   input  logic        rx_valid,
   input  logic [63:0] rx_data,
@@ -245,24 +246,49 @@ module pseq_host_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vm_wr_valid   <= 1'b0;
-      vm_wr_addr    <= 12'd0;
-      vm_wr_data    <= 64'd0;
       dict_wr_valid <= 1'b0;
-      dict_wr_group <= 3'd0;
-      dict_wr_index <= 8'd0;
-      dict_wr_data  <= 32'd0;
     end else begin
       vm_wr_valid   <= vector_word & !vector_drop;
       dict_wr_valid <= dict_word & !dict_drop;
-      if (vector_word) begin
-        vm_wr_addr <= packet_address;
-        vm_wr_data <= in_data;
-      end
-      if (dict_word) begin
-        dict_wr_group <= packet_group;
-        dict_wr_index <= packet_address[7:0];
-        dict_wr_data  <= in_data[31:0];
-      end
+    end
+  end
+
+  logic vector_clk;
+  logic dict_clk;
+
+  pseq_clock_gate u_vector_gate (
+    .clk       (clk),
+    .enable    (vector_word),
+    .scan_en   (gate_open),
+    .gated_clk (vector_clk)
+  );
+
+  pseq_clock_gate u_dict_gate (
+    .clk       (clk),
+    .enable    (dict_word),
+    .scan_en   (gate_open),
+    .gated_clk (dict_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vm_wr_addr <= 12'd0;
+      vm_wr_data <= 64'd0;
+    end else if (vector_word) begin
+      vm_wr_addr <= packet_address;
+      vm_wr_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge dict_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dict_wr_group <= 3'd0;
+      dict_wr_index <= 8'd0;
+      dict_wr_data  <= 32'd0;
+    end else if (dict_word) begin
+      dict_wr_group <= packet_group;
+      dict_wr_index <= packet_address[7:0];
+      dict_wr_data  <= in_data[31:0];
     end
   end
 
@@ -444,21 +470,36 @@ module pseq_host_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      response_busy   <= 1'b0;
+      response_busy <= 1'b0;
+      header_sent   <= 1'b0;
+    end else if (link_flush) begin
+      response_busy <= 1'b0;
+    end else if (fill) begin
+      response_busy <= 1'b1;
+      header_sent   <= 1'b0;
+    end else if (response_finish) begin
+      response_busy <= 1'b0;
+    end else if (tx_push) begin
+      header_sent   <= 1'b1;
+    end
+  end
+
+  logic response_clk;
+
+  pseq_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (fill),
+    .scan_en   (gate_open),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
       response_header <= 64'd0;
       response_kind   <= RESPONSE_HEADER;
-      header_sent     <= 1'b0;
-    end else if (link_flush) begin
-      response_busy   <= 1'b0;
-    end else if (fill) begin
-      response_busy   <= 1'b1;
+    end else if (fill && !link_flush) begin
       response_header <= {fill_opcode, fill_tag, fill_count, 24'd0, fill_status};
       response_kind   <= fill_kind;
-      header_sent     <= 1'b0;
-    end else if (response_finish) begin
-      response_busy   <= 1'b0;
-    end else if (tx_push) begin
-      header_sent     <= 1'b1;
     end
   end
 
@@ -484,7 +525,6 @@ module pseq_host_engine #(
     if (!rst_n) begin
       read_pipe       <= 2'b00;
       read_register   <= 8'd0;
-      read_data       <= 64'd0;
       read_data_valid <= 1'b0;
       cnt_sel         <= 4'd0;
     end else if (link_flush) begin
@@ -499,17 +539,33 @@ module pseq_host_engine #(
       end
       if (read_pipe[1]) begin
         read_data_valid <= 1'b1;
-        case (read_register)
-          REG_ID:         read_data <= ID_VALUE;
-          REG_ROUND_TRIP: read_data <= {60'd0, round_trip};
-          REG_STATUS:     read_data <= {51'd0, bist_busy, format_error, underrun, stopped, ended, armed, 3'd0, running};
-          REG_VECTORS:    read_data <= {32'd0, vector_count};
-          REG_STALLS:     read_data <= {32'd0, stall_count};
-          REG_LOG_STATUS: read_data <= {log_overflow, 22'd0, log_count};
-          REG_PARAMS:     read_data <= {60'd0, DEPTH_VALUE};
-          default:        read_data <= (read_register[7:4] == 4'h1) ? cnt_word : 64'd0;
-        endcase
       end
+    end
+  end
+
+  logic read_clk;
+
+  pseq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pipe[1]),
+    .scan_en   (gate_open),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 64'd0;
+    end else if (read_pipe[1] && !link_flush) begin
+      case (read_register)
+        REG_ID:         read_data <= ID_VALUE;
+        REG_ROUND_TRIP: read_data <= {60'd0, round_trip};
+        REG_STATUS:     read_data <= {51'd0, bist_busy, format_error, underrun, stopped, ended, armed, 3'd0, running};
+        REG_VECTORS:    read_data <= {32'd0, vector_count};
+        REG_STALLS:     read_data <= {32'd0, stall_count};
+        REG_LOG_STATUS: read_data <= {log_overflow, 22'd0, log_count};
+        REG_PARAMS:     read_data <= {60'd0, DEPTH_VALUE};
+        default:        read_data <= (read_register[7:4] == 4'h1) ? cnt_word : 64'd0;
+      endcase
     end
   end
 
@@ -528,7 +584,6 @@ module pseq_host_engine #(
       log_pending  <= 1'b0;
       log_stale    <= 1'b0;
       log_rd_req   <= 1'b0;
-      record       <= 96'd0;
       record_valid <= 1'b0;
       record_upper <= 1'b0;
     end else begin
@@ -555,7 +610,6 @@ module pseq_host_engine #(
           log_left <= log_left - 10'd1;
 
         if (log_rd_valid && !log_stale) begin
-          record       <= log_rd_data;
           record_valid <= 1'b1;
         end else if (record_done) begin
           record_valid <= 1'b0;
@@ -564,6 +618,23 @@ module pseq_host_engine #(
         if (tx_push && header_sent && response_kind == RESPONSE_LOG)
           record_upper <= !record_upper;
       end
+    end
+  end
+
+  logic record_clk;
+
+  pseq_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (log_rd_valid),
+    .scan_en   (gate_open),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= 96'd0;
+    end else if (log_rd_valid && !log_stale && !link_flush) begin
+      record <= log_rd_data;
     end
   end
 

@@ -8,6 +8,7 @@ module pseq_host_link (
   input  logic        pat_clk,
   input  logic        pat_rst_n,
   input  logic        test_mode,
+  input  logic        gate_open,
 
   input  logic        host_rx_valid,
   output logic        host_rx_ready,
@@ -271,7 +272,16 @@ module pseq_host_link (
       queue_count_next = queue_count - 1'b1;
   end
 
-  always_ff @(posedge host_clk) begin
+  logic queue_clk;
+
+  pseq_clock_gate u_queue_gate (
+    .clk       (host_clk),
+    .enable    (queue_push),
+    .scan_en   (gate_open),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push)
       queue_entry[queue_tail] <= host_rx_data[63:48];
   end
@@ -305,7 +315,16 @@ module pseq_host_link (
   logic        rx_header_next;
   logic        queue_full_next;
 
-  always_ff @(posedge host_clk) begin
+  logic rx_storage_clk;
+
+  pseq_clock_gate u_rx_storage_gate (
+    .clk       (host_clk),
+    .enable    (rx_write),
+    .scan_en   (gate_open),
+    .gated_clk (rx_storage_clk)
+  );
+
+  always_ff @(posedge rx_storage_clk) begin
     if (rx_write)
       rx_storage[rx_write_binary[2:0]] <= {rx_is_header, host_rx_data};
   end
@@ -391,10 +410,27 @@ module pseq_host_link (
   assign tx_push              = tx_valid & tx_ready;
   assign tx_write_binary_next = pat_running ? tx_write_binary + {3'd0, tx_push} : 4'd0;
 
-  always_ff @(posedge pat_clk) begin
-    if (tx_push)
-      tx_storage[tx_write_binary[2:0]] <= tx_data;
-  end
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry++) begin : g_tx_entry
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = tx_push && (tx_write_binary[2:0] == 3'(entry));
+
+      pseq_clock_gate u_entry_gate (
+        .clk       (pat_clk),
+        .enable    (entry_write),
+        .scan_en   (gate_open),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write)
+          tx_storage[entry] <= tx_data;
+      end
+    end
+  endgenerate
 
   always_ff @(posedge pat_clk or negedge pat_reset_n) begin
     if (!pat_reset_n) begin

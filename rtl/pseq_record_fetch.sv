@@ -5,6 +5,7 @@
 module pseq_record_fetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_open,
 
   input  logic         start,
   input  logic [11:0]  start_addr,
@@ -110,11 +111,28 @@ module pseq_record_fetch (
   assign head_word  = fifo_word[fifo_read_ptr];
   assign next_word  = fifo_word[fifo_read_ptr + 3'd1];
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_word[fifo_write_ptr] <= rdata;
+  genvar entry;
+  generate
+    for (entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_entry
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = fifo_write && (fifo_write_ptr == 3'(entry));
+
+      pseq_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (entry_write),
+        .scan_en   (gate_open),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write) begin
+          fifo_word[entry] <= rdata;
+        end
+      end
     end
-  end
+  endgenerate
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
