@@ -40,13 +40,7 @@ module pseq #(
 
   logic test_mode;
   logic sram_hold;
-  logic gate_open;
   logic pat_rst_sync_n;
-
-  // Gates in front of registers with their own load enable open for the
-  // whole of SCAN_MODE. The expect aligner's gates are its write enables,
-  // so they open on scan_en alone and capture keeps the round trip.
-  assign gate_open = scan_en | test_mode;
 
   pseq_reset_sync u_pat_reset (
     .clk       (pat_clk),
@@ -77,7 +71,7 @@ module pseq #(
     .pat_clk       (pat_clk),
     .pat_rst_n     (pat_rst_n),
     .test_mode     (test_mode),
-    .gate_open     (gate_open),
+    .scan_en       (scan_en),
     .host_rx_valid (host_rx_valid),
     .host_rx_ready (host_rx_ready),
     .host_rx_data  (host_rx_data),
@@ -137,7 +131,7 @@ module pseq #(
   ) u_host_engine (
     .clk            (pat_clk),
     .rst_n          (pat_rst_sync_n),
-    .gate_open      (gate_open),
+    .scan_en        (scan_en),
     .rx_valid       (rx_valid),
     .rx_data        (rx_data),
     .rx_header      (rx_header),
@@ -228,7 +222,7 @@ module pseq #(
   pseq_record_fetch u_record_fetch (
     .clk           (pat_clk),
     .rst_n         (pat_rst_sync_n),
-    .gate_open     (gate_open),
+    .scan_en       (scan_en),
     .start         (start),
     .start_addr    (start_addr),
     .stop          (stop),
@@ -344,7 +338,7 @@ module pseq #(
   pseq_fail_counters u_fail_counters (
     .clk            (pat_clk),
     .rst_n          (pat_rst_sync_n),
-    .gate_open      (gate_open),
+    .scan_en        (scan_en),
     .fail_pins      (fail_pins),
     .clear_counters (clear_counters),
     .cnt_sel        (cnt_sel),
@@ -363,7 +357,7 @@ module pseq #(
     .clk          (pat_clk),
     .rst_n        (pat_rst_sync_n),
     .sram_hold    (sram_hold),
-    .gate_open    (gate_open),
+    .scan_en      (scan_en),
     .fail_valid   (fail_valid),
     .fail_mask    (fail_mask),
     .fail_vector  (fail_vector),

@@ -5,7 +5,7 @@
 module pseq_fail_counters (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        gate_open,
+  input  logic        scan_en,
 
   input  logic [63:0] fail_pins,
   input  logic        clear_counters,
@@ -28,7 +28,7 @@ module pseq_fail_counters (
       pseq_clock_gate u_counter_gate (
         .clk       (clk),
         .enable    (clear_counters || fail_pins[pin]),
-        .scan_en   (gate_open),
+        .scan_en   (scan_en),
         .gated_clk (counter_clk)
       );
 

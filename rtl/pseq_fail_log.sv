@@ -6,7 +6,7 @@ module pseq_fail_log (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sram_hold,
-  input  logic        gate_open,
+  input  logic        scan_en,
 
   input  logic        fail_valid,
   input  logic [63:0] fail_mask,
@@ -50,7 +50,7 @@ module pseq_fail_log (
   pseq_clock_gate u_record_gate (
     .clk       (clk),
     .enable    (fail_valid),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
 
@@ -115,7 +115,7 @@ module pseq_fail_log (
   pseq_clock_gate u_overflow_gate (
     .clk       (clk),
     .enable    (clear_log || record_drop),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (overflow_clk)
   );
 

@@ -7,7 +7,7 @@ module pseq_host_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        gate_open,
+  input  logic        scan_en,
 
   input  logic        rx_valid,
   input  logic [63:0] rx_data,
@@ -259,14 +259,14 @@ module pseq_host_engine #(
   pseq_clock_gate u_vector_gate (
     .clk       (clk),
     .enable    (vector_word),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (vector_clk)
   );
 
   pseq_clock_gate u_dict_gate (
     .clk       (clk),
     .enable    (dict_word),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (dict_clk)
   );
 
@@ -489,7 +489,7 @@ module pseq_host_engine #(
   pseq_clock_gate u_response_gate (
     .clk       (clk),
     .enable    (fill),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
 
@@ -548,7 +548,7 @@ module pseq_host_engine #(
   pseq_clock_gate u_read_gate (
     .clk       (clk),
     .enable    (read_pipe[1]),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
@@ -626,7 +626,7 @@ module pseq_host_engine #(
   pseq_clock_gate u_record_gate (
     .clk       (clk),
     .enable    (log_rd_valid),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
 

@@ -8,7 +8,7 @@ module pseq_host_link (
   input  logic        pat_clk,
   input  logic        pat_rst_n,
   input  logic        test_mode,
-  input  logic        gate_open,
+  input  logic        scan_en,
 
   input  logic        host_rx_valid,
   output logic        host_rx_ready,
@@ -277,7 +277,7 @@ module pseq_host_link (
   pseq_clock_gate u_queue_gate (
     .clk       (host_clk),
     .enable    (queue_push),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
 
@@ -320,7 +320,7 @@ module pseq_host_link (
   pseq_clock_gate u_rx_storage_gate (
     .clk       (host_clk),
     .enable    (rx_write),
-    .scan_en   (gate_open),
+    .scan_en   (scan_en),
     .gated_clk (rx_storage_clk)
   );
 
@@ -421,7 +421,7 @@ module pseq_host_link (
       pseq_clock_gate u_entry_gate (
         .clk       (pat_clk),
         .enable    (entry_write),
-        .scan_en   (gate_open),
+        .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
 

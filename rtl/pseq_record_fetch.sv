@@ -5,7 +5,7 @@
 module pseq_record_fetch (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         gate_open,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [11:0]  start_addr,
@@ -122,7 +122,7 @@ module pseq_record_fetch (
       pseq_clock_gate u_entry_gate (
         .clk       (clk),
         .enable    (entry_write),
-        .scan_en   (gate_open),
+        .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
 
