@@ -1,17 +1,19 @@
 # ============================================================================
-# clock_tree.tcl    Macro clock pins apart, then tree options
+# clock_tree.tcl    Register trees from each clock port
 # ============================================================================
 
+source [file join [file dirname [info script]] clock_tree_build.tcl]
+
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
 # The macros' clock pins leave the pattern clock for a net of their own,
-# which gets its root and tree after the register trees. Built together, the
-# builder would balance the macros against the registers, and they are to
-# be clocked ahead of them.
+# which gets its tree after the register trees, so that they can be clocked
+# ahead of the registers.
 set port_net  [[$block findBTerm pat_clk] getNet]
 set macro_net [odb::dbNet_create $block pat_clk_macros]
 $macro_net setSigType CLOCK
@@ -24,20 +26,27 @@ foreach iterm [$port_net getITerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Tree options
+# Register trees
 # ----------------------------------------------------------------------------
 
-# The options are given in full because CTS_ARGS replaces the flow's own.
-# Options that only the installed tree builder takes come from the tool
-# layer in CTS_TOOL_ARGS.
+# Each tree is built from its registers up, and a trunk of wide buffers
+# then runs from the port to the centre of the tree's top nodes.
+foreach clock {pat_clk host_clk tck} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set depth [::tree_build $port_net clock_tree_$clock]
+  set top [::tree_top $port_net $depth]
+  lassign [::tree_centre $top] x y
+  ::tree_trunk $port_net $x $y [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}] clock_trunk_$clock $top
+  puts [format "clock_tree: %s trunk to (%.1f, %.1f), %d levels below it" \
+    $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $depth]
+}
+global_connect
+
+# The tree builder keeps the trees, puts its non-default rule on their
+# upper nets and propagates the clocks. Options that only the installed
+# builder takes come from the tool layer in CTS_TOOL_ARGS.
 set tool_args {}
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   set tool_args $::env(CTS_TOOL_ARGS)
 }
-
-set ::env(CTS_ARGS) [list \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -repair_clock_nets \
-  {*}$tool_args]
+set ::env(CTS_ARGS) [list -keep_tree {*}$tool_args]

@@ -77,13 +77,12 @@ export CAP_MARGIN  = 20
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree too. The hook repeats both
-# as flags. Cells 400 um apart gave the register tree 17 to 21 levels and
-# 2.4 ns at the slow corner, against 37 to 42 levels and 3.7 ns at 160 um,
-# with the leaves' slew unchanged.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 400
-export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_tree.tcl
+# The hooks build every tree themselves, eight loads to a buffer as the
+# Liberty fanout limit asks, with a trunk of wide buffers from each port.
+# Buffers 800 um apart on the trunk gave 0.2 ns less latency than 400 um
+# on placement estimates.
+export CLOCK_TRUNK_SPACING = 1200
+export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
 # after it and repair runs in the hook.

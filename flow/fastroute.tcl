@@ -2,7 +2,9 @@
 # fastroute.tcl    Global routing layers and capacity
 # ============================================================================
 
-set_routing_layers -signal Metal1-Metal5
+# The clock trunks and the upper levels of the trees, the clock nets that
+# reach no register or macro, keep to the three upper signal layers.
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 

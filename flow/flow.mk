@@ -12,7 +12,7 @@ ORFS_HOME    := $(abspath $(FLOW_DIR)/layout)
 LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                   flow/post_pdn.tcl flow/pdn_edges.tcl flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_replace.tcl flow/scan_stitch.tcl)
-CTS_SCRIPTS    := flow/clock_tree.tcl flow/post_cts.tcl
+CTS_SCRIPTS    := flow/clock_tree.tcl flow/clock_tree_build.tcl flow/post_cts.tcl
 FINAL_SCRIPTS  := flow/eco.tcl
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
 ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/pseq/base

@@ -1,6 +1,8 @@
 # ============================================================================
-# post_cts.tcl    Early macro clock, constraints on the tree, repair
+# post_cts.tcl    Macro tree, clock balance, constraints and repair
 # ============================================================================
+
+source [file join [file dirname [info script]] clock_tree_build.tcl]
 
 set block [ord::get_db_block]
 
@@ -73,42 +75,53 @@ proc ::macro_clock_pins {block} {
 # Macro tree
 # ----------------------------------------------------------------------------
 
-# The macro root stands beside the clock port and is fed from it, ahead of
-# the register tree's own root.
+# The 36 macro clock pins get a tree of wide buffers, fed by a trunk of its
+# own from the port, so that they are clocked ahead of the registers without
+# any delay in the register trees.
 set port_term [$block findBTerm pat_clk]
 set port_net  [$port_term getNet]
-set port_box  [$port_term getBBox]
+set macro_net [$block findNet pat_clk_macros]
 set dbu       [$block getDbUnitsPerMicron]
 
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_macros]
-$macro_root setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - 20 * $dbu}]
-$macro_root setPlacementStatus PLACED
-[$macro_root findITerm A] connect $port_net
-[$macro_root findITerm X] connect [$block findNet pat_clk_macros]
+set ::tree_cells {}
+set macro_depth [::tree_build $macro_net clock_tree_macros]
+set macro_top [::tree_top $macro_net $macro_depth]
+foreach node $macro_top {
+  set iterm [lindex $node 0]
+  $iterm disconnect
+  $iterm connect $port_net
+}
+lassign [::tree_centre $macro_top] x y
+::tree_trunk $port_net $x $y [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}] clock_trunk_macros $macro_top
+odb::dbNet_destroy $macro_net
 global_connect
-
-clock_tree_synthesis -clk_nets pat_clk_macros {*}$::env(CTS_ARGS)
 detailed_placement
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf sizes even out the arrivals within each register tree.
+foreach clock {pat_clk host_clk} {
+  ::tree_balance_leaves $clock 1 0.06 4
+}
+detailed_placement
 estimate_parasitics -placement
 
 set register_pins [::register_clock_pins pat_clk]
 set macro_pins    [::macro_clock_pins $block]
 
 # ----------------------------------------------------------------------------
-# Early macro branch
+# Macro lead
 # ----------------------------------------------------------------------------
 
-# The macros are clocked about 0.8 ns ahead of the registers at the slow
-# corner. This moves time from the macro inputs, where setup has margin, to
-# the bank read path, and takes most of the hold that the macro inputs need.
-# Delay cells go between the port and the root of the later branch until the
-# lead is within 0.1 ns. A cell that overshoots is made smaller, and the
-# smallest that still overshoots is taken out again.
-set macro_lead  0.8
-set lead_window 0.1
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# The macros are to lead the registers by 0.4 to 1.0 ns at the slow corner
+# (Purus-PSEQ Specification, section 7.1). A lead over the window gets
+# delay cells between the port and the macro trunk. A lead under it is
+# reported and left to hold repair at the macro inputs, because the
+# register trees are never delayed for it.
+set lead_low  0.4
+set lead_high 1.0
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 
 proc ::lead_now {register_pins macro_pins} {
   set register_time [::mean_arrival $register_pins pat_clk slow]
@@ -151,39 +164,38 @@ proc ::remove_delay {cell} {
   estimate_parasitics -placement
 }
 
+# The macro trunk is the port's load whose name says so; the delay cells
+# go in front of it one at a time, the largest that does not undershoot.
 set delays {}
-set lead   [::lead_now $register_pins $macro_pins]
-for {set step 0} {$step < 6 && abs($lead - $macro_lead) > $lead_window} {incr step} {
-  set port_net [$port_term getNet]
-  set later    [expr {$lead > $macro_lead ? "macros" : "registers"}]
-  set loads    {}
-  foreach iterm [$port_net getITerms] {
-    set on_macro_side [expr {[$iterm getInst] eq $macro_root
-                             || [string match clock_delay_macros_* [[$iterm getInst] getName]]}]
-    if {$on_macro_side == ($later eq "macros")} {
+set lead [::lead_now $register_pins $macro_pins]
+for {set step 0} {$step < 6 && $lead > $lead_high} {incr step} {
+  set loads {}
+  foreach iterm [[$port_term getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match clock_trunk_macros_* $name] || [string match clock_delay_macros_* $name]} {
       lappend loads $iterm
     }
   }
-  set cell [::insert_delay $block [[ord::get_db] findMaster [lindex $delay_cells 0]] clock_delay_${later}_$step pat_clk $loads]
-  set last_lead $lead
-  set lead [::lead_now $register_pins $macro_pins]
-
-  # Overshoot: a smaller cell, or none
-  set index 0
-  while {($last_lead - $macro_lead) * ($lead - $macro_lead) < 0 && abs($lead - $macro_lead) > $lead_window} {
-    incr index
-    if {$index >= [llength $delay_cells]} {
-      ::remove_delay $cell
-      set cell {}
-      set lead [::lead_now $register_pins $macro_pins]
-      break
+  set cell {}
+  foreach master $delay_cells {
+    if {$cell eq ""} {
+      set cell [::insert_delay $block [[ord::get_db] findMaster $master] clock_delay_macros_$step pat_clk $loads]
+    } else {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
     }
-    $cell swapMaster [[ord::get_db] findMaster [lindex $delay_cells $index]]
-    estimate_parasitics -placement
     set lead [::lead_now $register_pins $macro_pins]
+    if {$lead >= $lead_low} break
   }
-  if {$cell eq ""} break
+  if {$lead < $lead_low} {
+    ::remove_delay $cell
+    set lead [::lead_now $register_pins $macro_pins]
+    break
+  }
   lappend delays $cell
+}
+if {$lead < $lead_low} {
+  puts [format "post_cts: macro lead %.3f ns is under %.1f ns, left to hold repair at the macro inputs" $lead $lead_low]
 }
 
 # ----------------------------------------------------------------------------
@@ -194,27 +206,54 @@ for {set step 0} {$step < 6 && abs($lead - $macro_lead) > $lead_window} {incr st
 # and the lockup latch are then timed as synchronous paths. The host tree is
 # shallower, so delay cells go ahead of its root until its registers sit
 # within 0.1 ns of the pattern clock's at the slow corner.
-set host_pins [::register_clock_pins host_clk]
-set host_term [$block findBTerm host_clk]
+set host_pins   [::register_clock_pins host_clk]
+set host_term   [$block findBTerm host_clk]
+set host_window 0.1
 
-for {set step 0} {$step < 6} {incr step} {
-  set gap [expr {[::mean_arrival $register_pins pat_clk slow] - [::mean_arrival $host_pins host_clk slow]}]
-  puts [format "post_cts: host_clk %.3f ns ahead of pat_clk" $gap]
-  if {$gap <= $lead_window} break
-  set cell [::insert_delay $block [[ord::get_db] findMaster [lindex $delay_cells 0]] clock_delay_host_$step host_clk \
-    [[$host_term getNet] getITerms]]
-  set index 0
-  while {[::mean_arrival $register_pins pat_clk slow] - [::mean_arrival $host_pins host_clk slow] < -$lead_window
-         && $index < [llength $delay_cells] - 1} {
-    incr index
-    $cell swapMaster [[ord::get_db] findMaster [lindex $delay_cells $index]]
-    estimate_parasitics -placement
-  }
-  lappend delays $cell
+proc ::host_gap {register_pins host_pins} {
+  expr {[::mean_arrival $register_pins pat_clk slow] - [::mean_arrival $host_pins host_clk slow]}
 }
 
-foreach cell [concat $macro_root $delays] {
-  set_dont_touch [get_cells [$cell getName]]
+# Each delay cell takes the size that leaves the gap nearest zero within
+# the window, or else the largest delay that does not overshoot it, and
+# the next cell makes up the rest.
+for {set step 0} {$step < 6} {incr step} {
+  set gap [::host_gap $register_pins $host_pins]
+  puts [format "post_cts: host_clk %.3f ns ahead of pat_clk" $gap]
+  if {$gap <= $host_window} break
+  set cell [::insert_delay $block [[ord::get_db] findMaster [lindex $delay_cells 0]] clock_delay_host_$step host_clk \
+    [[$host_term getNet] getITerms]]
+  set inside {}
+  set short {}
+  foreach master $delay_cells {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set gap [::host_gap $register_pins $host_pins]
+    if {abs($gap) <= $host_window} {
+      lappend inside [list [expr {abs($gap)}] $master]
+    } elseif {$gap > 0} {
+      lappend short [list $gap $master]
+    }
+  }
+  if {$inside ne ""} {
+    set master [lindex [lsort -real -index 0 $inside] 0 1]
+  } elseif {$short ne ""} {
+    set master [lindex [lsort -real -index 0 $short] 0 1]
+  } else {
+    ::remove_delay $cell
+    break
+  }
+  $cell swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  lappend delays $cell
+}
+puts [format "post_cts: host_clk %.3f ns ahead of pat_clk" [::host_gap $register_pins $host_pins]]
+
+# The trees are built, so repair leaves their cells alone.
+foreach inst [$block getInsts] {
+  if {[string match clock_t* [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 detailed_placement
 
