@@ -12,9 +12,9 @@ EQUIVALENCE ?= eqcheck
 LAYOUT       = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 LAYOUT_VIEW  = openroad -exit -no_init
 
-# The tree builder spends skew on data paths unless a limit bounds it. The
-# clock tree hook appends these to the flow's own options.
-CTS_TOOL_ARGS := -max_skew 0.2
+# The clock tree hooks build the trees, and the tree builder only keeps
+# them. A skew limit here would let repair rebuild them, so none is given.
+CTS_TOOL_ARGS :=
 
 # ----------------------------------------------------------------------------
 # Libraries
