@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/dft.mk
+include tests/gating.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
