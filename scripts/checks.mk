@@ -32,7 +32,7 @@ own_checks:
 	done; exit $$status
 
 # Clock arrivals of each tree at every hand-off corner, one corner a session,
-# with the hand-off parasitics
+# with the hand-off parasitics, held to the targets at the slow corner
 clock_report: $(HANDOFF_SPEFS)
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
@@ -73,6 +73,10 @@ signoff:
 	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
 	step "hand-off views held to the layout" $(MAKE) --no-print-directory handoff check_views; \
+	step "clock latencies against their targets" $(MAKE) --no-print-directory clock_report; \
+	step "open-gate bench runs" $(MAKE) --no-print-directory gate_check; \
+	step "open-gate check fails on an early-closing gate" $(MAKE) --no-print-directory gate_check_fault; \
+	step "shift fails through a closed clock gate" $(MAKE) --no-print-directory scan_shift_gate_closed; \
 	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
 	echo "signoff: all steps passed"

@@ -41,6 +41,7 @@ read_spef $::env(SPEF)
 # samples on its pin's rising edge, so a register of the clock's falling edge
 # sits behind an inverter and counts from the falling edge at half the period.
 puts [format "%-9s %-16s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min mean max spread]
+set figures [dict create]
 foreach clock {pat_clk host_clk tck} {
   set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set groups [dict create registers {} macros {}]
@@ -64,8 +65,33 @@ foreach clock {pat_clk host_clk tck} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "%-9s %-16s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $group [llength $values] \
       $low $mean $high [expr {$high - $low}]]
+    dict set figures $clock $group [list $mean [expr {$high - $low}]]
   }
   check [expr {[llength [dict get $groups registers]] > 0}] "$corner: $clock reaches [llength [dict get $groups registers]] registers"
+}
+
+# ----------------------------------------------------------------------------
+# Targets at the slow corner
+# ----------------------------------------------------------------------------
+
+# Purus-PSEQ Specification, section 7.2: the pattern clock's registers at a
+# mean of 1.8 ns at most and within 0.331 ns of each other, the SRAM pins
+# 0.4 to 1.0 ns ahead of them, and the host clock's registers within 0.1 ns
+# of their mean.
+if {[string match slow_* $corner]} {
+  lassign [dict get $figures pat_clk registers] pattern_mean pattern_spread
+  lassign [dict get $figures pat_clk macros] macro_mean
+  lassign [dict get $figures host_clk registers] host_mean
+  set lead [expr {$pattern_mean - $macro_mean}]
+  set gap  [expr {$host_mean - $pattern_mean}]
+  check_pending clock_latency [expr {$pattern_mean <= 1.8}] \
+    [format "%s: pat_clk registers at a mean of %.3f ns, 1.8 ns at most" $corner $pattern_mean]
+  check_pending clock_spread [expr {$pattern_spread <= 0.331}] \
+    [format "%s: pat_clk registers spread over %.3f ns, 0.331 ns at most" $corner $pattern_spread]
+  check_pending macro_lead [expr {$lead >= 0.4 && $lead <= 1.0}] \
+    [format "%s: SRAM clock pins %.3f ns ahead of the registers, 0.4 to 1.0 ns" $corner $lead]
+  check_pending host_balance [expr {abs($gap) <= 0.1}] \
+    [format "%s: host_clk registers %.3f ns from the pat_clk registers' mean, 0.1 ns at most" $corner $gap]
 }
 
 verdict "clock report, $corner"
