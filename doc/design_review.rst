@@ -81,7 +81,9 @@ Rows D1 to D10 and N1 come from the first review, R1 to R5 from the second
 and T1 to T7 from the third. T8 to T12 were found during implementation, and
 T13 to T20 in a reading of the signed-off repository against the
 requirements, and T21 in the shift power run after release 1.0. T21 was
-closed in release 1.1.
+closed in release 1.1. C1 to C7 come from the review of the release-1.2 clock
+change (Specification, sections 7.2 and 8.5), given only the requirements,
+the specification and the plan of the change.
 The findings are listed in the following table.
 
 .. list-table::
@@ -499,6 +501,69 @@ The findings are listed in the following table.
        ``make scan_shift SCAN_STAGE=eco``, ``make
        scan_shift_sram_hold_1v0``, ``make shift_power``; release-1.1 run,
        runs/eco-sram-hold.rst
+
+   * - C1
+     - Every sign-off mode holds ``scan_en`` by case analysis, so no path
+       from ``scan_en`` is timed in sign-off and its budget of section 11 is
+       never measured there. A ``scan_en`` tree of 6.5 ns would pass.
+     - medium
+     - Not taken in release 1.2, because the modes are those of releases
+       1.0 and 1.1, and freeing ``scan_en`` makes it a crossing into
+       ``host_clk`` that the sign-off configuration would have to declare.
+       The layout flow times ``scan_en`` and ``test_mode`` free at the
+       functional period, so repair and the flow's final report cover the
+       paths from ``scan_en``. Listed as an open item.
+     - flow final report (``TEST_PINS_FREE``)
+   * - C2
+     - With the new gates' test input ``scan_en`` or ``test_mode``, every
+       gate is open in capture, so a stuck-at-0 on any of the 89 gate
+       enables escapes every scan pattern.
+     - medium
+     - Fixed. Every gate opens on ``scan_en`` alone (section 8.5.1). The
+       registers keep their load enables, so capture still equals function.
+     - bench, ``make gate_check``, ``make scan_shift_gate_closed``
+   * - C3
+     - The request FIFO gate covers 520 flops, so its subtree is deep, and a
+       ``host_clk`` tree later than ``pat_clk`` cannot be made earlier by
+       delay cells.
+     - medium
+     - Fixed in the specification, which no longer calls the host tree
+       shallower. The host tree of the release-1.2 layout lies within the
+       0.1 ns window, and the clock report fails the layout where it does
+       not.
+     - ``make clock_report`` (release-1.2 run)
+   * - C4
+     - No planned test checks the clock targets (mean, spread, lead, host
+       balance) or the playback power target.
+     - medium
+     - Fixed. The clock report fails on each missed clock target, and the
+       sign-off configuration holds playback power to 65.0 mW as a goal.
+       The clock slew at every tree pin is read by ``make check_clock_slew``
+       as before.
+     - ``make clock_report``, sign-off goal ``power_mw``, ``make
+       own_checks``
+   * - C5
+     - The lower bound of the lead window was set at the slow corner for a
+       hold that is decided at the fast corner, where 0.4 ns at slow scales
+       to about 0.14 ns.
+     - low
+     - Fixed. The window also requires 0.2 ns at the fast corner, and the
+       clock report checks it.
+     - ``make clock_report`` (fast corner)
+   * - C6
+     - The specification said that the chains cross into ``tck``, whose
+       flops are not scanned, and gave two different test inputs for the
+       gates.
+     - low
+     - Fixed in sections 7.2, 8.3 and 8.5.1.
+     - specification
+   * - C7
+     - The gate duties in section 8.5 were estimates that add up to more
+       than one write a cycle over the eight record-fetch entries.
+     - low
+     - Fixed. The duties are measured on each gate's enable in the
+       release-1.2 workload run.
+     - release-1.2 run (activity of the power check)
 
 4 Limits
 ========

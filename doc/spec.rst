@@ -372,17 +372,78 @@ host_clk  62.5 MHz  host port registers and the host side of the link FIFOs
 tck       20 MHz    the TAP
 ========= ========= ===========================================================
 
-The macros' clock pins are driven from an early branch of the ``pat_clk`` tree,
-about 0.8 ns ahead of the registers at the slow corner. This moves time from
-the macro input side, where setup has margin, to the 7.27 ns bank read path,
-and it cuts the hold that the macro inputs need.
-
 The modes are functional (``func``), scan shift (``shift``, every functional
 tree at 25 MHz), scan capture (``capture``) and memory BIST (``bist``, at the
 pattern clock). Setup uncertainty is 3% of each period and hold uncertainty is
 50 ps.
 
-7.2 Resets
+7.2 Clock Distribution
+----------------------
+
+Every clock enters on the north edge, ``pat_clk`` at x = 1,850 um in the host
+column. Each register tree is built by the project's own script, bottom up,
+with at most eight loads on a buffer, which is the fanout limit of the cell
+library. The registers of a tree are grouped eight at a time by recursive
+bisection, each group is driven by a leaf buffer at the centre of its box,
+and the leaves are grouped in the same way until eight or fewer nodes are
+left. A cut prefers an empty strip, so the rows of registers on either side of
+a macro never share a buffer. Leaf buffers are ``sg13g2_buf_8`` and every
+other tree buffer is ``sg13g2_buf_16``. A buffer that would stand in a macro
+or its keep-out moves out across the nearest edge.
+
+A trunk of ``sg13g2_buf_16`` buffers, at most 1,200 um apart, runs from the
+port to the centre of the top nodes. For ``pat_clk`` it runs south through the
+host column to the middle band, so that no tree level crosses the die twice.
+The trunk and the upper levels of the trees, the clock nets that reach no
+register or macro, are routed on Metal3 to Metal5, and the tree builder puts
+its non-default rule of double width and spacing on the upper half of the
+levels. The tree builder takes over only after the trees are built: it keeps
+them, applies the rule and propagates the clocks. Repair does not touch the
+tree cells.
+
+A clock gate of section 8.5 hangs in the tree like a buffer. Its own
+registers get a subtree first, and where that subtree starts with more than
+two nodes or spans more than 100 um, the gate drives one ``sg13g2_buf_16``
+beside it, because the gate cell is weak. The gate then joins the level whose
+nodes have as many cells below them as it has, so that every register of a
+tree sits behind the same number of cells. The depth of each tree and the
+latencies that the release-1.2 layout gives are recorded in the Purus-PSEQ
+Integration Notes, section 6.2.
+
+The 36 macro clock pins have a tree of ``sg13g2_buf_16`` of their own, fed by
+a second trunk from the ``pat_clk`` port. It is shallower than the register
+tree, so the macros are clocked ahead of the registers without any delay in
+the register tree. The lead, between the mean arrivals of the registers and
+of the macro pins, is 0.4 to 1.0 ns at the slow corner and at least 0.2 ns at
+the fast corner. A lead over the window gets delay cells between the port and
+the macro trunk. A lead under it is left to hold repair at the macro inputs.
+
+The window follows from the macro paths at the slow corner. The bank read
+path (clock to DOUT 7.705 ns, setup 0.321 ns at the capture register) had
+1.997 ns of slack at a lead of 0.716 ns in release 1.1, so its slack is
+1.28 ns plus the lead, and 0.3 ns of margin needs a lead of -0.98 ns only.
+The fail-log and dictionary read paths need -1.02 and -1.63 ns. The read
+paths therefore need no lead. The lead serves the hold of the macro inputs at
+the fast corner, where the macros ask 0.34 to 0.38 ns of hold. In release 1.1
+a fast lead of 0.25 ns left 0.09 to 0.14 ns of hold slack there, so a fast
+lead of 0.2 ns keeps that hold without further buffers. The slow bound of
+0.4 ns is the same lead at the slow corner where the trees scale alike, and
+the fast bound decides where they do not. The upper bound keeps the setup of
+the macro inputs, which had 3.4 to 4.8 ns of slack, far from its limit. The
+figures come from the release-1.1 database (Pattern Clock Latency record).
+
+``host_clk`` has its own trunk and tree. Scan shift runs both trees from one
+tester clock and times the link's crossings and the lockup latches as
+synchronous paths, so the mean register arrival of ``host_clk`` must lie
+within 0.1 ns of the ``pat_clk`` registers' at the slow corner. Delay cells go
+between the ``host_clk`` port and its trunk while the host tree is earlier by
+more than that, each of the size that leaves the smallest gap. A host tree
+later than the window could not be made earlier this way, and the clock report
+of the final layout holds the gap either way. ``tck`` needs no balance,
+because the TAP is asynchronous to both trees in every mode and its flops are
+not scanned (section 8.1). Its tree only meets the slew and fanout limits.
+
+7.3 Resets
 ----------
 
 Each domain has an active-low reset, asserted asynchronously and released
@@ -432,7 +493,7 @@ which the host side sees after two more ``host_clk`` cycles. ``host_rx_ready``
 rises on the following edge. The link therefore opens 9 to 12 ``host_clk``
 cycles after a reset is released, depending on the phase of the two clocks.
 
-7.3 Clock-Domain Crossings
+7.4 Clock-Domain Crossings
 --------------------------
 
 The crossings and their schemes are listed in the following table.
@@ -516,6 +577,94 @@ memory BIST and the functional test that follow.
 BIST, including BIST started through the TAP, are those of release 1.0.
 ``scan_en`` high outside SCAN_MODE holds nothing, and the tester keeps
 ``scan_en`` low in function.
+
+8.5 Clock Gating
+----------------
+
+Release 1.2 clocks the registers that hold their value through a load enable
+for most of playback through ``pseq_clock_gate`` instances. Each gate
+sits in one clock domain, on that domain's clock, and its enable is built from
+logic of the same domain. Every gated register keeps its own load enable, and
+the gate enable is true in every cycle in which any register behind it loads.
+A gate can therefore open more often than needed, but it never hides a load,
+and the function of the block is that of release 1.1.
+
+The gated groups are listed in the following table. The duty is the fraction
+of playback cycles in which the gate enable is high, measured on the
+release-1.1 workload run.
+
+=========================================== ===== ======== ============================== ===== ============
+Gate instance                               Gates Clock    Enable                         Flops Duty
+=========================================== ===== ======== ============================== ===== ============
+u_fail_counters.g_pin[p].u_counter_gate     64    pat_clk  clear_counters or fail_pins[p] 16    0.25
+u_record_fetch.g_fifo_entry[e].u_entry_gate 8     pat_clk  fifo_write to entry e          64    0.12 to 0.19
+u_host_link.g_tx_entry[e].u_entry_gate      8     pat_clk  tx_push to entry e             64    0.05
+u_host_link.u_rx_storage_gate               1     host_clk rx_write                       520   0.04
+u_host_link.u_queue_gate                    1     host_clk queue_push                     256   0.01
+u_host_engine.u_vector_gate                 1     pat_clk  vector_word                    76    0.00
+u_host_engine.u_dict_gate                   1     pat_clk  dict_word                      43    0.00
+u_host_engine.u_response_gate               1     pat_clk  fill                           66    0.01
+u_host_engine.u_read_gate                   1     pat_clk  read_pipe[1]                   64    0.00
+u_host_engine.u_record_gate                 1     pat_clk  log_rd_valid                   96    0.23
+u_fail_log.u_record_gate                    1     pat_clk  fail_valid                     96    0.25
+u_fail_log.u_overflow_gate                  1     pat_clk  clear_log or record_drop       32    0.00
+=========================================== ===== ======== ============================== ===== ============
+
+Flops are counted for each gate. In the table, p is the pin and e the entry
+index of the generate loop.
+
+The 89 gates hold 3,297 flops. With the 8 gates of the expect aligner, the
+block contains 97 clock gates.
+
+Registers that load in most cycles, or whose clock must run in every cycle,
+are not gated. These are the reset synchronizers and every synchronizer stage,
+the TAP, the memory BIST sequencer, the pointers and state machines, the
+aligner bytes of the record fetch and the pin state of the dictionary groups.
+The pin state loads in about half of the playback cycles and closes the
+one-cycle state loop beside the dictionary macros. The SRAM clocks are never
+gated.
+
+8.5.1 Gates in Test
+~~~~~~~~~~~~~~~~~~~
+
+The test input of every gate is ``scan_en``, so scan shift clocks every flop
+behind every gate. In capture each gate follows its enable. The registers
+behind the new gates keep their own load enables, so a closed gate holds
+exactly the value that the register would have kept, capture equals function,
+and the enable logic is tested by the capture patterns like any other logic.
+The gates of the expect aligner are the write enables of its entries, which
+have no load enable of their own, so in capture they write the entries as in
+function.
+
+8.5.2 Power
+~~~~~~~~~~~
+
+The saving of a gate is estimated as the internal power of its flops and
+their share of the leaf clock buffers, taken over the cycles in which the gate
+is closed, less the power of the gate cell itself. From the release-1.1
+playback figures this gives about 13.0 mW, which brings the 71.66 mW of
+playback to an estimated 58.6 mW. The estimate rests on the release-1.1
+activity and instance power, and it is replaced by the figure of the first
+power run on a routed release-1.2 layout.
+
+The following table gives the estimate for each block.
+
+================================== ====== ====== ============ ============
+Block                              Gates  Flops  Power in 1.1 Saving (mW)
+                                                 (mW)
+================================== ====== ====== ============ ============
+fail counters                      64     1,024  4.01         3.75
+host link, request side            2      776    2.04         2.55
+record fetch                       8      512    2.14         2.21
+host link, response FIFO           8      512    1.71         2.21
+host engine                        5      345    1.47         1.76
+fail log                           2      128    0.55         0.57
+total                              89     3,297  11.92        13.04
+================================== ====== ====== ============ ============
+
+The saving of the host link's request side exceeds the power of its flops,
+because the leaf clock buffers of the 520 request FIFO flops and the 256 queue
+flops stop with them.
 
 9 Floorplan
 ===========

@@ -71,13 +71,13 @@ foreach clock {pat_clk host_clk tck} {
 }
 
 # ----------------------------------------------------------------------------
-# Targets at the slow corner
+# Targets
 # ----------------------------------------------------------------------------
 
 # Purus-PSEQ Specification, section 7.2: the pattern clock's registers at a
 # mean of 1.8 ns at most and within 0.331 ns of each other, the SRAM pins
-# 0.4 to 1.0 ns ahead of them, and the host clock's registers within 0.1 ns
-# of their mean.
+# 0.4 to 1.0 ns ahead of them (0.2 ns at least at the fast corner), and the
+# host clock's registers within 0.1 ns of their mean.
 if {[string match slow_* $corner]} {
   lassign [dict get $figures pat_clk registers] pattern_mean pattern_spread
   lassign [dict get $figures pat_clk macros] macro_mean
@@ -92,6 +92,12 @@ if {[string match slow_* $corner]} {
     [format "%s: SRAM clock pins %.3f ns ahead of the registers, 0.4 to 1.0 ns" $corner $lead]
   check_pending host_balance [expr {abs($gap) <= 0.1}] \
     [format "%s: host_clk registers %.3f ns from the pat_clk registers' mean, 0.1 ns at most" $corner $gap]
+}
+
+if {[string match fast_* $corner]} {
+  set lead [expr {[lindex [dict get $figures pat_clk registers] 0] - [lindex [dict get $figures pat_clk macros] 0]}]
+  check_pending macro_lead_fast [expr {$lead >= 0.2}] \
+    [format "%s: SRAM clock pins %.3f ns ahead of the registers, 0.2 ns at least" $corner $lead]
 }
 
 verdict "clock report, $corner"
