@@ -167,13 +167,13 @@ proc ::tree_buffer {master name x y} {
   return $inst
 }
 
-# One buffer for each group, at the centre of the group's box, driving its
-# members
+# One buffer for each group, at the median of its members, which gives the
+# least wire, driving them
 proc ::tree_level {groups depth prefix} {
   set master [::tree_cell $depth]
   set nodes {}
   foreach group $groups {
-    lassign [::tree_centre $group] x y
+    lassign [::tree_median $group] x y
     lassign [::tree_site $x $y] x y
     set inst [::tree_buffer $master ${prefix}_${depth}_[incr ::tree_count($prefix)] $x $y]
     set net [[$inst findITerm X] getNet]
@@ -322,6 +322,12 @@ proc ::tree_sinks {net} {
     }
   }
   return $nodes
+}
+
+proc ::tree_median {nodes} {
+  set middle [expr {[llength $nodes] / 2}]
+  list [lindex [lsort -integer [lmap node $nodes {lindex $node 1}]] $middle] \
+       [lindex [lsort -integer [lmap node $nodes {lindex $node 2}]] $middle]
 }
 
 proc ::tree_centre {nodes} {

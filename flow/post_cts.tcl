@@ -100,10 +100,10 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Leaf sizes even out the arrivals within each register tree.
-foreach clock {pat_clk host_clk} {
-  ::tree_balance_leaves $clock 1 0.06 4
-}
+# Leaf sizes even out the arrivals of the pattern clock's registers. The
+# host tree is left as built, because its leaves would only grow later and
+# it has to meet the pattern clock's mean.
+::tree_balance_leaves pat_clk 1 0.06 4
 detailed_placement
 estimate_parasitics -placement
 
@@ -210,17 +210,22 @@ set host_pins   [::register_clock_pins host_clk]
 set host_term   [$block findBTerm host_clk]
 set host_window 0.1
 
+# Placement estimates put the pattern clock 0.07 ns later against the host
+# clock than the routed layout does (its long trunk wires on the upper
+# layers), so the estimate aims at the host clock 0.05 ns ahead.
+set host_aim 0.05
+
 proc ::host_gap {register_pins host_pins} {
   expr {[::mean_arrival $register_pins pat_clk slow] - [::mean_arrival $host_pins host_clk slow]}
 }
 
-# Each delay cell takes the size that leaves the gap nearest zero within
+# Each delay cell takes the size that leaves the gap nearest the aim within
 # the window, or else the largest delay that does not overshoot it, and
 # the next cell makes up the rest.
 for {set step 0} {$step < 6} {incr step} {
   set gap [::host_gap $register_pins $host_pins]
   puts [format "post_cts: host_clk %.3f ns ahead of pat_clk" $gap]
-  if {$gap <= $host_window} break
+  if {$gap <= $host_aim + $host_window / 2} break
   set cell [::insert_delay $block [[ord::get_db] findMaster [lindex $delay_cells 0]] clock_delay_host_$step host_clk \
     [[$host_term getNet] getITerms]]
   set inside {}
@@ -229,9 +234,9 @@ for {set step 0} {$step < 6} {incr step} {
     $cell swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set gap [::host_gap $register_pins $host_pins]
-    if {abs($gap) <= $host_window} {
-      lappend inside [list [expr {abs($gap)}] $master]
-    } elseif {$gap > 0} {
+    if {abs($gap - $host_aim) <= $host_window / 2} {
+      lappend inside [list [expr {abs($gap - $host_aim)}] $master]
+    } elseif {$gap > $host_aim} {
       lappend short [list $gap $master]
     }
   }
