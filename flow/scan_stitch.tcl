@@ -63,12 +63,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Each step goes to the nearest flop not yet taken, searched in rings of
-# buckets around the last one. The walk starts in the south-west corner,
-# and the next domain starts where the last one ended, so only the chain
-# that spans the change needs a lockup latch.
+# buckets around the last one. Each walk starts where the last one ended,
+# and the first in the south-west corner.
 set ::bucket_size 25.0
 
-proc nearest {buckets_name x y} {
+proc nearest {buckets_name x y {take 1}} {
   upvar $buckets_name buckets
   set bucket_size $::bucket_size
   set column [expr {int($x / $bucket_size)}]
@@ -91,6 +90,9 @@ proc nearest {buckets_name x y} {
       }
     }
   }
+  if {!$take} {
+    return $best
+  }
   set index [lsearch -exact $buckets($best_key) $best]
   set buckets($best_key) [lreplace $buckets($best_key) $index $index]
   if {[llength $buckets($best_key)] == 0} {
@@ -99,20 +101,140 @@ proc nearest {buckets_name x y} {
   return $best
 }
 
+proc fill_buckets {buckets_name entries domain} {
+  upvar $buckets_name buckets
+  foreach entry $entries {
+    lassign $entry inst x y
+    lappend buckets([expr {int($x / $::bucket_size)}],[expr {int($y / $::bucket_size)}]) \
+      [list $inst $x $y $domain]
+  }
+}
+
+# Flops that stitches within the reach join, largest group first
+proc reach_groups {entries reach} {
+  set index 0
+  foreach entry $entries {
+    lassign $entry - x y
+    lappend cells([expr {int($x / $reach)}],[expr {int($y / $reach)}]) $index
+    incr index
+  }
+  set groups {}
+  for {set seed 0} {$seed < [llength $entries]} {incr seed} {
+    if {[info exists taken($seed)]} continue
+    set taken($seed) 1
+    set queue [list $seed]
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+      lassign [lindex $entries [lindex $queue $head]] - x y
+      set column [expr {int($x / $reach)}]
+      set row    [expr {int($y / $reach)}]
+      for {set i [expr {$column - 1}]} {$i <= $column + 1} {incr i} {
+        for {set j [expr {$row - 1}]} {$j <= $row + 1} {incr j} {
+          if {![info exists cells($i,$j)]} continue
+          set left {}
+          foreach other $cells($i,$j) {
+            if {[info exists taken($other)]} continue
+            lassign [lindex $entries $other] - other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) <= $reach} {
+              set taken($other) 1
+              lappend queue $other
+            } else {
+              lappend left $other
+            }
+          }
+          set cells($i,$j) $left
+        }
+      }
+    }
+    lappend groups [list [llength $queue] [lmap k $queue {lindex $entries $k}]]
+  }
+  lmap group [lsort -integer -decreasing -index 0 $groups] {lindex $group 1}
+}
+
+# A group that no stitch within the margin joins to the rest of its domain
+# can only be left at a chain cut or at a change of domain. Such an island
+# is walked first, where the open start of the order takes one end, and its
+# walk ends beside another domain, which follows. This costs one more domain
+# change, and so one more lockup latch.
+set islands {}
+set walks {}
+set late_walks {}
+foreach domain [lsort [dict keys $domains]] {
+  set groups [reach_groups [dict get $domains $domain] $::stitch_margin]
+  foreach group [lrange $groups 1 end] {
+    lappend islands [list $domain $group]
+  }
+  if {[llength $groups] > 1} {
+    lappend late_walks [list $domain [lindex $groups 0] {}]
+  } else {
+    lappend walks [list $domain [lindex $groups 0] {}]
+  }
+}
+
+# Island ends. The exit is the flop within the margin of another domain that
+# lies farthest from the island's center, and the walk starts at the flop
+# farthest from the exit and leaves the exit for last.
+set island_walks {}
+foreach island $islands {
+  lassign $island domain group
+  array unset buckets
+  foreach other [dict keys $domains] {
+    if {$other ne $domain} {
+      fill_buckets buckets [dict get $domains $other] $other
+    }
+  }
+  set center_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+  set center_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+  set exit {}
+  set exit_distance -1.0
+  foreach entry $group {
+    lassign $entry - x y
+    if {[array size buckets] == 0} break
+    lassign [nearest buckets $x $y 0] - other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) > $::stitch_margin} continue
+    set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+    if {$distance > $exit_distance} {
+      set exit $entry
+      set exit_distance $distance
+    }
+  }
+  set start [lindex $group 0]
+  if {$exit ne ""} {
+    lassign $exit - exit_x exit_y
+    set far -1.0
+    foreach entry $group {
+      lassign $entry - x y
+      set distance [expr {abs($exit_x - $x) + abs($exit_y - $y)}]
+      if {$distance > $far} {
+        set start $entry
+        set far $distance
+      }
+    }
+  }
+  lappend island_walks [list $domain $group $start $exit]
+}
+
 set ordered {}
 set x 0.0
 set y 0.0
-foreach domain [lsort [dict keys $domains]] {
-  array unset buckets
-  foreach entry [dict get $domains $domain] {
-    lassign $entry inst flop_x flop_y
-    lappend buckets([expr {int($flop_x / $::bucket_size)}],[expr {int($flop_y / $::bucket_size)}]) \
-      [list $inst $flop_x $flop_y $domain]
+foreach walk [concat $island_walks $walks $late_walks] {
+  lassign $walk domain group start exit
+  if {$exit ne ""} {
+    set index [lsearch -exact $group $exit]
+    set group [lreplace $group $index $index]
   }
-  for {set count [llength [dict get $domains $domain]]} {$count > 0} {incr count -1} {
+  array unset buckets
+  fill_buckets buckets $group $domain
+  if {$start ne ""} {
+    lassign $start - x y
+  }
+  for {set count [llength $group]} {$count > 0} {incr count -1} {
     set entry [nearest buckets $x $y]
     lappend ordered $entry
     lassign $entry - x y
+  }
+  if {$exit ne ""} {
+    lassign $exit inst x y
+    lappend ordered [list $inst $x $y $domain]
   }
 }
 
@@ -164,15 +286,16 @@ proc span {from to} {
   return $distance
 }
 
-proc near_flops {buckets_name flop count} {
+proc near_flops {buckets_name flop count {reach 5000.0}} {
   upvar $buckets_name buckets
   set x [lindex $::flop_x $flop]
   set y [lindex $::flop_y $flop]
   set column [expr {int($x / $::bucket_size)}]
   set row    [expr {int($y / $::bucket_size)}]
+  set rings [expr {int(ceil($reach / $::bucket_size)) + 2}]
   set found {}
   set enough -1
-  for {set ring 0} {$ring < 200 && ($enough < 0 || $ring <= $enough + 1)} {incr ring} {
+  for {set ring 0} {$ring < $rings && ($enough < 0 || $ring <= $enough + 1)} {incr ring} {
     for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
       set step [expr {abs($i - $column) == $ring ? 1 : 2 * $ring}]
       for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
@@ -311,7 +434,8 @@ proc improve {order_name position_name lo hi flops} {
     }
   }
   set gain 0.0
-  for {set head 0} {$head < [llength $queue]} {incr head} {
+  set budget [expr {50 * ($hi - $lo + 1)}]
+  for {set head 0} {$head < [llength $queue] && $head < $budget} {incr head} {
     set a [lindex $queue $head]
     unset queued($a)
     foreach id [improve_at order position gain $lo $hi $a] {
@@ -394,16 +518,33 @@ proc relieve {order_name position_name lo hi} {
 # A stitch that stays long is carried onto a chain cut, where it is no
 # stitch at all. Flops cross it one at a time to places where their own
 # stitches stay within the margin, and each crossing moves it one position.
-proc shift_stitch {order_name position_name k cut first_edge last_edge} {
+# The open ends of the order serve as cuts too, and there the flop at the
+# far end of the stitch crosses last. The flops between such a stitch and
+# the open end are mostly a dead-end pocket, where the nearest flops of each
+# lie in the pocket too, so their places are looked up among the nearest
+# flops across the stitch.
+proc shift_stitch {order_name position_name k cut first_edge last_edge {open_end 0}} {
   upvar $order_name order $position_name position
-  global neighbours stitch_margin
-  while {$k != $cut} {
+  global neighbours stitch_margin flop_x flop_y
+  if {$open_end} {
+    if {$cut > $k} {
+      set across [list [expr {$first_edge + 1}] $k]
+    } else {
+      set across [list [expr {$k + 1}] $last_edge]
+    }
+    for {set j [lindex $across 0]} {$j <= [lindex $across 1]} {incr j} {
+      set id [lindex $order $j]
+      lappend side([expr {int([lindex $flop_x $id] / $::bucket_size)}],[expr {int([lindex $flop_y $id] / $::bucket_size)}]) $id
+    }
+  }
+  set steps [expr {abs($cut - $k)}]
+  for {set step 0} {$step < $steps && $k != $cut} {incr step} {
     set options {}
     if {$cut > $k} {
-      set sources [list [expr {$k + 2}] $last_edge]
+      set sources [list [expr {$k + 2 - $open_end}] $last_edge]
       set edges   [list $first_edge [expr {$k - 1}]]
     } else {
-      set sources [list [expr {$first_edge + 1}] [expr {$k - 1}]]
+      set sources [list [expr {$first_edge + 1}] [expr {$k - 1 + $open_end}]]
       set edges   [list [expr {$k + 1}] $last_edge]
     }
     for {set j [lindex $sources 0]} {$j <= [lindex $sources 1]} {incr j} {
@@ -412,7 +553,11 @@ proc shift_stitch {order_name position_name k cut first_edge last_edge} {
       set after [lindex $order $j+1]
       if {[span $before $after] > $stitch_margin} continue
       set removed [expr {[span $before $f] + [span $f $after] - [span $before $after]}]
-      foreach c [lindex $neighbours $f] {
+      set candidates [lindex $neighbours $f]
+      if {$open_end} {
+        lappend candidates {*}[near_flops side $f 10 $stitch_margin]
+      }
+      foreach c $candidates {
         set m [lindex $position $c]
         foreach edge [list $m [expr {$m - 1}]] {
           if {$edge < [lindex $edges 0] || $edge > [lindex $edges 1]} continue
@@ -432,15 +577,16 @@ proc shift_stitch {order_name position_name k cut first_edge last_edge} {
     # Crossings near the cheapest
     set options [lsort -real -index 0 $options]
     set ceiling [expr {max(0.0, [lindex $options 0 0]) + 10.0}]
+    set from $k
     foreach option $options {
       lassign $option cost f left right
       if {$cost > $ceiling || $k == $cut} break
       set j [lindex $position $f]
       set edge [expr {$left eq "" ? -1 : [lindex $position $left]}]
       if {$cut > $k} {
-        set valid [expr {$j > $k + 1 && $edge < $k}]
+        set valid [expr {$j > $k + 1 - $open_end && $edge < $k}]
       } else {
-        set valid [expr {$j < $k && $edge > $k}]
+        set valid [expr {$j < $k + $open_end && $edge > $k}]
       }
       if {!$valid || [lindex $order $edge+1] ne $right} continue
       set before [lindex $order $j-1]
@@ -451,9 +597,93 @@ proc shift_stitch {order_name position_name k cut first_edge last_edge} {
       if {$added - $removed > $cost + 1e-6} continue
       move_range order position $j $j $edge 0
       incr k [expr {$cut > $k ? 1 : -1}]
+      if {$open_end} {
+        lappend side([expr {int([lindex $flop_x $f] / $::bucket_size)}],[expr {int([lindex $flop_y $f] / $::bucket_size)}]) $f
+      }
+    }
+
+    # A pass in which every option went stale would repeat forever.
+    if {$k == $from} {
+      return 0
     }
   }
-  return 1
+  expr {$k == $cut}
+}
+
+# A long stitch can leave a dead-end pocket that the rest of its domain
+# reaches only across one narrow neck. Flops outside cannot cross into the
+# pocket, so the stitch cannot be carried to a cut from there. The pocket is
+# turned to end beside the neck, and the order beyond is turned to start at
+# the flop across it. The long stitch then lies in the open part of the
+# domain and is carried onto a cut. Returns the position to hold, or nothing.
+proc turn_pocket {order_name position_name k first_edge last_edge cuts} {
+  upvar $order_name order $position_name position
+  global stitch_margin flop_x flop_y
+
+  # Flops beyond the stitch
+  for {set m [expr {$k + 1}]} {$m <= $last_edge} {incr m} {
+    set id [lindex $order $m]
+    lappend beyond([expr {int([lindex $flop_x $id] / $::bucket_size)}],[expr {int([lindex $flop_y $id] / $::bucket_size)}]) $id
+  }
+
+  # Neck stitches out of the pocket
+  set tail [lindex $order $k]
+  set necks {}
+  set pocket_start [expr {$first_edge + 1}]
+  foreach cut $cuts {
+    if {$cut >= $pocket_start && $cut < $k} {
+      set pocket_start [expr {$cut + 1}]
+    }
+  }
+  for {set j $k} {$j >= $pocket_start} {incr j -1} {
+    set inner [lindex $order $j]
+    if {$j < $k && $j - 1 ni $cuts && [span [lindex $order $j-1] $tail] > $stitch_margin} continue
+    foreach outer [near_flops beyond $inner 4 $stitch_margin] {
+      set p [lindex $position $outer]
+      if {$p <= $k + 1 || $p >= $last_edge || [span $inner $outer] > $stitch_margin} continue
+      set nearest_cut [llength $order]
+      foreach cut $cuts {
+        set nearest_cut [expr {min($nearest_cut, abs($cut - $p))}]
+      }
+      lappend necks [list $j $p $nearest_cut [span $inner $outer]]
+    }
+  }
+
+  # Tries, shortest neck first and then nearest cut
+  set necks [lsort -real -index 3 [lsort -integer -index 2 $necks]]
+  set start [list $order $position]
+  foreach neck [lrange $necks 0 7] {
+    lassign $neck j p
+    lassign $start order position
+    reverse_range order position $j $k
+    reverse_range order position [expr {$k + 1}] $p
+    if {[span [lindex $order $p] [lindex $order $p+1]] <= $stitch_margin} {
+      return $p
+    }
+    set below {}
+    set above {}
+    foreach cut $cuts {
+      if {$cut > $k && $cut < $p} {
+        set below $cut
+      } elseif {$cut > $p && $cut < $last_edge && $above eq ""} {
+        set above $cut
+      }
+    }
+    set targets {}
+    foreach cut [concat $below $above] {
+      lappend targets [list $cut [expr {abs($cut - $p)}]]
+    }
+    foreach target [lsort -integer -index 1 $targets] {
+      set cut [lindex $target 0]
+      set saved [list $order $position]
+      if {[shift_stitch order position $p $cut $k $last_edge]} {
+        return $cut
+      }
+      lassign $saved order position
+    }
+  }
+  lassign $start order position
+  return {}
 }
 
 # A stitch held on a cut closes the range that another one may need, so a
@@ -478,6 +708,7 @@ proc align_stitches {order_name position_name lo hi cuts} {
   }
   set sequence [lsort -real -decreasing -index 2 $sequence]
   set start [list $order $position]
+  set chain_length [expr {[lindex $cuts 0] + 1}]
   set best {}
 
   # Attempts
@@ -509,18 +740,34 @@ proc align_stitches {order_name position_name lo hi cuts} {
       }
       set targets {}
       foreach cut [concat $below $above] {
-        lappend targets [list $cut [expr {abs($cut - $k)}]]
+        lappend targets [list $cut [expr {abs($cut - $k)}] 0]
+      }
+      if {$first_edge == -1 && $k + 1 <= $chain_length} {
+        lappend targets [list -1 [expr {$k + 1}] 1]
+      }
+      if {$last_edge == [llength $order] - 1 && $last_edge - $k <= $chain_length} {
+        lappend targets [list $last_edge [expr {$last_edge - $k}] 1]
       }
       set aligned 0
       foreach target [lsort -integer -index 1 $targets] {
-        set cut [lindex $target 0]
+        lassign $target cut - open_end
         set saved [list $order $position]
-        if {[shift_stitch order position $k $cut $first_edge $last_edge]} {
+        if {[shift_stitch order position $k $cut $first_edge $last_edge $open_end]} {
           lappend held $cut
           set aligned 1
           break
         }
         lassign $saved order position
+      }
+      if {!$aligned} {
+        set saved [list $order $position]
+        set cut [turn_pocket order position $k $first_edge $last_edge $cuts]
+        if {$cut ne ""} {
+          lappend held $cut
+          set aligned 1
+        } else {
+          lassign $saved order position
+        }
       }
       if {!$aligned} {
         lappend failed $stitch
