@@ -34,6 +34,7 @@ signoff_step() {
 
 step function signoff_step --only lock,design,bench,mutants,coverage
 step sram-hold-rtl make sram_hold_rtl
+step gate-check make gate_check
 
 # ----------------------------------------------------------------------------
 # Layout through placement and a trial global route
