@@ -425,10 +425,16 @@ module pseq_host_link (
         .gated_clk (entry_clk)
       );
 
+      // Each entry is a register of its own, so that no memory with eight
+      // write clocks is inferred.
+      logic [63:0] tx_word;
+
       always_ff @(posedge entry_clk) begin
         if (entry_write)
-          tx_storage[entry] <= tx_data;
+          tx_word <= tx_data;
       end
+
+      assign tx_storage[entry] = tx_word;
     end
   endgenerate
 

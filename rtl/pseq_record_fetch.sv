@@ -126,11 +126,17 @@ module pseq_record_fetch (
         .gated_clk (entry_clk)
       );
 
+      // Each entry is a register of its own, so that no memory with eight
+      // write clocks is inferred.
+      logic [63:0] entry_word;
+
       always_ff @(posedge entry_clk) begin
         if (entry_write) begin
-          fifo_word[entry] <= rdata;
+          entry_word <= rdata;
         end
       end
+
+      assign fifo_word[entry] = entry_word;
     end
   endgenerate
 

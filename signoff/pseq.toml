@@ -232,7 +232,7 @@ reason = "BIST request level into pat_clk and done back into tck"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host_link.rx_storage", "u_host_link.tx_storage"]
+from   = ["u_host_link.rx_storage", "u_host_link.g_tx_entry*.tx_word"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
