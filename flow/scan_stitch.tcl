@@ -858,6 +858,26 @@ foreach length $lengths {
     set last [lindex $members $index]
     set members [linsert [lreplace $members $index $index] end $last]
   }
+
+  # The same holds ahead of a lockup latch, whose input a first stage would
+  # feed beside its second stage. The nearest earlier flop of the domain
+  # that is no first stage moves in front of the latch.
+  for {set index 0} {$index < $length - 1} {incr index} {
+    set domain [lindex $members $index 3]
+    if {$domain eq [lindex $members $index+1 3] || ![first_stage [lindex $members $index 0]]} continue
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      if {[lindex $members $other 3] ne $domain} {
+        set other -1
+        break
+      }
+      if {![first_stage [lindex $members $other 0]]} break
+    }
+    if {$other < 0} {
+      error "scan_stitch: no flop of $domain to put ahead of the lockup latch after [[lindex $members $index 0] getName]"
+    }
+    set moved [lindex $members $other]
+    set members [linsert [lreplace $members $other $other] $index $moved]
+  }
   lappend chains $members
 }
 

@@ -488,6 +488,7 @@ if {$scan_flops == 0} {
   set broken        0
   set inverted      0
   set sync_ends     0
+  set sync_lockups  0
   set walked        [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -527,6 +528,9 @@ if {$scan_flops == 0} {
         set net [[$inst findITerm Q] getNet]
       } elseif {$kind eq "lockup"} {
         set locked 1
+        if {$previous ne "" && [regexp {(sync|reset)[^.]*\.stage\\?\[0\\?\]} [$previous getName]]} {
+          incr sync_lockups
+        }
         set net [[$inst findITerm Q] getNet]
       } else {
         if {$odd} {
@@ -548,6 +552,7 @@ if {$scan_flops == 0} {
   check [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest"
   check [expr {$missing_locks == 0}] "$missing_locks clock-domain changes without a lockup latch"
   check [expr {$sync_ends == 0}] "$sync_ends chains end on a synchronizer's first stage"
+  check [expr {$sync_lockups == 0}] "$sync_lockups lockup latches after a synchronizer's first stage"
   check_pending scan_stitch_length [expr {$long_stitches == 0}] \
     [format "%d stitches over %.1f um, longest %.1f um" $long_stitches $stitch_limit $longest_stitch]
 }
