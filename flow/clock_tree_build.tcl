@@ -347,7 +347,10 @@ proc ::tree_centre {nodes} {
 # only, and wire lengths and the gates' own delay differ, so an early leaf
 # gets a smaller cell and a late one a larger. A buffer changes in one
 # direction only, so the sizes settle, and one that is still early by twice
-# the window at the smallest size gets a delay cell in front. Returns the number of changes.
+# the window at the smallest size gets a delay cell in front. The smallest
+# cell, buf_2, drives four loads at most, because with eight its slew at
+# the registers went over the sign-off limit of 150 ps at the typical
+# corner. Returns the number of changes.
 set ::tree_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Mean late arrival at the registers below a tree buffer or a gate
@@ -408,12 +411,14 @@ proc ::tree_balance_leaves {clock level window rounds} {
       if {$time eq ""} continue
       set index [lsearch -exact $::tree_leaf_sizes [[$leaf getMaster] getName]]
       set name [$leaf getName]
-      if {$time < $target - 2 * $window && $index == 0 && ![info exists raised($name)] && ![info exists padded($name)]} {
+      set loads [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}]
+      set smallest [expr {$loads > 4 ? 1 : 0}]
+      if {$time < $target - 2 * $window && $index <= $smallest && ![info exists raised($name)] && ![info exists padded($name)]} {
         ::tree_pad $leaf [expr {$target - $time > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
         set padded($name) 1
         incr moved
         continue
-      } elseif {$time < $target - $window && $index > 0 && ![info exists raised($name)]} {
+      } elseif {$time < $target - $window && $index > $smallest && ![info exists raised($name)]} {
         incr index -1
         set lowered($name) 1
       } elseif {$time > $target + $window && $index < [llength $::tree_leaf_sizes] - 1 && ![info exists lowered($name)]} {
