@@ -590,24 +590,24 @@ A gate can therefore open more often than needed, but it never hides a load,
 and the function of the block is that of release 1.1.
 
 The gated groups are listed in the following table. The duty is the fraction
-of playback cycles in which the gate enable is high, measured on the
-release-1.1 workload run.
+of the playback window in which the gate's enable pin is high, read from the
+activity of the power check in the record-1.2 sign-off run.
 
 =========================================== ===== ======== ============================== ===== ============
 Gate instance                               Gates Clock    Enable                         Flops Duty
 =========================================== ===== ======== ============================== ===== ============
-u_fail_counters.g_pin[p].u_counter_gate     64    pat_clk  clear_counters or fail_pins[p] 16    0.25
-u_record_fetch.g_fifo_entry[e].u_entry_gate 8     pat_clk  fifo_write to entry e          64    0.12 to 0.19
-u_host_link.g_tx_entry[e].u_entry_gate      8     pat_clk  tx_push to entry e             64    0.05
-u_host_link.u_rx_storage_gate               1     host_clk rx_write                       520   0.04
-u_host_link.u_queue_gate                    1     host_clk queue_push                     256   0.01
-u_host_engine.u_vector_gate                 1     pat_clk  vector_word                    76    0.00
-u_host_engine.u_dict_gate                   1     pat_clk  dict_word                      43    0.00
-u_host_engine.u_response_gate               1     pat_clk  fill                           66    0.01
-u_host_engine.u_read_gate                   1     pat_clk  read_pipe[1]                   64    0.00
-u_host_engine.u_record_gate                 1     pat_clk  log_rd_valid                   96    0.23
-u_fail_log.u_record_gate                    1     pat_clk  fail_valid                     96    0.25
-u_fail_log.u_overflow_gate                  1     pat_clk  clear_log or record_drop       32    0.00
+u_fail_counters.g_pin[p].u_counter_gate     64    pat_clk  clear_counters or fail_pins[p] 16    0.250
+u_record_fetch.g_fifo_entry[e].u_entry_gate 8     pat_clk  fifo_write to entry e          64    0.125
+u_host_link.g_tx_entry[e].u_entry_gate      8     pat_clk  tx_push to entry e             64    0.047
+u_host_link.u_rx_storage_gate               1     host_clk rx_write                       520   0.012
+u_host_link.u_queue_gate                    1     host_clk queue_push                     256   0.012
+u_host_engine.u_vector_gate                 1     pat_clk  vector_word                    76    0.000
+u_host_engine.u_dict_gate                   1     pat_clk  dict_word                      43    0.000
+u_host_engine.u_response_gate               1     pat_clk  fill                           66    0.007
+u_host_engine.u_read_gate                   1     pat_clk  read_pipe[1]                   64    0.004
+u_host_engine.u_record_gate                 1     pat_clk  log_rd_valid                   96    0.182
+u_fail_log.u_record_gate                    1     pat_clk  fail_valid                     96    0.250
+u_fail_log.u_overflow_gate                  1     pat_clk  clear_log or record_drop       32    0.000
 =========================================== ===== ======== ============================== ===== ============
 
 Flops are counted for each gate. In the table, p is the pin and e the entry
@@ -816,11 +816,18 @@ The RTL is frozen as of the commit that builds the reset-synchronizer bypass
 from a kit mux. From then on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it.
 
-Release 1.1 changes the function once, for the SRAM hold of section 8.4,
-whose reason is the shift power record. The frozen sources stay as released,
-so that make still rebuilds the 1.0 database. The change is a patch that make
-applies to a copy of the sources, and the layout is an ECO on the routed 1.0
-database that adds the gates and leaves every 1.0 cell in its place.
+Release 1.1 changed the function once, for the SRAM hold of section 8.4,
+whose reason is the shift power record. It was a patch on a copy of the
+frozen sources and an ECO on the routed 1.0 database, which left every 1.0
+cell in its place.
+
+Release 1.2 folds that change into the sources and lays the block out again
+at the same floorplan, outline, pins, grid, taps and chain count. Its RTL
+change is the clock gating of section 8.5, whose reasons are the clock
+power and register power of the playback record (Purus-PSEQ Integration
+Notes, section 10) and the pattern clock's latency (Pattern Clock Latency
+record). The function is that of release 1.1. Releases 1.0 and 1.1 are
+rebuilt from their own commits (README).
 
 The outline follows from the frozen netlist. After scan replacement the
 standard cells and the 15 macros cover 2,620,752 um2, of which the macros take
