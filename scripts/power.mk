@@ -79,3 +79,18 @@ shift_power: $(TYPICAL_SPEF)
 	  $(LAYOUT) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/power.log 2>&1 || { tail -5 $(SHIFT_POWER_DIR)/power.log; exit 1; }
 	@grep -E '^(pass|FAIL|shift power)' $(SHIFT_POWER_DIR)/power.log
 	@grep -q '^shift power: all passed' $(SHIFT_POWER_DIR)/power.log
+
+# ----------------------------------------------------------------------------
+# Macro power in shift by pin class
+# ----------------------------------------------------------------------------
+
+# The macro share of the shift power, read pin by pin from the flush window
+# that make shift_power dumped and the macros' typical Liberty.
+.PHONY: macro_pin_power
+
+macro_pin_power: $(TYPICAL_SPEF)
+	@test -f $(SHIFT_POWER_DIR)/window.vcd || { echo "macro_pin_power: no shift window, run make shift_power"; exit 1; }
+	DATABASE=$(ORFS_RESULTS)/6_final.odb SPEF=$(TYPICAL_SPEF) VCD=$(SHIFT_POWER_DIR)/window.vcd \
+	  $(LAYOUT) scripts/macro_pin_power.tcl > $(SHIFT_POWER_DIR)/macro_pins.log 2>&1 || { tail -5 $(SHIFT_POWER_DIR)/macro_pins.log; exit 1; }
+	@sed -n '/^Shift power of the SRAM macros/,$$p' $(SHIFT_POWER_DIR)/macro_pins.log
+	@grep -q '^macro pin power: all passed' $(SHIFT_POWER_DIR)/macro_pins.log
