@@ -6,19 +6,19 @@ pseq,bench_cycles,4060
 pseq,bench_playback_end_ns,116580
 pseq,bench_playback_start_ns,75990
 pseq,bench_vectors_per_1000_cycles,1000
-pseq,cell_area_um2,779722
+pseq,cell_area_um2,787976
 pseq,core_area_um2,5.00652e+06
 pseq,die_area_um2,5.1015e+06
 pseq,excepted_endpoints,16450
 pseq,exceptions,18
-pseq,hold_slack_ns,0.076979
+pseq,hold_slack_ns,0.049531
 pseq,max_delays_ns,10
 pseq,period_ns,10
-pseq,power_mw,71.646
-pseq,setup_slack_ns,1.99653
-pseq,synth_cells,31443
-pseq,timed_endpoints,81192
-pseq,wire_length_um,3.96632e+06
+pseq,power_mw,59.2856
+pseq,setup_slack_ns,1.88034
+pseq,synth_cells,31666
+pseq,timed_endpoints,79920
+pseq,wire_length_um,4.05842e+06
 pseq_sram_hold,bench_bist_cycles,10370
 pseq_sram_hold,bench_bist_end_ns,103783
 pseq_sram_hold,bench_bist_start_ns,1183
