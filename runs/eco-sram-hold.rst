@@ -101,10 +101,13 @@ enable paths, which have several ns to spare, and no 1.0 cell moved. DRC
 ran on the kit's main rules, as in 1.0, and LVS compared every pin and port.
 
 Shift power fell by 9.3 mW, all of it in the SRAMs. The 3.6 mW that the
-power tool still charges to the macros in shift is taken to be their clock
-pins, which run at 25 MHz with every enable low; the report gives the group
-only, so this was not read per pin. The rest of the shift figures are those
-of 1.0 within 0.01 mW.
+power tool still charges to the macros in shift was taken here to be their
+clock pins, which run at 25 MHz with every enable low; the report gives the
+group only, so this was not read per pin. That reading was wrong. Read pin
+by pin in release 1.2 (``make macro_pin_power``, release-1.2 record), it is
+the internal energy of the data inputs, which follow the shifted flops,
+while the clock pins are charged nothing with every enable low. The rest of
+the shift figures are those of 1.0 within 0.01 mW.
 
 The sign-off run's lines, from ``build/signoff/pseq_sram_hold``:
 
