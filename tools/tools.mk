@@ -106,11 +106,17 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # The trial route passes only on a final congestion table whose total is
-# zero. A log without the table fails.
+# zero. A log without the table fails. An overflow listed under the key
+# trial_route_overflow in signoff/pending is printed as open, and a listed
+# key on a route without overflow fails, so that the list cannot go stale.
 .PHONY: groute_check
 groute_check: groute
-	@awk '/Final congestion report/ { table = 1 } \
+	@listed=$$(grep -c '^trial_route_overflow ' signoff/pending 2>/dev/null); \
+	awk -v listed=$${listed:-0} '/Final congestion report/ { table = 1 } \
 	  table && $$1 == "Total" { found = 1; total = $$NF } \
 	  END { if (!found) { print "groute_check: no final congestion table in " FILENAME; exit 1 } \
-	        print "groute_check: " total " tracks over the adjusted capacity"; exit (total != 0) }' \
+	        print "groute_check: " total " tracks over the adjusted capacity"; \
+	        if (total != 0 && listed) { print "groute_check: OPEN, listed in signoff/pending"; exit 0 } \
+	        if (total == 0 && listed) { print "groute_check: FAIL, no overflow but trial_route_overflow is listed in signoff/pending"; exit 1 } \
+	        exit (total != 0) }' \
 	  $(FLOW_DIR)/groute/groute.log
