@@ -384,12 +384,22 @@ Every clock enters on the north edge, ``pat_clk`` at x = 1,850 um in the host
 column. Each register tree is built by the project's own script, bottom up,
 with at most eight loads on a buffer, which is the fanout limit of the cell
 library. The registers of a tree are grouped eight at a time by recursive
-bisection, each group is driven by a leaf buffer at the centre of its box,
-and the leaves are grouped in the same way until eight or fewer nodes are
-left. A cut prefers an empty strip, so the rows of registers on either side of
-a macro never share a buffer. Leaf buffers are ``sg13g2_buf_8`` and every
-other tree buffer is ``sg13g2_buf_16``. A buffer that would stand in a macro
-or its keep-out moves out across the nearest edge.
+bisection, each group is driven by a buffer at the median of its loads,
+which gives the least wire, and the buffers are grouped in the same way until
+eight or fewer nodes are left. A cut prefers an empty strip, so the rows of
+registers on either side of a macro never share a buffer. Leaf buffers start
+as ``sg13g2_buf_8`` and every other tree buffer is ``sg13g2_buf_16``. A
+buffer that would stand in a macro or its keep-out moves out across the
+nearest edge.
+
+Equal cell counts do not give equal delays, because wire lengths and the
+gates' own delay differ. After the trees are built, each leaf takes the
+size, from ``sg13g2_buf_2`` to ``sg13g2_buf_16``, that brings its registers
+nearest the 85th percentile of the leaves' arrivals at the slow corner, with
+``sg13g2_buf_2`` only on leaves of four loads or fewer to keep the clock
+slew at the registers within the sign-off limit. A leaf that stays early at
+its smallest size gets a ``sg13g2_buf_2`` or a delay cell in front (290
+leaves in the release-1.2 layout).
 
 A trunk of ``sg13g2_buf_16`` buffers, at most 1,200 um apart, runs from the
 port to the centre of the top nodes. For ``pat_clk`` it runs south through the
@@ -402,9 +412,9 @@ them, applies the rule and propagates the clocks. Repair does not touch the
 tree cells.
 
 A clock gate of section 8.5 hangs in the tree like a buffer. Its own
-registers get a subtree first, and where that subtree starts with more than
-two nodes or spans more than 100 um, the gate drives one ``sg13g2_buf_16``
-beside it, because the gate cell is weak. The gate then joins the level whose
+registers get a subtree first, and the gate then drives one
+``sg13g2_buf_16`` beside it, because the gate cell is weak. Both move to the
+centre of the subtree's top nodes. The gate then joins the level whose
 nodes have as many cells below them as it has, so that every register of a
 tree sits behind the same number of cells. The depth of each tree and the
 latencies that the release-1.2 layout gives are recorded in the Purus-PSEQ

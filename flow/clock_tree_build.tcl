@@ -191,20 +191,13 @@ proc ::tree_level {groups depth prefix} {
 # Trees
 # ----------------------------------------------------------------------------
 
-# The gate cell is weak. Where its subtree starts with more than two nodes,
-# or with nodes more than 100 um apart, it drives one wide buffer beside it
-# instead, which takes over the nodes, and both move to the centre of the
-# nodes' box, so that the wide buffer drives short wires. The gate's enable
-# wire grows instead. Returns the cells added, 0 or 1.
+# The gate cell is weak, so it drives one wide buffer beside it, which takes
+# over the top nodes of the gate's subtree. Both move to the centre of the
+# nodes' box, so that the wide buffer drives short wires, and the gate's
+# enable wire grows instead. Returns the cells added.
 proc ::tree_gate_driver {gate name depth} {
   set gated_net [[::tree_gate_output $gate] getNet]
   set top [::tree_top $gated_net $depth]
-  set xs [lmap node $top {lindex $node 1}]
-  set ys [lmap node $top {lindex $node 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[info exists ::tree_gate_driver_limit] && [llength $top] <= 2 && $span <= $::tree_gate_driver_limit * [[ord::get_db_block] getDbUnitsPerMicron]} {
-    return 0
-  }
   lassign [::tree_site {*}[::tree_centre $top]] x y
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
   set driver [::tree_buffer $::tree_wide_cell ${name}_driver [expr {$x + [[[ord::get_db] findMaster $::tree_wide_cell] getWidth] / 2}] $y]
@@ -253,7 +246,6 @@ proc ::tree_build {net prefix} {
     }
     if {[llength $nodes] <= $::tree_group_size && ($depth > 0 || [llength $nodes] == 0) && $pending == 0} break
     incr depth
-    if {[info exists ::tree_debug]} { puts "tree_debug: $prefix level $depth from [llength $nodes] nodes, gate depths [lsort -integer [lmap g $gates {lindex $g 3}]]" }
     set nodes [::tree_level [::tree_groups $nodes] $depth $prefix]
   }
 
@@ -313,17 +305,7 @@ proc ::tree_top {net depth} {
   return $nodes
 }
 
-# Sinks of a net as nodes, and their centre
-proc ::tree_sinks {net} {
-  set nodes {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [::tree_is_sink $iterm]} {
-      lappend nodes [::tree_node $iterm 0]
-    }
-  }
-  return $nodes
-}
-
+# Median and centre of a set of nodes
 proc ::tree_median {nodes} {
   set middle [expr {[llength $nodes] / 2}]
   list [lindex [lsort -integer [lmap node $nodes {lindex $node 1}]] $middle] \
@@ -436,69 +418,4 @@ proc ::tree_balance_leaves {clock level window rounds} {
     estimate_parasitics -placement
   }
   return $changes
-}
-
-# ----------------------------------------------------------------------------
-# Late gates
-# ----------------------------------------------------------------------------
-
-# A gate cell with a wide subtree is slower than the buffer whose place it
-# takes, so its registers can arrive late. Such a gate moves up one level,
-# to the buffer that drives its own driver, where that buffer has room for
-# one more load. Returns the number of gates moved.
-proc ::tree_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-proc ::tree_lift_gates {clock window} {
-  set block [ord::get_db_block]
-  set times {}
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-      set parent [::tree_net_driver [[$inst findITerm CLK] getNet]]
-      if {$parent ne "" && [string match clock_tree_${clock}_* [$parent getName]]} {
-        set time [::tree_leaf_arrival $inst]
-        if {$time ne ""} {
-          lappend gates [list $inst $parent $time]
-          lappend times $time
-        }
-      }
-    }
-  }
-  set mean [::tree_register_mean $clock]
-  set moved 0
-  foreach entry $gates {
-    lassign $entry gate parent time
-    if {$time <= $mean + $window} continue
-    set grandparent [::tree_net_driver [[$parent findITerm A] getNet]]
-    if {$grandparent eq "" || ![regexp "^clock_(tree|trunk)_${clock}_" [$grandparent getName]]} continue
-    set net [[$grandparent findITerm X] getNet]
-    if {[llength [$net getITerms]] > $::tree_group_size} continue
-    set iterm [$gate findITerm CLK]
-    $iterm disconnect
-    $iterm connect $net
-    incr moved
-  }
-  puts [format "clock_tree: %s mean %.3f ns, %d of %d gates moved up a level" $clock $mean $moved [llength $gates]]
-  return $moved
-}
-
-proc ::tree_register_mean {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
-    if {[string match *u_macro* [get_full_name $pin]]} continue
-    set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time]} {
-      set total [expr {$total + $time}]
-      incr count
-    }
-  }
-  expr {$total / $count}
 }
