@@ -43,6 +43,11 @@ final-bank-channel   final     2.00    0.00    0.08    3        0     2.68
 release-1.0          final     2.00    0.00    0.08    3        0     2.68
 eco-record           eco       2.00    0.00    0.08    n/r      0     2.68
 release-1.1          eco       2.00    0.00    0.08    n/r      0     2.68
+tree-trial           final     n/r     n/r     n/r     n/r      0     n/r
+record-1.2-first     final     n/r     n/r     n/r     n/r      0     n/r
+record-1.2-second    final     1.81    0.00    0.05    n/r      0     n/r
+record-1.2           final     1.88    0.00    0.05    n/r      0     2.69
+release-1.2          final     1.88    0.00    0.05    n/r      0     2.69
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -64,5 +69,17 @@ macro power taken from counted accesses. ``eco-sram-hold.rst`` records the
 ECO of release 1.1 on the routed 1.0 database and its figures against 1.0
 from the eco-record run, and ``release-1.1.rst`` the release run from a
 clean checkout. The ECO routes only the changed nets after an incremental
-global route, which reports no overflow figure. The routed layout of
-release 1.1 is shown in ``layout.png``.
+global route, which reports no overflow figure.
+
+Release 1.2 was laid out again with the scripted clock trees and the clock
+gates. ``clock-cause.rst`` records why the old tree was deep, and
+tree-trial is the first routed layout with the new trees, whose pattern
+clock arrived at a mean of 1.658 ns with a spread of 0.230 ns. The three
+record runs and the release run are recorded in ``release-1.2.rst``:
+record-1.2-first failed the crossing check (a lockup latch after a
+synchronizer's first stage) and the RTL reading (a memory with eight write
+clocks), record-1.2-second failed the clock slew at the typical corner, and
+record-1.2 and release-1.2 passed. The overflow column stays empty from
+here, because the routed runs report none; the trial route of the
+release-1.2 placement ends 17 tracks over (``signoff/pending``). The routed
+layout of release 1.2 is shown in ``layout.png``.

@@ -13,14 +13,68 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.1.** Release 1.1 holds every SRAM idle during scan
-shift. It is a functional ECO on the routed 1.0 database: the frozen sources
-stay as released, the change is a patch in `eco/` that make applies to a
-copy, and `make eco_final` adds 141 cells to the 1.0 layout without moving
-any. From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt
-the 1.0 layout and the ECO to GDS, and the sign-off command's release run
-gave SIGNOFF PASS with nothing open. Every own step passed on the same
-build.
+**Status: release 1.2.** Release 1.2 gives the block a designed clock
+network and clock gating of its holding registers. The SRAM hold of release
+1.1 is folded into the sources, and the block is laid out again at the same
+floorplan, outline, pins, grid, taps and chain count. The pattern clock's
+registers arrive at a mean of 1.650 ns at the slow corner instead of 2.494 ns,
+and playback power falls from 71.66 to 59.29 mW (record-1.2). From a clean checkout,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the layout to GDS and the
+sign-off command's release run gave SIGNOFF PASS. Every own step passed on
+the same build. The trial global route of the new placement overflows by 17
+tracks, which is listed as open (`signoff/pending`, open items).
+
+## Release 1.2
+
+The figures of this release come from commit 616bcdb and from these runs:
+
+- release-1.2: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  616bcdb with an empty build folder (`runs/release-1.2.rst`).
+- record-1.2: `make signoff SIGNOFF_ARGS=--record` on the same layout,
+  whose figures are in `runs/signoff.csv`.
+- The cause of the old clock latency is recorded in `runs/clock-cause.rst`,
+  and `doc/integration.rst`, section 12, is the notice to chip integration.
+
+Commits after 616bcdb change documents, the trial-route check and the clock
+tree script's comments and unused procedures. A build at the later script
+gave a final DEF and chain definition identical to release-1.2's.
+
+What changed:
+
+- Clock gating (Purus-PSEQ Specification, section 8.5): 89 gates in front
+  of 3,297 flops that hold through a load enable for most of playback. Each
+  register keeps its own load enable, and each gate's enable is implied by
+  it, which `make gate_check` shows on every bench run and `make
+  gate_check_fault` shows failing on a gate that closes early. Every gate
+  opens on `scan_en`, which `make scan_shift_gate_closed` shows failing on a
+  gate whose test input is tied low.
+- Clock distribution (specification, section 7.2): every register tree is
+  built by the project's script with eight loads to a buffer and a trunk
+  from its port, the SRAM clock pins have a tree of their own that leads
+  the registers without any delay in the register tree, and the tree
+  builder only keeps the trees (`runs/clock-cause.rst` gives the cause).
+- The review of the change, given only the requirements, the specification
+  and the plan, found seven faults (C1 to C7 in `doc/design_review.rst`).
+  Six are fixed. C1, the sign-off modes' case analysis on `scan_en`, is as
+  in releases 1.0 and 1.1 and listed under open items.
+
+The targets of the release, measured by `make clock_report` on the record-1.2
+layout and by the power check of record-1.2, are given in this table.
+
+| Target | Limit | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| `pat_clk` registers, mean at slow | at most 1.8 ns | 2.494 ns | 1.650 ns |
+| `pat_clk` registers, spread at slow | at most 0.331 ns | 0.331 ns | 0.218 ns |
+| SRAM clock pins ahead of the registers | 0.4 to 1.0 ns at slow, 0.2 ns at fast | 0.717 / 0.246 ns | 0.694 / 0.276 ns |
+| `host_clk` registers against `pat_clk` at slow | within 0.1 ns | 0.095 ns after | 0.050 after ns |
+| Playback power | at most 65.0 mW | 71.66 mW | 59.29 mW |
+
+Releases 1.0 and 1.1 are rebuilt from their own commits. A checkout of
+b69f603 builds and signs off release 1.0 with `make signoff`, and a checkout
+of 34fa47b builds release 1.1 with `make eco_final` and signs it off with
+`make signoff` (the ECO on the 1.0 layout, with the patches of its `eco/`
+folder). `make handoff_compare` compares the views of this checkout with
+those of an earlier release copied into `build/handoff-1.1`.
 
 ## Release 1.1
 
@@ -38,20 +92,17 @@ The figures of this release come from commit 3e352b6 and from these runs:
   recorded in `runs/eco-sram-hold.rst`, and `doc/integration.rst`,
   section 11, is the notice to chip integration.
 
-What changed: while the TAP holds SCAN_MODE and `scan_en` is high, every
+The commands in this section are those of commit 34fa47b. What changed:
+while the TAP holds SCAN_MODE and `scan_en` is high, every
 MEN, WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and BIST_REN of the 15 macros is
 held low (specification, section 8.4). Function, capture and BIST are those
 of release 1.0, which `make rtl_equiv` proves on the 1.1 netlist against the
 1.0 RTL with `scan_en` held at 0. The abstract and the chain definition are
 identical to 1.0's, and no slack moved by more than 1 ps.
 
-Release 1.0 is still built by `make final` (layout) and `make signoff
-RELEASE=1.0` (its sign-off configuration `signoff/pseq.toml`, with the views
-in `build/handoff-1.0`), because the frozen sources and scripts are
-unchanged. In the run 1.0-check, `make signoff RELEASE=1.0` at e3b6784 gave
-SIGNOFF PASS with 31 passed and every own step passed, on a 1.0 DEF
-identical to release-1.0's. Its release commit b69f603 also rebuilds it
-alone, as the Release 1.0 section says.
+At commit 34fa47b, release 1.0 was still built by `make final` and `make
+signoff RELEASE=1.0`. In the run 1.0-check, that gave SIGNOFF PASS with 31
+passed and every own step passed, on a 1.0 DEF identical to release-1.0's.
 
 ## Release 1.0
 
@@ -80,110 +131,123 @@ project's own checks. What stays open is listed under open items.
 ## Targets
 
 Each figure names the run that made it. The run records are under `runs/`,
-and `runs/README.rst` holds the table of layout runs.
+and `runs/README.rst` holds the table of layout runs. The release-1.2 run
+gave the same figures as record-1.2 on the same layout (`runs/release-1.2.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | release-1.1 (bench `+test=workload`) |
-| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | release-1.1 (bench `+test=bist`) |
-| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | release-1.1 (gatesim, `make scan_shift SCAN_STAGE=eco`) |
-| SRAMs idle in scan shift (release 1.1) | no enable high | none of the 126 enable pins high in 11,158 shift cycles (RTL) and 2,946 (final netlist); 1.1 equal to 1.0 with `scan_en` low | release-1.1 (`make sram_hold_rtl`, `make scan_shift SCAN_STAGE=eco`, `make rtl_equiv`, bench `+test=scan_hold`) |
-| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.997 ns (slow), hold +0.077 ns (fast), every mode | release-1.1 (slack) |
-| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.365% VDD, 0.346% VSS at 71.7 mW in playback; 0.454% VDD, 0.411% VSS at 99.6 mW in March C- | release-1.1 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
-| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | release-1.1 (goals) |
-| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 52.3% after scan replacement | specification, section 12 |
-| Trial global route after placement | no overflow | 0 tracks over the adjusted capacity | density-45 and final-bank-channel placements, CI step `trial-route` (`runs/trial-route.rst`) |
+| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | record-1.2 (bench `+test=workload`) |
+| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | record-1.2 (bench `+test=bist`) |
+| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | record-1.2 (gatesim, `make scan_shift SCAN_STAGE=final`) |
+| SRAMs idle in scan shift | no enable high | none of the 126 enable pins high in the shift of the RTL and of the final netlist | record-1.2 (`make sram_hold_rtl`, `make scan_shift`, bench `+test=scan_hold`) |
+| Clock gating changes no register value | every register behind a closed gate holds | 89 gates checked on 11 bench runs; an early-closing gate fails the check | record-1.2 (`make gate_check`, `make gate_check_fault`) |
+| Scan opens every gate | shift clocks every flop | shift passes; one gate's test input tied low fails the shift at its flops | record-1.2 (`make scan_shift`, `make scan_shift_gate_closed`) |
+| `pat_clk` registers at slow | mean at most 1.8 ns, spread at most 0.331 ns | mean 1.650 ns, spread 0.218 ns | record-1.2 (`make clock_report`) |
+| SRAM clock lead | 0.4 to 1.0 ns at slow, 0.2 ns at fast | 0.694 ns at slow, 0.276 ns at fast | record-1.2 (`make clock_report`) |
+| `host_clk` against `pat_clk` at slow | within 0.1 ns | 0.050 ns | record-1.2 (`make clock_report`) |
+| Playback power | at most 65.0 mW | 59.29 mW | record-1.2 (power, goal `power_mw`) |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.880 ns (slow), hold +0.050 ns (shift, fast), every mode | record-1.2 (slack) |
+| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.372% VDD, 0.322% VSS at 59.3 mW in playback; 0.443% VDD, 0.375% VSS at 82.9 mW in March C- | record-1.2 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
+| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | record-1.2 (goals) |
+| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 53.8% after placement | specification, section 12; record-1.2 |
+| Trial global route after placement | no overflow | 17 tracks over on 16 gcell edges (listed in `signoff/pending`); the routed layout has none | CI step `trial-route` on the release-1.2 placement |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
-| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (release-1.1) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (release-1.1) |
-| Hold buffers | under 10% of cell area | 1.32% | `make check_layout` (release-1.1) |
-| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, chain tracer on the final database (release-1.1) |
-| Lockup latch at each domain change | every change | 1 change, 1 latch | floorplan check (release-1.1) |
-| Scan stitch length | 200 um at most | longest 184.5 um, none over 200 um | floorplan check on the final DEF (release-1.1) |
-| TAP selects scan and starts BIST | | passes | release-1.1 (bench `+test=tap`, `+test=bist`, `+test=scan_hold`) |
-| Cells as placed | about 30,000 | 40,010 at placement in the sizing run, 43,061 routed in 1.1 (42,920 in 1.0, `EXPECT_DEPTH` = 8) | `runs/sizing.rst`, release-1.1 |
-| Hand-off views against the layout | within 20 ps | largest difference 17 ps (setup of `tg_edge_in[0]`, slow corner) | release-1.1 (`make check_views`) |
-| Abstract of 1.1 against 1.0 | unchanged | outline, 880 pins and obstructions identical | release-1.1 (`make handoff_compare`) |
+| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (record-1.2) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (record-1.2) |
+| Hold buffers | under 10% of cell area | 1.26% | `make check_layout` (record-1.2) |
+| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, chain tracer on the final database (record-1.2) |
+| Lockup latch at each domain change | every change | 1 change, 1 latch, none after a synchronizer's first stage | floorplan check (record-1.2) |
+| Scan stitch length | 200 um at most | longest 176.8 um, none over 200 um | floorplan check on the final DEF (record-1.2) |
+| TAP selects scan and starts BIST | | passes | record-1.2 (bench `+test=tap`, `+test=bist`, `+test=scan_hold`) |
+| Cells as placed | about 30,000 | 42,676 routed in 1.2 (43,061 in 1.1) | record-1.2 |
+| Hand-off views against the layout | within 20 ps | largest difference 17 ps (setup of `tg_edge_in[0]`, slow corner) | record-1.2 (`make check_views`) |
+| Abstract of 1.2 against 1.1 | unchanged | outline, 880 pins and obstructions identical | record-1.2 (`make handoff_compare`) |
 
 ## Open items
 
-- The trial global route has little margin at a few gcell edges. With a
-  further 8.6% of the Metal2 to Metal5 capacity taken away, four edges go
-  over by one track, and two other seeds of the stitching pass gave
-  placements one and two tracks over.
+- The trial global route of the release-1.2 placement ends 17 tracks over
+  the adjusted capacity on 16 gcell edges, where the edge bus crosses the
+  record-fetch FIFO entries in the middle band (`signoff/pending`). The
+  routed layout has no overflow and no DRC marker. Release 1.1's placement
+  had none, with little margin.
+- Every sign-off mode holds `scan_en` by case analysis, so the sign-off
+  run does not time `scan_en` into the scan multiplexers and the gates'
+  test inputs (review finding C1). The layout flow times it free at the
+  functional period, and its repair covers those paths.
+- The aligner's eight gates are the write enables of its entries, so the
+  open-gate check leaves them real, and only the bench covers their
+  enables. The gate checks run at zero delay on the edges that the bench
+  reaches, and the list of gated registers in `tests/gate_groups.sv` must
+  follow every change of the gates.
+- The host clock is balanced to the pattern clock at the slow corner only
+  (0.050 ns apart at slow, 0.011 ns at fast, record-1.2).
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
   integration must know it.
-- The placed count is 43,061 cells in 1.1 (42,920 in 1.0) against the
-  planned 30,000. The aligner and the expect buffer take about twice their
-  estimates.
+- The placed count is 42,676 cells against the planned 30,000. The aligner
+  and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed in separate runs on the 1.0 GDS (`make drc_extra`,
-  `runs/signoff-bank-channel.rst`) and on the 1.1 GDS, whose DEF is the
-  release build's (eco-drc-extra, 38 minutes, `runs/release-1.1.rst`). The
-  density rules were not run, because the layout has no metal fill; the
-  chip's fill must cover the block.
+  this size. They passed in separate runs on the 1.0 and 1.1 GDS
+  (`runs/signoff-bank-channel.rst`, `runs/release-1.1.rst`) and were not
+  run on the 1.2 GDS. The density rules were not run, because the layout
+  has no metal fill; the chip's fill must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
-  an upper estimate from a flush (32.1 mW in 1.1, 41.4 mW in 1.0,
-  `runs/eco-sram-hold.rst`), and capture power was not analysed.
-- The SRAM hold of release 1.1 was simulated at zero delay only, on the RTL
-  and in the shift of the final netlist. Its gates are timed in every mode
-  by the sign-off run.
-- The equivalence proof against the 1.0 RTL (`make rtl_equiv`) needs the
-  history of the repository to check out b69f603, so CI, which may run on a
-  checkout without it, leaves it to `make signoff`.
+  an upper estimate from a flush (33.1 mW), and capture power was not
+  analysed. `make macro_pin_power` splits the macros' share by pin class;
+  its consistency line compares its sum with the power check's figure from
+  the same activity, and it was not seen to fail on a bad input.
 - The slow and fast parasitics, and the timing views made from them, are
   estimates: capacitance is scaled by the kit's extraction corners and
   resistance stays nominal. The views give the `tg_edge_in` pins too little
   setup once their input slew exceeds about 0.3 ns.
 - One control mutant survives (`captured_valid` of the vector memory is
-  never reset), within the bar of 14 in 20.
+  never reset), and two mutants were set aside by the mutant run, both an
+  SRAM enable stuck at 1 in a wrapper (`a_men` of a fail-log slice and
+  `men` of a dictionary group). The control draw caught 18 of 20 against
+  the bar of 14; release 1.1 caught 19.
 
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command on the design
-description, the testbench (ten runs), coverage and mutants, then synthesis,
+description, the testbench (eleven runs), coverage and mutants, the RTL
+test of the SRAM hold and the open-gate bench runs, then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
-route that must end with no overflow, the equivalence of the placed netlist
-with the RTL, and the early sign-off of the constraints. It then builds the
-final layout, holds the committed chain definition equal to the one traced
-on it, and shifts all 16 chains of the final netlist. For release 1.1 it
-makes the patched sources, runs their bench (eleven runs), coverage and
-mutants, the RTL test of the SRAM hold, the ECO layout with its frozen and
-chain checks, and the shift of its netlist with the hold check.
+route that must end with no overflow unless one is listed, the equivalence
+of the placed netlist with the RTL, and the early sign-off of the
+constraints. It then builds the final layout, holds the committed chain
+definition equal to the one traced on it, and shifts all 16 chains of the
+final netlist with every SRAM enable held low.
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, placement, stitching, floorplan and placement checks |
-| `make final` | clock trees, routing, repair on the routed database, fill and GDS of the 1.0 layout |
+| `make final` | clock trees, routing, repair on the routed database, fill and GDS |
 | `make groute` | trial global route after placement and its congestion report |
-| `make groute_check` | the trial global route, failing on any overflow |
+| `make groute_check` | the trial global route, failing on any overflow that `signoff/pending` does not list |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make scan_shift` | shift simulation through all 16 chains of the placed netlist, of the 1.0 final netlist with `SCAN_STAGE=final`, or of the 1.1 final netlist with `SCAN_STAGE=eco`, which also requires every SRAM enable low and which `make signoff` runs |
+| `make scan_shift` | shift simulation through all 16 chains of the placed netlist, or of the final netlist with `SCAN_STAGE=final`, requiring every SRAM enable low; `make signoff` runs the final one |
 | `make scan_shift_swapped` | the final shift with two neighbouring cells of the chain definition swapped, passing only when the testbench reports those two cells |
+| `make scan_shift_gate_closed` | the final shift with one clock gate's test input tied low, passing only when the shift fails at the flops behind that gate |
+| `make sram_hold_rtl` | every SRAM enable low on every shift cycle of the RTL |
+| `make gate_check` | every bench run with the new clock gates open, failing where a register behind a closed gate changes |
+| `make gate_check_fault` | the open-gate check on a copy with one gate closing too early, passing only when the check fails there |
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
 | `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps, abstract pins against the DEF, netlists against the instances |
 | `make check_views_damaged` | the view check on five damaged copies, passing only when each fails for its own damage |
-| `make clock_report` | late clock arrivals at the registers and SRAM clock pins of each tree at every corner |
+| `make clock_report` | late clock arrivals at the registers and SRAM clock pins of each tree at every corner, held to the clock targets of the specification, section 7.2 |
 | `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
 | `make shift_power` | power of the final netlist during scan shift, from a simulated flush |
-| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, hand-off views and their check, and every own check; for release 1.1 (the default) also the SRAM hold tests and the equivalence proofs, and with `RELEASE=1.0` the same for the frozen layout |
+| `make macro_pin_power` | the macros' share of the shift power by pin class |
+| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report and every own check |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
 | `make macro_power` | macro power from the traced accesses and the typical Liberty against the sign-off power runs, failing where the configured `macro_mw` falls short |
 | `make model` | the Murphi models of bank ownership and the fail log (needs `rumur` from Debian) |
-| `make eco_sources` | the 1.1 sources: a copy of rtl/, tb/ and model/ with the patches of `eco/` applied, in `build/eco/src` |
-| `make eco_synth` | synthesis of the 1.1 sources, the netlist that the 1.1 sign-off compares with |
-| `make eco_final` | the 1.1 layout: the ECO on the routed 1.0 database, its final reports, DEF, chain definition and GDS in `build/flow/eco` |
-| `make rtl_equiv` | the 1.1 netlist proven equal to the 1.1 RTL, equal to the 1.0 RTL of b69f603 with `scan_en` at 0, and unequal with it free |
-| `make rtl_equiv_fault` | the second proof on a deliberate functional change, passing only when the proof fails |
-| `make sram_hold_rtl` | every SRAM enable low on every shift cycle of the 1.1 RTL |
-| `make scan_shift_sram_hold_1v0` | the hold check on the 1.0 final netlist, passing only when it fails there |
-| `make handoff_compare` | the hand-off views of both releases, failing if the abstracts differ, with the port figures side by side |
+| `make handoff_compare` | the hand-off views against an earlier release's in `build/handoff-1.1` (`HANDOFF_BEFORE`), failing if the abstracts differ, with the port figures side by side |
 | `make ci` | the landing checks |
 
 The project needs these installed tools: the `signoff` command, which is the
@@ -194,9 +258,8 @@ command, option and message of the four project tools stays in `tools/`.
 
 ## Hand-off Views
 
-`make handoff` builds every view from the final routed database of release
-1.1 into `build/handoff/` (of 1.0 with `RELEASE=1.0`, into
-`build/handoff-1.0/`), as given in the following table.
+`make handoff` builds every view from the final routed database into
+`build/handoff/`, as given in the following table.
 
 | View | File | How it is made |
 |---|---|---|
@@ -219,9 +282,9 @@ section 2.1).
 |---|---|
 | `doc/spec.rst` | specification: record format, playback, burst rule, compare, packets, clocks, resets, test, floorplan, power, budgets, outline |
 | `doc/interface.rst` | ports, registers, TAP registers, and the outcome where requests meet |
-| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration, and the ECO notice of release 1.1 |
+| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration, and the notices of releases 1.1 and 1.2 |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `model/README.rst` | the protocol models and what they leave out |
-| `tests/README.rst` | the scan-shift, SRAM hold and four-state tests |
+| `tests/README.rst` | the scan-shift, SRAM hold, four-state and clock-gate tests |
 | `runs/README.rst` | the table of layout runs and their records |
 | `views/pseq_chains.stil` | the chain definition that the tester program loads, generated by `scripts/scan_chains.tcl` from the final routed database |
