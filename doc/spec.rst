@@ -649,13 +649,14 @@ function.
 8.5.2 Power
 ~~~~~~~~~~~
 
-The saving of a gate is estimated as the internal power of its flops and
-their share of the leaf clock buffers, taken over the cycles in which the gate
-is closed, less the power of the gate cell itself. From the release-1.1
-playback figures this gives about 13.0 mW, which brings the 71.66 mW of
-playback to an estimated 58.6 mW. The estimate rests on the release-1.1
-activity and instance power, and it is replaced by the figure of the first
-power run on a routed release-1.2 layout.
+The gates were chosen by an estimate of their saving: the internal power of
+their flops and their share of the leaf clock buffers over the cycles in
+which the gate is closed, less the power of the gate cell, from the
+release-1.1 playback activity and instance power. That gave about 13.0 mW,
+or 58.6 mW of playback against 71.66 mW. The routed release-1.2 layout
+draws 59.29 mW in playback, with the clock trees at 9.02 mW and the
+registers at 22.56 mW against 11.98 and 32.28 mW in release 1.1
+(record-1.2 run).
 
 The following table gives the estimate for each block.
 
