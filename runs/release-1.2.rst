@@ -144,9 +144,17 @@ lines from its ``build/handoff/work`` and the lines of three own steps.
    pass  shift power 33.100 mW (internal 21.800, switching 11.300, leakage 0.0151)
    signoff: all steps passed
 
-4 Not Run
----------
+4 Extra DRC Rules and What Was Not Run
+--------------------------------------
 
-The kit's extra DRC rules were not run on the 1.2 GDS. The trial global
-route of the release-1.2 placement ends 17 tracks over the adjusted
-capacity, listed in ``signoff/pending``. Capture power was not analysed.
+drc-extra-1.2 ran ``make drc_extra`` on the GDS of the working build, whose
+DEF is identical to release-1.2's, with the kit's extra rules switched on:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2080 s
+
+The density rules were not run, because the layout has no metal fill. The
+trial global route of the release-1.2 placement ends 17 tracks over the
+adjusted capacity, listed in ``signoff/pending``. Capture power was not
+analysed.

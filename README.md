@@ -187,10 +187,11 @@ gave the same figures as record-1.2 on the same layout (`runs/release-1.2.rst`).
 - The placed count is 42,676 cells against the planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed in separate runs on the 1.0 and 1.1 GDS
-  (`runs/signoff-bank-channel.rst`, `runs/release-1.1.rst`) and were not
-  run on the 1.2 GDS. The density rules were not run, because the layout
-  has no metal fill; the chip's fill must cover the block.
+  this size. They passed in a separate run on the 1.2 GDS, whose DEF is the
+  release build's (drc-extra-1.2, `make drc_extra`, 35 minutes,
+  `runs/release-1.2.rst`), as they had on the 1.0 and 1.1 GDS. The density
+  rules were not run, because the layout has no metal fill; the chip's fill
+  must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
   an upper estimate from a flush (33.1 mW), and capture power was not
