@@ -560,6 +560,16 @@ each other, with a lockup latch at every change of clock domain and no stitch
 longer than 200 um. ``scan_en`` has its own buffer tree and drives the test
 enable of every clock gate.
 
+From release 1.3 the capture mode times ``scan_en`` from its port, at its
+budget of section 11, to every scan select and clock-gate test input at the
+pattern clock's period. Its fall ahead of a capture edge is a setup check and
+its rise after the edge a hold check. Function and BIST hold it at 0, and
+shift at 1. The host_clk flops take ``scan_en`` across from the pattern
+clock's budget, so they get the 10 ns bound that the constraints give the
+link crossings and no hold check, because host_clk is asynchronous to pat_clk
+in capture. The tester must therefore keep ``scan_en`` steady for one host_clk
+period around a host_clk capture pulse.
+
 8.4 SRAMs in Scan Shift
 -----------------------
 
@@ -676,6 +686,107 @@ total                              89     3,297  11.92        13.04
 The saving of the host link's request side exceeds the power of its flops,
 because the leaf clock buffers of the 520 request FIFO flops and the 256 queue
 flops stop with them.
+
+8.6 Spare Cells
+---------------
+
+From release 1.3 the layout carries groups of spare cells, so that a fault
+found after the base layers are made can be fixed by a change of the metal
+layers alone (section 8.7). A fix in this block most often needs a new control
+term, an inverted or gated enable, a select between two values, a delayed or
+registered status bit, or a strong driver across a few hundred micrometers.
+Each group holds the cells for one such fix, as given in the following table.
+
+============ ================= ===== ==================================
+Cell         Master            Count Use
+============ ================= ===== ==================================
+``nand2_k``  sg13g2_nand2_1    2     control terms, inverted enables
+``nor2_k``   sg13g2_nor2_1     2     control terms, gated enables
+``andor``    sg13g2_a21o_1     1     an enable with a bypass
+``mux2``     sg13g2_mux2_1     1     a select between two values
+``inv_k``    sg13g2_inv_2      2     polarity
+``buf``      sg13g2_buf_8      1     a net of a few hundred um
+``flop``     sg13g2_dfrbp_1    1     a registered or delayed bit
+``tie_k``    sg13g2_tielo      3     tie-off of the 20 inputs
+============ ================= ===== ==================================
+
+A group covers 172.4 um2. Instances are named ``spare_gNNN_<cell>``, with
+``NNN`` the group number, and the tie nets ``spare_gNNN_tie_k``.
+
+8.6.1 Count and Place
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells take between 1% and 3% of the standard-cell area, and every
+register lies within 200 um (Manhattan) of a whole group. The middle of that
+window, 2% of the 790,000 um2 of release 1.2, is 92 groups, or one for every
+80 of its 7,330 registers. Each region of the floorplan therefore gets one
+group for every 80 of its registers or part of them. The regions are read
+off the macro rows as bands. These are the south band below the lower
+dictionaries, the channels between the dictionary columns, the middle band
+up to the lowest bank, and the north area with the host column, the TAP, the
+bank channel and the cells beside the fail-log macros.
+
+A region is cut at its longer side, in the ratio of the groups that each
+side gets, until every part holds one group. A group sits at the register
+nearest the median of its part, so that it never falls in a macro, a
+keep-out or a channel kept free of cells. A register that is still more than
+180 um from every group gets a group of its own, at the register that
+reaches most of the uncovered ones. The 20 um below the 200 um target is left
+for legalization, which moves registers and spares after the count.
+
+The groups are inserted by the layout's own script right after global
+placement, once the scan chains are stitched, and legalized with the rest of
+the cells. From then on they are fixed in place and marked do-not-touch, so
+no later stage moves, sizes or removes them.
+
+8.6.2 Tie-Off, Clocks and Scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through one of the group's three tie cells,
+never straight to a rail, with at most seven inputs on a tie cell so that the
+Liberty fanout limit of 8 holds. Outputs are left open. The flop's clock,
+data and reset are tied low too, so it is held in reset with its outputs at
+known values, draws no clock power and is on no clock tree. The spare flop
+is not a scan flop and joins no chain. The chains, their balance and the flop
+list of the chain definition are those that the layout would have without
+the spares.
+
+A spare flop that is put into use by a change is a register like any other,
+on the clock and reset nets of its neighbours, but not in a scan chain. Its
+output is then not observed by scan, which the change's record must state.
+
+8.7 Metal-Only Changes
+----------------------
+
+A metal-only change rewires cells that are already placed. It is made by a
+scripted stage on a copy of the routed release database, which writes the
+changed layout, GDS, netlist and parasitics into a folder of its own.
+
+A change can do the following:
+
+* connect a pin of a spare cell to a net, or to a new net,
+* disconnect a pin of a spare cell, or move an input pin of any cell from its
+  net to another net,
+* add new nets between such pins.
+
+It must not create, remove, move, flip or resize an instance, fill and
+tie cells included, and it must not add an antenna diode. The stage records
+the name, master, place and orientation of every instance before and after
+the change, and stops on any difference. The touched nets are routed again
+incrementally, and every other wire is left to the router as it stands.
+
+The base layers are every layer of the GDS below Metal1, which are the
+device, well, implant and contact layers with their boundary and marker
+layers. Metal1 to TopMetal2 and the vias between them can change. The
+changed GDS is compared with the release GDS layer by layer over every base
+layer, and any difference fails the stage's test.
+
+A change is given as a short file of connection commands, one change to a
+file, with the same change as a patch to the RTL. The stage's tests show that
+the base layers are those of the release, that the changed GDS passes LVS, and
+that the changed netlist equals the patched RTL and differs from the unchanged
+RTL. The changed layout then has a sign-off configuration of its own, with the
+block's limits and goals of no cell added, moved or resized.
 
 9 Floorplan
 ===========
