@@ -56,9 +56,11 @@ export MAX_ROUTING_LAYER = Metal5
 # Scan flops go in ahead of the power grid, because the swap crashes once
 # the grid is built. The pins are placed in the floorplan, so the flow skips
 # its placement without them, and the chains are stitched after the one
-# global placement that runs.
+# global placement that runs. The spare groups go in beside the placed
+# registers and are held once legalized.
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_hold.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -11,7 +11,7 @@ NUM_CORES ?= 8
 ORFS_HOME    := $(abspath $(FLOW_DIR)/layout)
 LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                   flow/post_pdn.tcl flow/pdn_edges.tcl flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl \
-                  flow/scan_replace.tcl flow/scan_stitch.tcl)
+                  flow/scan_replace.tcl flow/scan_stitch.tcl flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_hold.tcl)
 CTS_SCRIPTS    := flow/clock_tree.tcl flow/clock_tree_build.tcl flow/post_cts.tcl
 FINAL_SCRIPTS  := flow/eco.tcl
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
@@ -106,6 +106,7 @@ final: route $(FINAL_INPUT)
 	$(ORFS) finish
 	DATABASE=$(ORFS_RESULTS)/6_final.odb DEF=$(FLOW_DIR)/final.def $(LAYOUT) flow/write_def.tcl
 	DATABASE=$(ORFS_RESULTS)/6_final.odb CHAINS=$(FINAL_CHAINS) $(LAYOUT) scripts/scan_chains.tcl
+	DATABASE=$(ORFS_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(LAYOUT) scripts/spare_report.tcl
 	klayout -b -r flow/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/final.gds
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/final_picture.tcl
 
@@ -120,9 +121,18 @@ congestion_picture:
 # Committed chain definition
 # ----------------------------------------------------------------------------
 
+SPARE_LIST := $(FLOW_DIR)/spare_cells.csv
+
 # The tester program loads views/pseq_chains.stil. After a new final
 # layout, make chains_view copies its definition over it for the next commit.
 .PHONY: chains_view
 chains_view:
 	@test -f $(FINAL_CHAINS) || { echo "chains_view: no chain definition $(FINAL_CHAINS), run make final"; exit 1; }
 	cp $(FINAL_CHAINS) views/pseq_chains.stil
+
+# Metal-only changes read the spare instances from views/pseq_spares.csv,
+# which make spares_view refreshes from the final layout.
+.PHONY: spares_view
+spares_view:
+	@test -f $(SPARE_LIST) || { echo "spares_view: no spare list $(SPARE_LIST), run make final"; exit 1; }
+	cp $(SPARE_LIST) views/pseq_spares.csv

@@ -57,8 +57,28 @@ foreach mode {func shift capture bist} {
 
   set report $report_dir/$mode.unconstrained.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock > $report
-  set size [file size $report]
-  check [expr {$size == 0}] "$mode has no unconstrained endpoint or unclocked register (see $report)"
+
+  # A spare flop's clock pin is tied low through its group's tie cell, so it
+  # is reported as unclocked. Those pins are counted apart, and every other
+  # line of the report fails the check.
+  set spare_clocks 0
+  set other {}
+  set input [open $report]
+  foreach line [split [read $input] \n] {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} continue
+    if {[regexp {^(spare_g[0-9]+_flop)/CLK$} $pin_name - spare_name]} {
+      set net [[[$block findInst $spare_name] findITerm CLK] getNet]
+      if {$net ne "NULL" && [string match spare_g*_tie_* [$net getName]]} {
+        incr spare_clocks
+        continue
+      }
+    }
+    lappend other $line
+  }
+  close $input
+  puts "note  $mode: $spare_clocks spare flop clock pins tied low"
+  check [expr {[llength $other] == 0}] "$mode has no unconstrained endpoint or unclocked register (see $report)"
 }
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ FINAL_DB    := $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF  := $(ORFS_RESULTS)/6_final.spef
 CHECK_MODES := func shift capture bist
 
-.PHONY: check_layout check_tm2_spacing check_clock_slew own_checks signoff drc_extra tap_currents clock_report
+.PHONY: check_layout check_tm2_spacing check_clock_slew spare_report own_checks signoff drc_extra tap_currents clock_report
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed block
@@ -24,10 +24,14 @@ check_clock_slew:
 	  DATABASE=$(FINAL_DB) SPEF=$(FINAL_SPEF) MODE=$$mode $(LAYOUT) scripts/check_clock_slew.tcl || status=1; \
 	done; exit $$status
 
+# Spare groups of the final layout, their share of the area and their reach
+spare_report:
+	DATABASE=$(FINAL_DB) $(LAYOUT) scripts/spare_report.tcl
+
 # Every check runs, and any failure fails the target.
 own_checks:
 	@status=0; \
-	for target in check_layout check_tm2_spacing check_clock_slew; do \
+	for target in check_layout check_tm2_spacing check_clock_slew spare_report; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own_checks: $$target FAILED"; }; \
 	done; exit $$status
 
