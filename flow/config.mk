@@ -70,6 +70,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_hold.tcl
 # overflowed where its east-west traffic crosses a strap pair.
 export PLACE_DENSITY = 0.45
 
+# The record-fetch FIFO is padded in global and detailed placement alike.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/fifo_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/fifo_padding.tcl
+
 # Slew and load margins for every repair of the design, because routed
 # wires at the macro pins came out longer than the estimates.
 export SLEW_MARGIN = 20

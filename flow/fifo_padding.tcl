@@ -1,0 +1,48 @@
+# ============================================================================
+# fifo_padding.tcl    Placement padding of the record-fetch FIFO
+# ============================================================================
+
+# The FIFO entries and their two read muxes lie under the edge bus, and at
+# the full target density their wiring left the bus too few Metal3 and
+# Metal5 tracks. Each of these cells is padded by a quarter of its width on
+# either side, which holds them to 30% where the rest is placed at 45%.
+set block  [ord::get_db_block]
+set site_w [[lindex [$block getRows] 0] getSpacing]
+
+# Entries and their clock gates
+set fifo_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match {u_record_fetch.g_fifo_entry*} [$inst getName]]} {
+    dict set fifo_cells [$inst getName] $inst
+  }
+}
+
+# Read muxes, the cells that the entries drive
+foreach inst [dict values $fifo_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && ![[$load_inst getMaster] isSequential]} {
+        dict set fifo_cells [$load_inst getName] $load_inst
+      }
+    }
+  }
+}
+
+# Padding in sites, by the cell's width
+set by_padding [dict create]
+foreach inst [dict values $fifo_cells] {
+  set sites   [expr {[[$inst getMaster] getWidth] / $site_w}]
+  set padding [expr {int(ceil($sites / 4.0))}]
+  dict lappend by_padding $padding $inst
+}
+
+dict for {padding insts} $by_padding {
+  set_placement_padding -instances $insts -left $padding -right $padding
+}
+
+puts "fifo_padding: [dict size $fifo_cells] cells padded"
