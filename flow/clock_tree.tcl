@@ -30,12 +30,14 @@ foreach iterm [$port_net getITerms] {
 # ----------------------------------------------------------------------------
 
 # Each tree is built from its registers up, and a trunk of wide buffers
-# then runs from the port to the centre of the tree's top nodes.
+# then runs from the port to the median of the tree's top nodes. Ending it
+# at the centre of their box gave 0.15 ns more latency at the slow corner on
+# a release-1.3 placement, in the tree stage's own estimates.
 foreach clock {pat_clk host_clk tck} {
   set port_net [[$block findBTerm $clock] getNet]
   set depth [::tree_build $port_net clock_tree_$clock]
   set top [::tree_top $port_net $depth]
-  lassign [::tree_centre $top] x y
+  lassign [::tree_median $top] x y
   ::tree_trunk $port_net $x $y [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}] clock_trunk_$clock $top
   puts [format "clock_tree: %s trunk to (%.1f, %.1f), %d levels below it" \
     $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $depth]

@@ -114,6 +114,90 @@ proc ::tree_groups {nodes {spacing {}}} {
   concat [::tree_groups [lindex $chosen 1] $spacing] [::tree_groups [lindex $chosen 2] $spacing]
 }
 
+# The cuts balance counts, so an upper level can hold a group whose members
+# lie across the die, such as a north-strip node among middle-band ones. Up
+# to the last level of the leaves, members move or swap between groups while
+# that shortens the wire from each group's buffer to its members.
+set ::tree_refine_groups 200
+
+# Up to the third level a buffer stands at the median of its members, which
+# gives the least wire. Higher buffers drive few nodes far apart, and at the
+# median of the dense south they sent the north strip's registers down and
+# back up the die, so they stand at the centre of their members' box, which
+# bounds the longest branch.
+set ::tree_centre_depth 4
+
+proc ::tree_place {nodes depth} {
+  if {$depth >= $::tree_centre_depth} {
+    return [::tree_centre $nodes]
+  }
+  ::tree_median $nodes
+}
+
+proc ::tree_wire {nodes depth} {
+  if {[llength $nodes] == 0} {
+    return 0
+  }
+  lassign [::tree_place $nodes $depth] x y
+  set total 0
+  foreach node $nodes {
+    incr total [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+  }
+  return $total
+}
+
+# A member's index, or -1 for none, so that a member can also just move
+proc ::tree_choices {count} {
+  set choices {-1}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend choices $index
+  }
+  return $choices
+}
+
+proc ::tree_refine {groups depth} {
+  set count [llength $groups]
+  if {$count < 2 || $count > $::tree_refine_groups} {
+    return $groups
+  }
+  set size $::tree_group_size
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set first  [lindex $groups $i]
+        set second [lindex $groups $j]
+        set before [expr {[::tree_wire $first $depth] + [::tree_wire $second $depth]}]
+        set best_gain 0
+        set best {}
+        foreach a [::tree_choices [llength $first]] {
+          foreach b [::tree_choices [llength $second]] {
+            if {$a < 0 && $b < 0} continue
+            set new_first  [expr {$a < 0 ? $first : [lreplace $first $a $a]}]
+            set new_second [expr {$b < 0 ? $second : [lreplace $second $b $b]}]
+            if {$b >= 0} { lappend new_first [lindex $second $b] }
+            if {$a >= 0} { lappend new_second [lindex $first $a] }
+            if {[llength $new_first] > $size || [llength $new_second] > $size
+                || [llength $new_first] == 0 || [llength $new_second] == 0} continue
+            set gain [expr {$before - [::tree_wire $new_first $depth] - [::tree_wire $new_second $depth]}]
+            if {$gain > $best_gain} {
+              set best_gain $gain
+              set best [list $new_first $new_second]
+            }
+          }
+        }
+        if {$best ne ""} {
+          lset groups $i [lindex $best 0]
+          lset groups $j [lindex $best 1]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return $groups
+}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
@@ -167,13 +251,12 @@ proc ::tree_buffer {master name x y} {
   return $inst
 }
 
-# One buffer for each group, at the median of its members, which gives the
-# least wire, driving them
+# One buffer for each group, driving its members, where ::tree_place puts it.
 proc ::tree_level {groups depth prefix} {
   set master [::tree_cell $depth]
   set nodes {}
   foreach group $groups {
-    lassign [::tree_median $group] x y
+    lassign [::tree_place $group $depth] x y
     lassign [::tree_site $x $y] x y
     set inst [::tree_buffer $master ${prefix}_${depth}_[incr ::tree_count($prefix)] $x $y]
     set net [[$inst findITerm X] getNet]
@@ -246,7 +329,7 @@ proc ::tree_build {net prefix} {
     }
     if {[llength $nodes] <= $::tree_group_size && ($depth > 0 || [llength $nodes] == 0) && $pending == 0} break
     incr depth
-    set nodes [::tree_level [::tree_groups $nodes] $depth $prefix]
+    set nodes [::tree_level [::tree_refine [::tree_groups $nodes] $depth] $depth $prefix]
   }
 
   foreach node $nodes {
