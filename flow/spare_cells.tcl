@@ -27,17 +27,19 @@ set spare_mix {
   inv_1   sg13g2_inv_2
   buf     sg13g2_buf_8
   flop    sg13g2_dfrbp_1
+  diode   sg13g2_antennanp
 }
 set tie_master     sg13g2_tielo
 set tie_fanout     7
 set group_width    16.0
 set row_height     3.78
 
-# A group for every 80 registers of a region, and more where the registers
-# of a group would lie farther than the reach from it. The reach is held
-# 20 um inside the 200 um target, because legalizing moves the cells.
+# A group for every 80 registers of a region, and more where a register
+# would lie farther than the reach from every group. The reach is held 30 um
+# inside the 200 um target, for the group's own half-size of about 14 um and
+# the moves of legalizing.
 set registers_per_group 80
-set spare_reach         180.0
+set spare_reach         170.0
 
 # ----------------------------------------------------------------------------
 # Registers and regions
@@ -188,8 +190,7 @@ puts "spare_cells: $added groups added for registers out of reach"
 # Insertion
 # ----------------------------------------------------------------------------
 
-# Cells go in rows of about 16 um from the site, and detailed placement
-# legalizes them next to it.
+# Detailed placement legalizes the cells next to their site.
 proc place_at {inst x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -201,8 +202,6 @@ foreach site $sites {
   lassign $site site_x site_y
   set prefix [format "spare_g%03d" $group]
   set inputs {}
-  set offset_x 0.0
-  set offset_y 0.0
   set placed {}
 
   foreach {role master_name} $spare_mix {
@@ -217,11 +216,12 @@ foreach site $sites {
   }
 
   # Every input is tied low through the kit's tie cells, the flop's clock
-  # and reset too, so the flop stays cleared and off the clock trees.
+  # and reset too, so the flop stays cleared and off the clock trees. The
+  # diode's pin is tied as well, until a change moves it to a long net.
   set tie_count [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set tie 0} {$tie < $tie_count} {incr tie} {
     set inst [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_tie_$tie]
-    set net  [odb::dbNet_create $block ${prefix}_tie_$tie]
+    set net  [odb::dbNet_create $block ${prefix}_low_$tie]
     $net setSigType SIGNAL
     [$inst findITerm L_LO] connect $net
     foreach iterm [lrange $inputs [expr {$tie * $tie_fanout}] [expr {($tie + 1) * $tie_fanout - 1}]] {
@@ -231,11 +231,14 @@ foreach site $sites {
     lappend placed $inst
   }
 
+  # The group is centred on its site, in rows of about 16 um.
+  set offset_x [expr {-$group_width / 2.0}]
+  set offset_y [expr {-$row_height}]
   foreach inst $placed {
     place_at $inst [expr {$site_x + $offset_x}] [expr {$site_y + $offset_y}]
     set offset_x [expr {$offset_x + [[$inst getMaster] getWidth] / double($dbu)}]
-    if {$offset_x > $group_width} {
-      set offset_x 0.0
+    if {$offset_x > $group_width / 2.0} {
+      set offset_x [expr {-$group_width / 2.0}]
       set offset_y [expr {$offset_y + $row_height}]
     }
     $inst setDoNotTouch 1

@@ -69,7 +69,7 @@ foreach mode {func shift capture bist} {
     if {$pin_name eq "" || [regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} continue
     if {[regexp {^(spare_g[0-9]+_flop)/CLK$} $pin_name - spare_name]} {
       set net [[[$block findInst $spare_name] findITerm CLK] getNet]
-      if {$net ne "NULL" && [string match spare_g*_tie_* [$net getName]]} {
+      if {$net ne "NULL" && [string match spare_g*_low_* [$net getName]]} {
         incr spare_clocks
         continue
       }

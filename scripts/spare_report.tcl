@@ -15,7 +15,7 @@ set reach_max  200.0
 set group_mix {
   nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
   andor   sg13g2_a21o_1   mux2    sg13g2_mux2_1   inv_0  sg13g2_inv_2   inv_1  sg13g2_inv_2
-  buf     sg13g2_buf_8    flop    sg13g2_dfrbp_1
+  buf     sg13g2_buf_8    flop    sg13g2_dfrbp_1  diode  sg13g2_antennanp
 }
 
 proc um {value} {
@@ -97,11 +97,11 @@ foreach group [lsort [array names groups]] {
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
       if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        if {$net eq "NULL" || ![string match spare_g${group}_tie_* [$net getName]]} {
+        if {$net eq "NULL" || ![string match spare_g${group}_low_* [$net getName]]} {
           lappend problems "$role/$pin not tied"
         }
       } elseif {[string match tie_* $role]} {
-        if {$net eq "NULL" || [$net getName] ne "spare_g${group}_$role"} {
+        if {$net eq "NULL" || [$net getName] ne "spare_g${group}_low_[string range $role 4 end]"} {
           lappend problems "$role/$pin drives no tie net"
         }
       } elseif {$net ne "NULL"} {
@@ -117,8 +117,8 @@ foreach group [lsort [array names groups]] {
       lappend xs $x
       lappend ys $y
     }
-    lappend whole [list $group [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
-                               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    lappend whole [list $group [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+                               [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
   } else {
     lappend faults "g$group: [join [lrange $problems 0 3] {, }]"
   }
@@ -130,6 +130,8 @@ check [expr {[llength $faults] == 0}] \
 # Reach
 # ----------------------------------------------------------------------------
 
+# A register's distance to a group is that to the group's farthest cell
+# centre, so that every cell of the group lies within it.
 set farthest 0.0
 set farthest_name ""
 set beyond 0
@@ -137,8 +139,8 @@ foreach inst $registers {
   lassign [center $inst] x y
   set nearest Inf
   foreach entry $whole {
-    lassign $entry - group_x group_y
-    set nearest [expr {min($nearest, abs($x - $group_x) + abs($y - $group_y))}]
+    lassign $entry - x0 x1 y0 y1
+    set nearest [expr {min($nearest, max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1)))}]
   }
   if {$nearest > $farthest} {
     set farthest $nearest
