@@ -33,11 +33,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # flop's pin because sign-off reads the layout flat.
 set test_mode_pin [get_pins {u_tap.test_mode$_DFF_PN0_/Q}]
 
-# Capture holds the scan enable low with the TAP in SCAN_MODE, so that the
-# port resets drive every clear.
-# The flow leaves both free (TEST_PINS_FREE), so that scan paths get repair.
+# Capture runs with the TAP in SCAN_MODE, so that the port resets drive every
+# clear. scan_en stays free and is timed from its port budget, so its fall
+# ahead of the capture edge and its rise after it are both checked at every
+# scan select and clock-gate test input.
+# The flow leaves test_mode free too (TEST_PINS_FREE), so that scan paths get
+# repair.
 if {![info exists ::env(TEST_PINS_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 1 $test_mode_pin
 }
 

@@ -7,7 +7,7 @@ FINAL_DB    := $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF  := $(ORFS_RESULTS)/6_final.spef
 CHECK_MODES := func shift capture bist
 
-.PHONY: check_layout check_tm2_spacing check_clock_slew spare_report own_checks signoff drc_extra tap_currents clock_report
+.PHONY: check_layout check_tm2_spacing check_clock_slew spare_report own_checks signoff drc_extra tap_currents clock_report scan_enable_slack
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed block
@@ -42,6 +42,15 @@ clock_report: $(HANDOFF_SPEFS)
 	  DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
 	    $(LAYOUT) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock|pat_clk|host_clk|tck|FAIL) ' $(HANDOFF_WORK)/clock_$$corner.log; \
+	done; exit $$status
+
+# Capture-mode slack from the scan_en port to every scan select and clock-gate
+# test input, one corner a session, with the hand-off parasitics
+scan_enable_slack: $(HANDOFF_SPEFS)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
+	    $(LAYOUT) scripts/scan_enable_slack.tcl > $(HANDOFF_WORK)/scan_enable_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|OPEN)  |^      ' $(HANDOFF_WORK)/scan_enable_$$corner.log; \
 	done; exit $$status
 
 # Current of each supply tap in a sign-off run's IR analysis
