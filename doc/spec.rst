@@ -387,7 +387,14 @@ library. The registers of a tree are grouped eight at a time by recursive
 bisection, each group is driven by a buffer at the median of its loads,
 which gives the least wire, and the buffers are grouped in the same way until
 eight or fewer nodes are left. A cut prefers an empty strip, so the rows of
-registers on either side of a macro never share a buffer. Leaf buffers start
+registers on either side of a macro never share a buffer. The cuts balance
+counts, so from release 1.3 the groups of every level above the leaves are
+refined: members move or swap between groups while that shortens the wire
+from each buffer to its members. The buffers of the fourth level and up
+drive few nodes far apart and stand at the centre of their members' box,
+which bounds the longest branch. Without these two steps one release-1.3
+placement hung a middle-band subtree from a north-strip buffer and the late
+registers arrived 0.5 ns after the rest. Leaf buffers start
 as ``sg13g2_buf_8`` and every other tree buffer is ``sg13g2_buf_16``. A
 buffer that would stand in a macro or its keep-out moves out across the
 nearest edge.
@@ -402,7 +409,7 @@ its smallest size gets a ``sg13g2_buf_2`` or a delay cell in front (290
 leaves in the release-1.2 layout).
 
 A trunk of ``sg13g2_buf_16`` buffers, at most 1,200 um apart, runs from the
-port to the centre of the top nodes. For ``pat_clk`` it runs south through the
+port to the median of the top nodes. For ``pat_clk`` it runs south through the
 host column to the middle band, so that no tree level crosses the die twice.
 The trunk and the upper levels of the trees, the clock nets that reach no
 register or macro, are routed on Metal3 to Metal5, and the tree builder puts
@@ -707,32 +714,35 @@ Cell         Master            Count Use
 ``inv_k``    sg13g2_inv_2      2     polarity
 ``buf``      sg13g2_buf_8      1     a net of a few hundred um
 ``flop``     sg13g2_dfrbp_1    1     a registered or delayed bit
-``tie_k``    sg13g2_tielo      3     tie-off of the 20 inputs
+``diode``    sg13g2_antennanp  1     antenna repair of a changed net
+``tie_k``    sg13g2_tielo      3     tie-off of the 21 inputs
 ============ ================= ===== ==================================
 
-A group covers 172.4 um2. Instances are named ``spare_gNNN_<cell>``, with
-``NNN`` the group number, and the tie nets ``spare_gNNN_tie_k``.
+A group covers 177.8 um2. Instances are named ``spare_gNNN_<cell>``, with
+``NNN`` the group number, and the tie nets ``spare_gNNN_low_k``.
 
 8.6.1 Count and Place
 ~~~~~~~~~~~~~~~~~~~~~
 
 The spare cells take between 1% and 3% of the standard-cell area, and every
 register lies within 200 um (Manhattan) of a whole group. The middle of that
-window, 2% of the 790,000 um2 of release 1.2, is 92 groups, or one for every
-80 of its 7,330 registers. Each region of the floorplan therefore gets one
-group for every 80 of its registers or part of them. The regions are read
-off the macro rows as bands. These are the south band below the lower
+window, 2% of the 790,000 um2 of release 1.2, is about 89 groups, so each
+region of the floorplan gets one group for every 80 of its registers or part
+of them. The block has 7,330 registers, counting the clock gates and the
+lockup latch. The regions are read off the macro rows as bands. These are the south band below the lower
 dictionaries, the channels between the dictionary columns, the middle band
 up to the lowest bank, and the north area with the host column, the TAP, the
 bank channel and the cells beside the fail-log macros.
 
 A region is cut at its longer side, in the ratio of the groups that each
-side gets, until every part holds one group. A group sits at the register
-nearest the median of its part, so that it never falls in a macro, a
-keep-out or a channel kept free of cells. A register that is still more than
-180 um from every group gets a group of its own, at the register that
-reaches most of the uncovered ones. The 20 um below the 200 um target is left
-for legalization, which moves registers and spares after the count.
+side gets, until every part holds one group. A group is centred on the
+register nearest the median of its part, so that it never falls in a macro,
+a keep-out or a channel kept free of cells. A register that is still more
+than 170 um from every group gets a group of its own, at the register that
+reaches most of the uncovered ones. The 30 um below the 200 um target is left
+for the group's half-size of about 14 um and for legalization, which moves
+registers and spares after the count. The distance to a group is measured to
+its farthest cell.
 
 The groups are inserted by the layout's own script right after global
 placement, once the scan chains are stitched, and legalized with the rest of
@@ -744,7 +754,8 @@ no later stage moves, sizes or removes them.
 
 Every spare input is tied low through one of the group's three tie cells,
 never straight to a rail, with at most seven inputs on a tie cell so that the
-Liberty fanout limit of 8 holds. Outputs are left open. The flop's clock,
+Liberty fanout limit of 8 holds. Outputs are left open. The diode's pin is
+tied too, until a change moves it onto a long net. The flop's clock,
 data and reset are tied low too, so it is held in reset with its outputs at
 known values, draws no clock power and is on no clock tree. The spare flop
 is not a scan flop and joins no chain. The chains, their balance and the flop
