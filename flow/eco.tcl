@@ -59,8 +59,13 @@ global_route -start_incremental
 # where it fails, so that few wires are routed again.
 set_max_fanout 8 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-if {$hold_slack < 0.0} {
-  repair_timing -hold -hold_margin 0.02 -verbose
+# The step extracts one set of parasitics for both corners, and sign-off's
+# minimum RC at the fast corner read shift hold 0.076 ns lower on a
+# release-1.3 layout (-0.062 against 0.014 ns), so hold is repaired to a
+# margin that covers that.
+set hold_margin 0.1
+if {$hold_slack < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 if {$setup_slack < 0.0} {
   repair_timing -setup -verbose
