@@ -61,7 +61,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pseq.v $(LAYOUT_INPUT)
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place groute cts route final layout_pictures congestion_picture
+.PHONY: synth floorplan place groute cts route final layout_pictures congestion_picture spare_picture
 
 synth: $(SYNTH_DIR)/pseq.v
 
@@ -112,6 +112,10 @@ final: route $(FINAL_INPUT)
 
 layout_pictures:
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/pictures.tcl
+
+spare_picture:
+	python3 flow/spare_map.py --def $(FLOW_DIR)/final.def --spares $(SPARE_LIST) \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --output $(FLOW_DIR)/spare_groups.png
 
 congestion_picture:
 	python3 flow/congestion_map.py --report $(FLOW_DIR)/groute/congestion.rpt --def $(FLOW_DIR)/place.def \
