@@ -53,7 +53,7 @@ for match in re.finditer(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s
 
 groups = {}
 with open(arguments.spares) as spare_list:
-    for row in csv.DictReader(spare_list):
+    for row in csv.DictReader(line for line in spare_list if not line.startswith("#")):
         groups.setdefault(row["group"], []).append((float(row["x_um"]), float(row["y_um"])))
 if not groups or not registers:
     raise SystemExit(f"spare_map: {len(groups)} groups and {len(registers)} registers read")

@@ -160,6 +160,7 @@ check [expr {[llength $registers] > 0 && $beyond == 0}] \
 
 if {[info exists ::env(SPARE_LIST)]} {
   set output [open $::env(SPARE_LIST) w]
+  puts $output "# Spare cells of the final layout, written by scripts/spare_report.tcl (make final)"
   puts $output "instance,master,group,x_um,y_um,orientation"
   puts $output [join [lsort $list_rows] \n]
   close $output

@@ -265,3 +265,9 @@ reason = "the TAP flops are reset directly by trst_n, and TMS is held high while
 [[rebuilt]]
 committed = "views/pseq_chains.stil"
 built     = "build/flow/rtl/final_chains.stil"
+
+# Metal-only changes read the spare instances from the list of the final
+# routed database.
+[[rebuilt]]
+committed = "views/pseq_spares.csv"
+built     = "build/flow/rtl/spare_cells.csv"
