@@ -24,6 +24,8 @@ include tests/gating.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
+include tests/eco.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -792,12 +792,30 @@ layers. Metal1 to TopMetal2 and the vias between them can change. The
 changed GDS is compared with the release GDS layer by layer over every base
 layer, and any difference fails the stage's test.
 
-A change is given as a short file of connection commands, one change to a
-file, with the same change as a patch to the RTL. The stage's tests show that
-the base layers are those of the release, that the changed GDS passes LVS, and
-that the changed netlist equals the patched RTL and differs from the unchanged
-RTL. The changed layout then has a sign-off configuration of its own, with the
-block's limits and goals of no cell added, moved or resized.
+A change is given as a short file in a folder of its own under ``eco/``, one
+change to a folder, with the same change as a patch to the RTL beside it.
+The file holds only the commands of the following table, read by an
+interpreter that knows no other command. Names that hold brackets or a
+dollar sign are written in braces.
+
+=================================== ==========================================
+Command                             Effect
+=================================== ==========================================
+``create_net NAME``                 a new net, which must not exist yet
+``connect INSTANCE PIN NET``        a spare pin to any signal net, or a pin of
+                                    another cell from its net to a new one
+``disconnect INSTANCE PIN``         a spare pin off its net
+=================================== ==========================================
+
+After the commands, every touched net must have exactly one driver, and no
+input of an edited cell may be left open. The stage's tests show that the
+base layers are those of the release, that the scan chains equal the
+release chain definition, that the changed netlist equals the patched RTL
+and differs from the unchanged RTL at an output, and that planted changes
+outside these rules are refused. The changed layout then has a sign-off
+configuration of its own, with the block's limits, a frozen table of the
+release layout and goals of no cell added, moved or resized, whose LVS
+check covers the changed GDS.
 
 9 Floorplan
 ===========

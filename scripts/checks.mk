@@ -70,10 +70,15 @@ tap_currents:
 # run.
 SIGNOFF_ARGS ?=
 
+# The metal-only change and its checks run beside the other steps, on four
+# cores, from the same final layout.
 signoff:
 	$(MAKE) --no-print-directory final
+	@mkdir -p build/eco
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
+	$(MAKE) --no-print-directory eco_checks > build/eco/checks.log 2>&1 & eco_pid=$$!; \
+	eco_wait() { wait $$eco_pid; eco_status=$$?; grep -E '^=== |^eco_' build/eco/checks.log; return $$eco_status; }; \
 	step "sign-off command" signoff run signoff/pseq.toml -j 8 $(SIGNOFF_ARGS); \
 	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
 	step "macro power against counted accesses" $(MAKE) --no-print-directory macro_accesses macro_power; \
@@ -91,6 +96,8 @@ signoff:
 	step "open-gate check fails on an early-closing gate" $(MAKE) --no-print-directory gate_check_fault; \
 	step "shift fails through a closed clock gate" $(MAKE) --no-print-directory scan_shift_gate_closed; \
 	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
+	step "scan_en slack in capture" $(MAKE) --no-print-directory scan_enable_slack; \
+	step "metal-only change and its checks (build/eco/checks.log)" eco_wait; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
 	echo "signoff: all steps passed"
 
