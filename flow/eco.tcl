@@ -89,10 +89,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-if {![dict size $touched]} {
-  return
-}
-
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -100,10 +96,12 @@ foreach net [dict values $touched] {
 }
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
+if {[dict size $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -113,5 +111,48 @@ if {[check_antennas]} {
 filler_placement [dict keys $fill_masters]
 global_connect
 check_antennas
+
+# ----------------------------------------------------------------------------
+# Nets that extract in pieces
+# ----------------------------------------------------------------------------
+
+# OpenROAD's extraction, which sign-off runs on the DEF, split one spare tie
+# net whose route began on the via inside the tie cell's pin, although
+# routing, LVS and this tool's own extraction saw it whole. A net whose pins
+# do not all join in that extraction is routed again, and the layout stops
+# if one still does.
+proc split_nets {spef} {
+  set ::env(CHECK_DEF)  [file rootname $spef].def
+  set ::env(CHECK_SPEF) $spef
+  write_def $::env(CHECK_DEF)
+  exec openroad -exit -no_init [file join $::flow_dir extract_check.tcl] > [file rootname $spef].log 2>@1
+  catch {exec python3 [file join $::flow_dir .. scripts spef_split_nets.py] $spef 2>@ stderr} names
+  lmap name [split [string trim $names] \n] {
+    expr {[regexp {^(spef_split_nets:|child process|$)} $name] ? [continue] : $name}
+  }
+}
+set ::flow_dir [file dirname [info script]]
+
+set split [split_nets $::env(RESULTS_DIR)/6_eco_split.spef]
+if {[llength $split] > 0} {
+  puts "eco: [llength $split] nets extract in pieces, routed again: [lrange $split 0 4]"
+  global_route -start_incremental
+  foreach name $split {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the layout"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_split_drc.rpt -verbose 1
+  set split [split_nets $::env(RESULTS_DIR)/6_eco_split.spef]
+  if {[llength $split] > 0} {
+    error "eco: [llength $split] nets still extract in pieces: [lrange $split 0 4]"
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
