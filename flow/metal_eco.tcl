@@ -255,10 +255,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $eco_dir/final.spef
 
-# A net whose pins do not all join in the extracted parasitics stops the
-# stage, as it would fail sign-off.
-set checker [file join [file dirname [info script]] .. scripts spef_split_nets.py]
-if {[catch {exec python3 $checker $eco_dir/final.spef 2>@ stderr} names]} {
+# A net whose pins do not all join in OpenROAD's extraction of the DEF, as
+# sign-off runs it, stops the stage.
+set flow_dir [file dirname [info script]]
+set ::env(CHECK_DEF)  $eco_dir/final.def
+set ::env(CHECK_SPEF) $eco_dir/split_check.spef
+exec openroad -exit -no_init [file join $flow_dir extract_check.tcl] > $eco_dir/split_check.log 2>@1
+if {[catch {exec python3 [file join $flow_dir .. scripts spef_split_nets.py] $eco_dir/split_check.spef 2>@ stderr} names]} {
   puts "metal_eco: nets extract in pieces: $names"
   exit 1
 }
