@@ -83,7 +83,9 @@ T13 to T20 in a reading of the signed-off repository against the
 requirements, and T21 in the shift power run after release 1.0. T21 was
 closed in release 1.1. C1 to C7 come from the review of the release-1.2 clock
 change (Specification, sections 7.2 and 8.5), given only the requirements,
-the specification and the plan of the change.
+the specification and the plan of the change. S1 to S12 come from the review
+of the release-1.3 change (spare cells, metal-only changes and ``scan_en`` in
+capture, Specification, sections 8.3, 8.6 and 8.7), given the same way.
 The findings are listed in the following table.
 
 .. list-table::
@@ -507,13 +509,12 @@ The findings are listed in the following table.
        from ``scan_en`` is timed in sign-off and its budget of section 11 is
        never measured there. A ``scan_en`` tree of 6.5 ns would pass.
      - medium
-     - Not taken in release 1.2, because the modes are those of releases
-       1.0 and 1.1, and freeing ``scan_en`` makes it a crossing into
-       ``host_clk`` that the sign-off configuration would have to declare.
-       The layout flow times ``scan_en`` and ``test_mode`` free at the
-       functional period, so repair and the flow's final report cover the
-       paths from ``scan_en``. Listed as an open item.
-     - flow final report (``TEST_PINS_FREE``)
+     - Not taken in release 1.2. Fixed in release 1.3: the capture mode
+       times ``scan_en`` from its port budget, and ``make
+       scan_enable_slack`` gives the worst setup and hold from the port at
+       each corner and fails on a test input without its checks (S2).
+     - sign-off slack in capture, ``make scan_enable_slack`` (release-1.3
+       run)
    * - C2
      - With the new gates' test input ``scan_en`` or ``test_mode``, every
        gate is open in capture, so a stuck-at-0 on any of the 89 gate
@@ -564,6 +565,110 @@ The findings are listed in the following table.
      - Fixed. The duties are measured on each gate's enable in the
        release-1.2 workload run.
      - release-1.2 run (activity of the power check)
+   * - S1
+     - The spare flops' clocks are tied low, so the timer reports 103
+       unclocked register pins, and the placed check and the sign-off's
+       unconstrained-endpoint item were expected to fail.
+     - high
+     - The placed check failed on the first spare layout and now counts the
+       tied spare clocks apart, failing on any other line. The sign-off
+       check passed (33 of 33 items) with the clocks tied, so the flops stay
+       off the trees as section 8.6.2 asks.
+     - ``make place`` (placed check), sign-off ``constrained``
+   * - S2
+     - With ``scan_en`` free in capture, the ``host_clk`` flops take it across
+       from the pattern clock's budget, a crossing that no entry declares.
+     - medium
+     - The sign-off's crossing check takes a port timed against a clock as
+       synchronous and refused an entry for ``scan_en`` as matching nothing.
+       The 953 ``host_clk`` test inputs keep the 10 ns crossing bound and no
+       hold, which section 8.3 states with the tester rule.
+     - sign-off ``crossings``, ``make scan_enable_slack``
+   * - S3
+     - Through the SRAM hold, ``scan_en`` reaches the macro enables in
+       capture, so the macros, clocked 0.4 to 1.0 ns early, join the port
+       paths whose registers must lie within 500 ps of the mean arrival.
+     - medium
+     - None needed: the sign-off's clock items passed (44 of 44) with
+       ``scan_en`` free. The macro enables are the worst setup endpoints of
+       ``scan_en`` (2.0 ns at slow) and are timed as a real path, because
+       the hold must close the enables before the first shift edge.
+     - sign-off ``clocks``, ``make scan_enable_slack``
+   * - S4
+     - A change that moves a scan-data pin breaks a chain, and no planned
+       ECO test would see it: equivalence holds ``scan_en`` at 0, LVS
+       follows the changed database, and the chain definition goes stale.
+     - medium
+     - Fixed. The ECO checks trace the chains of the changed layout and
+       compare them with the release chain definition. A planted change
+       that moves one scan input to a spare inverter fails the comparison.
+     - ``make eco_chains`` and ``eco_chains_fault``
+   * - S5
+     - The groups were built north-east of their site, so a register 180 um
+       west of a site lay 200.8 um from the flop's centre.
+     - medium
+     - Fixed. Groups are centred on their site, the reach is 170 um, and the
+       report measures to the group's farthest cell.
+     - ``make spare_report``
+   * - S6
+     - The congestion figure predates the spares, which are inserted after
+       any placement screen.
+     - medium
+     - The trial route is judged on the placement with spares. FIFO padding
+       took it from 17 to 3 tracks.
+     - ``make groute_check``, runs/trial-route-1.3.rst
+   * - S7
+     - The planted change's spare flop can miss hold at the fast corner if
+       its leaf is later than that of the ``host_tx_valid`` flop, and its
+       nets can pass the fanout limit. The bench cannot see the change.
+     - medium
+     - The leaf of the ``host_tx_valid`` flop holds eight loads, so the spare
+       flop takes the only ``host_clk`` leaf within 400 um that has room,
+       5 ps later at the fast corner. ``net6703`` goes from 6 to 8 loads.
+       Hold, slew and fanout are judged by the changed layout's sign-off,
+       and the failing equivalence must end in a counterexample at
+       ``host_tx_data[0]``, which it does.
+     - ECO sign-off, ``make eco_equiv_fault``
+   * - S8
+     - The change file could leave a spare input floating, give a net a
+       second driver or touch a supply pin, and names with brackets would be
+       substituted if the file were evaluated as Tcl.
+     - medium
+     - Fixed. The file runs in an interpreter that holds only the three
+       commands, so an unbraced bracket or dollar sign is refused as an
+       unknown command. The stage refuses supply nets, checks one driver
+       on every touched net and no open input of an edited cell, and routes
+       again both the old and the new net of every moved pin.
+     - ``make eco_refusals`` (other command, non-spare pin to an existing
+       net, moved cell, open input)
+   * - S9
+     - A changed net can break the antenna rule, and a metal-only change
+       cannot add a diode.
+     - medium
+     - Fixed. Every group holds a tied ``sg13g2_antennanp``, and the stage
+       runs the antenna check.
+     - ``make spare_report``, ECO sign-off ``antenna``
+   * - S10
+     - The ECO's sign-off would compare the changed netlist with the
+       unchanged RTL and synthesis result.
+     - low
+     - Fixed. The ECO configuration reads the patched RTL and its
+       synthesis.
+     - ECO sign-off ``rtl`` and ``equiv``
+   * - S11
+     - The base-layer comparison has no failing case for a flipped or
+       resized cell.
+     - low
+     - The stage compares the master, place and orientation of every
+       instance before and after, and stops on any difference, shown on a
+       planted move. No flipped or resized cell was planted.
+     - ``make eco_refusals`` (moved cell), sign-off ``frozen``
+   * - S12
+     - The plan named the scan select ``SE`` and the gate's functional
+       enable as a test input. The cells' pin is ``SCE``.
+     - low
+     - Fixed in the plan. The scripts read ``SCE``.
+     - ``make scan_enable_slack``
 
 4 Limits
 ========
