@@ -980,6 +980,11 @@ Notes, section 10) and the pattern clock's latency (Pattern Clock Latency
 record). The function is that of release 1.1. Releases 1.0 and 1.1 are
 rebuilt from their own commits (README).
 
+Release 1.3 keeps the RTL of release 1.2. It adds the spare cells of
+section 8.6 and the metal-only stage of section 8.7 to the layout flow, and
+lays the block out again at the same floorplan, outline, pins, grid, taps
+and chain count.
+
 The outline follows from the frozen netlist. After scan replacement the
 standard cells and the 15 macros cover 2,620,752 um2, of which the macros take
 1,903,643 um2 (4 x 784.48 x 336.46, 8 x 416.64 x 118.78 and 3 x 685.49 x
