@@ -591,8 +591,9 @@ The findings are listed in the following table.
      - medium
      - None needed: the sign-off's clock items passed (44 of 44) with
        ``scan_en`` free. The macro enables are the worst setup endpoints of
-       ``scan_en`` (2.0 ns at slow) and are timed as a real path, because
-       the hold must close the enables before the first shift edge.
+       ``scan_en`` at the typical and fast corners (3.388 and 4.136 ns) and
+       are timed as a real path, because the hold must close the enables
+       before the first shift edge.
      - sign-off ``clocks``, ``make scan_enable_slack``
    * - S4
      - A change that moves a scan-data pin breaks a chain, and no planned

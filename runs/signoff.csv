@@ -6,19 +6,39 @@ pseq,bench_cycles,4060
 pseq,bench_playback_end_ns,116580
 pseq,bench_playback_start_ns,75990
 pseq,bench_vectors_per_1000_cycles,1000
-pseq,cell_area_um2,787976
+pseq,cell_area_um2,812412
 pseq,core_area_um2,5.00652e+06
 pseq,die_area_um2,5.1015e+06
-pseq,excepted_endpoints,16450
-pseq,exceptions,18
-pseq,hold_slack_ns,0.049531
+pseq,excepted_endpoints,18356
+pseq,exceptions,17
+pseq,hold_slack_ns,0.102827
 pseq,max_delays_ns,10
 pseq,period_ns,10
-pseq,power_mw,59.2856
-pseq,setup_slack_ns,1.88034
+pseq,power_mw,59.5144
+pseq,setup_slack_ns,1.65516
 pseq,synth_cells,31666
-pseq,timed_endpoints,79920
-pseq,wire_length_um,4.05842e+06
+pseq,timed_endpoints,87186
+pseq,wire_length_um,4.19442e+06
+pseq_eco,bench_bist_cycles,10370
+pseq_eco,bench_bist_end_ns,103783
+pseq_eco,bench_bist_start_ns,1183
+pseq_eco,bench_cycles,4060
+pseq_eco,bench_playback_end_ns,116580
+pseq_eco,bench_playback_start_ns,75990
+pseq_eco,bench_vectors_per_1000_cycles,1000
+pseq_eco,cell_area_um2,812412
+pseq_eco,core_area_um2,5.00652e+06
+pseq_eco,die_area_um2,5.1015e+06
+pseq_eco,excepted_endpoints,18360
+pseq_eco,exceptions,17
+pseq_eco,hold_slack_ns,0.102834
+pseq_eco,max_delays_ns,10
+pseq_eco,period_ns,10
+pseq_eco,power_mw,59.5242
+pseq_eco,setup_slack_ns,1.65514
+pseq_eco,synth_cells,31658
+pseq_eco,timed_endpoints,87194
+pseq_eco,wire_length_um,4.19493e+06
 pseq_sram_hold,bench_bist_cycles,10370
 pseq_sram_hold,bench_bist_end_ns,103783
 pseq_sram_hold,bench_bist_start_ns,1183
