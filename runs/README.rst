@@ -48,6 +48,12 @@ record-1.2-first     final     n/r     n/r     n/r     n/r      0     n/r
 record-1.2-second    final     1.81    0.00    0.05    n/r      0     n/r
 record-1.2           final     1.88    0.00    0.05    n/r      0     2.69
 release-1.2          final     1.88    0.00    0.05    n/r      0     2.69
+fifo-padding         groute    0.18    0.00    n/r     7        n/r   n/r
+padding-spares       groute    0.17    0.00    n/r     3        n/r   n/r
+spares-tree-first    final     n/r     n/r     n/r     n/r      0     n/r
+spares-shift-hold    final     1.66    0.00    -0.06   n/r      0     2.71
+record-1.3           final     1.66    0.00    0.10    n/r      0     2.72
+release-1.3          final     1.66    0.00    0.10    n/r      0     2.72
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -83,3 +89,13 @@ record-1.2 and release-1.2 passed. The overflow column stays empty from
 here, because the routed runs report none; the trial route of the
 release-1.2 placement ends 17 tracks over (``signoff/pending``). The routed
 layout of release 1.2 is shown in ``layout.png``.
+
+Release 1.3 adds spare cells and the metal-only stage. ``trial-route-1.3.rst``
+records the runs on the trial route: fifo-padding is the padded FIFO on the
+release-1.2 flow and padding-spares the same with the spare cells, whose 3
+tracks stay listed in ``signoff/pending``. ``release-1.3.rst`` records the
+partial runs that led to record-1.3: spares-tree-first failed the clock
+report (``pat_clk`` at 1.888 ns mean), which the tree refinement fixed, and
+spares-shift-hold missed shift hold at the fast corner, which the 0.1 ns
+repair margin fixed. The routed layout of release 1.3 is shown in
+``layout.png`` and its spare groups in ``spare_groups.png``.

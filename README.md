@@ -13,16 +13,71 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.2.** Release 1.2 gives the block a designed clock
-network and clock gating of its holding registers. The SRAM hold of release
-1.1 is folded into the sources, and the block is laid out again at the same
-floorplan, outline, pins, grid, taps and chain count. The pattern clock's
-registers arrive at a mean of 1.650 ns at the slow corner instead of
-2.494 ns, and playback power falls from 71.66 to 59.29 mW (record-1.2).
-From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the
-layout to GDS and the sign-off command's release run gave SIGNOFF PASS with
-32 checks passed. Every own step passed on the same build. The trial global route of the new placement overflows by 17
-tracks, which is listed as open (`signoff/pending`, open items).
+**Status: release 1.3.** Release 1.3 adds 110 groups of spare cells for
+metal-only changes, a scripted metal-only change stage with its tests, and
+the timing of `scan_en` in the capture mode. The block is laid out again at
+the same floorplan, outline, pins, grid, taps and chain count, and its
+function is that of release 1.2. From a clean checkout, `make signoff
+SIGNOFF_ARGS=--release` rebuilt the layout to GDS and the sign-off command's
+release run gave SIGNOFF PASS with 32 checks passed, and every own step
+passed on the same build, the metal-only stage's checks included. The trial
+global route of the new placement overflows by 3 tracks (17 in release 1.2),
+which is listed as open (`signoff/pending`, open items).
+
+## Release 1.3
+
+The figures of this release come from commit 09888ac and from these runs:
+
+- release-1.3: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  09888ac with an empty build folder (`runs/release-1.3.rst`).
+- record-1.3: `make signoff SIGNOFF_ARGS=--record` on the same layout,
+  whose figures are the `pseq` and `pseq_eco` rows of `runs/signoff.csv`.
+- The trial-route runs are in `runs/trial-route-1.3.rst`, and
+  `doc/integration.rst`, section 13, is the notice to chip integration.
+- drc-extra-1.3: `make drc_extra` on the GDS of the same layout.
+
+The release run took 47 minutes on 8 cores, and its final DEF, chain
+definition and spare list equal record-1.3's. Commits after 09888ac change
+documents only.
+
+What changed:
+
+- Spare cells (Purus-PSEQ Specification, section 8.6): 110 groups of two
+  NAND2, two NOR2, an AND-OR, a MUX2, two inverters, a BUF8, a resettable
+  flop and an antenna diode, with three tie cells, one group for every 80
+  registers of each floorplan band and more where a register would lie
+  farther than 170 um. They are inserted after global placement, fixed and
+  marked do-not-touch, tied low through tie cells, and kept off the clock
+  trees and out of the chains. `views/pseq_spares.csv` lists them for a
+  later change, and `runs/spare_groups.png` shows them.
+- Metal-only changes (specification, section 8.7): `make eco_metal` runs a
+  change file on a copy of the routed release database, and `make
+  eco_checks` tests the stage on a planted change (`eco/test_spare`), which
+  is a test and not part of the release.
+- `scan_en` in capture (specification, section 8.3): the capture mode times
+  `scan_en` from its port budget, closing review finding C1.
+- The record-fetch FIFO is padded in placement, which takes the trial
+  route from 17 to 3 tracks over, and the upper clock-tree levels are
+  refined so that no subtree hangs far from its registers (specification,
+  section 7.2). Hold is repaired on the routed layout to a 0.1 ns margin.
+- The review of the change, given only the requirements, the specification
+  and the plan, found twelve faults (S1 to S12 in `doc/design_review.rst`).
+
+The targets of the release, measured on the record-1.3 layout, are given in
+this table.
+
+| Target | Limit | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Spare cells | 1% to 3% of the standard-cell area | none | 2.41%, 1,540 cells in 110 groups (`make spare_report`) |
+| Register to a whole spare group | at most 200 um | none | 191.2 um at most (`make spare_report`) |
+| `pat_clk` registers, mean at slow | at most 1.8 ns | 1.650 ns | 1.709 ns |
+| `pat_clk` registers, spread at slow | at most 0.331 ns | 0.218 ns | 0.281 ns |
+| SRAM clock pins ahead of the registers | 0.4 to 1.0 ns at slow, 0.2 ns at fast | 0.694 / 0.276 ns | 0.671 / 0.281 ns |
+| `host_clk` registers against `pat_clk` at slow | within 0.1 ns | 0.050 ns after | 0.006 ns after |
+| Playback power | at most 65.0 mW | 59.29 mW | 59.51 mW |
+| `scan_en` slack in capture, setup / hold | not negative | not timed | 1.926 / 0.486 ns slow, 4.136 / 0.241 ns fast (`make scan_enable_slack`) |
+| Trial global route | no overflow | 17 tracks | 3 tracks, listed open |
+| Metal-only stage on the planted change | base layers equal, LVS, equivalence, sign-off | none | all pass (`make eco_checks`) |
 
 ## Release 1.2
 
@@ -131,70 +186,79 @@ project's own checks. What stays open is listed under open items.
 ## Targets
 
 Each figure names the run that made it. The run records are under `runs/`,
-and `runs/README.rst` holds the table of layout runs. The release-1.2 run
-gave the same figures as record-1.2 on the same layout (`runs/release-1.2.rst`).
+and `runs/README.rst` holds the table of layout runs. The release-1.3 run
+gave the same figures as record-1.3 on the same layout (`runs/release-1.3.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | record-1.2 (bench `+test=workload`) |
-| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | record-1.2 (bench `+test=bist`) |
-| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | record-1.2 (gatesim, `make scan_shift SCAN_STAGE=final`) |
-| SRAMs idle in scan shift | no enable high | none of the 126 enable pins high in the shift of the RTL and of the final netlist | record-1.2 (`make sram_hold_rtl`, `make scan_shift`, bench `+test=scan_hold`) |
-| Clock gating changes no register value | every register behind a closed gate holds | 89 gates checked on 11 bench runs; an early-closing gate fails the check | record-1.2 (`make gate_check`, `make gate_check_fault`) |
-| Scan opens every gate | shift clocks every flop | shift passes; one gate's test input tied low fails the shift at its flops | record-1.2 (`make scan_shift`, `make scan_shift_gate_closed`) |
-| `pat_clk` registers at slow | mean at most 1.8 ns, spread at most 0.331 ns | mean 1.650 ns, spread 0.218 ns | record-1.2 (`make clock_report`) |
-| SRAM clock lead | 0.4 to 1.0 ns at slow, 0.2 ns at fast | 0.694 ns at slow, 0.276 ns at fast | record-1.2 (`make clock_report`) |
-| `host_clk` against `pat_clk` at slow | within 0.1 ns | 0.050 ns | record-1.2 (`make clock_report`) |
-| Playback power | at most 65.0 mW | 59.29 mW | record-1.2 (power, goal `power_mw`) |
-| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.880 ns (slow), hold +0.050 ns (shift, fast), every mode | record-1.2 (slack) |
-| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.372% VDD, 0.322% VSS at 59.3 mW in playback; 0.443% VDD, 0.375% VSS at 82.9 mW in March C- | record-1.2 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
-| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | record-1.2 (goals) |
-| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 53.8% after placement | specification, section 12; record-1.2 |
-| Trial global route after placement | no overflow | 17 tracks over on 16 gcell edges (listed in `signoff/pending`); the routed layout has none | CI step `trial-route` on the release-1.2 placement |
+| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | record-1.3 (bench `+test=workload`) |
+| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | record-1.3 (bench `+test=bist`) |
+| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | record-1.3 (gatesim, `make scan_shift SCAN_STAGE=final`) |
+| SRAMs idle in scan shift | no enable high | none of the 126 enable pins high in the shift of the RTL and of the final netlist | record-1.3 (`make sram_hold_rtl`, `make scan_shift`, bench `+test=scan_hold`) |
+| Clock gating changes no register value | every register behind a closed gate holds | 89 gates checked on 11 bench runs; an early-closing gate fails the check | record-1.3 (`make gate_check`, `make gate_check_fault`) |
+| Scan opens every gate | shift clocks every flop | shift passes; one gate's test input tied low fails the shift at its flops | record-1.3 (`make scan_shift`, `make scan_shift_gate_closed`) |
+| `pat_clk` registers at slow | mean at most 1.8 ns, spread at most 0.331 ns | mean 1.709 ns, spread 0.281 ns | record-1.3 (`make clock_report`) |
+| SRAM clock lead | 0.4 to 1.0 ns at slow, 0.2 ns at fast | 0.671 ns at slow, 0.281 ns at fast | record-1.3 (`make clock_report`) |
+| `host_clk` against `pat_clk` at slow | within 0.1 ns | 0.006 ns | record-1.3 (`make clock_report`) |
+| Playback power | at most 65.0 mW | 59.51 mW | record-1.3 (power, goal `power_mw`) |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.655 ns (slow), hold +0.103 ns (shift, fast), every mode, `scan_en` timed in capture | record-1.3 (slack) |
+| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.330% VDD, 0.314% VSS at 59.5 mW in playback; 0.405% VDD, 0.382% VSS at 82.5 mW in March C- | record-1.3 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
+| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | record-1.3 (goals) |
+| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 53.4% after placement, 54.3% final | specification, section 12; record-1.3 |
+| Trial global route after placement | no overflow | 3 tracks over on 3 gcell edges (listed in `signoff/pending`); the routed layout has none | CI step `trial-route` on the release-1.3 placement (`runs/trial-route-1.3.rst`) |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
-| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (record-1.2) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (record-1.2) |
-| Hold buffers | under 10% of cell area | 1.26% | `make check_layout` (record-1.2) |
-| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, chain tracer on the final database (record-1.2) |
-| Lockup latch at each domain change | every change | 1 change, 1 latch, none after a synchronizer's first stage | floorplan check (record-1.2) |
-| Scan stitch length | 200 um at most | longest 176.8 um, none over 200 um | floorplan check on the final DEF (record-1.2) |
-| TAP selects scan and starts BIST | | passes | record-1.2 (bench `+test=tap`, `+test=bist`, `+test=scan_hold`) |
-| Cells as placed | about 30,000 | 42,676 routed in 1.2 (43,061 in 1.1) | record-1.2 |
-| Hand-off views against the layout | within 20 ps | largest difference 17 ps (setup of `tg_edge_in[0]`, slow corner) | record-1.2 (`make check_views`) |
-| Abstract of 1.2 against 1.1 | unchanged | outline, 880 pins and obstructions identical | record-1.2 (`make handoff_compare`) |
+| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (record-1.3) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (record-1.3) |
+| Hold buffers | under 10% of cell area | 2.13% | `make check_layout` (record-1.3) |
+| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, chain tracer on the final database (record-1.3) |
+| Lockup latch at each domain change | every change | 2 changes, 2 latches, none after a synchronizer's first stage | floorplan check (record-1.3) |
+| Scan stitch length | 200 um at most | longest 187.8 um, none over 200 um | floorplan check on the final DEF (record-1.3) |
+| TAP selects scan and starts BIST | | passes | record-1.3 (bench `+test=tap`, `+test=bist`, `+test=scan_hold`) |
+| Cells as placed | about 30,000 | 45,214 routed in 1.3, 1,540 of them spares (42,676 in 1.2) | record-1.3 |
+| Hand-off views against the layout | within 20 ps | largest difference 15 ps (setup of `tg_edge_in[0]`, slow corner) | record-1.3 (`make check_views`) |
+| Abstract of 1.3 against 1.2 | unchanged | outline, 880 pins and obstructions identical | record-1.3 (`make handoff_compare HANDOFF_BEFORE=build/handoff-1.2`) |
 
 ## Open items
 
-- The trial global route of the release-1.2 placement ends 17 tracks over
-  the adjusted capacity on 16 gcell edges, where the edge bus crosses the
-  record-fetch FIFO entries in the middle band (`signoff/pending`). The
-  routed layout has no overflow and no DRC marker. Release 1.1's placement
-  had none, with little margin.
-- Every sign-off mode holds `scan_en` by case analysis, so the sign-off
-  run does not time `scan_en` into the scan multiplexers and the gates'
-  test inputs (review finding C1). The layout flow times it free at the
-  functional period, and its repair covers those paths.
+- The trial global route of the release-1.3 placement ends 3 tracks over
+  the adjusted capacity on 3 gcell edges, in columns that straddle the
+  north-east corner of dictionary 1 and the bank channel's north mouth
+  (`signoff/pending`). Five attempts took it from 17 tracks
+  (`runs/trial-route-1.3.rst`). The routed layout has no overflow and no
+  DRC marker.
+- In capture, the 953 `host_clk` scan selects and gate test inputs take
+  `scan_en` across from the pattern clock's budget, so they have the
+  10 ns crossing bound and no hold check. The tester must keep `scan_en`
+  steady for one `host_clk` period around a `host_clk` capture pulse.
+- The spare flops are not scan flops, so a change that uses one adds a
+  register that scan does not observe. The metal-only stage was tested on
+  one planted change. Its instance check was seen to stop a moved cell,
+  but no flipped or resized cell was planted against it.
+- OpenROAD's extraction, which sign-off runs, read one routed tie net in
+  pieces that routing and LVS saw whole. The finishing step now routes such
+  a net again, and the metal-only stage stops on one.
 - The aligner's eight gates are the write enables of its entries, so the
   open-gate check leaves them real, and only the bench covers their
   enables. The gate checks run at zero delay on the edges that the bench
   reaches, and the list of gated registers in `tests/gate_groups.sv` must
   follow every change of the gates.
 - The host clock is balanced to the pattern clock at the slow corner only
-  (0.050 ns apart at slow, 0.011 ns at fast, record-1.2).
+  (0.006 ns apart at slow, 0.004 ns at fast, record-1.3).
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
   integration must know it.
-- The placed count is 42,676 cells against the planned 30,000. The aligner
+- The placed count is 45,214 cells, 1,540 of them spares, against the
+  planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed in a separate run on the 1.2 GDS, whose DEF is the
-  release build's (drc-extra-1.2, `make drc_extra`, 35 minutes,
-  `runs/release-1.2.rst`), as they had on the 1.0 and 1.1 GDS. The density
+  this size. They passed in a separate run on the 1.3 GDS, whose DEF is the
+  release build's (drc-extra-1.3, `make drc_extra`, 54 minutes,
+  `runs/release-1.3.rst`), as they had on the 1.0, 1.1 and 1.2 GDS. The density
   rules were not run, because the layout has no metal fill; the chip's fill
   must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
-  an upper estimate from a flush (33.1 mW), and capture power was not
+  an upper estimate from a flush (33.5 mW, record-1.3), and capture power was not
   analysed. `make macro_pin_power` splits the macros' share by pin class;
   its consistency line compares its sum with the power check's figure from
   the same activity, and it was not seen to fail on a bad input.
@@ -234,7 +298,13 @@ final netlist with every SRAM enable held low.
 | `make gate_check` | every bench run with the new clock gates open, failing where a register behind a closed gate changes |
 | `make gate_check_fault` | the open-gate check on a copy with one gate closing too early, passing only when the check fails there |
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
-| `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew |
+| `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew, spare cells |
+| `make spare_report` | spare groups of the final layout: count by cell, share of the standard-cell area (1% to 3%), every register within 200 um of a whole group, ties and hold; writes the spare list |
+| `make spares_view` | copies the spare list that `make final` writes to `views/pseq_spares.csv` |
+| `make spare_picture` | the spare groups and their reach over the final placement |
+| `make scan_enable_slack` | capture-mode setup and hold from the `scan_en` port to every scan select and clock-gate test input, one corner a session |
+| `make eco_metal ECO=eco/NAME` | a metal-only change on a copy of the routed release database, into `build/eco/NAME` |
+| `make eco_checks` | the planted change and every check of the stage: refused changes, layers under Metal1, chains, equivalence both ways, the changed layout's sign-off (`signoff/pseq_eco.toml`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps, abstract pins against the DEF, netlists against the instances |
 | `make check_views_damaged` | the view check on five damaged copies, passing only when each fails for its own damage |
@@ -242,13 +312,13 @@ final netlist with every SRAM enable held low.
 | `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
 | `make shift_power` | power of the final netlist during scan shift, from a simulated flush |
 | `make macro_pin_power` | the macros' share of the shift power by pin class |
-| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report and every own check |
+| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
 | `make macro_power` | macro power from the traced accesses and the typical Liberty against the sign-off power runs, failing where the configured `macro_mw` falls short |
 | `make model` | the Murphi models of bank ownership and the fail log (needs `rumur` from Debian) |
-| `make handoff_compare` | the hand-off views against an earlier release's in `build/handoff-1.1` (`HANDOFF_BEFORE`), failing if the abstracts differ, with the port figures side by side |
+| `make handoff_compare` | the hand-off views against an earlier release's in `build/handoff-1.1` or `HANDOFF_BEFORE`, failing if the abstracts differ, with the port figures side by side |
 | `make ci` | the landing checks |
 
 The project needs these installed tools: the `signoff` command, which is the
