@@ -8,7 +8,16 @@ set constraints_dir [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 
-set pattern_period 10.0
+# Pattern period of the speed grade: 10.0 ns for the 100 MHz part, or the
+# value of PATTERN_PERIOD_NS, which the 125 MHz sign-off modes and the flow
+# set to 8.0. The crossing and reset bounds follow it.
+if {[info exists ::env(PATTERN_PERIOD_NS)]} {
+  set grade_period $::env(PATTERN_PERIOD_NS)
+} else {
+  set grade_period 10.0
+}
+
+set pattern_period $grade_period
 set host_period    16.0
 set tap_period     50.0
 
@@ -16,7 +25,8 @@ create_clock -name pat_clk  -period $pattern_period [get_ports pat_clk]
 create_clock -name host_clk -period $host_period    [get_ports host_clk]
 create_clock -name tck      -period $tap_period     [get_ports tck]
 
-set_clock_uncertainty -setup 0.30 [get_clocks pat_clk]
+# Setup uncertainty of the pattern clock, 3% of its period
+set_clock_uncertainty -setup [expr {0.03 * $pattern_period}] [get_clocks pat_clk]
 set_clock_uncertainty -setup 0.48 [get_clocks host_clk]
 set_clock_uncertainty -setup 1.50 [get_clocks tck]
 set_clock_uncertainty -hold  0.05 [get_clocks {pat_clk host_clk tck}]

@@ -7,14 +7,17 @@
 # ----------------------------------------------------------------------------
 
 # The BIST request and test_mode cross into pat_clk through synchronizers or
-# as static selects. Bound them at one pattern period without the trees, so
-# that a request is seen within one cycle of the synchronizer's resolution.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks pat_clk]
+# as static selects. Bound them at one pattern period of the grade without
+# the trees, so that a request is seen within one cycle of the
+# synchronizer's resolution.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks pat_clk]
 # No edge of tck has a fixed phase to pat_clk, so hold is not checked.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks pat_clk]
 
 # BIST done crosses through a synchronizer, and pass and the fail bits are
 # read as data qualified by it. The bound keeps them settled before done.
+# TCK samples them, so it stays at 10 ns, a fifth of its period, at either
+# grade.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pat_clk] -to [get_clocks tck]
 # No edge of pat_clk has a fixed phase to tck, so hold is not checked.
 set_false_path -hold -from [get_clocks pat_clk] -to [get_clocks tck]
@@ -37,14 +40,16 @@ if {[info exists ::env(TEST_PINS_FREE)]} {
 if {!$link_clocks_related} {
 
   # Gray write pointers, the flush request and the FIFO words cross from
-  # host_clk. The bound is below one host period, so a pointer never skews
-  # by more than one step and a word settles before its pointer arrives.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks pat_clk]
+  # host_clk. The bound is one period of the receiving pattern clock at the
+  # grade, so a pointer never skews by more than one step and a word settles
+  # before its pointer arrives.
+  set_max_delay $grade_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks pat_clk]
   # No edge of host_clk has a fixed phase to pat_clk, so hold is not checked.
   set_false_path -hold -from [get_clocks host_clk] -to [get_clocks pat_clk]
 
   # Gray read pointers, the flush acknowledge and the response words cross
-  # from pat_clk, bounded at one pattern period for the same reason.
+  # from pat_clk. host_clk receives them, so the bound stays at 10 ns, below
+  # one host period, at either grade.
   set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pat_clk] -to [get_clocks host_clk]
   # No edge of pat_clk has a fixed phase to host_clk, so hold is not checked.
   set_false_path -hold -from [get_clocks pat_clk] -to [get_clocks host_clk]

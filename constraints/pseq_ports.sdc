@@ -76,9 +76,9 @@ set_output_delay {*}$tap_outside -min 0.0         [get_ports tap_tdo]
 # ----------------------------------------------------------------------------
 
 # The resets are asynchronous inputs. Bound each from its port to the
-# registers at one pattern period, ignoring the tree, and drop its hold check,
-# so that the release still reaches every synchronizer and test-mode clear in
-# one cycle while no clock edge is assumed at the port.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {pat_rst_n host_rst_n trst_n}]
+# registers at one pattern period of the grade, ignoring the tree, and drop
+# its hold check, so that the release still reaches every synchronizer and
+# test-mode clear in one cycle while no clock edge is assumed at the port.
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {pat_rst_n host_rst_n trst_n}]
 # Hold does not apply to an input without a clock, see the bound above.
 set_false_path -hold -from [get_ports {pat_rst_n host_rst_n trst_n}]

@@ -8,6 +8,15 @@ set constraints_dir [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 
+# Pattern period of the speed grade: 10.0 ns for the 100 MHz part, or the
+# value of PATTERN_PERIOD_NS, which the 125 MHz sign-off modes and the flow
+# set to 8.0. The crossing and reset bounds follow it.
+if {[info exists ::env(PATTERN_PERIOD_NS)]} {
+  set grade_period $::env(PATTERN_PERIOD_NS)
+} else {
+  set grade_period 10.0
+}
+
 set pattern_period 40.0
 set host_period    40.0
 set tap_period     50.0
