@@ -50,12 +50,12 @@ SYNTH_INPUT := $(SYNTH_DIR)/inputs.sha
 $(SYNTH_INPUT): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
-	@sha256sum $(RTL_FILES) $(FUNC_SDC) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/files.f > $@.new
+	@{ sha256sum $(RTL_FILES) $(FUNC_SDC) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/files.f; echo 'period $(FLOW_PERIOD_NS)'; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_DIR)/pseq.v: $(SYNTH_INPUT)
 	rm -rf $(SYNTH_DIR)/stages
-	TEST_PINS_FREE=1 $(SYNTHESIS) tools/synth.tcl \
+	TEST_PINS_FREE=1 PATTERN_PERIOD_NS=$(FLOW_PERIOD_NS) $(SYNTHESIS) tools/synth.tcl \
 	  TOP=pseq \
 	  FILES=$(SYNTH_DIR)/files.f \
 	  SDC=$(FUNC_SDC) \
