@@ -23,6 +23,11 @@ export PSEQ_SDC            = $(SDC_FILE)
 # The flow times scan paths too, so both test pins stay free of case analysis.
 export TEST_PINS_FREE = 1
 
+# The layout closes at the 125 MHz grade's pattern period (FLOW_PERIOD_NS of
+# the Makefile), and the 100 MHz part is signed off on the same database
+# with the constraints' default.
+export PATTERN_PERIOD_NS = $(FLOW_PERIOD_NS)
+
 export ADDITIONAL_LEFS      = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)

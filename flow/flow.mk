@@ -27,6 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         PSEQ_NETLIST=$(abspath $(SYNTH_DIR)/pseq.v) \
         OPENROAD_EXE=$(LAYOUT_EXE) \
         CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+        FLOW_PERIOD_NS=$(FLOW_PERIOD_NS) \
         NUM_CORES=$(NUM_CORES) \
         -o $(ORFS_RESULTS)/1_2_yosys.v \
         -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -36,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # as always up to date.
 $(LAYOUT_INPUT): $(SYNTH_DIR)/pseq.v FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_DIR)/pseq.v $(LAYOUT_SCRIPTS) $(SDC_FILES) > $@.new
+	@{ sha256sum $(SYNTH_DIR)/pseq.v $(LAYOUT_SCRIPTS) $(SDC_FILES); echo 'period $(FLOW_PERIOD_NS)'; } > $@.new
 	@if ! cmp -s $@.new $@; then rm -rf $(ORFS_HOME)/results $(ORFS_HOME)/logs $(ORFS_HOME)/reports $(ORFS_HOME)/objects; mv $@.new $@; else rm $@.new; fi
 
 # The clock tree and the finishing step follow their own scripts, so a
