@@ -33,6 +33,10 @@ the ECO moved. Every figure names the run that gave it.
 
 ``make handoff`` builds every file from the routed database into
 ``build/handoff/``. Each step stops with the name of its missing input. The
+block is delivered in two speed grades from the one layout, the 100 MHz part
+and the 125 MHz part with the pattern clock at 8.0 ns. Files named
+``pseq_125_*`` belong to the 125 MHz part, timing views and SDC files without
+a grade in their name to the 100 MHz part, and every other file to both. The
 files are listed in the following table.
 
 ============================ =================================================
@@ -45,6 +49,9 @@ pseq.lef                     abstract: pins with their antenna data, supply
 pseq_slow_1p08V_125C.lib     timing view, slow corner, 1.08 V, 125 C
 pseq_typ_1p20V_25C.lib       timing view, typical corner, 1.20 V, 25 C
 pseq_fast_1p32V_m40C.lib     timing view, fast corner, 1.32 V, -40 C
+pseq_125_slow_1p08V_125C.lib timing view of the 125 MHz part, slow corner
+pseq_125_typ_1p20V_25C.lib   timing view of the 125 MHz part, typical corner
+pseq_125_fast_1p32V_m40C.lib timing view of the 125 MHz part, fast corner
 pseq_slow_1p08V_125C.spef    parasitics, maximum capacitance
 pseq_typ_1p20V_25C.spef      parasitics, nominal
 pseq_fast_1p32V_m40C.spef    parasitics, minimum capacitance
@@ -54,9 +61,13 @@ pseq_func.sdc                functional mode constraints
 pseq_shift.sdc               scan shift constraints
 pseq_capture.sdc             scan capture constraints
 pseq_bist.sdc                memory BIST constraints
+pseq_125_func.sdc            functional mode constraints, 125 MHz part
+pseq_125_shift.sdc           scan shift constraints, 125 MHz part
+pseq_125_capture.sdc         scan capture constraints, 125 MHz part
+pseq_125_bist.sdc            memory BIST constraints, 125 MHz part
 pseq_chains.stil             scan chain definition for the tester program
 SHA256SUMS                   checksums of the files above
-figures.txt                  port figures read back from the timing views
+figures.txt                  port figures read back from the 100 MHz views
 ============================ =================================================
 
 Both netlists leave out the fill cells and keep the antenna diodes. The SDC
@@ -64,8 +75,17 @@ files are written out in full on this layout, so they need neither the
 repository nor its helpers. Each port budget in them counts from the clock
 pin of one named register, the one nearest the mean clock arrival at all
 three corners, which is how the block was timed. They must therefore be read
-with this netlist. The functional and BIST files are identical, because both
-modes hold ``scan_en`` and ``test_mode`` low at the same clock periods.
+with this netlist. The functional and BIST files of each grade are
+identical, because both modes hold ``scan_en`` and ``test_mode`` low at the
+same clock periods. Each SDC file names its grade's pattern period in a
+comment line ahead of ``current_design``. The shift files of the two grades
+differ only in the reset bound and the bound from ``tck`` into ``pat_clk``.
+
+The timing views of the two grades are written from the same SPEF and the
+same functional constraints. A 125 MHz view differs from the 100 MHz view of
+its corner only in the minimum period of ``pat_clk``, which includes the
+setup uncertainty of 3% of the period, so its port figures are those of
+``figures.txt``.
 
 The GDS carries the time at which it was written, so its checksum changes
 with every build, while the DEF of the release-1.0 build is identical to
@@ -78,14 +98,20 @@ that a tester program can be prepared without a build.
 --------------
 
 ``make check_views`` holds the files in ``build/handoff/`` to the routed
-database that they were built from. It prints every figure that it compares
-and fails on a difference, a missing file or corner, or a line that it
-cannot read. ``make check_views_damaged`` runs the same check on five
-damaged copies and passes only if each copy fails for its own damage. The
-damages are a setup table of ``pe_compare[0]`` made 0.2 ns later in the slow
-view, ``tg_edge_in[0]`` moved to the east edge of the abstract, one inverter
-left out of ``pseq.v``, the fast view left out, and a statement in the
-abstract that the check does not read.
+database that they were built from, once for each speed grade. It prints
+every figure that it compares and fails on a difference, a missing file or
+corner, or a line that it cannot read. The 125 MHz run times the flat block
+with ``PATTERN_PERIOD_NS`` at 8.0, and each run fails where the flat
+pattern clock or the period named in an SDC file of its grade is not the
+grade's. ``CHECK_GRADES=125`` (or ``100``) checks one grade alone. ``make
+check_views_damaged`` runs the same check on seven damaged copies and passes
+only if each copy fails for its own damage. The damages are a setup table of
+``pe_compare[0]`` made 0.2 ns later in the slow view, ``tg_edge_in[0]``
+moved to the east edge of the abstract, one inverter left out of
+``pseq.v``, the fast view left out, and a statement in the abstract that the
+check does not read, all checked at 100 MHz, and the same setup table in the
+125 MHz slow view and ``pseq_125_func.sdc`` marked as written at 10.0 ns,
+both checked at 125 MHz.
 
 The timing views are compared with flat timing of the same database with the
 same SPEF at each corner. The flat session loads the corner's libraries and

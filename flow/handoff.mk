@@ -32,19 +32,36 @@ CAPACITANCE_SCALE_typ_1p20V_25C   := 1
 CAPACITANCE_SCALE_fast_1p32V_m40C := 0.88
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# The constraints take the pattern period from PATTERN_PERIOD_NS. The 100 MHz
+# part is written and checked without it, so that a value left in the
+# caller's environment cannot reach its files.
+GRADES           := 100 125
+GRADE_PERIOD_100 := 10.0
+GRADE_PERIOD_125 := 8.0
+GRADE_ENV_100    := -u PATTERN_PERIOD_NS
+GRADE_ENV_125    := PATTERN_PERIOD_NS=$(GRADE_PERIOD_125)
+GRADE_PREFIX_100 := pseq_
+GRADE_PREFIX_125 := pseq_125_
+
+# ----------------------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------------------
 
-HANDOFF_GDS      := $(HANDOFF_DIR)/pseq.gds
-HANDOFF_ABSTRACT := $(HANDOFF_DIR)/pseq.lef
-HANDOFF_NETLISTS := $(HANDOFF_DIR)/pseq.v $(HANDOFF_DIR)/pseq_pg.v
-HANDOFF_VIEWS    := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_%.lib)
-HANDOFF_SPEFS    := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_%.spef)
-HANDOFF_SDCS     := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/pseq_%.sdc)
-HANDOFF_CHAINS   := $(HANDOFF_DIR)/pseq_chains.stil
+HANDOFF_GDS       := $(HANDOFF_DIR)/pseq.gds
+HANDOFF_ABSTRACT  := $(HANDOFF_DIR)/pseq.lef
+HANDOFF_NETLISTS  := $(HANDOFF_DIR)/pseq.v $(HANDOFF_DIR)/pseq_pg.v
+HANDOFF_VIEWS     := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_%.lib)
+HANDOFF_VIEWS_125 := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_125_%.lib)
+HANDOFF_SPEFS     := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pseq_%.spef)
+HANDOFF_SDCS      := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/pseq_%.sdc)
+HANDOFF_SDCS_125  := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/pseq_125_%.sdc)
+HANDOFF_CHAINS    := $(HANDOFF_DIR)/pseq_chains.stil
 
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS) $(HANDOFF_VIEWS) \
-                 $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
+                 $(HANDOFF_VIEWS_125) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SDCS_125) $(HANDOFF_CHAINS)
 
 FIGURE_PORTS := pe_vector[0] pe_compare[0] tg_edge_in[0] tg_edge_out[0] \
                 host_rx_data[0] host_tx_data[0] tap_tdi tap_tdo scan_in[0] scan_out[0]
@@ -103,7 +120,7 @@ $(VIEW_SDC): constraints/pseq_func.sdc constraints/pseq_ports.sdc constraints/ps
 
 $(HANDOFF_VIEWS): $(HANDOFF_DIR)/pseq_%.lib: $(FINAL_ODB) $(RC_RULES) $(VIEW_SDC) flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	env -u TEST_PINS_FREE \
+	env -u TEST_PINS_FREE $(GRADE_ENV_100) \
 	  DATABASE=$(FINAL_ODB) RC_RULES=$(RC_RULES) SDC=$(VIEW_SDC) \
 	  LIBERTY="$(CORNER_LIBS_$*)" CAPACITANCE_SCALE=$(CAPACITANCE_SCALE_$*) \
 	  SPEF=$(HANDOFF_DIR)/pseq_$*.spef LIBRARY=$@ LIBRARY_NAME=pseq_$* \
@@ -112,6 +129,17 @@ $(HANDOFF_VIEWS): $(HANDOFF_DIR)/pseq_%.lib: $(FINAL_ODB) $(RC_RULES) $(VIEW_SDC
 
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/pseq_%.spef: $(HANDOFF_DIR)/pseq_%.lib
 	@test -s $@ || { echo "handoff: $@ was not written, see $(HANDOFF_WORK)/views_$*.log" >&2; exit 1; }
+
+# The 125 MHz views read the corner's hand-off SPEF instead of extracting
+# again, so that both grades are timed on the same parasitics.
+$(HANDOFF_VIEWS_125): $(HANDOFF_DIR)/pseq_125_%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/pseq_%.spef $(VIEW_SDC) \
+                      flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	env -u TEST_PINS_FREE $(GRADE_ENV_125) \
+	  DATABASE=$(FINAL_ODB) SDC=$(VIEW_SDC) LIBERTY="$(CORNER_LIBS_$*)" \
+	  SPEF=$(HANDOFF_DIR)/pseq_$*.spef LIBRARY=$@ LIBRARY_NAME=pseq_125_$* \
+	  $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF_WORK)/views_125_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views_125_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Mode constraints
@@ -123,12 +151,22 @@ $(HANDOFF_SPEFS): $(HANDOFF_DIR)/pseq_%.spef: $(HANDOFF_DIR)/pseq_%.lib
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/pseq_%.sdc: constraints/pseq_%.sdc constraints/pseq_ports.sdc \
                  constraints/pseq_crossings.sdc $(FINAL_ODB) $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	env -u TEST_PINS_FREE \
+	env -u TEST_PINS_FREE $(GRADE_ENV_100) \
 	  DATABASE=$(FINAL_ODB) MODE_SDC=$< FLAT_SDC=$@ \
 	  CORNER_LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(CORNER_LIBS_$(corner))})" \
 	  CORNER_SPEF="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/pseq_$(corner).spef)" \
 	  $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_SDCS_125): $(HANDOFF_DIR)/pseq_125_%.sdc: constraints/pseq_%.sdc constraints/pseq_ports.sdc \
+                     constraints/pseq_crossings.sdc $(FINAL_ODB) $(HANDOFF_SPEFS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	env -u TEST_PINS_FREE $(GRADE_ENV_125) \
+	  DATABASE=$(FINAL_ODB) MODE_SDC=$< FLAT_SDC=$@ \
+	  CORNER_LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(CORNER_LIBS_$(corner))})" \
+	  CORNER_SPEF="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/pseq_$(corner).spef)" \
+	  $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_125_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_125_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Views held to the layout
@@ -143,34 +181,46 @@ CHECK_PORTS := pe_vector[0] pe_vector[255] pe_compare[0] pe_compare[127] \
                host_tx_valid host_tx_data[0] host_tx_data[63] host_tx_ready \
                tap_tdi tap_tms tap_tdo scan_in[0] scan_in[15] scan_out[0] scan_out[15]
 
-# $(call run_check_views,VIEWS,WORK) checks the views in VIEWS and keeps its
-# sessions' tables and logs in WORK.
-run_check_views = python3 scripts/check_views.py check --layout "$(LAYOUT)" --views $(1) --work $(2) \
+# $(call run_check_views,VIEWS,WORK,GRADE) checks the views in VIEWS at the
+# speed grade GRADE and keeps its sessions' tables and logs in WORK.
+run_check_views = env $(GRADE_ENV_$(3)) python3 scripts/check_views.py check --layout "$(LAYOUT)" \
+  --views $(1) --work $(2) --prefix $(GRADE_PREFIX_$(3)) --period $(GRADE_PERIOD_$(3)) \
   --database $(FINAL_ODB) --def $(FINAL_DEF) --sdc $(VIEW_SDC) --tech-lef $(TECH_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(CORNER_LIBS_$(corner))") \
   $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) $(foreach port,$(CHECK_PORTS),--port '$(port)')
 
-DAMAGES := liberty abstract netlist corner unparsed
+# CHECK_GRADES=125 checks one grade alone.
+CHECK_GRADES ?= $(GRADES)
+
+DAMAGES := liberty abstract netlist corner unparsed grade_view grade_sdc
+
+# The grade damages are checked at the 125 MHz grade, the others at 100 MHz.
+DAMAGE_GRADE = $(if $(filter grade_%,$(1)),125,100)
 
 .PHONY: check_views check_views_damaged
 
 check_views: $(VIEW_SDC)
-	$(call run_check_views,$(HANDOFF_DIR),$(CHECK_VIEWS_DIR)/handoff)
+	@status=0; \
+	$(foreach grade,$(CHECK_GRADES),$(call run_check_views,$(HANDOFF_DIR),$(CHECK_VIEWS_DIR)/handoff_$(grade),$(grade)) \
+	  || status=1;) \
+	exit $$status
 
-# Each damaged copy must fail the check with the line that its damage
-# calls for, and any other outcome fails this target.
+# $(call check_damaged,KIND) damages a copy of the views and checks it. Any
+# outcome but a failure with the line that the damage calls for sets status.
+check_damaged = out=$(CHECK_VIEWS_DIR)/damaged_$(1); \
+  python3 scripts/check_views.py damage --kind $(1) --views $(HANDOFF_DIR) --out $$out || exit 1; \
+  if $(call run_check_views,$$out/views,$$out/work,$(call DAMAGE_GRADE,$(1))) > $$out/check.log 2>&1; then \
+    echo "check_views_damaged: $(1) damage passed the check"; status=1; \
+  elif ! grep -qF -f $$out/expected.txt $$out/check.log; then \
+    echo "check_views_damaged: $(1) damage failed without the line: $$(cat $$out/expected.txt)"; status=1; \
+  else \
+    echo "check_views_damaged: $(1) damage fails as it should"; grep '^FAIL' $$out/check.log; \
+  fi;
+
 check_views_damaged: $(VIEW_SDC)
-	@status=0; for kind in $(DAMAGES); do \
-	  out=$(CHECK_VIEWS_DIR)/damaged_$$kind; \
-	  python3 scripts/check_views.py damage --kind $$kind --views $(HANDOFF_DIR) --out $$out || exit 1; \
-	  if $(call run_check_views,$$out/views,$$out/work) > $$out/check.log 2>&1; then \
-	    echo "check_views_damaged: $$kind damage passed the check"; status=1; \
-	  elif ! grep -qF -f $$out/expected.txt $$out/check.log; then \
-	    echo "check_views_damaged: $$kind damage failed without the line: $$(cat $$out/expected.txt)"; status=1; \
-	  else \
-	    echo "check_views_damaged: $$kind damage fails as it should"; grep '^FAIL' $$out/check.log; \
-	  fi; \
-	done; exit $$status
+	@status=0; \
+	$(foreach kind,$(DAMAGES),$(call check_damaged,$(kind))) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Against the views of an earlier release

@@ -28,6 +28,12 @@ set file [open $::env(FLAT_SDC) r]
 set text [read $file]
 close $file
 regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+
+# The speed grade is named ahead of the constraints, because shift keeps its
+# own clock periods and differs between the grades only in its bounds.
+if {![regsub -line {^current_design } $text "# speed grade: pattern period $grade_period ns\n&" text]} {
+  error "handoff_sdc: no current_design in $::env(FLAT_SDC)"
+}
 set file [open $::env(FLAT_SDC) w]
 puts -nonewline $file $text
 close $file

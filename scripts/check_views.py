@@ -75,7 +75,7 @@ def run_sessions(arguments, work):
             PORTS=" ".join(arguments.port), FIGURES=str(flat)), work)
         run_session(arguments.layout, f"model_{corner}", dict(
             base, STEP="model", TECH_LEF=arguments.tech_lef, ABSTRACT=str(arguments.views / "pseq.lef"),
-            LIBRARY=str(arguments.views / f"pseq_{corner}.lib"), FLAT=str(flat),
+            LIBRARY=str(arguments.views / f"{arguments.prefix}{corner}.lib"), FLAT=str(flat),
             FIGURES=str(work / f"model_{corner}.tsv")), work)
 
 
@@ -85,17 +85,20 @@ def run_sessions(arguments, work):
 
 def read_figures(path):
     fields_of = {"clock": 6, "port": 4, "figure": 6}
+    clocks = {}
     ports = {}
     figures = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         if fields[0] not in fields_of or len(fields) != fields_of[fields[0]]:
             raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
-        if fields[0] == "port":
+        if fields[0] == "clock":
+            clocks[fields[1]] = float(fields[2])
+        elif fields[0] == "port":
             ports[fields[1]] = int(fields[3])
         elif fields[0] == "figure":
             figures[tuple(fields[1:5])] = float(fields[5])
-    return ports, figures
+    return clocks, ports, figures
 
 
 def check_timing(arguments, work, verdict):
@@ -116,7 +119,11 @@ def check_timing(arguments, work, verdict):
         if len(tables) != 2:
             continue
 
-        (flat_ports, flat), (model_ports, model) = tables["flat"], tables["model"]
+        (flat_clocks, flat_ports, flat), (_, model_ports, model) = tables["flat"], tables["model"]
+        period = flat_clocks.get("pat_clk")
+        verdict.check(period is not None and abs(period - arguments.period) < 1e-4,
+                      f"{corner}: flat timing with pat_clk at {period} ns, the grade's period is "
+                      f"{arguments.period} ns")
         for port in arguments.port:
             if flat_ports.get(port, 0) == 0:
                 verdict.fail(f"{corner}: {port} has no figure in flat timing")
@@ -462,8 +469,9 @@ def sha256(path):
 def check_files(arguments, verdict):
     print("\nFiles and checksums")
     expected = ["pseq.gds", "pseq.lef", "pseq.v", "pseq_pg.v", "pseq_chains.stil"]
-    expected += [f"pseq_{corner}.{kind}" for corner, _ in arguments.corner for kind in ("lib", "spef")]
-    expected += [f"pseq_{mode}.sdc" for mode in arguments.mode]
+    expected += [f"pseq_{corner}.spef" for corner, _ in arguments.corner]
+    expected += [f"{arguments.prefix}{corner}.lib" for corner, _ in arguments.corner]
+    expected += [f"{arguments.prefix}{mode}.sdc" for mode in arguments.mode]
     listing = arguments.views / "SHA256SUMS"
     if not listing.is_file():
         verdict.fail(f"missing input {listing}")
@@ -491,6 +499,29 @@ def check_files(arguments, verdict):
 
 
 # ----------------------------------------------------------------------------
+# Mode constraints of the speed grade
+# ----------------------------------------------------------------------------
+
+GRADE_LINE = re.compile(r"# speed grade: pattern period (\S+) ns")
+
+
+def check_grade(arguments, verdict):
+    print(f"\nMode constraints of the grade, pattern period {arguments.period} ns")
+    for mode in arguments.mode:
+        path = arguments.views / f"{arguments.prefix}{mode}.sdc"
+        if not path.is_file():
+            verdict.fail(f"missing input {path}")
+            continue
+        periods = [match.group(1) for match in map(GRADE_LINE.fullmatch, open(path).read().splitlines()) if match]
+        if len(periods) != 1:
+            verdict.fail(f"{path.name}: {len(periods)} speed grade lines")
+            continue
+        verdict.check(abs(float(periods[0]) - arguments.period) < 1e-4,
+                      f"{path.name}: written at a pattern period of {periods[0]} ns, the grade's is "
+                      f"{arguments.period} ns")
+
+
+# ----------------------------------------------------------------------------
 # Damaged copies
 # ----------------------------------------------------------------------------
 
@@ -511,19 +542,20 @@ def damage(arguments):
         (copy / name).unlink()
         (copy / name).write_text(change(text))
 
+    # Every entry of one setup table of one port, 0.2 ns later
+    def later_setup(text):
+        pin = text.index('pin("pe_compare[0]")')
+        arc = text.index("timing_type : setup_rising;", pin)
+        table = text.index("rise_constraint(", arc)
+        end = text.index("}", table)
+        shifted = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group()) + 0.2:.5f}",
+                         text[text.index("values(", table):end])
+        return text[:text.index("values(", table)] + shifted + text[end:]
+
     if arguments.kind == "liberty":
-        # Every entry of one setup table of one port, 0.2 ns later
         name = "pseq_slow_1p08V_125C.lib"
         expected = "FAIL  slow_1p08V_125C: pe_compare[0] pat_clk setup rise"
-
-        def change(text):
-            pin = text.index('pin("pe_compare[0]")')
-            arc = text.index("timing_type : setup_rising;", pin)
-            table = text.index("rise_constraint(", arc)
-            end = text.index("}", table)
-            shifted = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group()) + 0.2:.5f}",
-                             text[text.index("values(", table):end])
-            return text[:text.index("values(", table)] + shifted + text[end:]
+        change = later_setup
     elif arguments.kind == "abstract":
         # One west pin mirrored onto the east edge
         name = "pseq.lef"
@@ -544,6 +576,18 @@ def damage(arguments):
 
         def change(text):
             return text[:dropped.start()] + text[dropped.end():]
+    elif arguments.kind == "grade_view":
+        # The same table in the 125 MHz grade's slow view
+        name = "pseq_125_slow_1p08V_125C.lib"
+        expected = "FAIL  slow_1p08V_125C: pe_compare[0] pat_clk setup rise"
+        change = later_setup
+    elif arguments.kind == "grade_sdc":
+        # Functional constraints of the 125 MHz grade written at 10 ns
+        name = "pseq_125_func.sdc"
+        expected = "FAIL  pseq_125_func.sdc: written at a pattern period of 10.0 ns"
+
+        def change(text):
+            return GRADE_LINE.sub("# speed grade: pattern period 10.0 ns", text)
     elif arguments.kind == "corner":
         # The fast view left out
         name = "pseq_fast_1p32V_m40C.lib"
@@ -588,6 +632,8 @@ def main():
     check.add_argument("--database", required=True)
     check.add_argument("--def", dest="def_file", type=Path, required=True)
     check.add_argument("--sdc", required=True, help="constraints the views were written from")
+    check.add_argument("--prefix", default="pseq_", help="file name prefix of the grade's views and constraints")
+    check.add_argument("--period", type=float, required=True, help="pattern period of the grade in ns")
     check.add_argument("--tech-lef", required=True)
     check.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"))
     check.add_argument("--mode", action="append", required=True)
@@ -596,7 +642,8 @@ def main():
     broken = commands.add_parser("damage")
     broken.add_argument("--views", type=Path, required=True)
     broken.add_argument("--out", type=Path, required=True)
-    broken.add_argument("--kind", choices=("liberty", "abstract", "netlist", "corner", "unparsed"), required=True)
+    broken.add_argument("--kind", choices=("liberty", "abstract", "netlist", "corner", "unparsed", "grade_view",
+                                           "grade_sdc"), required=True)
 
     arguments = parser.parse_args()
     if arguments.command == "damage":
@@ -605,12 +652,14 @@ def main():
     shutil.rmtree(arguments.work, ignore_errors=True)
     arguments.work.mkdir(parents=True)
     verdict = Verdict()
-    print(f"check_views: {arguments.views} against {arguments.database}")
+    print(f"check_views: {arguments.views} against {arguments.database}, "
+          f"{arguments.prefix}* at a pattern period of {arguments.period} ns")
     run_sessions(arguments, arguments.work)
     check_timing(arguments, arguments.work, verdict)
     check_abstract(arguments, verdict)
     check_netlists(arguments, arguments.work, verdict)
     check_files(arguments, verdict)
+    check_grade(arguments, verdict)
 
     if verdict.failures:
         print(f"\ncheck_views: {verdict.failures} failed")

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run as: DATABASE=6_final.odb SPEF=pseq_slow.spef CORNER=slow_1p08V_125C <layout tool> scripts/scan_enable_slack.tcl
-# (CAPTURE_SDC optional)
+# (CAPTURE_SDC optional, PATTERN_PERIOD_NS=8.0 for the 125 MHz grade)
 # One corner a session, so that no corner takes another's delays.
 
 source [file join [file dirname [info script]] check_common.tcl]
@@ -40,6 +40,9 @@ set ::clock_tree_built 1
 read_sdc $capture_sdc
 read_spef $::env(SPEF)
 
+# Every line names the speed grade by its pattern period.
+set label [format "%s, pat_clk %.1f ns" $corner [get_property [get_clocks pat_clk] period]]
+
 # ----------------------------------------------------------------------------
 # Test inputs
 # ----------------------------------------------------------------------------
@@ -50,7 +53,7 @@ set test_pins {}
 foreach pin [get_pins -hierarchical */SCE] {
   lappend test_pins $pin
 }
-check [expr {[llength $test_pins] > 0}] "$corner: [llength $test_pins] scan select and gate test inputs"
+check [expr {[llength $test_pins] > 0}] "$label: [llength $test_pins] scan select and gate test inputs"
 
 # ----------------------------------------------------------------------------
 # Slack from the port
@@ -96,10 +99,10 @@ dict for {clock count} $counts {
     [expr {$clock eq "pat_clk" ? ", setup and hold" : ", crossing bound only"}]]
 }
 check [expr {[llength $untimed] == 0 && [dict exists $counts pat_clk]}] \
-  "$corner: [llength $untimed] test inputs without their checks from scan_en [lrange $untimed 0 2]"
+  "$label: [llength $untimed] test inputs without their checks from scan_en [lrange $untimed 0 2]"
 lassign [dict get $worst setup] slack name
-check [expr {$name ne "" && $slack >= 0.0}] [format "%s: scan_en setup slack %.3f ns (%s)" $corner $slack $name]
+check [expr {$name ne "" && $slack >= 0.0}] [format "%s: scan_en setup slack %.3f ns (%s)" $label $slack $name]
 lassign [dict get $worst hold] slack name
-check [expr {$name ne "" && $slack >= 0.0}] [format "%s: scan_en hold slack %.3f ns (%s)" $corner $slack $name]
+check [expr {$name ne "" && $slack >= 0.0}] [format "%s: scan_en hold slack %.3f ns (%s)" $label $slack $name]
 
-verdict "scan_en slack $corner"
+verdict "scan_en slack $label"
