@@ -39,19 +39,25 @@ own_checks:
 # with the hand-off parasitics, held to the targets at the slow corner
 clock_report: $(HANDOFF_SPEFS)
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
+	  env -u PATTERN_PERIOD_NS DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
 	    $(LAYOUT) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock|pat_clk|host_clk|tck|FAIL) ' $(HANDOFF_WORK)/clock_$$corner.log; \
 	done; exit $$status
 
 # Capture-mode slack from the scan_en port to every scan select and clock-gate
-# test input, one corner a session, with the hand-off parasitics
+# test input, one corner a session, with the hand-off parasitics, at each
+# speed grade
+SCAN_ENABLE_LOG_100 := $(HANDOFF_WORK)/scan_enable_
+SCAN_ENABLE_LOG_125 := $(HANDOFF_WORK)/scan_enable_125_
+
 scan_enable_slack: $(HANDOFF_SPEFS)
-	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
-	    $(LAYOUT) scripts/scan_enable_slack.tcl > $(HANDOFF_WORK)/scan_enable_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL|OPEN)  |^      ' $(HANDOFF_WORK)/scan_enable_$$corner.log; \
-	done; exit $$status
+	@status=0; \
+	$(foreach grade,$(GRADES),for corner in $(HANDOFF_CORNERS); do \
+	  env $(GRADE_ENV_$(grade)) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/pseq_$$corner.spef CORNER=$$corner \
+	    $(LAYOUT) scripts/scan_enable_slack.tcl > $(SCAN_ENABLE_LOG_$(grade))$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|OPEN)  |^      ' $(SCAN_ENABLE_LOG_$(grade))$$corner.log; \
+	done;) \
+	exit $$status
 
 # Current of each supply tap in a sign-off run's IR analysis
 SIGNOFF_RUN ?= build/signoff/pseq
@@ -71,19 +77,28 @@ tap_currents:
 SIGNOFF_ARGS ?=
 
 # The metal-only change and its checks run beside the other steps, on four
-# cores, from the same final layout.
+# cores, from the same final layout, and so does the sign-off of the 125 MHz
+# grade, on six. Its run has its own folder and log.
 signoff:
 	$(MAKE) --no-print-directory final
-	@mkdir -p build/eco
+	@mkdir -p build/eco build/signoff
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
 	$(MAKE) --no-print-directory eco_checks > build/eco/checks.log 2>&1 & eco_pid=$$!; \
 	eco_wait() { wait $$eco_pid; eco_status=$$?; grep -E '^=== |^eco_' build/eco/checks.log; return $$eco_status; }; \
-	step "sign-off command" signoff run signoff/pseq.toml -j 8 $(SIGNOFF_ARGS); \
+	signoff run signoff/pseq_125.toml -j 6 --out build/signoff/pseq_125 $(SIGNOFF_ARGS) > build/signoff/pseq_125.log 2>&1 & grade_pid=$$!; \
+	grade_wait() { wait $$grade_pid; grade_status=$$?; tail -n 3 build/signoff/pseq_125.log; return $$grade_status; }; \
+	step "sign-off command, 100 MHz part" signoff run signoff/pseq.toml -j 6 $(SIGNOFF_ARGS); \
+	step "sign-off command, 125 MHz part (build/signoff/pseq_125.log)" grade_wait; \
+	step "both parts in the record" $(MAKE) --no-print-directory record_check SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; \
 	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
+	step "power and IR drop in BIST, 125 MHz" signoff run signoff/pseq_125_bist.toml --only power,ir -j 8 --out build/signoff/pseq_125_bist; \
 	step "macro power against counted accesses" $(MAKE) --no-print-directory macro_accesses macro_power; \
+	step "macro power against counted accesses, 125 MHz" $(MAKE) --no-print-directory macro_accesses macro_power GRADE=125; \
 	step "supply tap currents, playback" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq; \
 	step "supply tap currents, BIST" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq_bist; \
+	step "supply tap currents, playback at 125 MHz" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq_125; \
+	step "supply tap currents, BIST at 125 MHz" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq_125_bist; \
 	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
 	step "scan shift, two chain cells swapped" $(MAKE) --no-print-directory scan_shift_swapped; \
 	step "SRAM hold at RTL" $(MAKE) --no-print-directory sram_hold_rtl; \
@@ -100,6 +115,21 @@ signoff:
 	step "metal-only change and its checks (build/eco/checks.log)" eco_wait; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
 	echo "signoff: all steps passed"
+
+# Both parts run at once, so after a recording run the record must hold each
+# part's setup slack as its report gives it.
+.PHONY: record_check
+record_check:
+	@if echo '$(SIGNOFF_ARGS)' | grep -q -- '--record'; then \
+	  for part in pseq pseq_125; do \
+	    python3 -c 'import csv, json, sys; part = sys.argv[1]; \
+	      figure = json.load(open(f"build/signoff/{part}/report.json"))["figures"]["setup_slack_ns"]; \
+	      rows = [float(r["value"]) for r in csv.DictReader(open("runs/signoff.csv")) if r["name"] == part and r["figure"] == "setup_slack_ns"]; \
+	      ok = len(rows) == 1 and abs(rows[0] - figure) < 1e-6; \
+	      print(f"record_check: {part} setup slack {figure} in the report, {rows} in runs/signoff.csv"); \
+	      sys.exit(0 if ok else 1)' $$part || exit 1; \
+	  done; \
+	else echo "record_check: not a recording run"; fi
 
 # ----------------------------------------------------------------------------
 # Extra DRC rules

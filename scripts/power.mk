@@ -2,16 +2,31 @@
 # power.mk    Macro access counts, macro power and shift power
 # ============================================================================
 
-POWER_DIR    := build/power
 POWER_RUNS   := workload bist
 TYPICAL_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-# Sign-off runs whose power/instances.tsv and activity/activity.tcl the
-# macro power is compared with, one for each bench run
-SIGNOFF_RUN_workload ?= build/signoff/pseq
-SIGNOFF_RUN_bist     ?= build/signoff/pseq_bist
+# GRADE=100 (the default) or GRADE=125 picks the speed grade: the bench's
+# pattern period, and the sign-off runs and configurations whose
+# power/instances.tsv, activity/activity.tcl and macro_mw the counts are
+# compared with, one for each bench run.
+GRADE ?= 100
+ifeq ($(GRADE),100)
+POWER_DIR             := build/power
+POWER_PERIOD_ARG      :=
+SIGNOFF_RUN_workload  ?= build/signoff/pseq
+SIGNOFF_RUN_bist      ?= build/signoff/pseq_bist
 POWER_CONFIG_workload := signoff/pseq.toml
 POWER_CONFIG_bist     := signoff/pseq_bist.toml
+else ifeq ($(GRADE),125)
+POWER_DIR             := build/power/125
+POWER_PERIOD_ARG      := +period_ns=8.0
+SIGNOFF_RUN_workload  ?= build/signoff/pseq_125
+SIGNOFF_RUN_bist      ?= build/signoff/pseq_125_bist
+POWER_CONFIG_workload := signoff/pseq_125.toml
+POWER_CONFIG_bist     := signoff/pseq_125_bist.toml
+else
+$(error GRADE must be 100 or 125)
+endif
 
 .PHONY: macro_accesses macro_power
 
@@ -32,7 +47,7 @@ $(POWER_DIR)/files.f: $(DFT_DIR)/cells/cells.v FORCE
 macro_accesses: $(POWER_DIR)/files.f
 	@status=0; for run in $(POWER_RUNS); do \
 	  echo "macro_accesses: +test=$$run"; \
-	  $(call simulate,$(POWER_DIR)/files.f,pseq_tb,+test=$$run) > $(POWER_DIR)/$$run.log 2>&1; \
+	  $(call simulate,$(POWER_DIR)/files.f,pseq_tb,+test=$$run $(POWER_PERIOD_ARG)) > $(POWER_DIR)/$$run.log 2>&1; \
 	  result=$$?; grep -E '^FIGURE|BENCH' $(POWER_DIR)/$$run.log; \
 	  if [ $$result -ne 0 ] || ! tail -n 20 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
 	    echo "macro_accesses: +test=$$run FAILED, log in $(POWER_DIR)/$$run.log"; status=1; fi; \

@@ -178,10 +178,10 @@ to_ns    = "playback_end_ns"
 # separate duties. MEN is high exactly when WEN or REN is, so the product
 # finds a quarter or less of the accesses. Each type gets the largest
 # shortfall of its instances against the counted accesses (make
-# macro_accesses macro_power, runs/power-window.rst).
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.724
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.315
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.315
+# macro_accesses macro_power GRADE=125, runs/power-window.rst).
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.155
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.394
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.644
 
 # ----------------------------------------------------------------------------
 # Decks
