@@ -170,7 +170,9 @@ module pseq_fail_log (
     end
   endgenerate
 
-  assign bist_dout = {read_dout[2], read_dout[1], read_dout[0]};
+  // BIST compares the read-data capture register below, one cycle after
+  // DOUT, as it compares the banks' capture registers.
+  assign bist_dout = log_rd_data;
 
   // --------------------------------------------------------------------------
   // Read data
@@ -178,7 +180,7 @@ module pseq_fail_log (
 
   // Data leaves two cycles after log_rd_req. The capture has no enable or
   // reset, so nothing sits between DOUT and the flop, and DOUT holds between
-  // reads.
+  // reads. BIST reads the same capture.
   logic read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -229,7 +229,11 @@ module pseq_mbist (
     // the read at t, stage 2 compares DOUT byte by byte at t+1, and stage 3
     // folds the bytes of each macro into its sticky fail bit at t+2. The banks
     // are compared from their capture registers, one cycle later, because
-    // their DOUT arrives too late to cross the floorplan.
+    // their DOUT arrives too late to cross the floorplan. The fail-log macros
+    // are compared one cycle later too, from the read-data capture register
+    // of their B_DOUT, because their access and the byte compare do not fit
+    // one period at the 125 MHz grade. Both reach the fold two cycles ahead
+    // of done, as the bank compare always did.
     logic        bank_check;
     logic        bank_expect;
     logic        bank_check_late;
@@ -238,6 +242,8 @@ module pseq_mbist (
     logic        dict_expect;
     logic        log_check;
     logic        log_expect;
+    logic        log_check_late;
+    logic        log_expect_late;
     logic [31:0] bank_slice;
     logic [31:0] dict_slice;
     logic [11:0] log_slice;
@@ -253,6 +259,8 @@ module pseq_mbist (
             dict_expect      <= 1'b0;
             log_check        <= 1'b0;
             log_expect       <= 1'b0;
+            log_check_late   <= 1'b0;
+            log_expect_late  <= 1'b0;
         end else begin
             bank_check       <= bank_bist_men && bank_bist_ren;
             bank_expect      <= bank_bist_data;
@@ -262,9 +270,10 @@ module pseq_mbist (
             dict_expect <= dict_bist_data;
             log_check   <= log_bist_men && log_bist_ren;
             log_expect  <= log_bist_data;
+            log_check_late  <= log_check;
+            log_expect_late <= log_expect;
         end
     end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_slice <= '0;
@@ -276,7 +285,7 @@ module pseq_mbist (
             for (int i = 0; i < 32; i++)
                 dict_slice[i] <= dict_check && (dict_bist_dout[8*i +: 8] != {8{dict_expect}});
             for (int i = 0; i < 12; i++)
-                log_slice[i] <= log_check && (log_bist_dout[8*i +: 8] != {8{log_expect}});
+                log_slice[i] <= log_check_late && (log_bist_dout[8*i +: 8] != {8{log_expect_late}});
         end
     end
 
@@ -342,7 +351,7 @@ module pseq_mbist (
     // The last read must have passed both compare stages before done rises.
     logic any_check;
 
-    assign any_check = bank_check || bank_check_late || dict_check || log_check;
+    assign any_check = bank_check || bank_check_late || dict_check || log_check || log_check_late;
 
     done_after_drain: assert property (
         @(posedge clk)

@@ -99,17 +99,36 @@ module pseq_record_fetch (
   // Prefetch FIFO
   // --------------------------------------------------------------------------
 
+  localparam int LANES = 8;
+
   logic [63:0] fifo_word [FIFO_DEPTH];
   logic [2:0]  fifo_write_ptr;
-  logic [2:0]  fifo_read_ptr;
   logic        fifo_write;
   logic [1:0]  fifo_pop;
   logic [63:0] head_word;
   logic [63:0] next_word;
 
+  // The read pointer is held one-hot, as the select of the head word and
+  // of the word after it, in one copy for each byte lane. Each select
+  // register then drives the eight bit selectors of its lane straight, with
+  // no decoder or buffer tree between the pointer and the aligner, which
+  // is the depth that limits the aligner at the 125 MHz grade. Synthesis
+  // keeps every copy, since it keeps all registers of the RTL.
+  logic [7:0] head_select [LANES];
+  logic [7:0] next_select [LANES];
+
   assign fifo_write = rdata_valid && inflight_captured;
-  assign head_word  = fifo_word[fifo_read_ptr];
-  assign next_word  = fifo_word[fifo_read_ptr + 3'd1];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_word[8*lane +: 8] = 8'h00;
+      next_word[8*lane +: 8] = 8'h00;
+      for (int e = 0; e < int'(FIFO_DEPTH); e++) begin
+        head_word[8*lane +: 8] = head_word[8*lane +: 8] | ({8{head_select[lane][e]}} & fifo_word[e][8*lane +: 8]);
+        next_word[8*lane +: 8] = next_word[8*lane +: 8] | ({8{next_select[lane][e]}} & fifo_word[e][8*lane +: 8]);
+      end
+    end
+  end
 
   genvar entry;
   generate
@@ -143,16 +162,50 @@ module pseq_record_fetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write_ptr <= 3'd0;
-      fifo_read_ptr  <= 3'd0;
       fifo_count     <= 4'd0;
     end else if (halt) begin
       fifo_write_ptr <= 3'd0;
-      fifo_read_ptr  <= 3'd0;
       fifo_count     <= 4'd0;
     end else begin
       fifo_write_ptr <= fifo_write_ptr + {2'b0, fifo_write};
-      fifo_read_ptr  <= fifo_read_ptr + {1'b0, fifo_pop};
       fifo_count     <= fifo_count + {3'b0, fifo_write} - {2'b0, fifo_pop};
+    end
+  end
+
+  // The selects start at entries 0 and 1 and rotate by the words popped,
+  // as a binary pointer would count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_select[lane] <= 8'b0000_0001;
+        next_select[lane] <= 8'b0000_0010;
+      end
+    end else if (halt) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_select[lane] <= 8'b0000_0001;
+        next_select[lane] <= 8'b0000_0010;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        case (fifo_pop)
+          2'd1:    begin
+                     head_select[lane] <= {head_select[lane][6:0], head_select[lane][7]};
+                     next_select[lane] <= {next_select[lane][6:0], next_select[lane][7]};
+                   end
+          2'd2:    begin
+                     head_select[lane] <= {head_select[lane][5:0], head_select[lane][7:6]};
+                     next_select[lane] <= {next_select[lane][5:0], next_select[lane][7:6]};
+                   end
+          2'd3:    begin
+                     head_select[lane] <= {head_select[lane][4:0], head_select[lane][7:5]};
+                     next_select[lane] <= {next_select[lane][4:0], next_select[lane][7:5]};
+                   end
+          default: begin
+                     head_select[lane] <= head_select[lane];
+                     next_select[lane] <= next_select[lane];
+                   end
+        endcase
+      end
     end
   end
 
@@ -496,5 +549,21 @@ module pseq_record_fetch (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Each lane's head select is one-hot and equal to lane 0's, and its next
+  // select is the head select rotated by one entry.
+  generate
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
+      select_one_hot: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        $onehot(head_select[lane]) && (head_select[lane] == head_select[0]) &&
+        (next_select[lane] == {head_select[lane][6:0], head_select[lane][7]})
+      );
+    end
+  endgenerate
 
 endmodule
