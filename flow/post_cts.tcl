@@ -340,7 +340,14 @@ set_max_fanout 8 [current_design]
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# Repair moves registers along late paths, up to 200 um at 8.0 ns, so the
+# spare groups are topped up for the registers it moved out of reach, and
+# every spare cell is held again once legalized.
+set ::spare_mode topup
+source [file join [file dirname [info script]] spare_cells.tcl]
 detailed_placement
+source [file join [file dirname [info script]] spare_hold.tcl]
 
 report_tns
 report_wns

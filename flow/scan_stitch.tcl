@@ -515,6 +515,144 @@ proc relieve {order_name position_name lo hi} {
   }
 }
 
+# Path from left to right through the given flops, out and back. Each leg
+# takes its flops in order of distance from the anchor, the first leg going
+# away from it and the second coming back, and the flops are shared between
+# the legs at the least priced length (a bitonic tour).
+proc out_and_back {flops anchor left right} {
+  set keyed [lmap id $flops {list $id [span $anchor $id]}]
+  set points [concat [list {}] [lmap pair [lsort -real -index 1 $keyed] {lindex $pair 0}]]
+  set n [llength $flops]
+
+  # Priced length of two legs that end at points i and j (i < j) and hold
+  # points 1 to j. Point 0 stands for left on the first leg and for right
+  # on the second.
+  set column [list [span $left [lindex $points 1]]]
+  for {set j 2} {$j <= $n} {incr j} {
+    set point [lindex $points $j]
+    set step [span [lindex $points $j-1] $point]
+    set best Inf
+    for {set i 0} {$i < $j - 1} {incr i} {
+      set joint [expr {$i == 0 ? [span $point $right] : [span [lindex $points $i] $point]}]
+      set length [expr {[lindex $column $i] + $joint}]
+      if {$length < $best} {
+        set best $length
+        set choice($j) $i
+      }
+    }
+    set column [lmap length $column {expr {$length + $step}}]
+    lappend column $best
+  }
+
+  # Legs, traced back from the far end
+  set leg [lrepeat [expr {$n + 1}] 0]
+  lset leg $n 1
+  set i [expr {$n - 1}]
+  set j $n
+  while {$j > 1} {
+    if {$i == $j - 1} {
+      set i $choice($j)
+      lset leg $i [lindex $leg $j]
+      lset leg [expr {$j - 1}] [expr {1 - [lindex $leg $j]}]
+    } else {
+      lset leg [expr {$j - 1}] [lindex $leg $j]
+    }
+    incr j -1
+  }
+  set out {}
+  set back {}
+  for {set k 1} {$k <= $n} {incr k} {
+    if {[lindex $leg $k] == [lindex $leg 1]} {
+      lappend out [lindex $points $k]
+    } else {
+      lappend back [lindex $points $k]
+    }
+  }
+  concat $out [lreverse $back]
+}
+
+proc path_span {path} {
+  set length 0.0
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    set length [expr {$length + [span [lindex $path $k-1] [lindex $path $k]]}]
+  }
+  return $length
+}
+
+# A stretch that the order enters and leaves by long stitches, and that is
+# too short to take a chain cut at both ends, is mostly the far part of a
+# dead-end strip, such as a row of flops along a macro's far edge, whose
+# near part the order takes out and back elsewhere. No local move joins the
+# two, since the stretch has to be walked again. It is walked out and back
+# from one of the flops outside that lie nearest it, and spliced in there
+# when the priced length falls. Returns the number of splices.
+proc rejoin_pockets {order_name position_name lo hi limit} {
+  upvar $order_name order $position_name position
+  global stitch_margin
+  set spliced 0
+  for {set k $lo} {$k < $hi} {incr k} {
+    set tail [lindex $order $k]
+    set after [lindex $order $k+1]
+    if {[span $tail $after] <= $stitch_margin} continue
+    for {set s $k} {$s > $lo && [span [lindex $order $s-1] [lindex $order $s]] <= $stitch_margin} {incr s -1} {}
+    set size [expr {$k - $s + 1}]
+    if {$s == $lo || $size < 3 || $size >= $limit} continue
+
+    # Stretch taken out, and the flops nearest it
+    set pocket [lrange $order $s $k]
+    set before [lindex $order $s-1]
+    set saved [expr {[span $before [lindex $pocket 0]] + [path_span $pocket] + [span $tail $after] - [span $before $after]}]
+    set rest [lreplace $order $s $k]
+    array unset outside
+    foreach id [lrange $rest $lo [expr {$hi - $size}]] {
+      lappend outside([expr {int([lindex $::flop_x $id] / $::bucket_size)}],[expr {int([lindex $::flop_y $id] / $::bucket_size)}]) $id
+    }
+    set nearest {}
+    foreach id $pocket {
+      foreach other [near_flops outside $id 1 $stitch_margin] {
+        set distance [span $id $other]
+        if {![dict exists $nearest $other] || $distance < [dict get $nearest $other]} {
+          dict set nearest $other $distance
+        }
+      }
+    }
+    set anchors [lrange [lsort -real -stride 2 -index 1 $nearest] 0 5]
+
+    # Splices on either side of each anchor
+    set best {}
+    set best_gain 1e-6
+    foreach {anchor -} $anchors {
+      set m [lindex $position $anchor]
+      if {$m > $k} {
+        incr m -$size
+      }
+      foreach edge [list [expr {$m - 1}] $m] {
+        if {$edge < $lo || $edge + 1 > $hi - $size} continue
+        set left [lindex $rest $edge]
+        set right [lindex $rest $edge+1]
+        set path [out_and_back $pocket $anchor $left $right]
+        set added [expr {[span $left [lindex $path 0]] + [path_span $path] + [span [lindex $path end] $right] - [span $left $right]}]
+        set gain [expr {$saved - $added}]
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best [list $edge $path]
+        }
+      }
+    }
+    if {$best eq ""} continue
+
+    lassign $best edge path
+    set order [linsert $rest [expr {$edge + 1}] {*}$path]
+    for {set m $lo} {$m <= $hi} {incr m} {
+      lset position [lindex $order $m] $m
+    }
+    improve order position $lo $hi [concat $path $before $after [lindex $rest $edge] [lindex $rest $edge+1]]
+    incr spliced
+    set k [expr {$lo - 1}]
+  }
+  return $spliced
+}
+
 # A stitch that stays long is carried onto a chain cut, where it is no
 # stitch at all. Flops cross it one at a time to places where their own
 # stitches stay within the margin, and each crossing moves it one position.
@@ -825,6 +963,9 @@ for {set index 1} {$index <= $total} {incr index} {
   # Search
   improve order position $lo $hi [lrange $order $lo $hi]
   relieve order position $lo $hi
+  if {[rejoin_pockets order position $lo $hi [lindex $lengths end]] > 0} {
+    relieve order position $lo $hi
+  }
   align_stitches order position $lo $hi $cuts
   set lo $index
 }

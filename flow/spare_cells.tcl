@@ -151,17 +151,52 @@ proc uncovered {points sites} {
   return $left
 }
 
+# Placement puts the groups beside the registers. After the repair that
+# follows the clock tree, which moves registers along late paths, the flow
+# sources this file again with spare_mode set to topup: the groups in place
+# are kept, and registers that repair moved out of their reach get groups of
+# their own.
+global spare_mode
+if {![info exists spare_mode]} {
+  set spare_mode place
+}
+
 set sites {}
 set all_registers {}
 foreach region $regions {
-  if {[llength $registers($region)] == 0} continue
-  set count [expr {([llength $registers($region)] + $registers_per_group - 1) / $registers_per_group}]
-  set region_sites [cluster_sites $registers($region) $count]
-  puts [format "spare_cells: %-8s %5d registers, %3d groups" $region \
-    [llength $registers($region)] [llength $region_sites]]
-  lappend sites {*}$region_sites
   lappend all_registers {*}$registers($region)
 }
+set first_group 0
+
+if {$spare_mode eq "place"} {
+  foreach region $regions {
+    if {[llength $registers($region)] == 0} continue
+    set count [expr {([llength $registers($region)] + $registers_per_group - 1) / $registers_per_group}]
+    set region_sites [cluster_sites $registers($region) $count]
+    puts [format "spare_cells: %-8s %5d registers, %3d groups" $region \
+      [llength $registers($region)] [llength $region_sites]]
+    lappend sites {*}$region_sites
+  }
+} else {
+  # Groups in place, at the centre of their cells
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_g([0-9]+)_} [$inst getName] -> number]} continue
+    set box [$inst getBBox]
+    lappend members([scan $number %d]) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach number [lsort -integer [array names members]] {
+    set xs {}
+    set ys {}
+    foreach {x0 y0 x1 y1} $members($number) {
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+    lappend sites [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+                        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    set first_group [expr {max($first_group, $number + 1)}]
+  }
+}
+set kept [llength $sites]
 
 # Registers out of reach get groups of their own. Each new site is the
 # register that reaches most of them, searched around the first one left.
@@ -184,7 +219,12 @@ while {[llength $left] > 0} {
   set left [uncovered $left [list $best]]
   incr added
 }
-puts "spare_cells: $added groups added for registers out of reach"
+if {$spare_mode eq "place"} {
+  puts "spare_cells: $added groups added for registers out of reach"
+} else {
+  puts "spare_cells: $kept groups in place, $added added for registers that repair moved out of reach"
+}
+set sites [lrange $sites [expr {$spare_mode eq "place" ? 0 : $kept}] end]
 
 # ----------------------------------------------------------------------------
 # Insertion
@@ -197,7 +237,7 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-set group 0
+set group $first_group
 foreach site $sites {
   lassign $site site_x site_y
   set prefix [format "spare_g%03d" $group]
@@ -247,4 +287,4 @@ foreach site $sites {
 }
 
 global_connect
-puts "spare_cells: $group groups inserted"
+puts "spare_cells: [expr {$group - $first_group}] groups inserted"
