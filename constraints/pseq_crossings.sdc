@@ -41,16 +41,17 @@ if {!$link_clocks_related} {
 
   # Gray write pointers, the flush request and the FIFO words cross from
   # host_clk. The bound is one period of the receiving pattern clock at the
-  # grade, so a pointer never skews by more than one step and a word settles
-  # before its pointer arrives.
+  # grade, below the host period, so a pointer never skews by more than one
+  # step and a word settles before its pointer arrives.
   set_max_delay $grade_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks pat_clk]
   # No edge of host_clk has a fixed phase to pat_clk, so hold is not checked.
   set_false_path -hold -from [get_clocks host_clk] -to [get_clocks pat_clk]
 
   # Gray read pointers, the flush acknowledge and the response words cross
-  # from pat_clk. host_clk receives them, so the bound stays at 10 ns, below
-  # one host period, at either grade.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pat_clk] -to [get_clocks host_clk]
+  # from pat_clk. The bound is one period of the launching pattern clock at
+  # the grade, so that two successive pointer steps never pass each other on
+  # the way.
+  set_max_delay $grade_period -ignore_clock_latency -from [get_clocks pat_clk] -to [get_clocks host_clk]
   # No edge of pat_clk has a fixed phase to host_clk, so hold is not checked.
   set_false_path -hold -from [get_clocks pat_clk] -to [get_clocks host_clk]
 }

@@ -67,8 +67,13 @@ set hold_margin 0.1
 if {$hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
-if {$setup_slack < 0.0} {
-  repair_timing -setup -verbose
+# Sign-off reads the slow corner with the maximum RC, 1.12 times the
+# capacitance of this step's nominal extraction. At 8.0 ns that took 0.04 ns
+# more on a long scan_en branch to an SRAM's BIST enable, so setup is
+# repaired to a margin as well.
+set setup_margin 0.2
+if {$setup_slack < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 detailed_placement
 

@@ -76,8 +76,9 @@ foreach clock {pat_clk host_clk tck} {
 
 # Purus-PSEQ Specification, section 7.2: the pattern clock's registers at a
 # mean of 1.8 ns at most and within 0.331 ns of each other, the SRAM pins
-# 0.4 to 1.0 ns ahead of them (0.2 ns at least at the fast corner), and the
-# host clock's registers within 0.1 ns of their mean.
+# 0.6 to 1.0 ns ahead of them (0.2 ns at least at the fast corner), and the
+# host clock's registers within 0.1 ns of their mean. The lower bound was
+# 0.4 ns up to release 1.3; the bank read at 8.0 ns needs 0.6 (section 13.3).
 if {[string match slow_* $corner]} {
   lassign [dict get $figures pat_clk registers] pattern_mean pattern_spread
   lassign [dict get $figures pat_clk macros] macro_mean
@@ -88,8 +89,8 @@ if {[string match slow_* $corner]} {
     [format "%s: pat_clk registers at a mean of %.3f ns, 1.8 ns at most" $corner $pattern_mean]
   check_pending clock_spread [expr {$pattern_spread <= 0.331}] \
     [format "%s: pat_clk registers spread over %.3f ns, 0.331 ns at most" $corner $pattern_spread]
-  check_pending macro_lead [expr {$lead >= 0.4 && $lead <= 1.0}] \
-    [format "%s: SRAM clock pins %.3f ns ahead of the registers, 0.4 to 1.0 ns" $corner $lead]
+  check_pending macro_lead [expr {$lead >= 0.6 && $lead <= 1.0}] \
+    [format "%s: SRAM clock pins %.3f ns ahead of the registers, 0.6 to 1.0 ns" $corner $lead]
   check_pending host_balance [expr {abs($gap) <= 0.1}] \
     [format "%s: host_clk registers %.3f ns from the pat_clk registers' mean, 0.1 ns at most" $corner $gap]
 }
