@@ -180,8 +180,8 @@ to_ns    = "playback_end_ns"
 # shortfall of its instances against the counted accesses (make
 # macro_accesses macro_power GRADE=125, runs/power-window.rst).
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.155
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.394
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.644
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.393
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.634
 
 # ----------------------------------------------------------------------------
 # Decks

@@ -47,10 +47,10 @@ to_ns    = "bist_end_ns"
 # The BIST clock pins weigh each access by the enables' separate duties as
 # the functional ones do. Each type gets the largest shortfall of its
 # instances against the counted March accesses (make macro_accesses
-# macro_power, runs/power-window.rst).
-macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.655
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.698
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.814
+# macro_power GRADE=125, runs/power-window.rst).
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.650
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist  = 0.700
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist  = 1.820
 
 sources.VDD = [["TopMetal2",  293.090,   11.34], ["TopMetal2", 1425.120,   11.34], ["TopMetal2", 2557.150,   11.34],
                ["TopMetal2",  859.105, 1770.32], ["TopMetal2", 1991.135, 1770.32]]
