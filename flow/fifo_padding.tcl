@@ -1,5 +1,5 @@
 # ============================================================================
-# fifo_padding.tcl    Placement padding of the record-fetch FIFO
+# fifo_padding.tcl    Placement padding of the record-fetch FIFO and aligner
 # ============================================================================
 
 # The FIFO entries and their two read muxes lie under the edge bus, and at
@@ -33,6 +33,38 @@ foreach inst [dict values $fifo_cells] {
   }
 }
 
+# The aligner's shift networks, every gate in the fan-in of the aligner
+# bytes back to the registers. At 8.0 ns they filled the passage between the
+# dictionary rows beside column 1 to the target density, and the trial
+# route overflowed there by 23 tracks.
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match {u_record_fetch.align_byte*} [$inst getName]]} {
+    lappend queue $inst
+  }
+}
+set aligner_cells 0
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  foreach iterm [[lindex $queue $head] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set driver_inst [$driver getInst]
+      set master [$driver_inst getMaster]
+      if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      if {![dict exists $fifo_cells [$driver_inst getName]]} {
+        dict set fifo_cells [$driver_inst getName] $driver_inst
+        incr aligner_cells
+        lappend queue $driver_inst
+      }
+    }
+  }
+}
+
 # Padding in sites, by the cell's width
 set by_padding [dict create]
 foreach inst [dict values $fifo_cells] {
@@ -45,4 +77,4 @@ dict for {padding insts} $by_padding {
   set_placement_padding -instances $insts -left $padding -right $padding
 }
 
-puts "fifo_padding: [dict size $fifo_cells] cells padded"
+puts "fifo_padding: [dict size $fifo_cells] cells padded, $aligner_cells of them in the aligner"
