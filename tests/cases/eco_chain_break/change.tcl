@@ -7,5 +7,5 @@
 # and the chain comparison must catch.
 
 create_net eco_scan_break
-connect spare_g084_inv_1 Y eco_scan_break
+connect spare_g083_inv_1 Y eco_scan_break
 connect {u_host_link.host_tx_data[3]$_DFFE_PN0P_} SCD eco_scan_break
