@@ -85,7 +85,10 @@ closed in release 1.1. C1 to C7 come from the review of the release-1.2 clock
 change (Specification, sections 7.2 and 8.5), given only the requirements,
 the specification and the plan of the change. S1 to S12 come from the review
 of the release-1.3 change (spare cells, metal-only changes and ``scan_en`` in
-capture, Specification, sections 8.3, 8.6 and 8.7), given the same way.
+capture, Specification, sections 8.3, 8.6 and 8.7), given the same way. G1 to
+G13 come from the review of the 125 MHz grade (Specification, section 13),
+given the requirements, the specification with the plan, and the sign-off
+limits of both grades.
 The findings are listed in the following table.
 
 .. list-table::
@@ -670,6 +673,124 @@ The findings are listed in the following table.
      - low
      - Fixed in the plan. The scripts read ``SCE``.
      - ``make scan_enable_slack``
+   * - G1
+     - The Gray pointers that leave ``pat_clk`` kept a 10 ns bound, longer
+       than their 8.0 ns launching period. Two successive pointer steps
+       could then pass each other (bit 0 at 9.5 ns, bit 1 at 0.5 ns), and
+       the host side could read a pointer two entries ahead and send an
+       unwritten response word or overwrite an unread request word.
+     - high
+     - Fixed. Every crossing between ``pat_clk`` and ``host_clk`` is bounded
+       at the grade's pattern period (8.0 ns at 125 MHz, 10 ns at 100 MHz);
+       the reason in section 13.1 now names the launching period.
+     - 125 MHz sign-off ``slack``, ``constrained`` and ``exceptions``;
+       ``make scan_enable_slack`` (the ``host_clk`` scan selects under the
+       same bound)
+   * - G2
+     - The SRAM lead window of 0.4 to 1.0 ns did not serve the bank read at
+       8.0 ns, whose slack is the lead less 0.46 ns: a lead of 0.45 ns met
+       the window and failed.
+     - high
+     - Fixed. The slow-corner bound is 0.6 to 1.0 ns for both parts, which
+       keeps 0.14 ns on the bank read; the clock report fails a lead under
+       it. The trees give 0.647 ns. The fail-log read keeps the lead less
+       0.17 ns. A short lead can only be raised by a shallower macro trunk,
+       which section 13.3 names; no such step was needed.
+     - ``make clock_report``; 125 MHz sign-off ``slack`` at
+       ``bank_capture`` and ``log_rd_data``
+   * - G3
+     - The plan specified the one-hot selects only for pops; a discard at
+       END, STOP, a format error or an underrun, and reset, must put them
+       back at entries 0 and 1, and the planned assertion would not see a
+       stale head.
+     - high
+     - Checked: the selects are cleared at reset and at every halt, exactly
+       where the binary pointer was cleared; section 13.3 now says so. A
+       formal proof shows the new record fetch equal at its ports to the
+       release-1.3 one in every cycle from reset, and fails on a copy whose
+       selects are not cleared at a halt.
+     - ``make fetch_equiv``, ``make fetch_equiv_fault``; bench runs
+       ``records``, ``burst``, ``stream`` (100 MHz)
+   * - G4
+     - At 125 MHz the expect alignment's depth of 8 covers round trips up to
+       64 ns, not 80 ns, and the plan did not say so.
+     - medium
+     - Stated in sections 5.1 and 13.1 of the specification for each grade;
+       the depth is unchanged, since the requirements fix no round trip for
+       the faster part.
+     - Specification, sections 5.1 and 13.1
+   * - G5
+     - The bench's streaming run at 4 bytes a vector cannot pass at 8.0 ns,
+       so the 125 MHz sign-off cannot reach SIGNOFF PASS; and the plan did
+       not say which run gives the throughput figure.
+     - medium
+     - Open. The bench is locked and unchanged, so the run stays in and is
+       listed in the sign-off's pending list for the 125 MHz part with its
+       cause (the link's 64 bits at 62.5 MHz). The throughput figure comes
+       from the workload run, which passes at 8.0 ns.
+     - 125 MHz sign-off ``bench``, ``gatesim`` (listed);
+       ``bench_vectors_per_1000_cycles`` of the workload run
+   * - G6
+     - Port delays taken from the mean register arrival are a condition on
+       chip integration that the plan did not state.
+     - medium
+     - Stated in section 13.1; the Purus-PSEQ Integration Notes give the
+       mean arrivals of each corner on the release-1.4 layout.
+     - ``make clock_report``; Integration Notes, section 14
+   * - G7
+     - The scan rows of section 13.1 deducted no uncertainty (6.00 and
+       4.80 ns), and no limit names the scan ports.
+     - medium
+     - Fixed to 5.70 and 4.56 ns. The sign-off configuration of each part
+       states the scan ports at 40% of the mode's period, which the
+       sign-off's ``sdc`` check holds the constraints to.
+     - 100 and 125 MHz sign-off ``sdc``
+   * - G8
+     - A fast-corner lead of 0.2 ns and the 0.1 ns hold margin would buffer
+       most macro inputs.
+     - low
+     - Checked: the fast lead is 0.258 ns on the release-1.4 layout, and
+       the hold buffers stay under the 10% target.
+     - ``make clock_report``; ``make check_layout`` (hold buffers)
+   * - G9
+     - The state update's slack at 8.0 ns was given without the lead it
+       depends on.
+     - low
+     - Fixed: section 13.3 gives it with the lead and the run.
+     - 125 MHz sign-off ``slack``
+   * - G10
+     - Synthesis might merge the select copies, and the path from the pop
+       count to the selects had no slack.
+     - low
+     - Checked: each copy rotates itself and synthesis keeps every
+       register of the RTL (128 select flops in the netlist). The pop count
+       reaches the selects with +0.95 ns at 8.0 ns on a trial layout.
+     - synthesis netlist; 125 MHz sign-off ``slack``
+   * - G11
+     - The SRAMs' minimum period and pulse widths at 8.0 ns, and the
+       two-port write-to-read gap in March C-, were not stated.
+     - low
+     - The sign-off's ``slack`` check covers minimum period and pulse width
+       at the 36 macro clock pins at 8.0 ns. The same-address gap is a
+       model matter: the Liberty gives no such arc, and the BIST run passes
+       on the final netlist at zero delay only.
+     - 125 MHz sign-off ``slack``; ``gatesim`` ``test=bist``
+   * - G12
+     - The constraints fall back to 10 ns without ``PATTERN_PERIOD_NS``, so
+       a 125 MHz run that misses the variable could time the part at 10 ns.
+     - low
+     - The default is the 100 MHz part by design. A 125 MHz run without the
+       variable fails the sign-off's ``sdc`` check against the grade's
+       8.0 ns limit, and ``make check_views`` fails a grade whose flat
+       timing or constraint files are not at its period. The hand-off
+       writes each grade's files with the period resolved.
+     - 125 MHz sign-off ``sdc``; ``make check_views`` (damaged copies)
+   * - G13
+     - The metal-only stage had no sign-off at the 125 MHz grade.
+     - low
+     - Open, listed in the README: the stage's sign-off runs with the
+       100 MHz limits only.
+     - ``make eco_signoff``
 
 4 Limits
 ========

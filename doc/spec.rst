@@ -246,8 +246,9 @@ entries with a valid bit. A stall or idle cycle enters an invalid entry. The
 round trip R is the number of pattern cycles from the edge that launches a
 vector to the edge that samples its response into the ``pe_compare`` input
 register. R is programmed in ROUND_TRIP from 1 to ``EXPECT_DEPTH``. ``EXPECT_DEPTH``
-is 8, so the block supports round trips up to 80 ns. The depth changes the
-range only, never the throughput.
+is 8, so the block supports round trips up to 80 ns at 100 MHz and 64 ns at
+the 125 MHz grade (section 13). The depth changes the range only, never the
+throughput.
 
 The depth was set from the cell count, as the following table gives. Each
 entry costs about 410 synthesized cells, against the 220 that the plan
@@ -431,8 +432,9 @@ The 36 macro clock pins have a tree of ``sg13g2_buf_16`` of their own, fed by
 a second trunk from the ``pat_clk`` port. It is shallower than the register
 tree, so the macros are clocked ahead of the registers without any delay in
 the register tree. The lead, between the mean arrivals of the registers and
-of the macro pins, is 0.4 to 1.0 ns at the slow corner and at least 0.2 ns at
-the fast corner. A lead over the window gets delay cells between the port and
+of the macro pins, is 0.6 to 1.0 ns at the slow corner and at least 0.2 ns at
+the fast corner. The lower bound was 0.4 ns up to release 1.3 and was raised
+for the bank read at the 125 MHz grade (section 13.3). A lead over the window gets delay cells between the port and
 the macro trunk. A lead under it is left to hold repair at the macro inputs.
 
 The window follows from the macro paths at the slow corner. The bank read
@@ -749,6 +751,13 @@ placement, once the scan chains are stitched, and legalized with the rest of
 the cells. From then on they are fixed in place and marked do-not-touch, so
 no later stage moves, sizes or removes them.
 
+From release 1.4 the repair that follows the clock tree may move a register
+along a late path by up to about 200 um (a fail-log read-data flop moved
+206 um at 8.0 ns). The same script then runs once more in a top-up mode: the
+groups in place are kept, measured from the centre of their cells, and each
+register that repair moved beyond the 170 um reach gets a group of its own,
+legalized and fixed in the same way.
+
 8.6.2 Tie-Off, Clocks and Scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -996,3 +1005,186 @@ area. The die adds a margin
 of 10.08 um east and west and 11.34 um north and south for the edge straps and
 the pins, which gives 2,850 x 1,790 um, or 5,101,500 um2. The sign-off limits
 hold the die to 5,150,000 um2 at most.
+
+13 Speed Grades
+===============
+
+From release 1.4 one layout is signed off as two parts: the 100 MHz part of
+the preceding sections, and a 125 MHz part whose pattern clock runs at 8.0 ns
+in the functional, capture and BIST modes. Function, outline, pins, grid,
+macros, chains, spare cells and the metal-only stage are the same for both.
+
+13.1 Clocks and Port Budgets
+----------------------------
+
+The clocks of each mode are given in the following table. Setup uncertainty
+stays 3% of the period, hold uncertainty 50 ps.
+
+============= =============== =============== ============= =============
+Mode          ``pat_clk``,    ``pat_clk``,    ``host_clk``  ``tck``
+              100 MHz part    125 MHz part
+============= =============== =============== ============= =============
+``func``      10.0 ns, 0.30   8.0 ns, 0.24    16.0 ns, 0.48 50 ns, 1.5
+``capture``   10.0 ns, 0.30   8.0 ns, 0.24    16.0 ns, 0.48 50 ns, 1.5
+``bist``      10.0 ns, 0.30   8.0 ns, 0.24    16.0 ns, 0.48 50 ns, 1.5
+``shift``     40.0 ns, 1.2    40.0 ns, 1.2    40.0 ns, 1.2  50 ns, 1.5
+============= =============== =============== ============= =============
+
+The pin-electronics and edge-bus delays keep their values in ns, so each of
+those paths loses 1.94 ns inside the block (2 ns of period less 0.06 ns of
+uncertainty). The port delays are taken from the mean register arrival of
+``pat_clk``, so the tree's insertion delay does not come out of them at
+either grade. The internal budgets are given in the following table.
+
+=============================== ============ ============
+Path                            100 MHz      125 MHz
+=============================== ============ ============
+register to ``pe_vector``       6.20 ns      4.26 ns
+``pe_compare`` to its register  5.20 ns      3.26 ns
+``tg_edge_in`` to stage 1       4.20 ns      2.26 ns
+stage 2 to ``tg_edge_out``      4.70 ns      2.76 ns
+``scan_in``, ``scan_en`` and    5.70 ns      4.56 ns
+``scan_out`` (40% outside)
+host and TAP ports              unchanged    unchanged
+=============================== ============ ============
+
+The scan ports' share is stated in the sign-off configuration of each part
+as 40% of the mode's pattern period, and the sign-off holds the constraints
+to it. The port reference, the mean register arrival of ``pat_clk``, is a
+condition on the chip: the pin electronics and the timing generator are
+clocked at that arrival, which the Purus-PSEQ Integration Notes give for
+each corner.
+
+The edge bus keeps its two register stages at both grades, so it stays
+exactly two pattern cycles from pin to pin. The port resets are bounded at one
+pattern period of the grade. The link's Gray pointers need a bound of at
+most the launching clock's period, so that two successive steps of a pointer
+never pass each other on the way; the words behind them need the bound to
+stay below the receiving side's synchronizer time. Every crossing between
+``pat_clk`` and ``host_clk``, either way, is therefore bounded at one pattern
+period of the grade: 8.0 ns at 125 MHz, below the host period of 16 ns. Up to
+release 1.3 the pointers leaving ``pat_clk`` had 10 ns, which was one pattern
+period only at 100 MHz. The crossings that ``tck`` launches or receives carry
+single synchronized bits and data qualified by them, and keep 10 ns. In
+capture, ``scan_en`` reaches the ``host_clk`` scan selects under the same
+bound, since its port budget is stated against ``pat_clk``.
+
+At 125 MHz the expect alignment's depth of 8 covers round trips up to
+8 x 8.0 = 64 ns, against 80 ns at 100 MHz (section 5.1). The throughput
+figure comes from the workload run, which plays from the loaded banks under
+the burst rule, at each part's period.
+
+13.2 One Layout for Both Grades
+-------------------------------
+
+The mode constraints take the pattern period from ``PATTERN_PERIOD_NS`` and
+are at 10.0 ns without it. Synthesis and the layout flow close at the 125 MHz
+grade's 8.0 ns (``FLOW_PERIOD_NS`` of the Makefile). The 100 MHz sign-off reads
+the same final database with the constraints' default, and the 125 MHz
+sign-off reads it with ``PATTERN_PERIOD_NS`` at 8.0 in every mode. The bench
+runs at each part's pattern period. The hand-off gives the mode constraints
+and timing views of both grades.
+
+The 100 MHz part keeps every target of release 1.3: the clock arrivals and
+the SRAM lead window of section 7.2, playback power at most 65.0 mW, hold
+buffers under 10% of the cell area, the chains of section 8.3, the spare
+cells of section 8.6 and the trial-route overflow of release 1.3 at most.
+
+13.3 Paths at 8.0 ns
+--------------------
+
+The release-1.3 layout timed at 8.0 ns with the grade's constraints (sign-off
+timing, slow corner) fails in two path groups, in all three pattern-clock
+modes. Each is fixed at its cause. The following table gives each group's
+worst slack on the release-1.3 layout, its cause and its fix.
+
+============================= ========= ================= =====================
+Path group                    Slack     Cause             Fix
+============================= ========= ================= =====================
+FIFO read pointer to the      -0.285 ns logic depth       one-hot read selects,
+aligner bytes (13 endpoints)                              one copy a byte lane
+fail-log ``B_DOUT`` to the    -0.204 ns macro access,     compare from the
+BIST compare (6 endpoints)              wire and compare  read-data capture,
+                                        in one cycle      one cycle later
+bank ``A_DOUT`` to            +0.166 ns macro access      SRAM lead of the
+``bank_capture``                        against the lead  trees (section 7.2)
+============================= ========= ================= =====================
+
+FIFO read pointer. The aligner appends the FIFO head word and the word after
+it, selected by the 3-bit read pointer, ahead of the shift by occupancy and
+the shift by record length. On the failing path 1.8 ns pass between the
+pointer flop and the select inputs of the 8:1 word select: a fanout buffer,
+the decoding inverter and NAND3, and two levels of buffers that carry each
+decoded select to 128 selectors. The pointer is therefore held one-hot, as
+the select of the head word and of the next word, in one register copy for
+each of the eight byte lanes (128 flops). Each copy drives the eight AND-OR
+selectors of its lane straight, and each copy rotates itself, so synthesis,
+which keeps every register of the RTL, cannot merge them. The selects start
+at entries 0 and 1 at reset and at every halt (END, STOP, a format error or
+an underrun), where the binary pointer was cleared, and rotate by the words
+popped as the binary pointer counted. The cycle behaviour of section 4.2 is
+therefore unchanged. An assertion holds every lane's selects one-hot, equal
+to lane 0's, and the next select one entry after the head select, and a
+formal proof (``make fetch_equiv``) shows the record fetch equal at its ports
+to the release-1.3 one in every cycle from reset.
+
+Fail-log BIST compare. The fail-log macros were compared on their raw
+``B_DOUT``, whose access, the wire to the BIST unit and the byte compare had
+to fit one period. They are now compared from ``log_rd_data``, the read-data
+capture register beside the macros, which loads every cycle and which the
+host reads use as well. The check and expect bits take one more stage, as
+the banks' already did, so the fail-log compare reaches the fold in the same
+cycle as the bank compare, two cycles ahead of done. The March C- sequence
+and its cycle count are unchanged.
+
+Bank reads. The bank read path is the macro's access against the SRAM lead
+of section 7.2, so its slack moves one for one with the lead: on the
+release-1.4 database it is the lead less 0.46 ns at 8.0 ns (+0.19 ns at a
+lead of 0.647 ns, sign-off timing at the slow corner). The lead's lower bound
+at the slow corner is therefore raised from 0.4 to 0.6 ns, which keeps
+0.14 ns, and the clock report fails a lead under it. The trees give 0.647 ns
+without a change. A shorter lead could only be raised by a shallower macro
+trunk, since delay cells between the port and the macro trunk only lower
+it. The fail-log read into ``log_rd_data`` keeps more: the lead less 0.17 ns.
+
+The macro clock's lead costs the paths into the macros the same amount. The
+longest of them at 8.0 ns runs from ``scan_en`` through the SRAM hold of
+section 8.4 to a fail-log macro's BIST read enable in capture. The layout's
+finishing step repairs setup to a margin of 0.2 ns on its nominal
+extraction, because sign-off reads the slow corner at 1.12 times that
+capacitance.
+
+State update. The state update of section 4.5 stays one cycle, as the
+architecture fixes it. It starts at the dictionary macro, so its slack moves
+with the lead too. From the dictionary ``DOUT`` through the toggle mask, the
+dictionary select and the repeat hold into the state register it keeps
++1.25 ns at 8.0 ns, at a lead of 0.645 ns (sign-off timing at the slow
+corner on a trial layout of the release-1.4 RTL).
+
+Every RTL change has its reason in the report named above, and the bench,
+the gate-level runs, the equivalence proof and the mutant runs are repeated
+after it.
+
+13.4 Streaming at 125 MHz
+-------------------------
+
+The link carries 8 words in 9 cycles of ``host_clk`` (section 4.4), which is
+4.44 bytes a pattern cycle at 100 MHz and 3.56 bytes at 125 MHz. Even one
+word every host cycle would be exactly 4.0 bytes a cycle at 125 MHz, with no
+room for the request and ARM words. At the 125 MHz grade streaming therefore
+keeps up while the pattern consumes at most 3.5 bytes a vector, averaged
+over a bank. The testbench's streaming run at 4 bytes a vector is within the
+link rate at 100 MHz only. At 8.0 ns it underruns at the end of the first
+bank (2,046 of 9,213 vectors), on the release-1.3 RTL as on the release-1.4
+RTL, and the 125 MHz sign-off lists that run as open. No design of the block
+can pass it, since the link's 64 bits at 62.5 MHz are the limit.
+
+13.5 Power, Drop and Hold
+-------------------------
+
+Power and drop are taken at each grade from the bench's workload and BIST
+runs at that grade's period, with the macro power of each grade counted as
+in section 10. The drop bar of the 125 MHz limits is 1.6% at full-rate
+playback at 125 MHz, the same share as at 100 MHz. Hold is repaired with
+0.1 ns of margin at the fast corner after every upsizing of the flow, and the
+100 MHz part must stay within its playback power goal of 65.0 mW.
