@@ -555,11 +555,14 @@ module pseq_record_fetch (
   // --------------------------------------------------------------------------
 
   // Each lane's head select is one-hot and equal to lane 0's, and its next
-  // select is the head select rotated by one entry.
+  // select is the head select rotated by one entry. Before the first pattern
+  // reset the selects are unknown, which the four-state reset test leaves
+  // to its own check.
   generate
     for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
       select_one_hot: assert property (
         @(posedge clk) disable iff (!rst_n)
+        !$isunknown({head_select[lane], next_select[lane], head_select[0]}) |->
         $onehot(head_select[lane]) && (head_select[lane] == head_select[0]) &&
         (next_select[lane] == {head_select[lane][6:0], head_select[lane][7]})
       );
