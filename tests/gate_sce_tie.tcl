@@ -34,8 +34,9 @@ set gate [dict get $gate_cells $name]
 
 # Flops behind the gate
 #
-# The gated clock is followed through the clock tree buffers and inverters
-# to the clock pins that it reaches. Any other cell on the way stops the
+# The gated clock is followed through the clock tree buffers, inverters and
+# the delay cells that pad early leaves (Purus-PSEQ Specification, section
+# 7.2) to the clock pins that it reaches. Any other cell on the way stops the
 # script, because the flops behind it would not be listed.
 set flops {}
 set queue [list [[$gate findITerm GCLK] getNet]]
@@ -49,7 +50,8 @@ while {[llength $queue] > 0} {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin    [[$iterm getMTerm] getName]
-    if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+    if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] ||
+        [string match {sg13g2_dlygate*} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
