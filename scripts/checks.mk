@@ -117,7 +117,7 @@ signoff:
 	echo "signoff: all steps passed"
 
 # Both parts run at once, so after a recording run the record must hold each
-# part's setup slack as its report gives it.
+# part's setup slack as its report gives it, to the record's six digits.
 .PHONY: record_check
 record_check:
 	@if echo '$(SIGNOFF_ARGS)' | grep -q -- '--record'; then \
@@ -125,7 +125,7 @@ record_check:
 	    python3 -c 'import csv, json, sys; part = sys.argv[1]; \
 	      figure = json.load(open(f"build/signoff/{part}/report.json"))["figures"]["setup_slack_ns"]; \
 	      rows = [float(r["value"]) for r in csv.DictReader(open("runs/signoff.csv")) if r["name"] == part and r["figure"] == "setup_slack_ns"]; \
-	      ok = len(rows) == 1 and abs(rows[0] - figure) < 1e-6; \
+	      ok = len(rows) == 1 and abs(rows[0] - figure) <= 1e-5 * max(1.0, abs(figure)); \
 	      print(f"record_check: {part} setup slack {figure} in the report, {rows} in runs/signoff.csv"); \
 	      sys.exit(0 if ok else 1)' $$part || exit 1; \
 	  done; \
