@@ -33,6 +33,7 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 
 step function signoff_step --only lock,design,bench,mutants,coverage
+step function-125 signoff run signoff/pseq_125.toml -j 8 --only lock,design,bench --out build/signoff/pseq_125.function
 step sram-hold-rtl make sram_hold_rtl
 step gate-check make gate_check
 
