@@ -499,14 +499,16 @@ table.
 ========= ======= ============================================================
 Chains    Length  Clock
 ========= ======= ============================================================
-0         448     pat_clk for its first 131 flops, then a lockup latch
-                  (``scan_lockup_0_0``), then host_clk
-1         448     host_clk
-2         448     host_clk for its first 186 flops, then a lockup latch
-                  (``scan_lockup_2_1``), then pat_clk
-3 to 12   448     pat_clk
-13 to 15  447     pat_clk
+0, 1      456     host_clk
+2         456     host_clk for its first 38 flops, then a lockup latch
+                  (``scan_lockup_2_0``), then pat_clk
+3 to 11   456     pat_clk
+12 to 15  455     pat_clk
 ========= ======= ============================================================
+
+Up to release 1.3 the chains were 448 and 447 long, with lockup latches in
+chains 0 and 2. Release 1.4 adds 128 flops (section 15) and changes clock
+once.
 
 The TAP flops are not on any chain, because they hold the test mode during
 shift.
@@ -537,18 +539,17 @@ A test session runs as follows:
    Run-Test/Idle. ``test_mode`` is set while the instruction is current, and
    every reset synchronizer then passes its port reset straight to its flops.
 #. Hold ``pat_rst_n`` and ``host_rst_n`` high through shift and capture.
-#. Shift with ``scan_en`` high for 448 cycles at 25 MHz. The bit shifted in
-   first ends in the cell next to the scan output. The 447-flop chains take
+#. Shift with ``scan_en`` high for 456 cycles at 25 MHz. The bit shifted in
+   first ends in the cell next to the scan output. The 455-flop chains take
    one leading don't-care bit so that all chains complete together.
 #. Capture with ``scan_en`` low, with the capture mode constraints.
 
 ``pat_clk`` and ``host_clk`` must both be pulsed on every shift cycle from
-one tester clock, because chain 0 crosses from ``pat_clk`` to ``host_clk``
-and chain 2 from ``host_clk`` to ``pat_clk``, each through its lockup latch.
-The latch holds the last bit of the first clock while the flop of the other
-samples it, and the shift simulation passes with either clock 5 ns late.
-Chain 1 shifts only on ``host_clk`` edges, chains 3 to 15 only on
-``pat_clk`` edges, and chains 0 and 2 on both.
+one tester clock, because chain 2 crosses from ``host_clk`` to ``pat_clk``
+through its lockup latch. The latch holds the last bit of the first clock
+while the flop of the other samples it. Chains 0 and 1 shift only on
+``host_clk`` edges, chains 3 to 15 only on ``pat_clk`` edges, and chain 2 on
+both.
 
 8 Memory BIST
 =============
