@@ -692,9 +692,9 @@ The findings are listed in the following table.
        the window and failed.
      - high
      - Fixed. The slow-corner bound is 0.6 to 1.0 ns for both parts, which
-       keeps 0.14 ns on the bank read; the clock report fails a lead under
-       it. The trees give 0.647 ns. The fail-log read keeps the lead less
-       0.17 ns. A short lead can only be raised by a shallower macro trunk,
+       keeps at least 0.14 ns on the bank read; the clock report fails a
+       lead under it. The trees give 0.695 ns (bank read +0.277 ns,
+       fail-log read +0.491 ns in record-1.4). A short lead can only be raised by a shallower macro trunk,
        which section 13.3 names; no such step was needed.
      - ``make clock_report``; 125 MHz sign-off ``slack`` at
        ``bank_capture`` and ``log_rd_data``
@@ -749,8 +749,9 @@ The findings are listed in the following table.
      - A fast-corner lead of 0.2 ns and the 0.1 ns hold margin would buffer
        most macro inputs.
      - low
-     - Checked: the fast lead is 0.258 ns on the release-1.4 layout, and
-       the hold buffers stay under the 10% target.
+     - Checked: the fast lead is 0.273 ns on the release-1.4 layout, and
+       the hold buffers take 2.44% of the cell area against the 10%
+       target.
      - ``make clock_report``; ``make check_layout`` (hold buffers)
    * - G9
      - The state update's slack at 8.0 ns was given without the lead it
@@ -764,7 +765,7 @@ The findings are listed in the following table.
      - low
      - Checked: each copy rotates itself and synthesis keeps every
        register of the RTL (128 select flops in the netlist). The pop count
-       reaches the selects with +0.95 ns at 8.0 ns on a trial layout.
+       reaches the selects with +0.659 ns at 8.0 ns in record-1.4.
      - synthesis netlist; 125 MHz sign-off ``slack``
    * - G11
      - The SRAMs' minimum period and pulse widths at 8.0 ns, and the

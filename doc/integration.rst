@@ -348,22 +348,22 @@ from its port. The range below runs from the earliest sink to the latest at
 zero input slew. For ``pat_clk`` the early end includes the SRAM clock pins,
 which the tree clocks ahead of the registers on purpose (Purus-PSEQ
 Specification, section 7.2). The figures were read from the views that
-``make handoff`` built in the record-1.3 run, and are given in the
-following table.
+``make handoff`` built in the record-1.4 run, and are the same in the views
+of both grades. They are given in the following table.
 
 ========= ================= ================= =================
 Clock     slow              typical           fast
 ========= ================= ================= =================
-pat_clk   0.753 to 1.638 ns 0.458 to 1.068 ns 0.293 to 0.734 ns
-host_clk  1.525 to 1.685 ns 0.963 to 1.067 ns 0.642 to 0.714 ns
-tck       0.584 ns          0.363 ns          0.238 ns
+pat_clk   0.747 to 1.688 ns 0.446 to 1.080 ns 0.288 to 0.737 ns
+host_clk  1.620 to 1.748 ns 1.021 to 1.107 ns 0.682 to 0.744 ns
+tck       0.577 ns          0.357 ns          0.235 ns
 ========= ================= ================= =================
 
 The top's clock tree must allow for these latencies. Every input of the
 block asks for some hold after the clock edge at its pin, and most ask for
 no setup before it (section 6.4). Release 1.2 shortened the trees by about
-1 ns at the slow corner (section 12), and release 1.3 moved them by up to
-0.1 ns (section 13).
+1 ns at the slow corner (section 12), and releases 1.3 and 1.4 moved them by
+up to 0.1 ns (sections 13 and 14).
 
 The arrivals at the sinks of each tree, taken flat on the routed database
 with the hand-off parasitics, are given in the following table. Each is the
@@ -372,30 +372,30 @@ constraints' 5% derate, from the clock edge at the port. The tck registers
 of the falling edge count from that edge. The SRAM clock pins are listed
 apart, because they have a tree of their own that clocks them ahead of the
 registers. The spread is the skew of the tree's registers. The figures were
-written by ``make clock_report`` on the record-1.3 database.
+written by ``make clock_report`` on the record-1.4 database.
 
 ========= ========= ========== ===== ======= ======= ======= =======
 Clock     Corner    Sinks      Count Min     Mean    Max     Spread
 ========= ========= ========== ===== ======= ======= ======= =======
-pat_clk   slow      registers  6,214 1.604   1.709   1.885   0.281
-pat_clk   slow      SRAM pins  36    0.957   1.038   1.098   0.141
-host_clk  slow      registers  951   1.556   1.715   1.792   0.236
-tck       slow      registers  67    0.695   0.790   0.802   0.106
-pat_clk   typical   registers  6,214 1.032   1.091   1.228   0.197
-pat_clk   typical   SRAM pins  36    0.589   0.660   0.722   0.133
-host_clk  typical   registers  951   0.974   1.082   1.133   0.159
-tck       typical   registers  67    0.430   0.516   0.523   0.093
-pat_clk   fast      registers  6,214 0.669   0.724   0.836   0.167
-pat_clk   fast      SRAM pins  36    0.374   0.443   0.503   0.129
-host_clk  fast      registers  951   0.650   0.720   0.754   0.104
-tck       fast      registers  67    0.282   0.360   0.366   0.084
+pat_clk   slow      registers  6,341 1.667   1.770   1.940   0.272
+pat_clk   slow      SRAM pins  36    0.952   1.074   1.220   0.268
+host_clk  slow      registers  951   1.682   1.822   1.871   0.189
+tck       slow      registers  67    0.688   0.799   0.804   0.115
+pat_clk   typical   registers  6,341 1.061   1.124   1.242   0.181
+pat_clk   typical   SRAM pins  36    0.576   0.692   0.827   0.251
+host_clk  typical   registers  951   1.056   1.152   1.182   0.126
+tck       typical   registers  67    0.425   0.523   0.527   0.102
+pat_clk   fast      registers  6,341 0.685   0.744   0.840   0.155
+pat_clk   fast      SRAM pins  36    0.367   0.471   0.589   0.222
+host_clk  fast      registers  951   0.709   0.772   0.793   0.084
+tck       fast      registers  67    0.279   0.366   0.370   0.091
 ========= ========= ========== ===== ======= ======= ======= =======
 
-The figures are in ns. The SRAM clock pins of ``pat_clk`` arrive 0.671 ns
-ahead of the mean register at the slow corner and 0.281 ns ahead at the
-fast corner, and the ``host_clk`` registers 0.006 ns after the ``pat_clk``
+The figures are in ns. The SRAM clock pins of ``pat_clk`` arrive 0.695 ns
+ahead of the mean register at the slow corner and 0.273 ns ahead at the
+fast corner, and the ``host_clk`` registers 0.053 ns after the ``pat_clk``
 registers' mean at the slow corner. The sign-off run reports a clock skew of
-0.318 ns and a port skew of 0.210 ns, by its own measure (record-1.3).
+0.322 ns and a port skew of 0.206 ns, by its own measure (record-1.4).
 
 6.3 How the Views Are Built
 ---------------------------
@@ -435,22 +435,23 @@ edge at the port.
 ================ ========= ================ ======= ======= =======
 Port             Clock     Figure           slow    typical fast
 ================ ========= ================ ======= ======= =======
-pe_vector[0]     pat_clk   clock to output  2.243   1.413   0.933
-tg_edge_out[0]   pat_clk   clock to output  2.364   1.477   0.963
-host_tx_data[0]  host_clk  clock to output  2.486   1.530   0.994
-tap_tdo          tck fall  clock to output  0.953   0.596   0.394
-scan_out[0]      host_clk  clock to output  2.560   1.588   1.033
-pe_compare[0]    pat_clk   setup            -0.299  -0.223  -0.170
-pe_compare[0]    pat_clk   hold             0.625   0.429   0.298
-tg_edge_in[0]    pat_clk   setup            -0.889  -0.557  -0.375
-tg_edge_in[0]    pat_clk   hold             1.163   0.727   0.484
-host_rx_data[0]  host_clk  setup            -0.382  -0.283  -0.214
-host_rx_data[0]  host_clk  hold             1.063   0.690   0.472
-tap_tdi          tck       setup            0.897   0.486   0.259
-tap_tdi          tck       hold             -0.315  -0.124  -0.036
+pe_vector[0]     pat_clk   clock to output  2.285   1.420   0.930
+tg_edge_out[0]   pat_clk   clock to output  2.812   1.737   1.115
+host_tx_data[0]  host_clk  clock to output  2.413   1.502   0.997
+tap_tdo          tck fall  clock to output  0.978   0.610   0.405
+scan_out[0]      host_clk  clock to output  2.761   1.713   1.116
+pe_compare[0]    pat_clk   setup            -0.391  -0.259  -0.183
+pe_compare[0]    pat_clk   hold             0.738   0.476   0.315
+tg_edge_in[0]    pat_clk   setup            -0.940  -0.582  -0.388
+tg_edge_in[0]    pat_clk   hold             1.217   0.753   0.497
+host_rx_data[0]  host_clk  setup            0.058   -0.037  -0.076
+host_rx_data[0]  host_clk  hold             0.746   0.528   0.386
+tap_tdi          tck       setup            1.074   0.585   0.315
+tap_tdi          tck       hold             -0.459  -0.202  -0.080
 ================ ========= ================ ======= ======= =======
 
-The figures are in ns, from the views of the record-1.3 run. Every figure
+The figures are in ns, from the views of the record-1.4 run, the same in
+both grades' views. Every figure
 falls in size from slow to fast, as it should when each view holds its own
 corner. ``figures.txt`` repeats them for every
 build.
@@ -507,7 +508,7 @@ Chains    Length  Clock
 ========= ======= ============================================================
 
 Up to release 1.3 the chains were 448 and 447 long, with lockup latches in
-chains 0 and 2. Release 1.4 adds 128 flops (section 15) and changes clock
+chains 0 and 2. Release 1.4 adds 128 flops (section 14) and changes clock
 once.
 
 The TAP flops are not on any chain, because they hold the test mode during
@@ -547,7 +548,8 @@ A test session runs as follows:
 ``pat_clk`` and ``host_clk`` must both be pulsed on every shift cycle from
 one tester clock, because chain 2 crosses from ``host_clk`` to ``pat_clk``
 through its lockup latch. The latch holds the last bit of the first clock
-while the flop of the other samples it. Chains 0 and 1 shift only on
+while the flop of the other samples it, and the shift simulation passes
+with either clock 5 ns late. Chains 0 and 1 shift only on
 ``host_clk`` edges, chains 3 to 15 only on ``pat_clk`` edges, and chain 2 on
 both.
 
@@ -1086,12 +1088,127 @@ The spare cells switch nothing, and the whole block leaks 0.015 mW. The static
 drop is 0.330% on VDD and 0.314% on VSS in playback and 0.405% and 0.382% in
 BIST, against 1.6%.
 
-14 Open Items
+14 Change Notice, Release 1.4
+=============================
+
+14.1 Change
+-----------
+
+Release 1.4 adds a 125 MHz speed grade. One layout is closed at an 8.0 ns
+pattern period and handed off as two parts: the 100 MHz part of the
+sections above, and the 125 MHz part, whose pattern clock runs at 8.0 ns in
+the functional, capture and BIST modes (Purus-PSEQ Specification, section
+13). The ports, pins, outline, supply taps, grid, macros and function are
+those of release 1.3, and the block was laid out again from synthesis at the
+same floorplan. What changed is given in the following table.
+
+================== ==========================================================
+Area               Release 1.4 against 1.3
+================== ==========================================================
+function           unchanged at the ports; the FIFO read pointer is held
+                   one-hot per byte lane, and BIST compares the fail log one
+                   cycle later from its read-data capture (specification,
+                   section 13.3)
+constraints        every mode at two grades: ``pseq_<mode>.sdc`` at 10.0 ns
+                   and ``pseq_125_<mode>.sdc`` at 8.0 ns; the link
+                   crossings and the reset bound follow the grade's period
+timing views       ``pseq_<corner>.lib`` and ``pseq_125_<corner>.lib``; they
+                   differ only in ``pat_clk``'s minimum period
+spare cells        116 groups, 1,624 instances, 20,626 um2
+                   (``pseq_spares.csv`` must be taken again)
+scan chains        16 chains of 456 and 455 flops, one lockup latch, a new
+                   order (``pseq_chains.stil`` must be taken again)
+SRAM lead          0.6 to 1.0 ns at the slow corner (was 0.4 to 1.0 ns)
+abstract           identical to release 1.3 (``make handoff_compare``)
+TAP                same instructions, same IDCODE (version 1)
+================== ==========================================================
+
+The host link's streaming rate does not grow with the pattern clock. At
+125 MHz streaming keeps up while the pattern consumes at most 3.5 bytes a
+vector, averaged over a bank (specification, section 13.4), and the
+expect alignment covers round trips up to 64 ns.
+
+14.2 Clocks and Port Reference
+------------------------------
+
+The port budgets are taken from the mean register arrival of ``pat_clk``, so
+the pin electronics and the timing generator are to be clocked at that
+arrival at each corner. On the release-1.4 layout the means are 1.770,
+1.124 and 0.744 ns at the slow, typical and fast corners (``make
+clock_report``, record-1.4), 0.061, 0.033 and 0.020 ns later than in release
+1.3. The SRAM clock pins lead them by 0.695 ns at the slow corner and
+0.273 ns at the fast corner, and the ``host_clk`` registers arrive 0.053 ns
+after the ``pat_clk`` registers at the slow corner.
+
+14.3 Port Figures
+-----------------
+
+The port figures that moved most against release 1.3 are given in the
+following table. Both grades' views give the same figures.
+
+================= ================ =============== ======== ========
+Corner            Port             Figure          1.3      1.4
+================= ================ =============== ======== ========
+slow_1p08V_125C   tg_edge_out[0]   clock to output 2.364    2.812
+slow_1p08V_125C   host_rx_data[0]  setup           -0.382   0.058
+slow_1p08V_125C   host_rx_data[0]  hold            1.063    0.746
+slow_1p08V_125C   scan_out[0]      clock to output 2.560    2.761
+slow_1p08V_125C   tap_tdi          setup           0.897    1.074
+typ_1p20V_25C     tg_edge_out[0]   clock to output 1.477    1.737
+fast_1p32V_m40C   tg_edge_out[0]   clock to output 0.963    1.115
+================= ================ =============== ======== ========
+
+The figures are in ns, from ``build/handoff/compare.txt`` of the record-1.4
+build against the release-1.3 views. The top must check the setup and hold
+of ``host_rx_data`` and the setup of the ports behind ``tg_edge_out`` again.
+
+14.4 Timing and Power
+---------------------
+
+The worst slack of each mode at each grade is given in the following table
+(record-1.4 sign-off runs).
+
+======= ================== ================== ================== ============
+Mode    Setup, slow,       Setup, slow,       Hold, fast         Hold, slow
+        100 MHz            125 MHz            (both)             (both)
+======= ================== ================== ================== ============
+func    1.348              0.277              0.096              0.323
+shift   2.559              0.559              0.096              0.323
+capture 1.285              0.145              0.096              0.323
+bist    1.348              0.277              0.096              0.323
+======= ================== ================== ================== ============
+
+The figures are in ns. From the ``scan_en`` port to its test inputs and the
+SRAM enables, the worst setup slack is 1.242, 3.117 and 4.119 ns at 10.0 ns
+and 0.102, 1.977 and 2.979 ns at 8.0 ns, and the worst hold slack 0.856,
+0.449 and 0.254 ns at both grades, at the slow, typical and fast corners
+(``make scan_enable_slack``, record-1.4). The 953 ``host_clk`` test inputs
+keep the bound of the link crossings, now one pattern period of the grade.
+
+Power at the typical corner and the static drop are given in the following
+table.
+
+=================== =========== =========== ================================
+Figure              100 MHz     125 MHz     Run
+=================== =========== =========== ================================
+playback            61.10 mW    76.01 mW    power check
+memory BIST         83.64 mW    104.48 mW   BIST run
+scan shift          33.90 mW    33.90 mW    ``make shift_power`` (25 MHz)
+drop, playback      0.356% /    0.444% /    VDD / VSS, against 1.6%
+                    0.321%      0.401%
+drop, BIST          0.426% /    0.532% /    VDD / VSS, against 1.6%
+                    0.395%      0.494%
+=================== =========== =========== ================================
+
+Release 1.3 drew 59.51 mW in playback. The 100 MHz part stays within its
+goal of 65.0 mW. The supply taps and the grid are unchanged.
+
+15 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the release-1.3 run
+- The views were built from the routed database that the release-1.4 run
   passed. Any rebuild of the layout needs every view, netlist and SDC built
   again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
@@ -1144,8 +1261,17 @@ The hand-off has the following limits at this build:
 - The spare flops are not scan flops, so a change that puts one into use
   adds a register that scan does not observe. The metal-only stage was
   tested on one planted change, whose timing and LVS the changed layout's
-  sign-off judged. No flipped or resized cell was planted against the
+  sign-off judged with the 100 MHz limits; a change is not yet signed off
+  at the 125 MHz grade. No flipped or resized cell was planted against the
   stage's instance check.
 - The trial global route of the placement ends 3 tracks over the adjusted
   capacity at a corner of dictionary 1 and at the bank channel's north
   mouth (``runs/trial-route-1.3.rst``). The routed layout has no overflow.
+- At the 125 MHz grade the bench's streaming run at 4 bytes a vector
+  underruns, since the host link carries at most 4.0 bytes a pattern cycle
+  at 8.0 ns (section 14.1). The 125 MHz part's sign-off lists that run and
+  the checks that need it as open; they pass at 100 MHz.
+- The 125 MHz part's setup slack at the slow corner is +0.145 ns, on the
+  path from ``scan_en`` to a bank's BIST enable in the capture mode, and
+  +0.277 ns in the functional mode on the bank read, whose slack follows the
+  SRAM lead (specification, section 13.3).

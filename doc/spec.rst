@@ -1139,13 +1139,14 @@ and its cycle count are unchanged.
 
 Bank reads. The bank read path is the macro's access against the SRAM lead
 of section 7.2, so its slack moves one for one with the lead: on the
-release-1.4 database it is the lead less 0.46 ns at 8.0 ns (+0.19 ns at a
-lead of 0.647 ns, sign-off timing at the slow corner). The lead's lower bound
-at the slow corner is therefore raised from 0.4 to 0.6 ns, which keeps
-0.14 ns, and the clock report fails a lead under it. The trees give 0.647 ns
-without a change. A shorter lead could only be raised by a shallower macro
+release-1.4 layouts it is the lead less 0.42 to 0.46 ns at 8.0 ns (+0.277 ns
+at a lead of 0.695 ns in record-1.4, sign-off timing at the slow corner).
+The lead's lower bound at the slow corner is therefore raised from 0.4 to
+0.6 ns, which keeps at least 0.14 ns, and the clock report fails a lead
+under it. The trees give 0.695 ns without a change. A shorter lead could only be raised by a shallower macro
 trunk, since delay cells between the port and the macro trunk only lower
-it. The fail-log read into ``log_rd_data`` keeps more: the lead less 0.17 ns.
+it. The fail-log read into ``log_rd_data`` keeps more: +0.491 ns, the lead
+less 0.20 ns.
 
 The macro clock's lead costs the paths into the macros the same amount. The
 longest of them at 8.0 ns runs from ``scan_en`` through the SRAM hold of
@@ -1158,8 +1159,8 @@ State update. The state update of section 4.5 stays one cycle, as the
 architecture fixes it. It starts at the dictionary macro, so its slack moves
 with the lead too. From the dictionary ``DOUT`` through the toggle mask, the
 dictionary select and the repeat hold into the state register it keeps
-+1.25 ns at 8.0 ns, at a lead of 0.645 ns (sign-off timing at the slow
-corner on a trial layout of the release-1.4 RTL).
++1.286 ns at 8.0 ns, at a lead of 0.695 ns (record-1.4, sign-off timing at
+the slow corner).
 
 Every RTL change has its reason in the report named above, and the bench,
 the gate-level runs, the equivalence proof and the mutant runs are repeated
