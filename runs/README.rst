@@ -54,6 +54,13 @@ spares-tree-first    final     n/r     n/r     n/r     n/r      0     n/r
 spares-shift-hold    final     1.66    0.00    -0.06   n/r      0     2.71
 record-1.3           final     1.66    0.00    0.10    n/r      0     2.72
 release-1.3          final     1.66    0.00    0.10    n/r      0     2.72
+r13-at-8ns           final     -0.28   -1.41   n/r     n/r      n/r   2.72
+grade-trial-d        final     0.17    0.00    0.11    n/r      n/r   n/r
+grade-trial-f        final     0.03    0.00    0.09    n/r      n/r   n/r
+grade-trial-g        final     0.09    0.00    0.09    n/r      n/r   n/r
+aligner-padding      groute    n/r     n/r     n/r     3        n/r   n/r
+record-1.4           final     0.14    0.00    0.10    n/r      0     2.75
+release-1.4          final     0.14    0.00    0.10    n/r      0     2.75
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -87,8 +94,7 @@ synchronizer's first stage) and the RTL reading (a memory with eight write
 clocks), record-1.2-second failed the clock slew at the typical corner, and
 record-1.2 and release-1.2 passed. The overflow column stays empty from
 here, because the routed runs report none; the trial route of the
-release-1.2 placement ends 17 tracks over (``signoff/pending``). The routed
-layout of release 1.2 is shown in ``layout.png``.
+release-1.2 placement ends 17 tracks over (``signoff/pending``).
 
 Release 1.3 adds spare cells and the metal-only stage. ``trial-route-1.3.rst``
 records the runs on the trial route: fifo-padding is the padded FIFO on the
@@ -97,5 +103,19 @@ tracks stay listed in ``signoff/pending``. ``release-1.3.rst`` records the
 partial runs that led to record-1.3: spares-tree-first failed the clock
 report (``pat_clk`` at 1.888 ns mean), which the tree refinement fixed, and
 spares-shift-hold missed shift hold at the fast corner, which the 0.1 ns
-repair margin fixed. The routed layout of release 1.3 is shown in
-``layout.png`` and its spare groups in ``spare_groups.png``.
+repair margin fixed.
+
+Release 1.4 closes the layout at the 125 MHz grade's 8.0 ns pattern period,
+so its rows give the slack of the 125 MHz part at 8.0 ns. r13-at-8ns is the
+release-1.3 layout timed by the sign-off with the grade's constraints, which
+gave the failing path groups of Purus-PSEQ Specification, section 13.3.
+The first trial layouts of the new RTL failed the placed check (a stitch of
+832 um, then 683 um, after far legalization and a dead-end strip) and the
+spare report (a register moved 206 um by repair); grade-trial-d is the first
+to route, grade-trial-f adds the link bound of the grade and the spare
+top-up, and grade-trial-g the setup margin of the finishing step.
+aligner-padding is the trial route with the aligner padded, 3 tracks against
+23 before. ``release-1.4.rst`` records record-1.4 and release-1.4, and
+``worst-paths-1.4.rst`` the worst setup path of each grade. The routed
+layout of release 1.4 is shown in ``layout.png`` and its spare groups in
+``spare_groups.png``.

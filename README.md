@@ -3,8 +3,9 @@
 Purus-PSEQ is the compressed pattern sequencer of a 64-channel tester pin
 controller. It reads compressed records from four 1024 x 64 vector-memory
 banks, rebuilds the 256-bit drive and expect word of all 64 pins every cycle
-of the 100 MHz pattern clock from eight 256 x 32 dictionaries, and sends it to
-the pin electronics. The comparator return is compared after a programmable
+of the pattern clock from eight 256 x 32 dictionaries, and sends it to the pin
+electronics. One layout is signed off as a 100 MHz part and as a 125 MHz
+part. The comparator return is compared after a programmable
 round trip, and fails are counted per pin and logged into three 512 x 32
 two-port macros. A 64-bit host link loads memories and reads results in band,
 a 160-bit edge-placement bus passes through two register stages, and full
@@ -13,16 +14,89 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.3.** Release 1.3 adds 110 groups of spare cells for
-metal-only changes, a scripted metal-only change stage with its tests, and
-the timing of `scan_en` in the capture mode. The block is laid out again at
-the same floorplan, outline, pins, grid, taps and chain count, and its
-function is that of release 1.2. From a clean checkout, `make signoff
-SIGNOFF_ARGS=--release` rebuilt the layout to GDS and the sign-off command's
-release run gave SIGNOFF PASS with 32 checks passed, and every own step
-passed on the same build, the metal-only stage's checks included. The trial
-global route of the new placement overflows by 3 tracks (17 in release 1.2),
-which is listed as open (`signoff/pending`, open items).
+**Status: release 1.4.** Release 1.4 adds a 125 MHz speed grade of the same
+block: the layout is closed at an 8.0 ns pattern period, and the 100 MHz
+part is signed off on the same database against every target of release
+1.3. The 100 MHz part's sign-off gives SIGNOFF PASS. The 125 MHz part's
+gives SIGNOFF OPEN: every timing, layout, power and logic check passes at
+8.0 ns, and only the bench's streaming run at 4 bytes a vector, which the
+host link cannot carry at 125 MHz, and the checks that need every bench run
+to pass, are open and listed (`signoff/pending`, open items).
+
+From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the
+layout to GDS in 50 minutes. The release run gave SIGNOFF PASS for the
+100 MHz part (32 checks passed) and SIGNOFF FAIL for the 125 MHz part, whose
+only failures are the four listed items, which the release bars do not
+accept as open; 23 of the 24 own steps passed, the metal-only stage's
+checks among them, and the one that failed is that sign-off.
+
+## Release 1.4
+
+The figures of this release come from commit a86f9c7 and from these runs:
+
+- record-1.4: `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record`
+  on the working checkout at a86f9c7, whose figures are the `pseq`,
+  `pseq_125` and `pseq_eco` rows of `runs/signoff.csv`.
+- release-1.4: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  ca8c63c with an empty build folder (`runs/release-1.4.rst`).
+- The plan is Purus-PSEQ Specification, section 13, its review G1 to G13 in
+  `doc/design_review.rst`, and `doc/integration.rst`, section 14, is the
+  notice to chip integration. The worst path of each grade is in
+  `runs/worst-paths-1.4.rst`.
+
+Commits between a86f9c7 and ca8c63c fix three own checks (the record check's
+precision, the select assertion on unknown selects, the closed-gate test's
+path through a delay cell) and documents; the synthesized netlist and the
+layout are unchanged by them.
+
+What changed:
+
+- Constraints take the pattern period from `PATTERN_PERIOD_NS` (10.0 ns
+  without it), and synthesis and layout close at 8.0 ns (`FLOW_PERIOD_NS`).
+  `signoff/pseq_125.toml` includes the locked limits of the grade and runs
+  every mode at 8.0 ns, with the bench at 8.0 ns. The link crossings and
+  the reset bound follow the grade's period.
+- RTL, each change with its reason from the release-1.3 layout timed at
+  8.0 ns: the FIFO read pointer is held one-hot per byte lane (aligner
+  bytes at -0.285 ns, 1.8 ns of decode and buffering ahead of the word
+  select), and BIST compares the fail log from its read-data capture one
+  cycle later (-0.204 ns). The cycle behaviour at the ports and the March C-
+  count are unchanged; `make fetch_equiv` proves the record fetch equal to
+  release 1.3's.
+- Flow: cells that legalization would move far take their legal places
+  before stitching, the stitcher rejoins dead-end strips, spare groups are
+  topped up after the repair that follows the clock tree, the aligner's
+  shift networks are padded, the finishing step keeps 0.2 ns of setup
+  margin, and the SRAM lead's lower bound is 0.6 ns at the slow corner.
+- Hand-off: constraints of every mode and timing views at both grades,
+  held to flat timing at each grade's period by `make check_views`.
+- The metal-only stage's planted change moved to the new spares (group 083)
+  and its checks pass on the release-1.4 layout.
+
+The targets of the release, measured on the record-1.4 layout, are given in
+this table.
+
+| Target | Limit | Release 1.3 | Release 1.4, 100 MHz | Release 1.4, 125 MHz |
+|---|---|---|---|---|
+| Setup, every mode, slow with OCV | not negative | +1.655 ns | +1.285 ns (capture) | +0.145 ns (capture), +0.277 ns (func, bist) |
+| Hold, every mode, slow and fast | not negative | +0.103 ns | +0.096 ns | +0.096 ns |
+| `scan_en` setup / hold, slow | not negative | +1.926 / +0.486 ns | +1.242 / +0.856 ns | +0.102 / +0.856 ns |
+| `pat_clk` registers at slow | mean at most 1.8 ns, spread at most 0.331 ns | 1.709 / 0.281 ns | 1.770 / 0.272 ns | same layout |
+| SRAM clock lead, slow / fast | 0.6 to 1.0 ns (0.4 up to 1.3) / at least 0.2 ns | 0.671 / 0.281 ns | 0.695 / 0.273 ns | same layout |
+| `host_clk` against `pat_clk` at slow | within 0.1 ns | 0.006 ns | 0.053 ns | same layout |
+| Playback power | at most 65.0 mW at 100 MHz | 59.51 mW | 61.10 mW | 76.01 mW |
+| BIST power | | 82.48 mW | 83.64 mW | 104.48 mW |
+| IR drop, playback / BIST (VDD) | 1.6% | 0.330% / 0.405% | 0.356% / 0.426% | 0.444% / 0.532% |
+| Hold buffers | under 10% of cell area | 2.13% | 2.44% | same layout |
+| Chains | 16, within one flop, lockup at each change, stitch at most 200 um | 448/447, 2 latches, 187.8 um | 456/455, 1 latch, 187.7 um | same layout |
+| March C- on the final netlist | under 50,000 cycles | 10,370 | 10,370 | 10,344 |
+| Spare cells | 1% to 3%, every register within 200 um | 2.41%, 191.2 um | 2.45%, 187.9 um (116 groups) | same layout |
+| Trial global route | not above 1.3's 3 tracks | 3 tracks | 3 tracks (listed) | same layout |
+| Die, abstract | unchanged | 2,850 x 1,790 um | unchanged, abstract identical to 1.3's | same layout |
+| Standard cells | | 45,214, 812,412 um2 | 48,079, 843,170 um2 | same layout |
+| DRC, LVS | pass | pass | pass | pass |
+| Metal-only stage | all checks pass | pass | pass (`make eco_checks`) | not signed off at 125 MHz |
+| Locked bench | passes | passes | passes | streaming run fails at 8.0 ns (listed) |
 
 ## Release 1.3
 
@@ -186,49 +260,64 @@ project's own checks. What stays open is listed under open items.
 ## Targets
 
 Each figure names the run that made it. The run records are under `runs/`,
-and `runs/README.rst` holds the table of layout runs. The release-1.3 run
-gave the same figures as record-1.3 on the same layout (`runs/release-1.3.rst`).
+and `runs/README.rst` holds the table of layout runs. The figures are the
+100 MHz part's from record-1.4 unless a row names the 125 MHz part, whose
+targets are in the Release 1.4 section (`runs/release-1.4.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | record-1.3 (bench `+test=workload`) |
-| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL) | record-1.3 (bench `+test=bist`) |
-| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | record-1.3 (gatesim, `make scan_shift SCAN_STAGE=final`) |
-| SRAMs idle in scan shift | no enable high | none of the 126 enable pins high in the shift of the RTL and of the final netlist | record-1.3 (`make sram_hold_rtl`, `make scan_shift`, bench `+test=scan_hold`) |
-| Clock gating changes no register value | every register behind a closed gate holds | 89 gates checked on 11 bench runs; an early-closing gate fails the check | record-1.3 (`make gate_check`, `make gate_check_fault`) |
-| Scan opens every gate | shift clocks every flop | shift passes; one gate's test input tied low fails the shift at its flops | record-1.3 (`make scan_shift`, `make scan_shift_gate_closed`) |
-| `pat_clk` registers at slow | mean at most 1.8 ns, spread at most 0.331 ns | mean 1.709 ns, spread 0.281 ns | record-1.3 (`make clock_report`) |
-| SRAM clock lead | 0.4 to 1.0 ns at slow, 0.2 ns at fast | 0.671 ns at slow, 0.281 ns at fast | record-1.3 (`make clock_report`) |
-| `host_clk` against `pat_clk` at slow | within 0.1 ns | 0.006 ns | record-1.3 (`make clock_report`) |
-| Playback power | at most 65.0 mW | 59.51 mW | record-1.3 (power, goal `power_mw`) |
-| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.655 ns (slow), hold +0.103 ns (shift, fast), every mode, `scan_en` timed in capture | record-1.3 (slack) |
-| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.330% VDD, 0.314% VSS at 59.5 mW in playback; 0.405% VDD, 0.382% VSS at 82.5 mW in March C- | record-1.3 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
-| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | record-1.3 (goals) |
-| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 53.4% after placement, 54.3% final | specification, section 12; record-1.3 |
-| Trial global route after placement | no overflow | 3 tracks over on 3 gcell edges (listed in `signoff/pending`); the routed layout has none | CI step `trial-route` on the release-1.3 placement (`runs/trial-route-1.3.rst`) |
+| Throughput | 1 vector a cycle at 8 bytes a vector | 1000 vectors per 1000 cycles | record-1.4 (bench `+test=workload`) |
+| March C- on 15 macros | under 50,000 cycles | 10,370 cycles (RTL), 10,344 at 8.0 ns | record-1.4 (bench `+test=bist`) |
+| BIST and scan on the final netlist | pass | gate simulation of every bench run passes; shift through all 16 chains of the final netlist passes | record-1.4 (gatesim, `make scan_shift SCAN_STAGE=final`) |
+| SRAMs idle in scan shift | no enable high | none of the 126 enable pins high in the shift of the RTL and of the final netlist | record-1.4 (`make sram_hold_rtl`, `make scan_shift`, bench `+test=scan_hold`) |
+| Clock gating changes no register value | every register behind a closed gate holds | 89 gates checked on 11 bench runs; an early-closing gate fails the check | record-1.4 (`make gate_check`, `make gate_check_fault`) |
+| Scan opens every gate | shift clocks every flop | shift passes; one gate's test input tied low fails the shift at its flops | record-1.4 (`make scan_shift`, `make scan_shift_gate_closed`) |
+| `pat_clk` registers at slow | mean at most 1.8 ns, spread at most 0.331 ns | mean 1.770 ns, spread 0.272 ns | record-1.4 (`make clock_report`) |
+| SRAM clock lead | 0.6 to 1.0 ns at slow, 0.2 ns at fast | 0.695 ns at slow, 0.273 ns at fast | record-1.4 (`make clock_report`) |
+| `host_clk` against `pat_clk` at slow | within 0.1 ns | 0.053 ns | record-1.4 (`make clock_report`) |
+| Playback power | at most 65.0 mW | 61.10 mW (76.01 mW at 125 MHz) | record-1.4 (power, goal `power_mw`) |
+| Setup and hold, every mode, slow corner with OCV; hold also fast | no violation | setup +1.285 ns (slow, capture), hold +0.096 ns (fast), every mode, `scan_en` timed in capture; at 125 MHz setup +0.145 ns | record-1.4 (slack) |
+| Static IR drop | 1.6% at the playback power (2% at 1.25 times) | 0.356% VDD, 0.321% VSS at 61.1 mW in playback; 0.426% VDD, 0.395% VSS at 83.6 mW in March C-; at 125 MHz 0.444% and 0.532% VDD | record-1.4 (ir, power; BIST run), SRAM power from counted accesses (`runs/power-window.rst`) |
+| Die area | at most 5,150,000 um2 | 2,850 x 1,790 um, 5,101,500 um2 | record-1.4 (goals) |
+| Core outline and start utilization | about 1.6:1 at 52% | 2,830 x 1,769 um, 1.60:1, 54.9% final | specification, section 12; record-1.4 |
+| Trial global route after placement | no overflow | 3 tracks over on 3 gcell edges (listed in `signoff/pending`); the routed layout has none | CI step `trial-route` on the release-1.4 placement (`runs/release-1.4.rst`) |
 | Signal layers, grid layers | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | as required | floorplan check, sign-off routing |
-| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (record-1.3) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (record-1.3) |
-| Hold buffers | under 10% of cell area | 2.13% | `make check_layout` (record-1.3) |
-| Scan chains | 16, lengths within one flop | 16 chains of 448 and 447 flops | floorplan check, chain tracer on the final database (record-1.3) |
-| Lockup latch at each domain change | every change | 2 changes, 2 latches, none after a synchronizer's first stage | floorplan check (record-1.3) |
-| Scan stitch length | 200 um at most | longest 187.8 um, none over 200 um | floorplan check on the final DEF (record-1.3) |
-| TAP selects scan and starts BIST | | passes | record-1.3 (bench `+test=tap`, `+test=bist`, `+test=scan_hold`) |
-| Cells as placed | about 30,000 | 45,214 routed in 1.3, 1,540 of them spares (42,676 in 1.2) | record-1.3 |
-| Hand-off views against the layout | within 20 ps | largest difference 15 ps (setup of `tg_edge_in[0]`, slow corner) | record-1.3 (`make check_views`) |
-| Abstract of 1.3 against 1.2 | unchanged | outline, 880 pins and obstructions identical | record-1.3 (`make handoff_compare HANDOFF_BEFORE=build/handoff-1.2`) |
+| Supply taps | 5 TopMetal2 taps a rail, north and south | 5 a rail, interleaved, all 10 reachable from the edge | `make check_layout` (record-1.4) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | worst gap 5.000 um | `make check_tm2_spacing` (record-1.4) |
+| Hold buffers | under 10% of cell area | 2.44% | `make check_layout` (record-1.4) |
+| Scan chains | 16, lengths within one flop | 16 chains of 456 and 455 flops | floorplan check, chain tracer on the final database (record-1.4) |
+| Lockup latch at each domain change | every change | 1 change, 1 latch, none after a synchronizer's first stage | floorplan check (record-1.4) |
+| Scan stitch length | 200 um at most | longest 187.7 um, none over 200 um | floorplan check on the final DEF (record-1.4) |
+| TAP selects scan and starts BIST | | passes | record-1.4 (bench `+test=tap`, `+test=bist`, `+test=scan_hold`) |
+| Cells as placed | about 30,000 | 48,079 routed in 1.4, 1,624 of them spares (45,214 in 1.3) | record-1.4 |
+| Hand-off views against the layout | within 20 ps | largest difference 15 ps at both grades (setup of `tg_edge_in[0]`, slow corner) | record-1.4 (`make check_views`) |
+| Abstract of 1.4 against 1.3 | unchanged | the abstracts agree | record-1.4 (`make handoff_compare HANDOFF_BEFORE=build/handoff-1.3`) |
 
 ## Open items
 
-- The trial global route of the release-1.3 placement ends 3 tracks over
-  the adjusted capacity on 3 gcell edges, in columns that straddle the
-  north-east corner of dictionary 1 and the bank channel's north mouth
-  (`signoff/pending`). Five attempts took it from 17 tracks
-  (`runs/trial-route-1.3.rst`). The routed layout has no overflow and no
-  DRC marker.
+- The 125 MHz part is not signed off: the bench's streaming run at 4 bytes
+  a vector asks the host link for 4.0 bytes a pattern cycle at 8.0 ns, more
+  than its 64 bits at 62.5 MHz carry with the request and ARM words
+  (specification, section 13.4), so it underruns on any design of the
+  block. The locked bench is unchanged, and `signoff/pending` lists the run
+  and the gate-level runs, coverage and mutants, which need every run to
+  pass, for the 125 MHz part; all pass at 100 MHz. Every other check of the
+  125 MHz part passes. The requirement that the locked bench pass at the
+  grade cannot be met as stated.
+- The 125 MHz part keeps thin setup margins at the slow corner: +0.145 ns
+  from `scan_en` to a bank's BIST enable in capture and +0.277 ns on the
+  bank read, whose slack follows the SRAM lead (0.695 ns, at least 0.6 ns
+  held by the clock report).
+- The metal-only stage's changed layout is signed off with the 100 MHz
+  limits only (review finding G13).
+- The trial global route of the release-1.4 placement ends 3 tracks over
+  the adjusted capacity on 3 gcell edges, at the north-west corner of
+  dictionary 1 and the bank channel's north mouth (`signoff/pending`), as in
+  release 1.3; the aligner's padding took it from 23. The routed layout has
+  no overflow and no DRC marker.
 - In capture, the 953 `host_clk` scan selects and gate test inputs take
   `scan_en` across from the pattern clock's budget, so they have the
-  10 ns crossing bound and no hold check. The tester must keep `scan_en`
+  crossing bound of one pattern period of the grade and no hold check. The tester must keep `scan_en`
   steady for one `host_clk` period around a `host_clk` capture pulse.
 - The spare flops are not scan flops, so a change that uses one adds a
   register that scan does not observe. The metal-only stage was tested on
@@ -243,22 +332,22 @@ gave the same figures as record-1.3 on the same layout (`runs/release-1.3.rst`).
   reaches, and the list of gated registers in `tests/gate_groups.sv` must
   follow every change of the gates.
 - The host clock is balanced to the pattern clock at the slow corner only
-  (0.006 ns apart at slow, 0.004 ns at fast, record-1.3).
+  (0.053 ns apart at slow, 0.028 ns at fast, record-1.4).
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
   integration must know it.
-- The placed count is 45,214 cells, 1,540 of them spares, against the
+- The placed count is 48,079 cells, 1,624 of them spares, against the
   planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed in a separate run on the 1.3 GDS, whose DEF is the
-  release build's (drc-extra-1.3, `make drc_extra`, 54 minutes,
-  `runs/release-1.3.rst`), as they had on the 1.0, 1.1 and 1.2 GDS. The density
+  this size. They passed in a separate run on the 1.3 GDS (drc-extra-1.3,
+  `make drc_extra`, 54 minutes, `runs/release-1.3.rst`), as they had on the
+  1.0, 1.1 and 1.2 GDS; they were not run on the 1.4 GDS. The density
   rules were not run, because the layout has no metal fill; the chip's fill
   must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
-  an upper estimate from a flush (33.5 mW, record-1.3), and capture power was not
+  an upper estimate from a flush (33.9 mW, record-1.4), and capture power was not
   analysed. `make macro_pin_power` splits the macros' share by pin class;
   its consistency line compares its sum with the power check's figure from
   the same activity, and it was not seen to fail on a bad input.
@@ -275,7 +364,7 @@ gave the same figures as record-1.3 on the same layout (`runs/release-1.3.rst`).
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command on the design
-description, the testbench (eleven runs), coverage and mutants, the RTL
+description, the testbench (eleven runs) at both grades, coverage and mutants, the RTL
 test of the SRAM hold and the open-gate bench runs, then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
 route that must end with no overflow unless one is listed, the equivalence
@@ -302,21 +391,22 @@ final netlist with every SRAM enable held low.
 | `make spare_report` | spare groups of the final layout: count by cell, share of the standard-cell area (1% to 3%), every register within 200 um of a whole group, ties and hold; writes the spare list |
 | `make spares_view` | copies the spare list that `make final` writes to `views/pseq_spares.csv` |
 | `make spare_picture` | the spare groups and their reach over the final placement |
-| `make scan_enable_slack` | capture-mode setup and hold from the `scan_en` port to every scan select and clock-gate test input, one corner a session |
+| `make scan_enable_slack` | capture-mode setup and hold from the `scan_en` port to every scan select and clock-gate test input, one corner a session, at both grades |
 | `make eco_metal ECO=eco/NAME` | a metal-only change on a copy of the routed release database, into `build/eco/NAME` |
 | `make eco_checks` | the planted change and every check of the stage: refused changes, layers under Metal1, chains, equivalence both ways, the changed layout's sign-off (`signoff/pseq_eco.toml`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
-| `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps, abstract pins against the DEF, netlists against the instances |
-| `make check_views_damaged` | the view check on five damaged copies, passing only when each fails for its own damage |
+| `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps at each grade's period (`CHECK_GRADES=125` for one), abstract pins against the DEF, netlists against the instances |
+| `make check_views_damaged` | the view check on seven damaged copies, passing only when each fails for its own damage |
 | `make clock_report` | late clock arrivals at the registers and SRAM clock pins of each tree at every corner, held to the clock targets of the specification, section 7.2 |
 | `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
 | `make shift_power` | power of the final netlist during scan shift, from a simulated flush |
 | `make macro_pin_power` | the macros' share of the shift power by pin class |
-| `make signoff` | rebuild to GDS, the whole sign-off run, power and IR drop in BIST, macro power, scan shift on the final netlist, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
+| `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
-| `make macro_power` | macro power from the traced accesses and the typical Liberty against the sign-off power runs, failing where the configured `macro_mw` falls short |
+| `make macro_power` | macro power from the traced accesses and the typical Liberty against the sign-off power runs, failing where the configured `macro_mw` falls short; `GRADE=125` for the 125 MHz part |
+| `make record_check` | after a recording run, each part's setup slack in `runs/signoff.csv` as its report gives it |
 | `make model` | the Murphi models of bank ownership and the fail log (needs `rumur` from Debian) |
 | `make handoff_compare` | the hand-off views against an earlier release's in `build/handoff-1.1` or `HANDOFF_BEFORE`, failing if the abstracts differ, with the port figures side by side |
 | `make ci` | the landing checks |
@@ -336,11 +426,11 @@ command, option and message of the four project tools stays in `tools/`.
 |---|---|---|
 | Layout | `pseq.gds` | copy of the merged final GDS, pins on the metal and pin datatypes |
 | Abstract | `pseq.lef` | written from the final database, supply pins cut to the ten TopMetal2 taps, every layer obstructed |
-| Timing views | `pseq_slow_1p08V_125C.lib`, `pseq_typ_1p20V_25C.lib`, `pseq_fast_1p32V_m40C.lib` | one session a corner with that corner's libraries and SPEF, from the functional constraints without driving cells |
+| Timing views | `pseq_slow_1p08V_125C.lib`, `pseq_typ_1p20V_25C.lib`, `pseq_fast_1p32V_m40C.lib`, and `pseq_125_<corner>.lib` of the 125 MHz part | one session a corner with that corner's libraries and SPEF, from the functional constraints without driving cells, at each grade's period |
 | Parasitics | `pseq_<corner>.spef` | extracted from the final database with the kit's reference rules, capacitance times 1.12 (slow) and 0.88 (fast) |
 | Netlist | `pseq.v` | final database with scan and BIST, fill cells left out |
 | Netlist with supplies | `pseq_pg.v` | the same with VDD and VSS |
-| Constraints | `pseq_func.sdc`, `pseq_shift.sdc`, `pseq_capture.sdc`, `pseq_bist.sdc` | each mode read on the final database at all three corners and written out flat |
+| Constraints | `pseq_func.sdc`, `pseq_shift.sdc`, `pseq_capture.sdc`, `pseq_bist.sdc`, and `pseq_125_<mode>.sdc` of the 125 MHz part | each mode read on the final database at all three corners and written out flat at its grade's period |
 | Chain definition | `pseq_chains.stil` | STIL ScanStructures of the 16 chains, traced on the final database |
 | Checks | `SHA256SUMS`, `figures.txt` | checksums, and port figures read back from the timing views |
 
@@ -351,9 +441,9 @@ section 2.1).
 
 | Document | Content |
 |---|---|
-| `doc/spec.rst` | specification: record format, playback, burst rule, compare, packets, clocks, resets, test, floorplan, power, budgets, outline |
+| `doc/spec.rst` | specification: record format, playback, burst rule, compare, packets, clocks, resets, test, floorplan, power, budgets, outline, speed grades |
 | `doc/interface.rst` | ports, registers, TAP registers, and the outcome where requests meet |
-| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration, and the notices of releases 1.1 and 1.2 |
+| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration, and the notices of releases 1.1 to 1.4 |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `model/README.rst` | the protocol models and what they leave out |
 | `tests/README.rst` | the scan-shift, SRAM hold, four-state and clock-gate tests |
