@@ -782,7 +782,9 @@ The findings are listed in the following table.
      - low
      - The default is the 100 MHz part by design. A 125 MHz run without the
        variable fails the sign-off's ``sdc`` check against the grade's
-       8.0 ns limit, and ``make check_views`` fails a grade whose flat
+       8.0 ns limit (seen once on the release-1.4 layout: a copy of the
+       configuration without the variable failed with ``pat_clk: 10 ns (at
+       most 8)`` in the functional, capture and BIST modes), and ``make check_views`` fails a grade whose flat
        timing or constraint files are not at its period. The hand-off
        writes each grade's files with the period resolved.
      - 125 MHz sign-off ``sdc``; ``make check_views`` (damaged copies)
