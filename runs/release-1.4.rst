@@ -81,6 +81,10 @@ the 24 own steps of ``make signoff``, 23 passed, and the one that failed is
 the 125 MHz part's sign-off. The metal-only stage's checks and its changed
 layout's sign-off passed, with its record check.
 
+drc-extra-1.4 ran ``make drc_extra`` on the GDS of the release-1.4 build:
+the sign-off's DRC with the kit's extra rules switched on passed (862 rules,
+0 markers, 2,717 s).
+
 2 Release 1.3 and 1.4
 ---------------------
 

@@ -39,6 +39,7 @@ The figures of this release come from commit a86f9c7 and from these runs:
   `pseq_125` and `pseq_eco` rows of `runs/signoff.csv`.
 - release-1.4: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
   ca8c63c with an empty build folder (`runs/release-1.4.rst`).
+- drc-extra-1.4: `make drc_extra` on the GDS of the release-1.4 build.
 - The plan is Purus-PSEQ Specification, section 13, its review G1 to G13 in
   `doc/design_review.rst`, and `doc/integration.rst`, section 14, is the
   notice to chip integration. The worst path of each grade is in
@@ -340,9 +341,9 @@ targets are in the Release 1.4 section (`runs/release-1.4.rst`).
   planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed in a separate run on the 1.3 GDS (drc-extra-1.3,
-  `make drc_extra`, 54 minutes, `runs/release-1.3.rst`), as they had on the
-  1.0, 1.1 and 1.2 GDS; they were not run on the 1.4 GDS. The density
+  this size. They passed in a separate run on the GDS of the release-1.4
+  build (drc-extra-1.4, `make drc_extra`, 862 rules, 0 markers, 45 minutes,
+  `runs/release-1.4.rst`), as they had on the 1.0 to 1.3 GDS. The density
   rules were not run, because the layout has no metal fill; the chip's fill
   must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
