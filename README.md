@@ -48,7 +48,9 @@ The figures of this release come from commit a86f9c7 and from these runs:
 Commits between a86f9c7 and ca8c63c fix three own checks (the record check's
 precision, the select assertion on unknown selects, the closed-gate test's
 path through a delay cell) and documents; the synthesized netlist and the
-layout are unchanged by them.
+layout are unchanged by them. Commits after ca8c63c add the formal proof of the record
+fetch (`make fetch_equiv`, run on the same RTL after the release run, and a
+landing check) and documents.
 
 What changed:
 
@@ -365,8 +367,8 @@ targets are in the Release 1.4 section (`runs/release-1.4.rst`).
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command on the design
-description, the testbench (eleven runs) at both grades, coverage and mutants, the RTL
-test of the SRAM hold and the open-gate bench runs, then synthesis,
+description, the testbench (eleven runs) at both grades, coverage and mutants, the
+formal proof of the record fetch and its damaged copy, the RTL test of the SRAM hold and the open-gate bench runs, then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
 route that must end with no overflow unless one is listed, the equivalence
 of the placed netlist with the RTL, and the early sign-off of the
@@ -388,6 +390,8 @@ final netlist with every SRAM enable held low.
 | `make gate_check` | every bench run with the new clock gates open, failing where a register behind a closed gate changes |
 | `make gate_check_fault` | the open-gate check on a copy with one gate closing too early, passing only when the check fails there |
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
+| `make fetch_equiv` | formal proof that the record fetch equals release 1.3's at its ports in every cycle from reset (`tests/README.rst`, section 8) |
+| `make fetch_equiv_fault` | the same proof on a copy whose selects are not reset at a halt, passing only when it fails with a trace |
 | `make own_checks` | hold-buffer area, supply taps, TopMetal2 spacing, clock slew, spare cells |
 | `make spare_report` | spare groups of the final layout: count by cell, share of the standard-cell area (1% to 3%), every register within 200 um of a whole group, ties and hold; writes the spare list |
 | `make spares_view` | copies the spare list that `make final` writes to `views/pseq_spares.csv` |
