@@ -148,6 +148,28 @@ cycles from the request to done, and differ by the TAP synchronizer's phase
 at 8.0 ns. The view check is ``make check_views``, and the abstract
 comparison ``make handoff_compare`` against the release-1.3 views.
 
+The slack of every mode at every corner, at both periods on the one
+layout, is given in the following table (ns, record-1.4 sign-off runs; the
+shift mode runs at 40 ns in both, and its setup at 8.0 ns is the bound on
+the TAP's crossing into ``pat_clk``, which follows the grade).
+
+======= ======== ================ ================ ================ ================
+Mode    Corner   Setup, 10.0 ns   Setup, 8.0 ns    Hold, 10.0 ns    Hold, 8.0 ns
+======= ======== ================ ================ ================ ================
+func    slow     +1.348           +0.277           +0.323           +0.323
+func    typical  +3.163           +1.223           +0.187           +0.187
+func    fast     +3.447           +1.603           +0.096           +0.096
+shift   slow     +2.559           +0.559           +0.323           +0.323
+shift   typical  +3.378           +3.378           +0.187           +0.187
+shift   fast     +3.447           +3.447           +0.096           +0.096
+capture slow     +1.285           +0.145           +0.323           +0.323
+capture typical  +3.096           +1.223           +0.187           +0.187
+capture fast     +3.447           +1.603           +0.096           +0.096
+bist    slow     +1.348           +0.277           +0.323           +0.323
+bist    typical  +3.163           +1.223           +0.187           +0.187
+bist    fast     +3.447           +1.603           +0.096           +0.096
+======= ======== ================ ================ ================ ================
+
 The cells by function on the final databases are given in the following
 table (counts and um2; fill and tap cells left out).
 
