@@ -25,6 +25,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/dft.mk
 include tests/gating.mk
+include tests/stream.mk
 include tests/formal.mk
 include flow/handoff.mk
 include scripts/checks.mk

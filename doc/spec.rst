@@ -1169,16 +1169,37 @@ after it.
 13.4 Streaming at 125 MHz
 -------------------------
 
-The link carries 8 words in 9 cycles of ``host_clk`` (section 4.4), which is
-4.44 bytes a pattern cycle at 100 MHz and 3.56 bytes at 125 MHz. Even one
-word every host cycle would be exactly 4.0 bytes a cycle at 125 MHz, with no
-room for the request and ARM words. At the 125 MHz grade streaming therefore
-keeps up while the pattern consumes at most 3.5 bytes a vector, averaged
-over a bank. The testbench's streaming run at 4 bytes a vector is within the
-link rate at 100 MHz only. At 8.0 ns it underruns at the end of the first
-bank (2,046 of 9,213 vectors), on the release-1.3 RTL as on the release-1.4
-RTL, and the 125 MHz sign-off lists that run as open. No design of the block
-can pass it, since the link's 64 bits at 62.5 MHz are the limit.
+The link carries 8 words in 9 cycles of ``host_clk`` (section 4.4). With
+1,024 pattern words in every 1,027 link words of a bank load, that is 4.43
+bytes a pattern cycle at 100 MHz and 3.55 bytes at 125 MHz. Even one word
+every host cycle would be exactly 4.0 bytes a cycle at 125 MHz, with no room
+for the request and ARM words. At the 125 MHz grade streaming therefore keeps
+up while the pattern consumes at most 3.5 bytes a vector, averaged over a
+bank, against 4.4 bytes at 100 MHz.
+
+The testbench's streaming run takes the link's rate from its own pattern
+period and streams the patterns given in the following table.
+
+========== ================= ============ ====================================
+Period     Pattern           Link rate    Expected
+========== ================= ============ ====================================
+10.0 ns    4 bytes a vector  4.43 bytes   every vector, end of pattern
+10.0 ns    8 bytes a vector  4.43 bytes   underrun after at least 1,000
+                                          vectors
+8.0 ns     4 bytes a vector  3.55 bytes   underrun after at least 1,000
+                                          vectors
+8.0 ns     8 bytes a vector  3.55 bytes   underrun after at least 1,000
+                                          vectors
+8.0 ns     3 bytes a vector  3.55 bytes   every vector, end of pattern
+========== ================= ============ ====================================
+
+The within-rate pattern at 8.0 ns is the largest whole rate below the link's.
+It is built from 5-byte toggle vectors, each followed by a repeat of two, so
+that every vector differs from the one before. At 10.0 ns the run is that of
+release 1.4, with the same patterns, draws and expectations. The 4-byte
+pattern underruns at 8.0 ns at the end of the first bank, after 2,046 of
+9,213 vectors, on the release-1.3 RTL as on the release-1.4 RTL. No design of
+the block can carry it, since the link's 64 bits at 62.5 MHz are the limit.
 
 13.5 Power, Drop and Hold
 -------------------------

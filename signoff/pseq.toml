@@ -25,6 +25,13 @@ name    = "sram_hold_removed"
 build   = "sh tests/faults/remove_sram_hold.sh"
 fails   = "bench:run/test=scan_hold"
 
+# An underrun flag that is never set fails the streaming run above the link
+# rate.
+[[fault]]
+name    = "underrun_never_set"
+build   = "sh tests/faults/underrun_never_set.sh"
+fails   = "bench:run/test=stream"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -15,6 +15,17 @@ def   = "build/flow/rtl/final.def"
 gds   = "build/flow/rtl/final.gds"
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# An underrun flag that is never set fails the streaming runs above the link
+# rate, which at 8.0 ns include the one at 4 bytes a vector.
+[[fault]]
+name    = "underrun_never_set"
+build   = "sh tests/faults/underrun_never_set.sh"
+fails   = "bench:run/test=stream"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -1827,6 +1827,42 @@ module pseq_tb;
     // Run: stream
     // ==========================================================================
 
+    // The link carries 8 words in 9 host cycles, and a bank of 1,024 words
+    // costs 1,025 request words and 2 ARM words.
+    localparam int LINK_WORDS       = 8;
+    localparam int LINK_HOST_CYCLES = 9;
+    localparam int BANK_WORDS       = 1024;
+    localparam int BANK_LINK_WORDS  = 1027;
+
+    // Pattern bytes that the link delivers in one pattern cycle
+    function automatic real link_bytes_per_cycle();
+      real link_bytes_per_ns = 8.0 * LINK_WORDS / (LINK_HOST_CYCLES * HOST_PERIOD_NS);
+      return link_bytes_per_ns * pat_period_ns * BANK_WORDS / BANK_LINK_WORDS;
+    endfunction
+
+    // Pairs of a toggle vector and a repeat of it, each pair at exactly the
+    // given bytes a vector. The repeat toggles the same pins again every
+    // cycle, so every vector differs from the one before and the
+    // distinct-vector check sees each of them.
+    function automatic void add_rate_pattern(input pseq_pattern pattern, input int rate);
+      int length = 0;
+      int count  = 0;
+      for (int n = 1; n <= 8 && count == 0; n++) begin
+        if (rate * (n + 1) - 4 >= 4 && rate * (n + 1) - 4 <= 11) begin
+          count  = n;
+          length = rate * (n + 1) - 4;
+        end
+      end
+      if (count == 0) begin
+        fail($sformatf("no vector and repeat pair makes %0d bytes a vector", rate));
+        return;
+      end
+      while (pattern.num_words() < 4 * 1024 + 512) begin
+        add_vector_of_length(pattern, length, 100);
+        pattern.add_repeat(count);
+      end
+    endfunction
+
     // The host keeps loading the next 1,024-word part of a pattern into the
     // bank that the player released last.
     task automatic stream_pattern(input pseq_pattern pattern, input string what, input bit expect_underrun);
@@ -1837,11 +1873,14 @@ module pseq_tb;
       logic [63:0]  status;
       int           parts;
       int           next_part = 1;
+      real          average;
+      string        outcome;
 
       pattern_words(pattern, words);
       pattern_bytes(pattern, bytes);
       parts = (words.size() + 1023) / 1024;
       decode_vectors(bytes, pe_vector, 1000000, expected);
+      average = real'(pattern.num_bytes()) / expected.size();
 
       part = words[0:1023];
       write_vector_memory(0, part);
@@ -1870,6 +1909,7 @@ module pseq_tb;
       if (status[STATUS_RUNNING] !== 1'b0 || status[STATUS_UNDERRUN] !== expect_underrun
           || status[STATUS_ENDED] !== !expect_underrun || status[STATUS_FORMAT] !== 1'b0)
         fail($sformatf("%s: STATUS %h", what, status));
+      outcome = status[STATUS_UNDERRUN] ? "underrun" : status[STATUS_ENDED] ? "end" : "neither underrun nor end";
       read_register(REG_VECTORS, status);
       check_equal({what, ": VECTORS"}, status, 64'(observed.size()));
       if (!expect_underrun && observed.size() != expected.size())
@@ -1882,29 +1922,47 @@ module pseq_tb;
           break;
         end
       end
-      $display("%s: %0d words, %0d of %0d vectors", what, words.size(), observed.size(), expected.size());
+      $display("%s: %0d words, %.3f bytes a vector, link %.3f bytes a cycle, %0d of %0d vectors, %s",
+               what, words.size(), average, link_bytes_per_cycle(), observed.size(), expected.size(), outcome);
       forget_pattern_state();
+
+      // Banks that the host armed after an underrun would play in the next
+      // pattern, so they are disarmed.
+      if (expect_underrun) write_register(REG_DISARM, 64'hF);
     endtask
 
     task automatic run_stream();
       pseq_pattern pattern;
+      real         capacity = link_bytes_per_cycle();
+      int          within_bytes;
+      bit          within_forced;
 
       load_random_dictionaries();
 
-      // 4 bytes a vector, within the link rate
+      // 4 bytes a vector, within the link rate at 10.0 ns and above it at 8.0 ns
       pattern = new();
       pattern.add_toggle_all();
       while (pattern.num_words() < 4 * 1024 + 512) add_vector_of_length(pattern, 4, 100);
       pattern.add_end();
-      stream_pattern(pattern, "stream at 4 bytes a vector", 1'b0);
+      stream_pattern(pattern, "stream at 4 bytes a vector", 4.0 > capacity);
 
       // 8 bytes a vector, above it
       pattern = new();
       pattern.add_toggle_all();
       while (pattern.num_words() < 4 * 1024 + 512) add_vector_of_length(pattern, 8, 100);
       pattern.add_end();
-      stream_pattern(pattern, "stream at 8 bytes a vector", 1'b1);
-      write_register(REG_DISARM, 64'hF);
+      stream_pattern(pattern, "stream at 8 bytes a vector", 8.0 > capacity);
+
+      // Largest whole rate below the link's, where 4 bytes a vector is above
+      // it. +stream_within_bytes forces the rate, to see the check fail.
+      within_forced = $value$plusargs("stream_within_bytes=%d", within_bytes);
+      if (within_forced || 4.0 > capacity) begin
+        if (!within_forced) within_bytes = int'($ceil(capacity)) - 1;
+        pattern = new();
+        add_rate_pattern(pattern, within_bytes);
+        pattern.add_end();
+        stream_pattern(pattern, $sformatf("stream within the link rate at %0d bytes a vector", within_bytes), 1'b0);
+      end
     endtask
 
     // ==========================================================================
