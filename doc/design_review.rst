@@ -724,12 +724,18 @@ The findings are listed in the following table.
        so the 125 MHz sign-off cannot reach SIGNOFF PASS; and the plan did
        not say which run gives the throughput figure.
      - medium
-     - Open. The bench is locked and unchanged, so the run stays in and is
-       listed in the sign-off's pending list for the 125 MHz part with its
-       cause (the link's 64 bits at 62.5 MHz). The throughput figure comes
-       from the workload run, which passes at 8.0 ns.
-     - 125 MHz sign-off ``bench``, ``gatesim`` (listed);
-       ``bench_vectors_per_1000_cycles`` of the workload run
+     - Fixed in release 1.4.1. The run takes the link's rate from the
+       bench's pattern period (Specification, section 13.4). At 8.0 ns the
+       4-byte pattern must underrun, and a pattern at 3 bytes a vector must
+       stream to its end. At 10.0 ns the run is unchanged. The throughput
+       figure comes from the workload run, which passes at 8.0 ns. Seen
+       failing: the run at 8.0 ns with the within-rate pattern forced to 4
+       bytes a vector, and a copy of the RTL whose underrun flag is never
+       set.
+     - 125 MHz sign-off ``bench``, ``gatesim``, ``coverage``, ``mutants``
+       and ``faults`` (``underrun_never_set``); ``make
+       stream_forced_rate``; ``bench_vectors_per_1000_cycles`` of the
+       workload run
    * - G6
      - Port delays taken from the mean register arrival are a condition on
        chip integration that the plan did not state.
@@ -791,9 +797,11 @@ The findings are listed in the following table.
    * - G13
      - The metal-only stage had no sign-off at the 125 MHz grade.
      - low
-     - Open, listed in the README: the stage's sign-off runs with the
-       100 MHz limits only.
-     - ``make eco_signoff``
+     - Fixed in release 1.4.1. The changed layout is signed off against the
+       limits of both grades, each in a run of its own, and the changed
+       endpoints' slack is reported at both periods.
+     - ``make eco_signoff``, ``make eco_signoff_125``, ``make eco_paths``
+       (all three in ``make eco_checks``)
 
 4 Limits
 ========

@@ -33,7 +33,8 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 
 step function signoff_step --only lock,design,bench,mutants,coverage
-step function-125 signoff run signoff/pseq_125.toml -j 8 --only lock,design,bench --out build/signoff/pseq_125.function
+step function-125 signoff run signoff/pseq_125.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/pseq_125.function
+step stream-forced-rate make stream_forced_rate
 step fetch-equiv make fetch_equiv
 step fetch-equiv-fault make fetch_equiv_fault
 step sram-hold-rtl make sram_hold_rtl

@@ -11,7 +11,7 @@ KIT_LAYERS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
 .PHONY: eco_metal eco_rtl eco_base_layers eco_base_layers_fault eco_refusals eco_lvs eco_lvs_fault \
         eco_chains eco_chains_fault \
-        eco_signoff eco_frozen_fault eco_checks
+        eco_signoff eco_signoff_125 eco_paths eco_frozen_fault eco_checks
 
 # ----------------------------------------------------------------------------
 # Change on a copy of the release database
@@ -48,16 +48,18 @@ eco_metal:
 # Patched RTL
 # ----------------------------------------------------------------------------
 
-# The design description of the change names the patched copy in place of
-# rtl/.
+# The design descriptions of the change, one for each grade, name the
+# patched copy in place of rtl/.
 eco_rtl:
 	@test -f $(ECO)/rtl.patch || { echo "eco_rtl: no patch $(ECO)/rtl.patch"; exit 1; }
 	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
 	patch -p1 -d $(ECO_DIR) < $(ECO)/rtl.patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] + name if name.startswith("rtl/") else name for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR)/ $(ECO_DIR)/design.json
+	for design in design.json design_125.json; do \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[2])); \
+	    design["files"] = [sys.argv[1] + name if name.startswith("rtl/") else name for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[1] + sys.argv[2], "w"), indent=2)' $(ECO_DIR)/ $$design || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Layers under Metal1
@@ -140,6 +142,16 @@ eco_lvs:
 eco_signoff:
 	signoff run signoff/pseq_eco.toml -j 4 --out build/signoff/pseq_eco -D eco=$(ECO_DIR) $(ECO_SIGNOFF_ARGS)
 
+eco_signoff_125:
+	signoff run signoff/pseq_eco_125.toml -j 4 --out build/signoff/pseq_eco_125 -D eco=$(ECO_DIR) $(ECO_SIGNOFF_ARGS)
+
+# Slack of the changed endpoints in every mode and corner of both sign-off
+# runs of the change
+ECO_PATH_RUNS ?= build/signoff/pseq_eco build/signoff/pseq_eco_125
+
+eco_paths:
+	python3 scripts/eco_paths.py $(ECO_PATH_RUNS)
+
 # ----------------------------------------------------------------------------
 # Every check of the change
 # ----------------------------------------------------------------------------
@@ -160,5 +172,7 @@ eco_checks:
 	step "equivalence with the patched RTL" $(MAKE) --no-print-directory eco_equiv; \
 	step "difference from the unchanged RTL" $(MAKE) --no-print-directory eco_equiv_fault; \
 	step "sign-off of the changed layout" $(MAKE) --no-print-directory eco_signoff; \
+	step "sign-off of the changed layout, 125 MHz" $(MAKE) --no-print-directory eco_signoff_125; \
+	step "slack of the changed endpoints at both grades" $(MAKE) --no-print-directory eco_paths; \
 	if [ $$status -ne 0 ]; then echo "eco_checks: FAILED"; exit 1; fi; \
 	echo "eco_checks: all steps passed"
