@@ -59,6 +59,26 @@ pseq_eco,setup_slack_ns,1.28487
 pseq_eco,synth_cells,32677
 pseq_eco,timed_endpoints,88841
 pseq_eco,wire_length_um,4.17099e+06
+pseq_eco_125,bench_bist_cycles,10344
+pseq_eco_125,bench_bist_end_ns,82835
+pseq_eco_125,bench_bist_start_ns,1183
+pseq_eco_125,bench_cycles,4060
+pseq_eco_125,bench_playback_end_ns,100936
+pseq_eco_125,bench_playback_start_ns,68464
+pseq_eco_125,bench_vectors_per_1000_cycles,1000
+pseq_eco_125,cell_area_um2,843170
+pseq_eco_125,core_area_um2,5.00652e+06
+pseq_eco_125,die_area_um2,5.1015e+06
+pseq_eco_125,excepted_endpoints,18868
+pseq_eco_125,exceptions,17
+pseq_eco_125,hold_slack_ns,0.096111
+pseq_eco_125,max_delays_ns,18
+pseq_eco_125,period_ns,8
+pseq_eco_125,power_mw,76.0149
+pseq_eco_125,setup_slack_ns,0.144874
+pseq_eco_125,synth_cells,32677
+pseq_eco_125,timed_endpoints,88841
+pseq_eco_125,wire_length_um,4.17099e+06
 pseq_sram_hold,bench_bist_cycles,10370
 pseq_sram_hold,bench_bist_end_ns,103783
 pseq_sram_hold,bench_bist_start_ns,1183
