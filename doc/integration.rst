@@ -18,15 +18,15 @@ Metal5, TopMetal1 and TopMetal2. Note that signals also run on Metal5 above
 the SRAM macros, between the macros' own Metal5 supply stripes, so the top
 level must not route over the block below TopMetal1 (section 5).
 
-This hand-off is release 1.1, a functional ECO on the routed release 1.0
-database that holds every SRAM idle during scan shift. Section 11 is its
-notice to chip integration: the abstract is unchanged, and the other views
-change by the ECO's 141 cells. Its views are built by ``make signoff`` from
-a clean checkout of the release commit, on the database that the release
-run of the sign-off command passed with nothing open (release-1.1 run,
-``runs/release-1.1.rst``). Figures in sections 2 to 10 that name a
-release-1.0 run are those of the 1.0 database, and section 11 gives what
-the ECO moved. Every figure names the run that gave it.
+This hand-off is release 1.4.1. Its layout is that of release 1.4, closed
+at an 8.0 ns pattern period and delivered as a 100 MHz part and a 125 MHz
+part, and release 1.4.1 signs off both parts and the metal-only stage at
+both grades. Sections 11 to 15 are the notices of releases 1.1 to 1.4.1,
+each against the release before it. The views are built by ``make
+signoff`` from a clean checkout of the release commit, on the database that
+the release run of the sign-off command passed. Figures in sections 2 to 10
+that name an earlier run are those of that run's database, and the notices
+give what later releases moved. Every figure names the run that gave it.
 
 2 Hand-off Files
 ================
@@ -1203,12 +1203,74 @@ drop, BIST          0.426% /    0.532% /    VDD / VSS, against 1.6%
 Release 1.3 drew 59.51 mW in playback. The 100 MHz part stays within its
 goal of 65.0 mW. The supply taps and the grid are unchanged.
 
-15 Open Items
+15 Change Notice, Release 1.4.1
+===============================
+
+15.1 Change
+-----------
+
+Release 1.4.1 changes no RTL, constraint or layout script. The final DEF,
+the chain definition and the spare list are those of release 1.4, and every
+view of section 14 stands. The testbench's streaming run now follows the
+link's rate at each grade, so the 125 MHz part is signed off with its
+testbench, gate simulation, coverage and mutant runs, and the metal-only
+stage signs off a changed layout against the limits of both grades.
+
+15.2 Streaming Limit
+--------------------
+
+The host link carries 8 words in 9 cycles of ``host_clk`` at 62.5 MHz at
+both grades, and a bank load of 1,024 words takes 1,027 link words. The
+rates that the chip's data sheet must state are given in the following
+table (Purus-PSEQ Specification, sections 4.4 and 13.4).
+
+========== ================= ========================= ======================
+Grade      Pattern period    Link, bytes a pattern     Streaming limit, bytes
+                             cycle                     a vector over a bank
+========== ================= ========================= ======================
+100 MHz    10.0 ns           4.43                      4.4
+125 MHz    8.0 ns            3.55                      3.5
+========== ================= ========================= ======================
+
+A pattern held in the four banks plays at the full rate at either grade.
+A streamed pattern above the limit plays until the player reaches a bank
+that the host has not yet armed, and then stops with ``STATUS`` showing the
+underrun. The testbench streams a pattern at 3 bytes a vector to its end at
+8.0 ns and sees the 4-byte pattern underrun after 2,046 of 9,213 vectors
+(record-1.4.1).
+
+15.3 Metal-Only Changes at 125 MHz
+----------------------------------
+
+A changed layout is signed off against the limits of both grades, each in a
+run of its own (``signoff/pseq_eco.toml`` and ``signoff/pseq_eco_125.toml``,
+both in ``make eco_checks``). The planted change in spare group 083 passed
+both with the worst slack of its endpoints given in the following table
+(``make eco_paths``, record-1.4.1).
+
+=========================== ========== =========== ===========
+Endpoint                    Figure     100 MHz     125 MHz
+=========================== ========== =========== ===========
+``host_tx_data[0]``         setup      7.249       7.249
+``spare_g083_flop/D``       setup      14.428      14.428
+``spare_g083_flop/RESET_B`` recovery   6.890       4.890
+``spare_g083_flop/D``       hold       0.194       0.194
+``host_tx_data[0]``         hold       0.320       0.320
+=========================== ========== =========== ===========
+
+The figures are in ns, setup and recovery at the slow corner and hold at the
+fast corner, the worst over the four modes. The change's paths run in
+``host_clk``, whose period is 16 ns at both grades, so only the spare flop's
+reset recovery in capture moves with the pattern period. A change whose
+paths run in ``pat_clk`` has 2 ns less at the 125 MHz grade and must pass
+that grade's run before it is taken.
+
+16 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the release-1.4 run
+- The views were built from the routed database that the release-1.4.1 run
   passed. Any rebuild of the layout needs every view, netlist and SDC built
   again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
@@ -1260,17 +1322,16 @@ The hand-off has the following limits at this build:
   (section 13.5).
 - The spare flops are not scan flops, so a change that puts one into use
   adds a register that scan does not observe. The metal-only stage was
-  tested on one planted change, whose timing and LVS the changed layout's
-  sign-off judged with the 100 MHz limits; a change is not yet signed off
-  at the 125 MHz grade. No flipped or resized cell was planted against the
-  stage's instance check.
+  tested on one planted change, a ``host_clk`` change whose timing and LVS
+  the changed layout's sign-off judged at both grades (section 15.3). No
+  ``pat_clk`` change was planted, and no flipped or resized cell was
+  planted against the stage's instance check.
 - The trial global route of the placement ends 3 tracks over the adjusted
   capacity at a corner of dictionary 1 and at the bank channel's north
   mouth (``runs/trial-route-1.3.rst``). The routed layout has no overflow.
-- At the 125 MHz grade the bench's streaming run at 4 bytes a vector
-  underruns, since the host link carries at most 4.0 bytes a pattern cycle
-  at 8.0 ns (section 14.1). The 125 MHz part's sign-off lists that run and
-  the checks that need it as open; they pass at 100 MHz.
+- At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
+  vector over a bank (section 15.2). The chip's data sheet and the pattern
+  compiler must hold patterns to the limit of the grade.
 - The 125 MHz part's setup slack at the slow corner is +0.145 ns, on the
   path from ``scan_en`` to a bank's BIST enable in the capture mode, and
   +0.277 ns in the functional mode on the bank read, whose slack follows the
