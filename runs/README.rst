@@ -61,6 +61,8 @@ grade-trial-g        final     0.09    0.00    0.09    n/r      n/r   n/r
 aligner-padding      groute    n/r     n/r     n/r     3        n/r   n/r
 record-1.4           final     0.14    0.00    0.10    n/r      0     2.75
 release-1.4          final     0.14    0.00    0.10    n/r      0     2.75
+record-1.4.1         final     0.14    0.00    0.10    n/r      0     2.75
+release-1.4.1        final     0.14    0.00    0.10    n/r      0     2.75
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -119,3 +121,9 @@ aligner-padding is the trial route with the aligner padded, 3 tracks against
 ``worst-paths-1.4.rst`` the worst setup path of each grade. The routed
 layout of release 1.4 is shown in ``layout.png`` and its spare groups in
 ``spare_groups.png``.
+
+Release 1.4.1 rebuilt the same layout, with identical final DEF, chain
+definition and spare list, and changed only the testbench's streaming run
+and the metal-only stage's sign-off. ``release-1.4.1.rst`` records
+record-1.4.1 and release-1.4.1, the bench diff against release 1.4 and the
+runs that saw the new checks fail.

@@ -221,15 +221,35 @@ of checks not run are cut here):
 move, and gained the row of ``pseq_eco_125``.
 
 release-1.4.1 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
-of @RELEASE_COMMIT@ with an empty build folder, from a folder where the lock
-check applies. Its verdict lines are these (the BIST runs check only power
+of d910c22 with an empty build folder, from a folder where the lock
+check applies, in 66 minutes on 15 cores. It rebuilt the layout from
+synthesis, and its final DEF, chain definition and spare list are identical
+to release-1.4's and record-1.4.1's. Its verdict lines are these (the BIST runs check only power
 and drop, and their lists of checks not run are cut here):
 
 ::
 
-@RELEASE_LINES@
+   SIGNOFF PASS pseq: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pseq_125: 32 passed; not applicable: frozen, levels
+   SIGNOFF PARTIAL pseq_bist (not signed off): 2 passed; not run: lock, design, bench, ...
+   SIGNOFF PARTIAL pseq_125_bist (not signed off): 2 passed; not run: lock, design, bench, ...
+   SIGNOFF PASS pseq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pseq_eco_125: 31 passed; not applicable: rebuilt, levels, faults
+   eco_checks: all steps passed
+   signoff: all steps passed
 
-@RELEASE_TEXT@
+Both parts sign off with the release bars, the record check among their 32
+passed checks. All 25 own steps of ``make signoff`` passed, the stage's 10
+steps among them. The stage's two sign-off runs take no release option
+(``ECO_SIGNOFF_ARGS`` is empty, as in release 1.4) and passed with their
+record checks; the 125 MHz one took 1,615 s on 4 cores after the other
+steps had ended. ``make eco_paths`` printed the same table as in
+record-1.4.1.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of d910c22, run beside
+the stage's sign-off of the release run: 14 passed, 0 failed, about 20
+minutes. The new steps are coverage and mutants at 125 MHz in
+``function-125`` and ``stream-forced-rate``.
 
 5 Against Release 1.4
 ---------------------

@@ -14,21 +14,69 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.4.** Release 1.4 adds a 125 MHz speed grade of the same
-block: the layout is closed at an 8.0 ns pattern period, and the 100 MHz
-part is signed off on the same database against every target of release
-1.3. The 100 MHz part's sign-off gives SIGNOFF PASS. The 125 MHz part's
-gives SIGNOFF OPEN: every timing, layout, power and logic check passes at
-8.0 ns, and only the bench's streaming run at 4 bytes a vector, which the
-host link cannot carry at 125 MHz, and the checks that need every bench run
-to pass, are open and listed (`signoff/pending`, open items).
+**Status: release 1.4.1.** One layout, closed at an 8.0 ns pattern
+period, is signed off as a 100 MHz part and as a 125 MHz part: both give
+SIGNOFF PASS, with the testbench, gate simulation, coverage and mutants at
+each part's period, and so does the metal-only stage's changed layout at
+both grades. Release 1.4.1 changes only the testbench's streaming run,
+which now follows the host link's rate at the bench's period, and adds the
+stage's sign-off at 125 MHz. The layout is release 1.4's.
 
 From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the
-layout to GDS in 50 minutes. The release run gave SIGNOFF PASS for the
-100 MHz part (32 checks passed) and SIGNOFF FAIL for the 125 MHz part, whose
-only failures are the four listed items, which the release bars do not
-accept as open; 23 of the 24 own steps passed, the metal-only stage's
-checks among them, and the one that failed is that sign-off.
+layout to GDS and gave SIGNOFF PASS for
+the 100 MHz part and for the 125 MHz part (32 checks passed each) and for
+the metal-only stage's changed layout at both grades (31 each), and every
+one of the 25 own steps passed, in 66 minutes.
+
+## Release 1.4.1
+
+The figures of this release come from commit 8ee3c89 and from these runs:
+
+- record-1.4.1: `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record`
+  on the working checkout at 8ee3c89, whose figures are the `pseq`,
+  `pseq_125`, `pseq_eco` and `pseq_eco_125` rows of `runs/signoff.csv`.
+- release-1.4.1: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  d910c22 with an empty build folder (`runs/release-1.4.1.rst`).
+- The streaming limit of each grade is in Purus-PSEQ Specification,
+  section 13.4, and `doc/integration.rst`, section 15, is the notice to
+  chip integration.
+
+Commits after d910c22 change documents only. In the release run the
+stage's two sign-off runs take no release option, as in release 1.4
+(`ECO_SIGNOFF_ARGS` is empty), and passed with their record checks.
+
+What changed:
+
+- The bench's streaming run takes the host link's rate from its pattern
+  period (3.55 bytes a pattern cycle at 8.0 ns, 4.43 at 10.0 ns) and
+  expects an underrun from every pattern above it. At 10.0 ns it is release
+  1.4's run. At 8.0 ns the 4-byte pattern must underrun after its first
+  bank, and a pattern at 3 bytes a vector must stream to its end. The diff
+  of `tb/` against release 1.4 holds only this run
+  (`runs/release-1.4.1.rst`, section 2).
+- Seen failing: `make stream_forced_rate` (the within-rate pattern forced to
+  4 bytes a vector at 8.0 ns underruns after 2,048 of 9,216 vectors) and the
+  sign-off fault `underrun_never_set` in both parts.
+- The 125 MHz part's four pending rows (bench, gate simulation, coverage,
+  mutants) are gone.
+- `signoff/pseq_eco_125.toml` signs off the changed layout with the 125 MHz
+  limits, and `make eco_checks` runs it after the 100 MHz configuration,
+  with `make eco_paths` reporting the changed endpoints at both grades
+  (review finding G13).
+
+What moved against release 1.4 is given in the following table
+(record-1.4 and record-1.4.1). Every timing, layout, power and logic figure
+of the Release 1.4 section stands.
+
+| Figure | Release 1.4 | Release 1.4.1 |
+|---|---|---|
+| 125 MHz part | SIGNOFF OPEN (record), FAIL (release) | SIGNOFF PASS (record and release) |
+| Bench at 10.0 / 8.0 ns | 16 of 16 / 15 of 16 | 16 of 16 / 16 of 16 |
+| Gate simulation at 8.0 ns | 20 of 22 | 22 of 22 |
+| Coverage at 8.0 ns | not judged | lines 99.62%, branches 98.99% |
+| Mutants caught at 10.0 / 8.0 ns | 30 of 30 and 19 of 20 / not judged | 30 of 30 and 19 of 20 at both |
+| Streaming at 8.0 ns | 4 bytes a vector underran (listed) | 4 bytes underruns as expected, 3 bytes streams 12,288 of 12,288 vectors |
+| Metal-only stage, 125 MHz | not signed off | SIGNOFF PASS; changed endpoints setup 7.249 ns, hold 0.194 ns, as at 100 MHz |
 
 ## Release 1.4
 
@@ -44,6 +92,11 @@ The figures of this release come from commit a86f9c7 and from these runs:
   `doc/design_review.rst`, and `doc/integration.rst`, section 14, is the
   notice to chip integration. The worst path of each grade is in
   `runs/worst-paths-1.4.rst`.
+
+The release-1.4 run took 50 minutes and gave SIGNOFF PASS for the 100 MHz
+part (32 checks passed) and SIGNOFF FAIL for the 125 MHz part, whose only
+failures were the four items then listed for its streaming run; 23 of the
+24 own steps passed.
 
 Commits between a86f9c7 and ca8c63c fix three own checks (the record check's
 precision, the select assertion on unknown selects, the closed-gate test's
@@ -98,8 +151,8 @@ this table.
 | Die, abstract | unchanged | 2,850 x 1,790 um | unchanged, abstract identical to 1.3's | same layout |
 | Standard cells | | 45,214, 812,412 um2 | 48,079, 843,170 um2 | same layout |
 | DRC, LVS | pass | pass | pass | pass |
-| Metal-only stage | all checks pass | pass | pass (`make eco_checks`) | not signed off at 125 MHz |
-| Locked bench | passes | passes | passes | streaming run fails at 8.0 ns (listed) |
+| Metal-only stage | all checks pass | pass | pass (`make eco_checks`) | not signed off at 125 MHz (signed off in 1.4.1) |
+| Locked bench | passes | passes | passes | streaming run fails at 8.0 ns (listed; fixed in 1.4.1) |
 
 ## Release 1.3
 
@@ -253,7 +306,8 @@ rebuilds and signs it off alone.
   final-bank-channel, whose DEF is identical to the release build's
   (`runs/signoff-bank-channel.rst`).
 
-Signed off: function (bench, coverage, mutants, gate simulation),
+Signed off, for both parts and for the metal-only stage at both grades:
+function (bench, coverage, mutants, gate simulation),
 equivalence, clock-domain crossings, timing in the four modes at three
 corners, electrical rules, placement, routing, antennas, power grid, static
 IR drop over playback and over March C-, DRC on the kit's main rules and
@@ -298,21 +352,15 @@ targets are in the Release 1.4 section (`runs/release-1.4.rst`).
 
 ## Open items
 
-- The 125 MHz part is not signed off: the bench's streaming run at 4 bytes
-  a vector asks the host link for 4.0 bytes a pattern cycle at 8.0 ns, more
-  than its 64 bits at 62.5 MHz carry with the request and ARM words
-  (specification, section 13.4), so it underruns on any design of the
-  block. The locked bench is unchanged, and `signoff/pending` lists the run
-  and the gate-level runs, coverage and mutants, which need every run to
-  pass, for the 125 MHz part; all pass at 100 MHz. Every other check of the
-  125 MHz part passes. The requirement that the locked bench pass at the
-  grade cannot be met as stated.
+- At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
+  vector over a bank, against 4.4 at 100 MHz, because the host link's rate
+  does not grow with the pattern clock (specification, section 13.4). The
+  testbench's streaming run follows the link's rate of its period, so a
+  rate between the two is tested at 10.0 ns only.
 - The 125 MHz part keeps thin setup margins at the slow corner: +0.145 ns
   from `scan_en` to a bank's BIST enable in capture and +0.277 ns on the
   bank read, whose slack follows the SRAM lead (0.695 ns, at least 0.6 ns
   held by the clock report).
-- The metal-only stage's changed layout is signed off with the 100 MHz
-  limits only (review finding G13).
 - The trial global route of the release-1.4 placement ends 3 tracks over
   the adjusted capacity on 3 gcell edges, at the north-west corner of
   dictionary 1 and the bank channel's north mouth (`signoff/pending`), as in
@@ -324,8 +372,9 @@ targets are in the Release 1.4 section (`runs/release-1.4.rst`).
   steady for one `host_clk` period around a `host_clk` capture pulse.
 - The spare flops are not scan flops, so a change that uses one adds a
   register that scan does not observe. The metal-only stage was tested on
-  one planted change. Its instance check was seen to stop a moved cell,
-  but no flipped or resized cell was planted against it.
+  one planted change, in `host_clk`, whose paths keep their slack at both
+  grades; no `pat_clk` change was planted. Its instance check was seen to
+  stop a moved cell, but no flipped or resized cell was planted against it.
 - OpenROAD's extraction, which sign-off runs, read one routed tie net in
   pieces that routing and LVS saw whole. The finishing step now routes such
   a net again, and the metal-only stage stops on one.
@@ -361,14 +410,16 @@ targets are in the Release 1.4 section (`runs/release-1.4.rst`).
 - One control mutant survives (`captured_valid` of the vector memory is
   never reset), and two mutants were set aside by the mutant run, both an
   SRAM enable stuck at 1 in a wrapper (`a_men` of a fail-log slice and
-  `men` of a dictionary group). The control draw caught 18 of 20 against
-  the bar of 14; release 1.1 caught 19.
+  `men` of a dictionary group). The mutant runs caught 30 of 30 and 19 of
+  20 at both grades (record-1.4.1), against the bars of 85% and 70%.
 
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command on the design
-description, the testbench (eleven runs) at both grades, coverage and mutants, the
-formal proof of the record fetch and its damaged copy, the RTL test of the SRAM hold and the open-gate bench runs, then synthesis,
+description, the testbench (eleven runs), coverage and mutants at both
+grades, the streaming run forced above the link's rate, the formal proof of
+the record fetch and its damaged copy, the RTL test of the SRAM hold and
+the open-gate bench runs, then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
 route that must end with no overflow unless one is listed, the equivalence
 of the placed netlist with the RTL, and the early sign-off of the
@@ -398,7 +449,9 @@ final netlist with every SRAM enable held low.
 | `make spare_picture` | the spare groups and their reach over the final placement |
 | `make scan_enable_slack` | capture-mode setup and hold from the `scan_en` port to every scan select and clock-gate test input, one corner a session, at both grades |
 | `make eco_metal ECO=eco/NAME` | a metal-only change on a copy of the routed release database, into `build/eco/NAME` |
-| `make eco_checks` | the planted change and every check of the stage: refused changes, layers under Metal1, chains, equivalence both ways, the changed layout's sign-off (`signoff/pseq_eco.toml`) |
+| `make eco_checks` | the planted change and every check of the stage: refused changes, layers under Metal1, chains, equivalence both ways, the changed layout's sign-off at both grades (`signoff/pseq_eco.toml`, `signoff/pseq_eco_125.toml`) and the slack of its endpoints |
+| `make eco_paths` | worst setup and hold slack of the planted change's endpoints in every mode and corner of both sign-off runs of the change |
+| `make stream_forced_rate` | the bench's streaming run at 8.0 ns with its within-rate pattern forced to 4 bytes a vector, passing only when that pattern underruns |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps at each grade's period (`CHECK_GRADES=125` for one), abstract pins against the DEF, netlists against the instances |
 | `make check_views_damaged` | the view check on seven damaged copies, passing only when each fails for its own damage |
