@@ -22,6 +22,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/decap_trial.mk
 include model/model.mk
 include tests/dft.mk
 include tests/gating.mk
