@@ -110,8 +110,15 @@ export HOLD_SLACK_MARGIN = 0.1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Decap cells break M1.b beside the rails.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap fills every free run of sites that holds one, and plain fill the
+# rest. Added after detailed routing, as the stock fill step does, the decaps
+# broke M1.b against wires drawn over the empty sites, so they go in after
+# the last legalization of global routing and ahead of the detailed router.
+# The stock fill step after routing then puts only plain fill into what the
+# antenna repair leaves.
+export DECAP_CELLS          = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS           = sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap_fill.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

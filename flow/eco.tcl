@@ -18,6 +18,13 @@ read_sdc -mode shift [file join [file dirname $::env(PSEQ_SDC)] pseq_shift.sdc]
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 
+# Capture times scan_en from its port to the SRAMs' BIST enables at the
+# pattern period. With the decaps in the rows that branch was routed longer
+# and missed sign-off by 2 ps at 8.0 ns, so it is repaired here too.
+read_sdc -mode capture [file join [file dirname $::env(PSEQ_SDC)] pseq_capture.sdc]
+define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -43,11 +50,17 @@ foreach inst [$block getInsts] {
 }
 
 # The fill masters are read off the layout, because the flow hands this
-# step no fill setting.
+# step no fill setting. Each decap's place is kept, so that those that the
+# repairs move can be told apart.
 set fill_masters {}
+set decaps_before [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    dict set fill_masters [[$inst getMaster] getName] 1
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict set fill_masters [$master getName] 1
+    if {[string match sg13g2_decap_* [$master getName]]} {
+      dict set decaps_before [list [$master getName] {*}[$inst getLocation] [$inst getOrient]] 1
+    }
   }
 }
 
@@ -68,18 +81,65 @@ if {$hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 # Sign-off reads the slow corner with the maximum RC, 1.12 times the
-# capacitance of this step's nominal extraction. At 8.0 ns that took 0.04 ns
-# more on a long scan_en branch to an SRAM's BIST enable, so setup is
-# repaired to a margin as well.
-set setup_margin 0.2
+# capacitance of this step's nominal extraction. At 8.0 ns that took 0.23 ns
+# more on a long scan_en branch to an SRAM's BIST enable, where a weak
+# inverter drives the wire, so setup is repaired to a margin as well.
+set setup_margin 0.35
 if {$setup_slack < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 detailed_placement
 
+# ----------------------------------------------------------------------------
+# Decap and fill
+# ----------------------------------------------------------------------------
+
+# The sites that the repairs freed or took are filled again after the last
+# legalization. A decap where none stood before can lie beside Metal1 that
+# the router drew over an empty site, so those wires are routed again too.
+filler_placement [dict keys $fill_masters]
+global_connect
+
+set dbu [$block getDbUnitsPerMicron]
+set new_decaps [open $::env(RESULTS_DIR)/6_eco_decaps.txt w]
+set decap_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
+  if {[dict exists $decaps_before [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $new_decaps [format "%s %.3f %.3f %.3f %.3f" [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  incr decap_count
+}
+close $new_decaps
+
+set beside_decaps {}
+if {$decap_count > 0} {
+  write_def $::env(RESULTS_DIR)/6_eco_decaps.def
+  set beside_decaps [exec python3 [file join [file dirname [info script]] .. scripts decap_conflicts.py] \
+    --def $::env(RESULTS_DIR)/6_eco_decaps.def --boxes $::env(RESULTS_DIR)/6_eco_decaps.txt 2>@ stdout]
+}
+puts "eco: $decap_count decaps placed anew, [llength $beside_decaps] nets beside them"
+
 # The router keeps a wire whose pins moved, so those wires are destroyed and
 # routed again.
 set touched [dict create]
+foreach name $beside_decaps {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name in the layout"
+  }
+  dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
@@ -109,13 +169,7 @@ if {[dict size $touched]} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Fill and save
-# ----------------------------------------------------------------------------
-
-filler_placement [dict keys $fill_masters]
-global_connect
-check_antennas
+check_placement
 
 # ----------------------------------------------------------------------------
 # Nets that extract in pieces
@@ -158,6 +212,25 @@ if {[llength $split] > 0} {
   if {[llength $split] > 0} {
     error "eco: [llength $split] nets still extract in pieces: [lrange $split 0 4]"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Routed result
+# ----------------------------------------------------------------------------
+
+# Nets routed again after the repairs are held once more to the antenna rule
+# and to slack on this step's own extraction.
+if {[check_antennas]} {
+  error "eco: antenna violations remain after the last routing"
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_final.spef
+read_spef $::env(RESULTS_DIR)/6_eco_final.spef
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: final setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  error "eco: negative slack after the last routing"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -12,8 +12,8 @@ ORFS_HOME    := $(abspath $(FLOW_DIR)/layout)
 LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                   flow/post_pdn.tcl flow/pdn_edges.tcl flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_replace.tcl flow/scan_stitch.tcl flow/fifo_padding.tcl flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_hold.tcl)
-CTS_SCRIPTS    := flow/clock_tree.tcl flow/clock_tree_build.tcl flow/post_cts.tcl
-FINAL_SCRIPTS  := flow/eco.tcl flow/extract_check.tcl scripts/spef_split_nets.py
+CTS_SCRIPTS    := flow/clock_tree.tcl flow/clock_tree_build.tcl flow/post_cts.tcl flow/decap_fill.tcl
+FINAL_SCRIPTS  := flow/eco.tcl flow/extract_check.tcl scripts/spef_split_nets.py scripts/decap_conflicts.py
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
 ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/pseq/base
 LAYOUT_INPUT := $(FLOW_DIR)/layout.sha
@@ -40,8 +40,8 @@ $(LAYOUT_INPUT): $(SYNTH_DIR)/pseq.v FORCE
 	@{ sha256sum $(SYNTH_DIR)/pseq.v $(LAYOUT_SCRIPTS) $(SDC_FILES); echo 'period $(FLOW_PERIOD_NS)'; } > $@.new
 	@if ! cmp -s $@.new $@; then rm -rf $(ORFS_HOME)/results $(ORFS_HOME)/logs $(ORFS_HOME)/reports $(ORFS_HOME)/objects; mv $@.new $@; else rm $@.new; fi
 
-# The clock tree and the finishing step follow their own scripts, so a
-# change there clears that stage and the ones after it.
+# The clock tree with the routing hook, and the finishing step, follow their
+# own scripts, so a change there clears that stage and the ones after it.
 $(CTS_INPUT): $(LAYOUT_INPUT) FORCE
 	@{ sha256sum $(LAYOUT_INPUT) $(CTS_SCRIPTS); echo '$(CTS_TOOL_ARGS)'; } > $@.new
 	@if ! cmp -s $@.new $@; then rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*; mv $@.new $@; else rm $@.new; fi
