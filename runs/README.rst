@@ -127,3 +127,7 @@ definition and spare list, and changed only the testbench's streaming run
 and the metal-only stage's sign-off. ``release-1.4.1.rst`` records
 record-1.4.1 and release-1.4.1, the bench diff against release 1.4 and the
 runs that saw the new checks fail.
+
+``capture-power.rst`` records capture-1.4.1, the project's own analysis of
+scan capture power and its static drop on the release-1.4.1 layout at both
+grades, which is not a layout run and has no row in the table.

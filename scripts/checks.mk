@@ -111,6 +111,9 @@ signoff:
 	step "open-gate check fails on an early-closing gate" $(MAKE) --no-print-directory gate_check_fault; \
 	step "shift fails through a closed clock gate" $(MAKE) --no-print-directory scan_shift_gate_closed; \
 	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
+	step "capture power and its drop at both grades" $(MAKE) --no-print-directory capture_power_grades; \
+	step "capture power fails on a window without an edge" $(MAKE) --no-print-directory capture_power_fault_window; \
+	step "capture power fails on a thin dump" $(MAKE) --no-print-directory capture_power_fault_activity; \
 	step "scan_en slack in capture" $(MAKE) --no-print-directory scan_enable_slack; \
 	step "metal-only change and its checks (build/eco/checks.log)" eco_wait; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \

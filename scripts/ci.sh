@@ -50,12 +50,13 @@ step equivalence make equiv
 step early-signoff signoff_step --early build/flow/rtl/place.def --out build/signoff/pseq.early
 
 # ----------------------------------------------------------------------------
-# Final layout, its chain definition and the shift of its netlist
+# Final layout, its chain definition, and the shift and capture of its netlist
 # ----------------------------------------------------------------------------
 
 step final make final
 step chain-view signoff_step --only rebuilt --out build/signoff/pseq.rebuilt
 step scan-shift-final make scan_shift SCAN_STAGE=final
+step capture-power make capture_power_ci
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -399,9 +399,14 @@ targets are in the Release 1.4 section (`runs/release-1.4.rst`).
   must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
-  an upper estimate from a flush (33.9 mW, record-1.4), and capture power was not
-  analysed. `make macro_pin_power` splits the macros' share by pin class;
-  its consistency line compares its sum with the power check's figure from
+  an upper estimate from a flush (33.9 mW, record-1.4). Capture power and
+  its drop come from the project's own analysis of 32 random patterns
+  (capture-1.4.1, `runs/capture-power.rst`). The worst capture cycle draws
+  116.1 mW at 100 MHz and 145.1 mW at 125 MHz, with a static drop of 0.685%
+  and 0.857% on VDD against 1.6%. A pattern set can enable more SRAM ports
+  in one capture than random data did, which is estimated in the record.
+  `make macro_pin_power` splits the macros' share by pin class; its
+  consistency line compares its sum with the power check's figure from
   the same activity, and it was not seen to fail on a bad input.
 - The slow and fast parasitics, and the timing views made from them, are
   estimates: capacitance is scaled by the kit's extraction corners and
@@ -459,7 +464,11 @@ final netlist with every SRAM enable held low.
 | `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
 | `make shift_power` | power of the final netlist during scan shift, from a simulated flush |
 | `make macro_pin_power` | the macros' share of the shift power by pin class |
-| `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
+| `make capture_power GRADE=100` | random loads and captures on the final netlist: power of every capture cycle, the worst cycle's instance powers and its static drop on both rails against the specification's limit, and shift power with random data; `GRADE=125` at 8.0 ns, `capture_power_grades` for both (`runs/capture-power.rst`) |
+| `make capture_power_fault_window` | the window cut with the capture edges moved one capture period late, passing only when it fails for a window without an edge |
+| `make capture_power_fault_activity` | the capture power on a dump thinned to part of the pins, passing only when it fails on the pin cover |
+| `make capture_power_ci` | eight patterns at the 100 MHz grade on the hand-off typical SPEF, and both fault runs, for the landing checks |
+| `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, capture power and drop at both grades, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
