@@ -31,6 +31,7 @@ include tests/formal.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/decap.mk
 include scripts/capture.mk
 include tests/eco.mk
 include tools/eco.mk

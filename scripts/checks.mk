@@ -114,6 +114,8 @@ signoff:
 	step "capture power and its drop at both grades" $(MAKE) --no-print-directory capture_power_grades; \
 	step "capture power fails on a window without an edge" $(MAKE) --no-print-directory capture_power_fault_window; \
 	step "capture power fails on a thin dump" $(MAKE) --no-print-directory capture_power_fault_activity; \
+	step "decap against switched capacitance" $(MAKE) --no-print-directory decap_report; \
+	step "decap report fails on a layout without decap" $(MAKE) --no-print-directory decap_report_fault; \
 	step "scan_en slack in capture" $(MAKE) --no-print-directory scan_enable_slack; \
 	step "metal-only change and its checks (build/eco/checks.log)" eco_wait; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; exit 1; fi; \
