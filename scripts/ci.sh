@@ -37,6 +37,8 @@ step function-125 signoff run signoff/pseq_125.toml -j 8 --only lock,design,benc
 step stream-forced-rate make stream_forced_rate
 step fetch-equiv make fetch_equiv
 step fetch-equiv-fault make fetch_equiv_fault
+step captured-valid-proof make captured_valid_proof
+step captured-valid-proof-fault make captured_valid_proof_fault
 step sram-hold-rtl make sram_hold_rtl
 step gate-check make gate_check
 

@@ -1,10 +1,60 @@
 # ============================================================================
-# formal.mk    Record fetch equivalence with release 1.3
+# formal.mk    Formal proofs of the record fetch and vector memory
 # ============================================================================
 
 FORMAL_DIR := build/formal
 
 .PHONY: fetch_reference fetch_equiv fetch_equiv_fault
+.PHONY: captured_valid_proof captured_valid_proof_fault
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+
+# The frontend does not lower $onehot or $isunknown, so a job reads a copy
+# of the record fetch in which each $onehot(x) is written
+# ($countones(x) == 1) and a guard line '!$isunknown(x) |->' is left out,
+# since no value is unknown in the proof's two states. The copy must differ
+# from its source in exactly those lines.
+# $(call record_fetch_copy,RTL_FILE,COPY,TARGET)
+record_fetch_copy = sed -e 's/\$$onehot(\([^()]*\))/($$countones(\1) == 1)/g' \
+      -e 's/^ *!\$$isunknown(.*) |->$$//' $(1) > $(2) || exit 1; \
+  changed=$$(diff $(1) $(2) | grep -c '^>'); \
+  expected=$$(grep -c '\$$onehot(\|!\$$isunknown(.*) |->$$' $(1)); \
+  if [ "$$changed" -ne "$$expected" ] || grep -q '\$$onehot\|\$$isunknown' $(2); then \
+    echo "$(3): FAILED, the rewrite for the formal reader changed $$changed lines for $$expected"; exit 1; fi
+
+# $(call formal_run,FOLDER,JOB,TASKS) runs the tasks of JOB.sby, four solver
+# processes at most, and prints one line for each with its status word. A
+# task that wrote no status is reported as ERROR.
+formal_run = start=$$SECONDS; \
+  (cd $(1) && sby -f -j 4 $(2).sby $(3) > sby.log 2>&1); \
+  echo "$(2): $(words $(3)) tasks in $$((SECONDS - start)) s"; \
+  for task in $(3); do \
+    status=$$(awk 'NR == 1 { print $$1 }' $(1)/$(2)_$$task/status 2>/dev/null); \
+    echo "$${status:-ERROR}" > $(1)/$$task.status; \
+    printf '  %-20s %-7s %s\n' $$task "$${status:-ERROR}" \
+      "$$(grep -ho 'Elapsed clock time.*(\([0-9]*\))' $(1)/$(2)_$$task/logfile.txt 2>/dev/null | sed 's/.*(\([0-9]*\))/\1 s/')"; \
+  done
+
+# $(call formal_passed,FOLDER,TASKS,TARGET,MESSAGE)
+formal_passed = for task in $(2); do \
+    grep -qx PASS $(1)/$$task.status || { echo "$(3): FAILED, $$task did not pass, logs in $(1)"; exit 1; }; \
+  done; \
+  echo "$(3): PASS, $(4)"
+
+# $(call formal_failed,FOLDER,JOB,TASKS,TARGET) passes only when every task
+# failed with a counterexample trace, and prints the step and the broken
+# assertions of each.
+formal_failed = for task in $(3); do \
+    grep -qx FAIL $(1)/$$task.status || \
+      { echo "$(4): FAILED, $$task did not fail on the damaged copy"; exit 1; }; \
+    ls $(1)/$(2)_$$task/engine_0/trace.vcd > /dev/null 2>&1 || \
+      { echo "$(4): FAILED, $$task failed without a counterexample trace"; exit 1; }; \
+    log=$(1)/$(2)_$$task/engine_0/logfile.txt; \
+    echo "  $$task fails in step $$(grep -o 'assertions in step [0-9]*' $$log | tail -1 | grep -o '[0-9]*$$') at" \
+      $$(sed -n 's/.*Assert failed in $(2): //p' $$log | sed -E 's/\[[0-9]+\]/[*]/g' | sort -u); \
+  done
 
 # ----------------------------------------------------------------------------
 # Release 1.3 reference
@@ -31,14 +81,9 @@ fetch_reference:
 	mv $(FETCH_REFERENCE).new $(FETCH_REFERENCE)
 
 # ----------------------------------------------------------------------------
-# Equivalence proof
+# Record fetch equivalence
 # ----------------------------------------------------------------------------
 
-# The frontend does not lower $onehot or $isunknown, so the job reads a
-# copy of the record fetch in which each $onehot(x) is written
-# ($countones(x) == 1) and a guard line '!$isunknown(x) |->' is left out,
-# since no value is unknown in the proof's two states. The copy must differ
-# from its source in exactly those lines.
 FETCH_EQUIV_RTL     ?= rtl/pseq_record_fetch.sv
 FETCH_EQUIV_SOURCES := tests/formal/fetch_equiv.sv $(FETCH_REFERENCE) tests/formal/pseq_clock_gate_open.sv
 FETCH_EQUIV_GROUPS  := port state fifo align select
@@ -49,38 +94,17 @@ FETCH_EQUIV_TASKS    = $(foreach solver,$(FETCH_EQUIV_SOLVERS),base_$(solver) $(
 # the files that it reads.
 fetch_equiv_prepare = test -n "$(strip $(FETCH_EQUIV_SOLVERS))" || { echo "fetch_equiv: FAILED, no solver given"; exit 1; }; \
   rm -rf $(2) && mkdir -p $(2) && \
-  cp tests/formal/fetch_equiv.sby $(FETCH_EQUIV_SOURCES) $(2)/ && \
-  sed -e 's/\$$onehot(\([^()]*\))/($$countones(\1) == 1)/g' \
-      -e 's/^ *!\$$isunknown(.*) |->$$//' $(1) > $(2)/pseq_record_fetch.sv || exit 1; \
-  changed=$$(diff $(1) $(2)/pseq_record_fetch.sv | grep -c '^>'); \
-  expected=$$(grep -c '\$$onehot(\|!\$$isunknown(.*) |->$$' $(1)); \
-  if [ "$$changed" -ne "$$expected" ] || grep -q '\$$onehot\|\$$isunknown' $(2)/pseq_record_fetch.sv; then \
-    echo "fetch_equiv: FAILED, the rewrite for the formal reader changed $$changed lines for $$expected"; exit 1; fi
-
-# $(call fetch_equiv_run,FOLDER,TASKS) runs the tasks, four solver processes
-# at most, and prints one line for each with its status word. A task that
-# wrote no status is reported as ERROR.
-fetch_equiv_run = start=$$SECONDS; \
-  (cd $(1) && sby -f -j 4 fetch_equiv.sby $(2) > sby.log 2>&1); \
-  echo "fetch_equiv: $(words $(2)) tasks in $$((SECONDS - start)) s"; \
-  for task in $(2); do \
-    status=$$(awk 'NR == 1 { print $$1 }' $(1)/fetch_equiv_$$task/status 2>/dev/null); \
-    echo "$${status:-ERROR}" > $(1)/$$task.status; \
-    printf '  %-20s %-7s %s\n' $$task "$${status:-ERROR}" \
-      "$$(grep -ho 'Elapsed clock time.*(\([0-9]*\))' $(1)/fetch_equiv_$$task/logfile.txt 2>/dev/null | sed 's/.*(\([0-9]*\))/\1 s/')"; \
-  done
+  cp tests/formal/fetch_equiv.sby $(FETCH_EQUIV_SOURCES) $(2)/ || exit 1; \
+  $(call record_fetch_copy,$(1),$(2)/pseq_record_fetch.sv,fetch_equiv)
 
 fetch_equiv: SHELL := /bin/bash
 fetch_equiv:
 	@$(call fetch_equiv_prepare,$(FETCH_EQUIV_RTL),$(FORMAL_DIR)/fetch_equiv)
-	@$(call fetch_equiv_run,$(FORMAL_DIR)/fetch_equiv,$(FETCH_EQUIV_TASKS))
-	@failed=0; for task in $(FETCH_EQUIV_TASKS); do \
-	  grep -qx PASS $(FORMAL_DIR)/fetch_equiv/$$task.status || failed=1; done; \
-	if [ $$failed -ne 0 ]; then echo "fetch_equiv: FAILED, logs in $(FORMAL_DIR)/fetch_equiv"; exit 1; fi; \
-	echo "fetch_equiv: PASS, the record fetch equals release 1.3 at its ports"
+	@$(call formal_run,$(FORMAL_DIR)/fetch_equiv,fetch_equiv,$(FETCH_EQUIV_TASKS))
+	@$(call formal_passed,$(FORMAL_DIR)/fetch_equiv,$(FETCH_EQUIV_TASKS),fetch_equiv,the record fetch equals release 1.3 at its ports)
 
 # ----------------------------------------------------------------------------
-# Damaged select
+# Record fetch with a damaged select
 # ----------------------------------------------------------------------------
 
 # The patch damages a copy of the record fetch. The target passes only when
@@ -97,14 +121,91 @@ fetch_equiv_fault:
 	cp $(FETCH_EQUIV_RTL) $(FETCH_FAULT_DIR)/src/rtl/pseq_record_fetch.sv
 	patch -p1 -d $(FETCH_FAULT_DIR)/src < $(FETCH_FAULT_PATCH)
 	@$(call fetch_equiv_prepare,$(FETCH_FAULT_DIR)/src/rtl/pseq_record_fetch.sv,$(FETCH_FAULT_DIR)/job)
-	@$(call fetch_equiv_run,$(FETCH_FAULT_DIR)/job,$(FETCH_FAULT_TASKS))
-	@for task in $(FETCH_FAULT_TASKS); do \
-	  grep -qx FAIL $(FETCH_FAULT_DIR)/job/$$task.status || \
-	    { echo "fetch_equiv_fault: FAILED, $$task did not fail on the damaged copy"; exit 1; }; \
-	  ls $(FETCH_FAULT_DIR)/job/fetch_equiv_$$task/engine_0/trace.vcd > /dev/null 2>&1 || \
-	    { echo "fetch_equiv_fault: FAILED, $$task failed without a counterexample trace"; exit 1; }; \
-	  log=$(FETCH_FAULT_DIR)/job/fetch_equiv_$$task/engine_0/logfile.txt; \
-	  echo "  $$task fails in step $$(grep -o 'assertions in step [0-9]*' $$log | tail -1 | grep -o '[0-9]*$$') at" \
-	    $$(sed -n 's/.*Assert failed in fetch_equiv: //p' $$log | sed -E 's/\[[0-9]+\]/[*]/g' | sort -u); \
-	done
+	@$(call formal_run,$(FETCH_FAULT_DIR)/job,fetch_equiv,$(FETCH_FAULT_TASKS))
+	@$(call formal_failed,$(FETCH_FAULT_DIR)/job,fetch_equiv,$(FETCH_FAULT_TASKS),fetch_equiv_fault)
 	@echo "fetch_equiv_fault: PASS, the proof failed on the damaged copy, as it must"
+
+# ----------------------------------------------------------------------------
+# Vector memory without the captured_valid reset
+# ----------------------------------------------------------------------------
+
+# The sign-off's surviving mutant takes the reset off captured_valid. The
+# first job proves the release rules of the pattern reset synchronizer, and
+# the second proves, under those rules, that the mutant changes no output
+# of the vector memory outside reset and that the record fetch, its only
+# reader of rdata_valid, ignores rdata_valid in reset.
+RESET_SYNC_RTL         ?= rtl/pseq_reset_sync.sv
+RESET_SYNC_SOURCES     := tests/formal/reset_sync_proof.sby tests/formal/reset_sync_proof.sv tests/formal/reset_release_check.v
+RESET_SYNC_TASKS       := base_yices base_z3 step_yices step_z3
+CAPTURED_VALID_PATCH   := tests/formal/captured_valid_no_reset.patch
+CAPTURED_VALID_SOURCES := tests/formal/captured_valid_equiv.sby tests/formal/captured_valid_equiv.sv \
+                          tests/formal/reset_release_check.v tests/formal/pseq_sram_1024x64_free.v \
+                          tests/formal/pseq_clock_gate_open.sv rtl/pseq_vector_memory.sv
+
+# Yices decided the induction of the two record fetches only after 12
+# minutes, so step_fetch_yices is left out here. The cone holds no 64-bit
+# sum, and z3 decides it in about a minute.
+CAPTURED_VALID_TASKS   ?= base_memory_yices base_memory_z3 base_fetch_yices base_fetch_z3 \
+                          step_memory_yices step_memory_z3 step_fetch_z3 cover_memory_yices
+
+# $(call reset_sync_prepare,RTL_FILE,FOLDER,TARGET) fills FOLDER with the
+# synchronizer job. The bypass mux is the kit cell, read from its Liberty
+# function.
+reset_sync_prepare = test -f $(STD_SLOW_LIB) || { echo "$(3): FAILED, no $(STD_SLOW_LIB)"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2) && \
+  cp $(RESET_SYNC_SOURCES) $(2)/ && \
+  cp $(1) $(2)/pseq_reset_sync.sv && \
+  yosys -q -p "read_liberty -ignore_miss_func $(STD_SLOW_LIB); hierarchy -top sg13g2_mux2_1; write_verilog -noattr $(2)/sg13g2_mux2_1.v" || \
+  { echo "$(3): FAILED, the job could not be written"; exit 1; }
+
+# $(call captured_valid_prepare,FOLDER,FAULT_PATCH,TARGET) fills FOLDER with
+# the equivalence job. The mutant is written from the RTL by the patch, with
+# the module renamed, and FAULT_PATCH, if given, damages it further.
+captured_valid_prepare = rm -rf $(1) && mkdir -p $(1)/src/rtl && \
+  cp $(CAPTURED_VALID_SOURCES) $(1)/ && \
+  cp rtl/pseq_vector_memory.sv $(1)/src/rtl/ && \
+  patch -s -p1 -d $(1)/src < $(CAPTURED_VALID_PATCH) && \
+  $(if $(2),patch -s -p1 -d $(1)/src < $(2) &&) \
+  sed 's/^module pseq_vector_memory (/module pseq_vector_memory_no_reset (/' \
+    $(1)/src/rtl/pseq_vector_memory.sv > $(1)/pseq_vector_memory_no_reset.sv || \
+  { echo "$(3): FAILED, the mutant could not be written"; exit 1; }; \
+  test $$(grep -c '^module pseq_vector_memory_no_reset ($$' $(1)/pseq_vector_memory_no_reset.sv) -eq 1 || \
+    { echo "$(3): FAILED, the module line of the mutant was not renamed"; exit 1; }; \
+  $(call record_fetch_copy,rtl/pseq_record_fetch.sv,$(1)/pseq_record_fetch.sv,$(3))
+
+CAPTURED_VALID_DIR := $(FORMAL_DIR)/captured_valid
+
+captured_valid_proof: SHELL := /bin/bash
+captured_valid_proof:
+	@$(call reset_sync_prepare,$(RESET_SYNC_RTL),$(CAPTURED_VALID_DIR)/reset_sync,captured_valid_proof)
+	@$(call captured_valid_prepare,$(CAPTURED_VALID_DIR)/equiv,,captured_valid_proof)
+	@$(call formal_run,$(CAPTURED_VALID_DIR)/reset_sync,reset_sync_proof,$(RESET_SYNC_TASKS))
+	@$(call formal_run,$(CAPTURED_VALID_DIR)/equiv,captured_valid_equiv,$(CAPTURED_VALID_TASKS))
+	@$(call formal_passed,$(CAPTURED_VALID_DIR)/reset_sync,$(RESET_SYNC_TASKS),reset_sync_proof,the pattern reset is released after two edges)
+	@$(call formal_passed,$(CAPTURED_VALID_DIR)/equiv,$(CAPTURED_VALID_TASKS),captured_valid_proof,the mutant changes no output outside reset and the record fetch ignores it)
+
+# ----------------------------------------------------------------------------
+# Damaged synchronizer and captured_valid
+# ----------------------------------------------------------------------------
+
+# A synchronizer with one stage must break the release rules, and a mutant
+# that loads captured_valid from rd_valid must break the equivalence of
+# rdata_valid. Only the base tasks run, for the reason given above.
+CAPTURED_VALID_FAULT_DIR   := $(FORMAL_DIR)/captured_valid_fault
+RESET_SYNC_FAULT_PATCH     ?= tests/faults/reset_sync_one_stage.patch
+CAPTURED_VALID_FAULT_PATCH ?= tests/faults/captured_valid_from_rd_valid.patch
+RESET_SYNC_FAULT_TASKS     := base_yices base_z3
+CAPTURED_VALID_FAULT_TASKS := base_memory_yices base_memory_z3
+
+captured_valid_proof_fault: SHELL := /bin/bash
+captured_valid_proof_fault:
+	rm -rf $(CAPTURED_VALID_FAULT_DIR) && mkdir -p $(CAPTURED_VALID_FAULT_DIR)/src/rtl
+	cp $(RESET_SYNC_RTL) $(CAPTURED_VALID_FAULT_DIR)/src/rtl/pseq_reset_sync.sv
+	patch -p1 -d $(CAPTURED_VALID_FAULT_DIR)/src < $(RESET_SYNC_FAULT_PATCH)
+	@$(call reset_sync_prepare,$(CAPTURED_VALID_FAULT_DIR)/src/rtl/pseq_reset_sync.sv,$(CAPTURED_VALID_FAULT_DIR)/reset_sync,captured_valid_proof_fault)
+	@$(call captured_valid_prepare,$(CAPTURED_VALID_FAULT_DIR)/equiv,$(CAPTURED_VALID_FAULT_PATCH),captured_valid_proof_fault)
+	@$(call formal_run,$(CAPTURED_VALID_FAULT_DIR)/reset_sync,reset_sync_proof,$(RESET_SYNC_FAULT_TASKS))
+	@$(call formal_run,$(CAPTURED_VALID_FAULT_DIR)/equiv,captured_valid_equiv,$(CAPTURED_VALID_FAULT_TASKS))
+	@$(call formal_failed,$(CAPTURED_VALID_FAULT_DIR)/reset_sync,reset_sync_proof,$(RESET_SYNC_FAULT_TASKS),captured_valid_proof_fault)
+	@$(call formal_failed,$(CAPTURED_VALID_FAULT_DIR)/equiv,captured_valid_equiv,$(CAPTURED_VALID_FAULT_TASKS),captured_valid_proof_fault)
+	@echo "captured_valid_proof_fault: PASS, both proofs failed on their damaged copies, as they must"
