@@ -88,7 +88,11 @@ of the release-1.3 change (spare cells, metal-only changes and ``scan_en`` in
 capture, Specification, sections 8.3, 8.6 and 8.7), given the same way. G1 to
 G13 come from the review of the 125 MHz grade (Specification, section 13),
 given the requirements, the specification with the plan, and the sign-off
-limits of both grades.
+limits of both grades. V1 to V11 come from the review of the release-1.5
+change (decap in the layout, capture power and the proof for the surviving
+mutant, Specification, sections 10.1 and 10.2), given the requirements, the
+specification with the plan of the change and the sign-off limits, before
+the layout was changed.
 The findings are listed in the following table.
 
 .. list-table::
@@ -802,6 +806,113 @@ The findings are listed in the following table.
        endpoints' slack is reported at both periods.
      - ``make eco_signoff``, ``make eco_signoff_125``, ``make eco_paths``
        (all three in ``make eco_checks``)
+
+   * - V1
+     - With decap and fill in every free site ahead of detailed routing, the
+       antenna repair after routing and the finishing step's repairs find no
+       free site for a diode or a buffer, and a fill step after routing that
+       adds decaps would put them beside wires unchecked.
+     - high
+     - The stock fill step after routing places plain fill only. The
+       finishing step takes all fill out before its repairs and puts it back
+       after its legalization, and routes again every net beside a decap
+       placed anew. The router's antenna repair placed its 78 diodes into the
+       filled rows, and the fill step after it found no gap. The finishing
+       step ends with the antenna check and stops on a violation.
+     - ``make final`` (check_placement in the fill and finishing steps);
+       sign-off ``drc``, ``antenna``
+   * - V2
+     - The finishing step routes nets again after its timing repair and never
+       times them again. Routing every net again on the release-1.4.1
+       placement lost 1.2 ns at 8.0 ns on a ``scan_en`` branch.
+     - high
+     - Only the nets whose pins changed and those with Metal1 within 0.3 um
+       of a decap placed anew are routed again (3,009 and 12). The step then
+       extracts again and stops on negative setup or hold slack. It also
+       repairs the capture mode now, to 0.35 ns, since that branch missed
+       sign-off by 2 ps at 8.0 ns on the first release-1.5 layout.
+     - ``make final`` (``eco: final setup``); 125 MHz sign-off ``slack``
+   * - V3
+     - Global routing and its repairs run before the decaps exist, and plan
+       Metal1 across about 1.9 mm2 that the detailed router then finds
+       closed.
+     - medium
+     - Accepted. The detailed router moves those wires up (Metal1 wire
+       from 161,743 to about 50,600 um) and the finishing step repairs timing
+       on the routes drawn beside the decaps. The trial route judges the
+       placement, which the decaps do not change.
+     - sign-off ``slack`` and ``routing`` at both grades; ``make groute``
+   * - V4
+     - Padding of one site a side leaves gaps of two sites, which take plain
+       fill, so padding a tile can lower its decap.
+     - medium
+     - No tile is padded: no tile under a ratio of 3 holds the named logic
+       (Specification, section 10.1). A padding would use at least two sites
+       a side.
+     - ``make decap_report``
+   * - V5
+     - Which cells count as the decoder's state update, the aligner and the
+       south flops is not defined, so a tile cannot be shown free of them.
+     - medium
+     - The report names each set by its instance patterns (the dictionary
+       groups' state registers, the record aligner's ``align_byte`` and
+       ``occupancy``, ``u_expect_align``, ``u_drive_out`` and the compare
+       input register) and gives each set's lowest tile.
+     - ``make decap_report``
+   * - V6
+     - The 10-times bar sits on playback, whose charge per edge is the
+       lowest. At the flush's bound shift switches 931 pF and capture's SRAM
+       accesses alone 736 pF, ratios of about 5 and 6. The oxide thickness
+       has two values in the process specification.
+     - medium
+     - The bar stays where the specification puts it, and the ratio of the
+       worst capture cycle is reported beside it without a limit. The
+       thickness is TGOXNW for PMOS and TGOXPW for NMOS gates, at target.
+     - ``make decap_report``
+   * - V7
+     - The capture window starts at the capture edge, so the check for a
+       window without an edge cannot fail, and the last shift edge before the
+       capture falls in no window.
+     - medium
+     - The check fails when the capture edges are moved one capture period
+       late (seen). The last shift edge is shift power, 40 ns before the
+       capture in this stuck-at bench, and shift with random data is
+       reported. Both capture clocks pulse together, the most that a capture
+       can draw.
+     - ``make capture_power_fault_window``, ``make capture_power_grades``
+   * - V8
+     - The macros' Liberty charges the clock pins of both ports by their own
+       enables, so a capture cycle with both enable sets random is charged
+       twice for one access.
+     - low
+     - The bench prints the enables that each macro samples at the capture
+       edge, and each access is charged its typical-Liberty energy once.
+     - ``make capture_power_grades``
+   * - V9
+     - The mutant check of the sign-off cuts out instances, and the reset
+       bypass is a kit mux, so its proof does not decide the survivor. The
+       mux's model is a primitive that the formal reader cannot take. A
+       comparison of the vector memory's outputs during reset can fail where
+       the consumers are in reset.
+     - low
+     - The mutant report keeps the survivor, and the README names the proof
+       that answers it. The proof models the synchronizer's mux by its
+       function and compares what reaches the block's ports.
+     - ``make captured_valid_proof``, ``make captured_valid_proof_fault``
+   * - V10
+     - The finishing step checks antennas before it routes the nets that
+       extract in pieces, and ignores the result.
+     - low
+     - The check runs last and stops the step on a violation.
+     - ``make final``
+   * - V11
+     - The capture drop comes from the project's own drop analysis, not from
+       the sign-off's.
+     - low
+     - Stated in the record and the specification: the sign-off judges
+       playback and BIST, and capture is the project's own analysis beside
+       it, calibrated against the sign-off's drop on playback.
+     - ``runs/capture-power.rst``
 
 4 Limits
 ========

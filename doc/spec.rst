@@ -579,6 +579,11 @@ link crossings and no hold check, because host_clk is asynchronous to pat_clk
 in capture. The tester must therefore keep ``scan_en`` steady for one host_clk
 period around a host_clk capture pulse.
 
+Scan leaves pattern data in every flop, so functional use after a scan
+session starts with an assertion of ``pat_rst_n``. The proof that the vector
+memory's ``captured_valid`` needs no reset of its own rests on this and on
+the reset synchronizer's two edges (Purus-PSEQ Test Scripts, section 11).
+
 8.4 SRAMs in Scan Shift
 -----------------------
 
@@ -939,6 +944,83 @@ write, and the shortfall is added to each SRAM type. In the release-1.0 run
 the block draws 71.65 mW over playback (17.41 mW in the SRAMs) and 99.61 mW
 over March C- (58.06 mW), with drops of 0.365% and 0.454% on VDD and 0.346%
 and 0.410% on VSS.
+
+10.1 Decoupling
+---------------
+
+From release 1.5 every free run of sites that can hold an ``sg13g2_decap_4``
+holds decap, ``sg13g2_decap_8`` first and ``sg13g2_decap_4`` for the rest.
+Plain fill (``sg13g2_fill_2``, ``sg13g2_fill_1``) takes only the runs of three
+sites or fewer and the ends of longer runs that no decap fits. The spare
+groups are placed cells, not free sites. The macro halos and the channels'
+placement blockages of section 9.1 take no fill or decap, because the fill
+placement treats every placement blockage as closed. That includes the west
+channel, whose blockage allows cells up to 30% and which holds none in the
+release-1.5 layout, so its 54 x 677 um of rows stay empty. No other site is
+kept out.
+
+The decaps' supply pins cover most of their Metal1, so no signal wire can
+cross a decap on Metal1. The decaps are therefore placed ahead of the
+detailed router, after the last legalization of the global-routing stage,
+and every wire is drawn beside them. Filled after detailed routing, as the
+stock fill step does, the router's fill placement keeps decaps off the
+Metal1 that it finds and puts plain fill there instead. That arrangement
+passes the DRC but holds about a fifth less decap, and a fill step that
+ignores the wires breaks M1.b against them. The trials on the release-1.4.1
+layout are recorded in runs/decap-cause.rst.
+
+The finishing step's repairs take all fill out and put it back after their
+own legalization. Every net whose pins changed, and every net with Metal1
+within 0.3 um of a decap that stands where none stood before, is routed
+again. The step then holds the layout to the antenna rule and to its own
+extracted slack once more, and stops on a miss.
+
+The capacitance of a decap cell is its gate area, Activ under GatPoly in the
+kit's layout of the cell, times the gate-oxide capacitance per area. That is
+the oxide's permittivity over the thickness of the SG13G2 Process
+Specification, section 2.16, at its target value, TGOXNW for the PMOS and
+TGOXPW for the NMOS gates. The switched capacitance of a workload is its
+dynamic energy per cycle over VDD squared. The energy is the internal and
+switching power of the sign-off power run's instances, with the SRAM power
+of section 10 added, times the period. Leakage is left out.
+
+The block's total decap must be at least 10 times the switched capacitance
+of full-rate playback of the 125 MHz part. The ratio of every other workload
+(playback at 100 MHz, the worst capture cycle of section 10.2) is reported
+beside it and bears no limit. The ratio is also mapped over 200 um tiles of
+the core, with each cell in the tile of its centre and each SRAM's power
+spread over its area. A tile holds logic when the centre of a standard cell
+other than fill, decap, tie, antenna diode or spare lies in it. A tile that
+holds the dictionary groups' state update, the record aligner or the south
+interface flops (``u_drive_out`` and the compare input register) must reach
+a ratio of 3, or the placement is padded there as far as timing allows. This
+is a first-order charge estimate, not a dynamic drop analysis, which the
+project does not run.
+
+The decaps' leakage is part of the sign-off power, and the 100 MHz part stays
+within its playback power goal of 65.0 mW.
+
+10.2 Power in Test Modes
+------------------------
+
+The sign-off power and drop checks judge full-rate playback and March C-.
+Scan is analysed by the project on the final netlist with the sign-off
+typical parasitics. The chains are loaded with random data, as the tester's
+stuck-at patterns are mostly random fill, for at least 32 patterns, and the
+capture clocks are pulsed at the capture mode's period (10.0 ns, and 8.0 ns
+for the 125 MHz part). The SRAM ports work in capture as in function
+(section 8.4), so a capture cycle also reads and writes the macros that the
+chain data enables.
+
+The energy of each capture cycle is taken over one pattern period from its
+capture edge. The worst and the mean capture-cycle power are reported with
+the clock network's share, and the static drop of each rail at the worst
+cycle is taken with the rail fed at its five TopMetal2 taps, as in section
+10. The limit is that of section 10, 2% per rail at 1.25 times the power,
+which is 1.6% at the power itself. Shift power with random chain data at
+25 MHz is reported beside the upper bound of the flush. The analysis fails
+when a window holds no capture edge or when its activity covers less than
+95% of the pins.
 
 11 Timing Budget
 ================
