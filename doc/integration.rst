@@ -18,10 +18,11 @@ Metal5, TopMetal1 and TopMetal2. Note that signals also run on Metal5 above
 the SRAM macros, between the macros' own Metal5 supply stripes, so the top
 level must not route over the block below TopMetal1 (section 5).
 
-This hand-off is release 1.4.1. Its layout is that of release 1.4, closed
-at an 8.0 ns pattern period and delivered as a 100 MHz part and a 125 MHz
-part, and release 1.4.1 signs off both parts and the metal-only stage at
-both grades. Sections 11 to 15 are the notices of releases 1.1 to 1.4.1,
+This hand-off is release 1.5. Its layout is that of release 1.4, closed at
+an 8.0 ns pattern period and delivered as a 100 MHz part and a 125 MHz part,
+with decap in the rows and the wires routed again around it. Release 1.5
+signs off both parts and the metal-only stage at both grades. Sections 11 to
+16 are the notices of releases 1.1 to 1.5,
 each against the release before it. The views are built by ``make
 signoff`` from a clean checkout of the release commit, on the database that
 the release run of the sign-off command passed. Figures in sections 2 to 10
@@ -309,8 +310,9 @@ with ``make drc_extra``, and passed with 0 errors in all six parts in 39.5
 minutes. They passed again on the 1.1 GDS, whose DEF is that of the
 release-1.1 build, in 38 minutes (eco-drc-extra, ``runs/release-1.1.rst``).
 
-The block has no metal fill and no front-end fill, only the filler cells in
-the rows, and the kit's density rules were not run on it.
+The block has no metal fill and no front-end fill, only the decap and
+filler cells in the rows (section 16.1), and the kit's density rules were not
+run on it. The kit's extra rules were not run on the release-1.5 GDS.
 The chip's fill must cover the block's area, and the chip's density check
 must include it. The abstract obstructs every layer over the whole block,
 so a fill step that honours obstructions must be told to fill inside it.
@@ -1265,12 +1267,117 @@ reset recovery in capture moves with the pattern period. A change whose
 paths run in ``pat_clk`` has 2 ns less at the 125 MHz grade and must pass
 that grade's run before it is taken.
 
-16 Open Items
+16 Change Notice, Release 1.5
+=============================
+
+16.1 Change
+-----------
+
+Release 1.5 puts decoupling capacitance into the rows. The RTL, the
+constraints, the floorplan, the placement and the clock trees are those of
+release 1.4.1. Decap cells now fill every free run of sites that holds one,
+ahead of detailed routing, so the wires were drawn again around them, and
+the finishing step's timing repairs ran on that routing and now repair the
+capture mode too (Purus-PSEQ Specification, section 10.1). Every view,
+netlist, SPEF and SDC of section 2 is built again from this layout, and the
+chip must take all of them. What changed is given in the following table
+(record-1.5 against record-1.4.1).
+
+================== ==========================================================
+Area               Release 1.5 against 1.4.1
+================== ==========================================================
+fill               143,524 ``sg13g2_decap_8``, 11,061 ``sg13g2_decap_4``,
+                   12,015 ``sg13g2_fill_2`` and 12,824 ``sg13g2_fill_1``,
+                   against 165,442 plain fill cells; the decaps are in the GDS
+                   and the DEF, and in no netlist, since they have no signal
+                   pin
+routing            Metal1 signal wire 50,569 um against 161,743 um, total
+                   wire 4,168,899 um against 4,169,975 um
+abstract           outline, pins and layers unchanged (``make
+                   handoff_compare``: 0 differences)
+scan chains        unchanged: ``pseq_chains.stil`` is identical
+spare cells        unchanged: ``pseq_spares.csv`` is identical
+placed cells       48,063 against 48,079, the same netlist with 16 fewer
+                   repair cells
+================== ==========================================================
+
+16.2 Timing and Power
+---------------------
+
+The figures of both parts are given in the following table, setup at the
+slow corner and hold at the fast corner in ns, power in mW and drop in % of
+1.2 V on VDD (record-1.5 against record-1.4.1).
+
+====================== ============== ============== ============== ==============
+Figure                 100 MHz, 1.4.1 100 MHz, 1.5   125 MHz, 1.4.1 125 MHz, 1.5
+====================== ============== ============== ============== ==============
+setup, function        +1.348         +1.725         +0.277         +0.277
+setup, capture         +1.285         +1.293         +0.145         +0.153
+setup, shift           +2.559         +2.595         +0.559         +0.595
+hold, every mode       +0.096         +0.094         +0.096         +0.094
+playback power         61.10          61.32          76.01          76.25
+BIST power             83.64          83.82          104.48         104.67
+drop, playback         0.356          0.512          0.444          0.638
+drop, BIST             0.426          0.581          0.532          0.726
+====================== ============== ============== ============== ==============
+
+The decaps add 0.118 mW of leakage. The worst VDD drop of the sign-off's
+analysis rose by about 44% at the same cell, ``_34960_`` at (1536, 726), with
+the grid's vias unchanged and the average drop unchanged (2.81 mV against
+2.87 mV at 125 MHz). The project's own static analysis of the same layouts
+with the same instance powers moved only from 0.397% to 0.407%, so the rise
+comes from how the sign-off's analysis reads the decaps' supply pins rather
+than from a change in the grid, and its cause was not found further. Every
+drop stays under the limit of 1.6%. Port timing of the views moved by at
+most 0.20 ns, the most at ``tap_tdi`` setup and ``tg_edge_out``
+clock-to-output (+0.144 ns at the slow corner).
+
+16.3 Decoupling
+---------------
+
+The block holds 5.83 nF of decap, from the gate area of each cell in the
+kit's layout and the gate-oxide thickness of the SG13G2 Process
+Specification, section 2.16 (5.29 nF with the kit's device models). This is
+13.7 and 13.8 times the switched capacitance of full-rate playback at
+100 MHz and 125 MHz (425 pF and 423 pF a cycle), and 7.2 times that of the
+worst capture cycle (807 pF), which is not a limit. Four 200 um tiles fall
+under 3 in capture, at the fail-log SRAMs, where those macros' accesses in
+capture draw most of the charge, and none holds the dictionary state, the
+aligners or the south flops (``runs/decap_ratio.png``). This is a
+first-order charge estimate, not a dynamic drop analysis. The chip's own
+decap plan may count this capacitance as inside the block.
+
+16.4 Test-Mode Power for the Tester Program
+-------------------------------------------
+
+The project's own analysis of 32 random patterns on the final netlist gives
+the figures in the following table (record-1.5, ``runs/capture-power.rst``).
+The sign-off judges playback and BIST only.
+
+============================= ============== ==============
+Figure                        100 MHz part   125 MHz part
+============================= ============== ==============
+capture period                10.0 ns        8.0 ns
+worst capture cycle           116.4 mW       145.4 mW
+mean capture cycle            72.9 mW        91.1 mW
+clock trees at the worst      10.0 mW        12.5 mW
+VDD / VSS drop at the worst   0.687 / 0.584% 0.859 / 0.730%
+shift, random data, 25 MHz    21.3 mW        21.3 mW
+============================= ============== ==============
+
+Every capture cycle stays under the drop limit at both grades, so the tester
+program needs neither a slower capture clock nor chains captured in groups.
+Most of the capture power is drawn by the SRAMs, which work in capture as in
+function (Purus-PSEQ Specification, section 8.4). The flush's upper bound
+of shift power is 34.2 mW. Functional use after a scan session must start
+with an assertion of ``pat_rst_n`` (Purus-PSEQ Specification, section 8.3).
+
+17 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the release-1.4.1 run
+- The views were built from the routed database that the release-1.5 run
   passed. Any rebuild of the layout needs every view, netlist and SDC built
   again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
@@ -1308,8 +1415,12 @@ The hand-off has the following limits at this build:
   plays draws 9.2 mW during its own quarter of playback against 2.3 mW on
   average, and the BIST run, with all four banks at 10.1 mW at once, bounds
   that case. The SRAM power rests on the typical Liberty only and is an
-  estimate. Shift power is an upper bound from a flush, and capture power
-  was not analysed.
+  estimate. Capture power comes from random patterns at zero delay, not from
+  the tester's patterns, and the drop within a cycle was not analysed
+  (section 16.4). The rise of the sign-off's worst drop with the decaps is
+  not explained (section 16.2).
+- The decap estimate is a charge estimate only. No dynamic drop analysis
+  was run.
 - The SRAM hold was tested at RTL, in the bench and in the zero-delay shift
   of the final netlist. Its gates on the enable paths are timed in every
   mode by the sign-off run, and no shift or capture with delays has been
@@ -1332,7 +1443,7 @@ The hand-off has the following limits at this build:
 - At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
   vector over a bank (section 15.2). The chip's data sheet and the pattern
   compiler must hold patterns to the limit of the grade.
-- The 125 MHz part's setup slack at the slow corner is +0.145 ns, on the
+- The 125 MHz part's setup slack at the slow corner is +0.153 ns, on the
   path from ``scan_en`` to a bank's BIST enable in the capture mode, and
   +0.277 ns in the functional mode on the bank read, whose slack follows the
   SRAM lead (specification, section 13.3).

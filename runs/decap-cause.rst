@@ -99,7 +99,9 @@ after their own legalization, and route again every net with Metal1 within
 0.3 um of a decap that stands where none stood before (12 nets beside 5,221
 such decaps, besides the 3,009 nets whose pins changed).
 
-On the release-1.5 layout the sign-off DRC finds no marker, with 143,524
-``decap_8``, 11,061 ``decap_4``, 12,015 ``fill_2`` and 12,824 ``fill_1``.
-Metal1 carries about 50,600 um of signal wire, against 161,743 um in release
-1.4.1, since no wire crosses a decap on it.
+In record-1.5 the sign-off DRC of both parts finds no marker on the
+release-1.5 layout, which holds 143,524 ``decap_8``, 11,061 ``decap_4``,
+12,015 ``fill_2`` and 12,824 ``fill_1``. Metal1 carries 50,569 um of signal
+wire, against 161,743 um in release 1.4.1, since no wire crosses a decap on
+it. The DRC of the 100 MHz part took 1,652 s against 1,386 s in release
+1.4.1, with the 125 MHz part's run and the metal-only stage beside it.
