@@ -63,6 +63,12 @@ record-1.4           final     0.14    0.00    0.10    n/r      0     2.75
 release-1.4          final     0.14    0.00    0.10    n/r      0     2.75
 record-1.4.1         final     0.14    0.00    0.10    n/r      0     2.75
 release-1.4.1        final     0.14    0.00    0.10    n/r      0     2.75
+decap-post-route     final     n/r     n/r     n/r     n/r      n/r   2.75
+decap-forced         final     n/r     n/r     n/r     n/r      n/r   2.75
+decap-pre-route      final     -0.96   -1.48   0.05    n/r      0     2.75
+decap-first          final     -0.00   -0.00   0.09    n/r      0     2.75
+record-1.5           final     0.15    0.00    0.09    n/r      0     2.75
+release-1.5          final     0.15    0.00    0.09    n/r      0     2.75
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -131,3 +137,15 @@ runs that saw the new checks fail.
 ``capture-power.rst`` records capture-1.4.1, the project's own analysis of
 scan capture power and its static drop on the release-1.4.1 layout at both
 grades, which is not a layout run and has no row in the table.
+
+Release 1.5 puts decap cells into the free sites. decap-post-route,
+decap-forced and decap-pre-route are the trials on the release-1.4.1 layout
+recorded in ``decap-cause.rst``, judged by the sign-off DRC alone: the stock
+fill step after routing and the same sites with every wire drawn again
+passed it, and decap in every free run after routing failed M1.b with
+27,950 markers, all against routed wires. decap-pre-route also missed
+setup at 8.0 ns on a ``scan_en`` branch that the new routes made longer.
+decap-first is the first layout with the decaps ahead of detailed routing,
+which missed capture setup at 8.0 ns by 2 ps until the finishing step
+repaired the capture mode. ``release-1.5.rst`` records record-1.5 and
+release-1.5, and ``decap_ratio.png`` is the decap tile map of record-1.5.
