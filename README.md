@@ -24,8 +24,11 @@ the one surviving mutant.
 
 From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the
 layout to GDS and gave SIGNOFF PASS for the 100 MHz part and for the
-125 MHz part and for the metal-only stage's changed layout at both grades,
-and every own step passed (`runs/release-1.5.rst`).
+125 MHz part (32 checks passed each) and for the metal-only stage's changed
+layout at 125 MHz, and 28 of its 29 own steps passed, in 115 minutes. The
+stage's 100 MHz sign-off was stopped there by the kernel's out-of-memory
+killer while another run shared the machine; run again alone in the same
+build (`make eco_signoff`) it gave SIGNOFF PASS (31 checks passed) (`runs/release-1.5.rst`).
 
 ## Release 1.5
 
