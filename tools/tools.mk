@@ -101,6 +101,13 @@ simulate = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 
 .PHONY: FORCE
 FORCE:
 
+# The four project tools must be on the path before anything is built.
+.PHONY: tools_present
+tools_present:
+	@status=0; for program in $(SYNTHESIS) $(LAYOUT_EXE) $(SIMULATOR) $(EQUIVALENCE); do \
+	  command -v $$program >/dev/null 2>&1 || { echo "tools_present: $$program missing, see tools/README.rst"; status=1; }; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Trial global route
 # ----------------------------------------------------------------------------
