@@ -79,17 +79,31 @@ SIGNOFF_ARGS ?=
 # The metal-only change and its checks run beside the other steps, on four
 # cores, from the same final layout, and so does the sign-off of the 125 MHz
 # grade, on six. Its run has its own folder and log.
+#
+# SIGNOFF_SIDE_BY_SIDE is the number of sign-off configurations that run at
+# once. At 3 the metal-only stage's sign-offs start beside both parts; at 2
+# they wait until both parts are done, which lowers the run's peak memory
+# and lengthens it.
+SIGNOFF_SIDE_BY_SIDE ?= 3
+PARTS_DONE           := build/signoff/parts.done
+ECO_WAIT_ARGS_3      :=
+ECO_WAIT_ARGS_2      := ECO_SIGNOFF_AFTER=$(PARTS_DONE)
+
 signoff:
+	@scripts/install_packages.sh --check
+	@case '$(SIGNOFF_SIDE_BY_SIDE)' in 2|3) ;; *) echo "signoff: SIGNOFF_SIDE_BY_SIDE must be 2 or 3"; exit 1;; esac
 	$(MAKE) --no-print-directory final
 	@mkdir -p build/eco build/signoff
+	@rm -f $(PARTS_DONE)
 	@status=0; \
 	step() { echo "=== $$1"; shift; if "$$@"; then echo "=== pass"; else status=1; echo "=== FAIL"; fi; }; \
-	$(MAKE) --no-print-directory eco_checks > build/eco/checks.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory eco_checks $(ECO_WAIT_ARGS_$(SIGNOFF_SIDE_BY_SIDE)) > build/eco/checks.log 2>&1 & eco_pid=$$!; \
 	eco_wait() { wait $$eco_pid; eco_status=$$?; grep -E '^=== |^eco_' build/eco/checks.log; return $$eco_status; }; \
 	signoff run signoff/pseq_125.toml -j 6 --out build/signoff/pseq_125 $(SIGNOFF_ARGS) > build/signoff/pseq_125.log 2>&1 & grade_pid=$$!; \
 	grade_wait() { wait $$grade_pid; grade_status=$$?; tail -n 3 build/signoff/pseq_125.log; return $$grade_status; }; \
 	step "sign-off command, 100 MHz part" signoff run signoff/pseq.toml -j 6 $(SIGNOFF_ARGS); \
 	step "sign-off command, 125 MHz part (build/signoff/pseq_125.log)" grade_wait; \
+	touch $(PARTS_DONE); \
 	step "both parts in the record" $(MAKE) --no-print-directory record_check SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; \
 	step "power and IR drop in BIST" signoff run signoff/pseq_bist.toml --only power,ir -j 8 --out build/signoff/pseq_bist; \
 	step "power and IR drop in BIST, 125 MHz" signoff run signoff/pseq_125_bist.toml --only power,ir -j 8 --out build/signoff/pseq_125_bist; \
@@ -105,12 +119,16 @@ signoff:
 	step "four-state reset" $(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RTL_FILES)"; \
 	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \
 	step "own layout checks" $(MAKE) --no-print-directory own_checks; \
+	step "finishing step stops on an antenna violation" $(MAKE) --no-print-directory final_antenna_fault; \
+	step "finishing step stops on negative slack" $(MAKE) --no-print-directory final_slack_fault; \
 	step "hand-off views held to the layout" $(MAKE) --no-print-directory handoff check_views; \
 	step "clock latencies against their targets" $(MAKE) --no-print-directory clock_report; \
 	step "open-gate bench runs" $(MAKE) --no-print-directory gate_check; \
 	step "open-gate check fails on an early-closing gate" $(MAKE) --no-print-directory gate_check_fault; \
 	step "shift fails through a closed clock gate" $(MAKE) --no-print-directory scan_shift_gate_closed; \
 	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
+	step "macro shift power by pin class" $(MAKE) --no-print-directory macro_pin_power; \
+	step "pin class sum fails without the data inputs" $(MAKE) --no-print-directory macro_pin_power_fault; \
 	step "capture power and its drop at both grades" $(MAKE) --no-print-directory capture_power_grades; \
 	step "capture power fails on a window without an edge" $(MAKE) --no-print-directory capture_power_fault_window; \
 	step "capture power fails on a thin dump" $(MAKE) --no-print-directory capture_power_fault_activity; \

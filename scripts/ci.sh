@@ -29,6 +29,12 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
+# Packages and programs
+# ----------------------------------------------------------------------------
+
+step packages scripts/install_packages.sh --check
+
+# ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
 
@@ -56,9 +62,12 @@ step early-signoff signoff_step --early build/flow/rtl/place.def --out build/sig
 # ----------------------------------------------------------------------------
 
 step final make final
+step final-antenna-fault make final_antenna_fault
+step final-slack-fault make final_slack_fault
 step chain-view signoff_step --only rebuilt --out build/signoff/pseq.rebuilt
 step scan-shift-final make scan_shift SCAN_STAGE=final
 step capture-power make capture_power_ci
+step decap-report make decap_report_ci
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -126,6 +126,10 @@ eco_refusals:
 	@$(call eco_refused,eco_existing_net,is not a spare pin)
 	@$(call eco_refused,eco_move_cell,change refused: invalid command name "move_instance")
 	@$(call eco_refused,eco_move_cell,metal_eco: cell changed,ECO_TEST_CELLS=1)
+	@$(call eco_refused,eco_flip_spare,change refused: invalid command name "flip_instance")
+	@$(call eco_refused,eco_flip_spare,metal_eco: cell changed: spare_g083_flop sg13g2_dfrbp_1 ,ECO_TEST_CELLS=1)
+	@$(call eco_refused,eco_resize_cell,change refused: invalid command name "resize_instance")
+	@$(call eco_refused,eco_resize_cell,metal_eco: cell changed: output6622 sg13g2_buf_2 ,ECO_TEST_CELLS=1)
 	@$(call eco_refused,eco_open_input,is left open)
 	@echo "eco_refusals: every planted change was stopped"
 
@@ -157,7 +161,12 @@ eco_paths:
 # ----------------------------------------------------------------------------
 
 # The change, its RTL and its synthesis are built first, and nothing is
-# judged if that fails.
+# judged if that fails. With ECO_SIGNOFF_AFTER set to a file, the two
+# sign-off runs wait until that file exists, for at most four hours, so
+# that a full sign-off run holds fewer configurations in memory at once.
+ECO_SIGNOFF_AFTER ?=
+wait_for = timeout 14400 bash -c 'until [ -e $(1) ]; do sleep 20; done'
+
 eco_checks: SHELL := /bin/bash
 eco_checks:
 	$(MAKE) --no-print-directory eco_metal eco_synth
@@ -171,6 +180,7 @@ eco_checks:
 	step "a moved scan input fails the chain comparison" $(MAKE) --no-print-directory eco_chains_fault; \
 	step "equivalence with the patched RTL" $(MAKE) --no-print-directory eco_equiv; \
 	step "difference from the unchanged RTL" $(MAKE) --no-print-directory eco_equiv_fault; \
+	$(if $(ECO_SIGNOFF_AFTER),step "both parts' sign-off done first" $(call wait_for,$(ECO_SIGNOFF_AFTER));) \
 	step "sign-off of the changed layout" $(MAKE) --no-print-directory eco_signoff; \
 	step "sign-off of the changed layout, 125 MHz" $(MAKE) --no-print-directory eco_signoff_125; \
 	step "slack of the changed endpoints at both grades" $(MAKE) --no-print-directory eco_paths; \
