@@ -56,8 +56,10 @@ pseq_125_fast_1p32V_m40C.lib timing view of the 125 MHz part, fast corner
 pseq_slow_1p08V_125C.spef    parasitics, maximum capacitance
 pseq_typ_1p20V_25C.spef      parasitics, nominal
 pseq_fast_1p32V_m40C.spef    parasitics, minimum capacitance
-pseq.v                       final netlist with scan and BIST, no supplies
-pseq_pg.v                    the same netlist with VDD and VSS connections
+pseq.v                       final netlist with scan and BIST, every cell
+                             with a signal pin, no supplies
+pseq_pg.v                    every cell with a device, decaps included,
+                             with VDD and VSS connections
 pseq_func.sdc                functional mode constraints
 pseq_shift.sdc               scan shift constraints
 pseq_capture.sdc             scan capture constraints
@@ -71,9 +73,23 @@ SHA256SUMS                   checksums of the files above
 figures.txt                  port figures read back from the 100 MHz views
 ============================ =================================================
 
-Both netlists leave out the fill cells and keep the antenna diodes. The SDC
-files are written out in full on this layout, so they need neither the
-repository nor its helpers. Each port budget in them counts from the clock
+The two netlists hold different sets of cells. ``pseq_pg.v`` is the netlist
+for LVS and power analysis of the chip, so it holds every instance whose cell
+has a device in the PDK's standard-cell CDL, and every SRAM, each with its
+supply pins on ``VDD`` and ``VSS`` (an SRAM's ``VDD!`` and ``VDDARRAY!`` on
+``VDD``, its ``VSS!`` on ``VSS``). It carries the decap cells, each with its
+two MOS devices, and leaves out only the cells without a device, which are
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` on this layout. ``make handoff``
+reads that list from the CDL on every build (``scripts/cdl_devices.py``) and
+stops on a placed cell that is in neither the CDL nor the macro list.
+``pseq.v`` is the netlist for timing and simulation, so it holds every
+instance whose cell has a signal pin. It leaves out the decaps as well as the
+fill cells, because a decap has no pin that timing or simulation could read
+and the PDK's Verilog model of it has no port. Both netlists keep the antenna
+diodes.
+
+The SDC files are written out in full on this layout, so they need neither
+the repository nor its helpers. Each port budget in them counts from the clock
 pin of one named register, the one nearest the mean clock arrival at all
 three corners, which is how the block was timed. They must therefore be read
 with this netlist. The functional and BIST files of each grade are
@@ -105,11 +121,11 @@ corner, or a line that it cannot read. The 125 MHz run times the flat block
 with ``PATTERN_PERIOD_NS`` at 8.0, and each run fails where the flat
 pattern clock or the period named in an SDC file of its grade is not the
 grade's. ``CHECK_GRADES=125`` (or ``100``) checks one grade alone. ``make
-check_views_damaged`` runs the same check on seven damaged copies and passes
+check_views_damaged`` runs the same check on eight damaged copies and passes
 only if each copy fails for its own damage. The damages are a setup table of
 ``pe_compare[0]`` made 0.2 ns later in the slow view, ``tg_edge_in[0]``
 moved to the east edge of the abstract, one inverter left out of
-``pseq.v``, the fast view left out, and a statement in the abstract that the
+``pseq.v``, one decap left out of ``pseq_pg.v``, the fast view left out, and a statement in the abstract that the
 check does not read, all checked at 100 MHz, and the same setup table in the
 125 MHz slow view and ``pseq_125_func.sdc`` marked as written at 10.0 ns,
 both checked at 125 MHz.
@@ -174,12 +190,30 @@ The abstract is compared pin by pin with the final DEF. Each of the 878
 signal pins must have the same direction, layer, edge and rectangle, and each
 TopMetal2 tap of ``VDD`` and ``VSS`` must be one of the DEF's supply shapes.
 Both netlists are compared with the database instance by instance, by name
-and cell. The database holds 208,377 instances: 42,764 logic cells, 156
-antenna diodes, 15 SRAMs and 165,442 fill cells. Fill cells (LEF class CORE
-SPACER) are left out of the netlists and of the count, and antenna diodes and
-SRAMs count on both sides, so both netlists must hold 42,935 instances. The
-block has no tap cells, which IHP does not need, and no decap cells. Every
-file must also be present and match ``SHA256SUMS``.
+and cell, under the rule of section 2. The check reads the devices of each
+cell from the PDK's CDL itself and the signal and supply pins of each cell
+from the database, and it requires every power pin in ``pseq_pg.v`` on
+``VDD`` and every ground pin on ``VSS``. The final database of the
+release-1.5 layout holds the instances given in the following table, as
+counted by the database step of ``make check_views``
+(``scripts/check_views.tcl``).
+
+======================== ==================== ========= ======== =========
+Instances                Cell                 Database  pseq.v   pseq_pg.v
+======================== ==================== ========= ======== =========
+logic and spare cells    LEF class CORE       47,798    47,798   47,798
+antenna diodes           ``sg13g2_antennanp`` 265       265      265
+SRAMs                    three macro cells    15        15       15
+decaps                   ``sg13g2_decap_8``   143,524   0        143,524
+decaps                   ``sg13g2_decap_4``   11,061    0        11,061
+fill                     ``sg13g2_fill_2``    12,015    0        0
+fill                     ``sg13g2_fill_1``    12,824    0        0
+all                                           227,502   48,078   202,663
+======================== ==================== ========= ======== =========
+
+The decap and fill cells are all of LEF class CORE SPACER. The block has no
+tap cells, which IHP does not need. Every file must also be present and
+match ``SHA256SUMS``.
 
 3 Outline and Pins
 ==================

@@ -10,6 +10,7 @@ FINAL_GDS    := $(FLOW_DIR)/final.gds
 FINAL_CHAINS := $(FLOW_DIR)/final_chains.stil
 
 RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 
 # ----------------------------------------------------------------------------
 # Corners and modes
@@ -80,8 +81,8 @@ handoff: $(HANDOFF_FILES)
 
 # These files are never made here. The rule only stops the build with the
 # name of the file that is missing.
-$(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS) $(RC_RULES):
-	@echo "handoff: $@ is missing, it comes from the routed flow or the platform" >&2
+$(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS) $(RC_RULES) $(CELL_CDL):
+	@echo "handoff: $@ is missing, it comes from the routed flow, the platform or the PDK" >&2
 	@exit 1
 
 # ----------------------------------------------------------------------------
@@ -96,9 +97,16 @@ $(HANDOFF_CHAINS): $(FINAL_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS) &: $(FINAL_ODB) flow/handoff_abstract.tcl
+# Cells without a device in the kit's CDL are left out of pseq_pg.v.
+CELL_DEVICES := $(HANDOFF_WORK)/cell_devices.tsv
+
+$(CELL_DEVICES): $(CELL_CDL) scripts/cdl_devices.py
+	@mkdir -p $(@D)
+	python3 scripts/cdl_devices.py $(CELL_CDL) --out $@
+
+$(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS) &: $(FINAL_ODB) $(CELL_DEVICES) flow/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	DATABASE=$(FINAL_ODB) ABSTRACT=$(HANDOFF_ABSTRACT) \
+	DATABASE=$(FINAL_ODB) ABSTRACT=$(HANDOFF_ABSTRACT) CELL_DEVICES=$(CELL_DEVICES) MACROS="$(MACROS)" \
 	  NETLIST=$(HANDOFF_DIR)/pseq.v POWER_NETLIST=$(HANDOFF_DIR)/pseq_pg.v \
 	  $(LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -186,13 +194,14 @@ CHECK_PORTS := pe_vector[0] pe_vector[255] pe_compare[0] pe_compare[127] \
 run_check_views = env $(GRADE_ENV_$(3)) python3 scripts/check_views.py check --layout "$(LAYOUT)" \
   --views $(1) --work $(2) --prefix $(GRADE_PREFIX_$(3)) --period $(GRADE_PERIOD_$(3)) \
   --database $(FINAL_ODB) --def $(FINAL_DEF) --sdc $(VIEW_SDC) --tech-lef $(TECH_LEF) \
+  --cdl $(CELL_CDL) $(foreach macro,$(MACROS),--macro $(macro)) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(CORNER_LIBS_$(corner))") \
   $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) $(foreach port,$(CHECK_PORTS),--port '$(port)')
 
 # CHECK_GRADES=125 checks one grade alone.
 CHECK_GRADES ?= $(GRADES)
 
-DAMAGES := liberty abstract netlist corner unparsed grade_view grade_sdc
+DAMAGES := liberty abstract netlist decap corner unparsed grade_view grade_sdc
 
 # The grade damages are checked at the 125 MHz grade, the others at 100 MHz.
 DAMAGE_GRADE = $(if $(filter grade_%,$(1)),125,100)

@@ -24,17 +24,62 @@ if {[llength $open_ports] > 0} {
 # Netlists
 # ----------------------------------------------------------------------------
 
-# Fill cells carry no logic and are left out of both netlists.
-set fill_masters {}
+# The supply netlist holds every cell that has a device in the kit's CDL,
+# decaps included, so that LVS and power analysis of the chip see them. The
+# logical netlist holds every cell with a signal pin, which leaves out the
+# decaps as well, because timing and simulation have nothing to read there.
+
+# Device count of each kit cell
+set table $::env(CELL_DEVICES)
+if {![file isfile $table] || [file size $table] == 0} {
+  error "handoff_abstract: no device table $table"
+}
+set devices [dict create]
+set channel [open $table]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name count
+  dict set devices $name $count
+}
+close $channel
+
+set placed [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    dict set fill_masters [$master getName] 1
-  }
+  dict incr placed [[$inst getMaster] getName]
 }
 
-write_verilog -remove_cells [dict keys $fill_masters] $::env(NETLIST)
-write_verilog -include_pwr_gnd -remove_cells [dict keys $fill_masters] $::env(POWER_NETLIST)
+# Cells to leave out of each netlist
+set no_device {}
+set no_signal {}
+set unknown {}
+foreach name [lsort [dict keys $placed]] {
+  if {$name ni $::env(MACROS)} {
+    if {![dict exists $devices $name]} {
+      lappend unknown $name
+    } elseif {[dict get $devices $name] == 0} {
+      lappend no_device $name
+    }
+  }
+  set signal 0
+  foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+    }
+  }
+  if {!$signal} {
+    lappend no_signal $name
+  }
+}
+if {[llength $unknown] > 0} {
+  error "handoff_abstract: cells in neither the CDL nor the macro list: [join $unknown {, }]"
+}
+
+foreach {file names} [list $::env(NETLIST) $no_signal $::env(POWER_NETLIST) $no_device] {
+  set counts [lmap name $names {string cat $name " " [dict get $placed $name]}]
+  puts "handoff_abstract: [file tail $file] leaves out [join $counts {, }]"
+}
+
+write_verilog -remove_cells $no_signal $::env(NETLIST)
+write_verilog -include_pwr_gnd -remove_cells $no_device $::env(POWER_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Abstract

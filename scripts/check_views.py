@@ -14,6 +14,8 @@ import sys
 import time
 from pathlib import Path
 
+import cdl_devices
+
 # A view figure may differ from the flat one by 20 ps at most. That is about
 # a quarter of the block's smallest hold slack at sign-off (0.077 ns, fast
 # corner) and a fifteenth of the pattern clock's setup uncertainty. A table
@@ -21,10 +23,10 @@ from pathlib import Path
 # so it cannot match to the picosecond.
 TOLERANCE_NS = 0.020
 
-# Fill cells are the only cells that the netlists leave out. IHP needs no
-# tap cells, and the fill list holds no decap cells.
-FILL_TYPE = "CORE_SPACER"
-
+# pseq.v holds every cell with a signal pin and pseq_pg.v every cell with a
+# device in the kit's CDL. The decaps are of the fill class (CORE SPACER) but
+# have devices, so they belong in pseq_pg.v alone, and the kit's fill cells
+# are in neither. IHP needs no tap cells.
 SCRIPT_DIR = Path(__file__).resolve().parent
 
 
@@ -373,9 +375,10 @@ def check_abstract(arguments, verdict):
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bodhBODH][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
 
-def read_netlist(path):
+def read_netlist(path, supply_pins=frozenset()):
     ports = {}
     instances = {}
+    supplies = {}
     modules = 0
     statement = []
     for token in TOKEN.findall(open(path).read()):
@@ -398,12 +401,38 @@ def read_netlist(path):
             if name in instances:
                 raise Unreadable(f"{path}: instance {name} twice")
             instances[name] = head
+            connected = {}
+            for index in range(3, len(statement) - 4):
+                pin = statement[index + 1].lstrip("\\")
+                if statement[index] == "." and pin in supply_pins and statement[index + 2] == "(" \
+                        and statement[index + 4] == ")":
+                    connected[pin] = statement[index + 3]
+            if connected:
+                supplies[name] = connected
         else:
             raise Unreadable(f"{path}: unparsed statement: {' '.join(statement)[:120]}")
         statement = []
     if statement or modules != 1:
         raise Unreadable(f"{path}: {modules} modules, or a statement without its end")
-    return ports, instances
+    return ports, instances, supplies
+
+
+def read_database(table):
+    instances = {}
+    masters = {}
+    for number, line in enumerate(open(table), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 4 and fields[0] == "instance":
+            _, name, master, kind = fields
+            # The database escapes the brackets of a flat name, where the
+            # netlist escapes the whole name.
+            instances[re.sub(r"\\(.)", r"\1", name)] = (master, kind)
+        elif len(fields) == 5 and fields[0] == "master" and fields[2].isdigit():
+            _, name, signals, power, ground = fields
+            masters[name] = {"signals": int(signals), "power": power.split(), "ground": ground.split()}
+        else:
+            raise Unreadable(f"{table}:{number}: unparsed line: {line.strip()}")
+    return instances, masters
 
 
 def check_netlists(arguments, work, verdict):
@@ -412,46 +441,82 @@ def check_netlists(arguments, work, verdict):
     if not table.is_file():
         verdict.fail(f"no instance table of the database, see {work / 'database.log'}")
         return
-    logic = {}
-    kinds = {}
-    for number, line in enumerate(open(table), 1):
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) != 4 or fields[0] != "instance":
-            verdict.fail(f"{table}:{number}: unparsed line: {line.strip()}")
-            return
-        _, name, master, kind = fields
-        # The database escapes the brackets of a flat name, where the
-        # netlist escapes the whole name.
-        name = re.sub(r"\\(.)", r"\1", name)
-        kinds[kind] = kinds.get(kind, 0) + 1
-        if kind != FILL_TYPE:
-            logic[name] = master
-    total = sum(kinds.values())
-    print("  database: " + ", ".join(f"{kind} {count:,}" for kind, count in sorted(kinds.items()))
-          + f", {total:,} in all")
+    if not arguments.cdl.is_file():
+        verdict.fail(f"missing input {arguments.cdl}")
+        return
+    try:
+        instances, masters = read_database(table)
+        cells = cdl_devices.read_cells(arguments.cdl)
+        devices = {name: cdl_devices.count(cells, name) for name in cells}
+    except (Unreadable, SystemExit) as error:
+        verdict.fail(str(error))
+        return
 
-    for name, supplied in (("pseq.v", False), ("pseq_pg.v", True)):
+    # Instances by class, the fill class by cell
+    groups = {}
+    for master, kind in instances.values():
+        key = f"{kind} {master}" if kind == "CORE_SPACER" else kind
+        groups[key] = groups.get(key, 0) + 1
+    total = len(instances)
+    for key, count in sorted(groups.items()):
+        print(f"  database  {key:<34}{count:>9,}")
+    print(f"  database  {'all':<34}{total:>9,}")
+
+    unknown = sorted({master for master, _ in instances.values()}
+                     - set(devices) - set(arguments.macro))
+    undescribed = sorted({master for master, _ in instances.values()} - set(masters))
+    if unknown or undescribed:
+        verdict.fail("cells in neither the CDL nor the macro list: " + ", ".join(unknown)
+                     if unknown else "cells without pins in the database table: " + ", ".join(undescribed))
+        return
+
+    def has_devices(master):
+        return master in arguments.macro or devices[master] > 0
+
+    def has_signal(master):
+        return masters[master]["signals"] > 0
+
+    supply_pins = {pin for master in masters.values() for pin in master["power"] + master["ground"]}
+    for name, supplied, rule, keep in (("pseq.v", False, "with a signal pin", has_signal),
+                                       ("pseq_pg.v", True, "with a device", has_devices)):
         path = arguments.views / name
         if not path.is_file():
             verdict.fail(f"missing input {path}")
             continue
         try:
-            ports, instances = read_netlist(path)
+            ports, netlist, connections = read_netlist(path, supply_pins if supplied else frozenset())
         except Unreadable as error:
             verdict.fail(str(error))
             continue
         supplies = sorted(port for port in ("VDD", "VSS") if ports.get(port) == "inout")
         verdict.check(len(supplies) == (2 if supplied else 0),
                       f"{name}: supply ports {', '.join(supplies) or 'none'}")
-        missing = sorted(set(logic) - set(instances))
-        extra = sorted(set(instances) - set(logic))
-        other = sorted(instance for instance in set(logic) & set(instances) if logic[instance] != instances[instance])
+
+        expected = {instance: master for instance, (master, _) in instances.items() if keep(master)}
+        left_out = sorted({master for master, _ in instances.values() if not keep(master)})
+        missing = sorted(set(expected) - set(netlist))
+        extra = sorted(set(netlist) - set(expected))
+        other = sorted(instance for instance in set(expected) & set(netlist) if expected[instance] != netlist[instance])
         verdict.check(not missing and not extra and not other,
-                      f"{name}: {len(instances):,} instances, database {total:,} less {total - len(logic):,} fill"
-                      f" = {len(logic):,}"
-                      + (f", missing {len(missing)} ({', '.join(missing[:3])})" if missing else "")
-                      + (f", not in the database {len(extra)} ({', '.join(extra[:3])})" if extra else "")
+                      f"{name}: {len(netlist):,} instances, every cell {rule}, database {total:,} less "
+                      f"{total - len(expected):,} ({', '.join(left_out) or 'none'}) = {len(expected):,}"
+                      + (f", missing {len(missing):,} ({', '.join(missing[:3])})" if missing else "")
+                      + (f", not in the database {len(extra):,} ({', '.join(extra[:3])})" if extra else "")
                       + (f", other cell {len(other)} ({', '.join(other[:3])})" if other else ""))
+        if not supplied:
+            continue
+
+        # Every power pin on VDD and every ground pin on VSS
+        present = sorted(set(expected) & set(netlist))
+        wrong = []
+        for instance in present:
+            master = masters[expected[instance]]
+            wanted = {pin: "VDD" for pin in master["power"]} | {pin: "VSS" for pin in master["ground"]}
+            if connections.get(instance, {}) != wanted:
+                wrong.append(instance)
+        verdict.check(not wrong and bool(present),
+                      f"{name}: supply pins of {len(present) - len(wrong):,} of {len(present):,} instances "
+                      "on VDD and VSS" + (f", wrong or open on {len(wrong)} ({', '.join(wrong[:3])})" if wrong else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -576,6 +641,18 @@ def damage(arguments):
 
         def change(text):
             return text[:dropped.start()] + text[dropped.end():]
+    elif arguments.kind == "decap":
+        # One decap left out of the supply netlist
+        name = "pseq_pg.v"
+        text = (views / name).read_text()
+        dropped = re.compile(r"^ sg13g2_decap_\d+ (\S+) [^;]*;\n", re.M).search(text)
+        if dropped is None:
+            print(f"damage: no decap in {views / name}")
+            return 1
+        expected = f"missing 1 ({dropped.group(1)})"
+
+        def change(text):
+            return text[:dropped.start()] + text[dropped.end():]
     elif arguments.kind == "grade_view":
         # The same table in the 125 MHz grade's slow view
         name = "pseq_125_slow_1p08V_125C.lib"
@@ -638,12 +715,14 @@ def main():
     check.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"))
     check.add_argument("--mode", action="append", required=True)
     check.add_argument("--port", action="append", required=True)
+    check.add_argument("--cdl", type=Path, required=True, help="the kit's standard-cell CDL")
+    check.add_argument("--macro", action="append", default=[], help="macro cell, taken as having devices")
 
     broken = commands.add_parser("damage")
     broken.add_argument("--views", type=Path, required=True)
     broken.add_argument("--out", type=Path, required=True)
-    broken.add_argument("--kind", choices=("liberty", "abstract", "netlist", "corner", "unparsed", "grade_view",
-                                           "grade_sdc"), required=True)
+    broken.add_argument("--kind", choices=("liberty", "abstract", "netlist", "decap", "corner", "unparsed",
+                                           "grade_view", "grade_sdc"), required=True)
 
     arguments = parser.parse_args()
     if arguments.command == "damage":

@@ -110,9 +110,25 @@ if {$step eq "database"} {
   read_db $::env(DATABASE)
 
   set lines {}
+  set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     lappend lines [list instance [$inst getName] [$master getName] [$master getType]]
+    dict set masters [$master getName] $master
+  }
+
+  # Pins of each cell by use, supply pins by name
+  dict for {name master} $masters {
+    set pins [dict create SIGNAL {} POWER {} GROUND {}]
+    foreach mterm [$master getMTerms] {
+      set use [$mterm getSigType]
+      if {$use ni {POWER GROUND}} {
+        set use SIGNAL
+      }
+      dict lappend pins $use [$mterm getName]
+    }
+    lappend lines [list master $name [llength [dict get $pins SIGNAL]] \
+                     [dict get $pins POWER] [dict get $pins GROUND]]
   }
   write_table $figures $lines
   exit 0
