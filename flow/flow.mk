@@ -13,7 +13,8 @@ LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flo
                   flow/post_pdn.tcl flow/pdn_edges.tcl flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_replace.tcl flow/scan_stitch.tcl flow/fifo_padding.tcl flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_hold.tcl)
 CTS_SCRIPTS    := flow/clock_tree.tcl flow/clock_tree_build.tcl flow/post_cts.tcl flow/decap_fill.tcl
-FINAL_SCRIPTS  := flow/eco.tcl flow/extract_check.tcl scripts/spef_split_nets.py scripts/decap_conflicts.py
+FINAL_SCRIPTS  := flow/eco.tcl flow/final_checks.tcl flow/extract_check.tcl scripts/spef_split_nets.py \
+                  scripts/decap_conflicts.py
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
 ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/pseq/base
 LAYOUT_INPUT := $(FLOW_DIR)/layout.sha
@@ -110,6 +111,50 @@ final: route $(FINAL_INPUT)
 	DATABASE=$(ORFS_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(LAYOUT) scripts/spare_report.tcl
 	klayout -b -r flow/gds_pins.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FLOW_DIR)/final.gds
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/final_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Last stops of the finishing step
+# ----------------------------------------------------------------------------
+
+# The antenna and slack stops of flow/final_checks.tcl run on the final
+# database with a fault planted, and each run passes only if its stop fires.
+# The antenna fault takes the router's repair diodes off until a net fails
+# the rule. The slack stop is run twice on copies of the constraints, once
+# with the pattern clock cut to 6.0 ns for setup and once with its hold
+# uncertainty raised to 1.0 ns for hold.
+FINAL_FAULT_DIR := $(FLOW_DIR)/final_fault
+
+# $(call final_fault_run,NAME,FAULT,SDC,PLANTED,MESSAGE)
+final_fault_run = mkdir -p $(FINAL_FAULT_DIR)/$(1) && \
+  env PATTERN_PERIOD_NS=$(FLOW_PERIOD_NS) TEST_PINS_FREE=1 PSEQ_SDC=$(abspath $(FUNC_SDC)) \
+    "SLOW_LIB_FILES=$(CORNER_LIBS_slow_1p08V_125C)" "FAST_LIB_FILES=$(CORNER_LIBS_fast_1p32V_m40C)" \
+    RCX_RULES=$(RC_RULES) DATABASE=$(ORFS_RESULTS)/6_final.odb SDC=$(3) FAULT=$(2) \
+    RESULTS_DIR=$(FINAL_FAULT_DIR)/$(1) \
+    $(LAYOUT) tests/final_checks_fault.tcl > $(FINAL_FAULT_DIR)/$(1)/check.log 2>&1 && \
+  { tail -5 $(FINAL_FAULT_DIR)/$(1)/check.log; echo "$@: FAILED, the damaged copy passed"; exit 1; }; \
+  grep -E '^(final_checks_fault|eco|Error):|ANT-0002' $(FINAL_FAULT_DIR)/$(1)/check.log; \
+  grep -qE '^final_checks_fault: $(4)' $(FINAL_FAULT_DIR)/$(1)/check.log && grep -qF '$(5)' $(FINAL_FAULT_DIR)/$(1)/check.log || \
+  { tail -5 $(FINAL_FAULT_DIR)/$(1)/check.log; echo "$@: FAILED, no '$(5)' on the planted fault"; exit 1; }
+
+# $(call final_sdc_copy,NAME,SED,PLANTED) writes a damaged copy of the final
+# constraints and stops if the edit found nothing to change.
+final_sdc_copy = mkdir -p $(FINAL_FAULT_DIR)/$(1) && \
+  sed -E '$(2)' $(ORFS_RESULTS)/6_final.sdc > $(FINAL_FAULT_DIR)/$(1)/func.sdc && \
+  grep -q '$(3)' $(FINAL_FAULT_DIR)/$(1)/func.sdc || \
+  { echo "$@: FAILED, nothing to change in $(ORFS_RESULTS)/6_final.sdc"; exit 1; }
+
+.PHONY: final_antenna_fault final_slack_fault
+
+final_antenna_fault:
+	@$(call final_fault_run,antenna,antenna,$(ORFS_RESULTS)/6_final.sdc,[0-9]+ of [0-9]+ repair diodes removed,eco: antenna violations remain after the last routing)
+	@echo "final_antenna_fault: the net without its diode stopped the finishing step, as it must"
+
+final_slack_fault:
+	@$(call final_sdc_copy,setup,s/^(create_clock -name pat_clk -period )[0-9.]+/\16.0000/,^create_clock -name pat_clk -period 6.0000 )
+	@$(call final_fault_run,setup,slack,$(FINAL_FAULT_DIR)/setup/func.sdc,constraints .*setup,eco: negative slack after the last routing)
+	@$(call final_sdc_copy,hold,s/^(set_clock_uncertainty -hold )[0-9.]+( pat_clk)$$/\11.0000\2/,^set_clock_uncertainty -hold 1.0000 pat_clk$$)
+	@$(call final_fault_run,hold,slack,$(FINAL_FAULT_DIR)/hold/func.sdc,constraints .*hold,eco: negative slack after the last routing)
+	@echo "final_slack_fault: negative setup and hold slack each stopped the finishing step, as they must"
 
 layout_pictures:
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/pictures.tcl

@@ -99,9 +99,9 @@ proc change_disconnect {instance pin} {
   edit_pin $iterm NULL
 }
 
-# Test runs only: ECO_TEST_CELLS=1 lets a change move or add a cell, and
-# ECO_CELL_CHECK=0 lets it through, so that the later checks can be shown to
-# catch it.
+# Test runs only: ECO_TEST_CELLS=1 lets a change move, add, flip or resize a
+# cell, and ECO_CELL_CHECK=0 lets it through, so that the later checks can be
+# shown to catch it.
 proc change_place_instance {instance master x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $instance]
   set units [$::block getDbUnitsPerMicron]
@@ -116,6 +116,34 @@ proc change_move_instance {instance x y} {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus $status
+}
+
+# The database turns a cell about its origin, so the cell is put back on its
+# location and only its orientation differs.
+proc change_flip_instance {instance orient} {
+  set inst [$::block findInst $instance]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
+
+# A dont_touch cell refuses a new master, so the mark is lifted for the swap
+# alone. The swap also keeps the origin, and the cell is put back on its
+# location so that only its master differs.
+proc change_resize_instance {instance master} {
+  set inst [$::block findInst $instance]
+  set held [$inst isDoNotTouch]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch $held
 }
 
 # ----------------------------------------------------------------------------
@@ -152,7 +180,7 @@ foreach command [$change eval {info commands}] {
 $change invokehidden namespace delete {*}[$change invokehidden namespace children ::]
 set commands {create_net connect disconnect}
 if {[info exists ::env(ECO_TEST_CELLS)] && $::env(ECO_TEST_CELLS)} {
-  lappend commands move_instance place_instance
+  lappend commands move_instance place_instance flip_instance resize_instance
 }
 foreach command $commands {
   $change alias $command change_$command

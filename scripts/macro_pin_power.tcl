@@ -179,6 +179,14 @@ check [expr {[dict size $tool_power] == [llength $macro_cells]}] \
 # ----------------------------------------------------------------------------
 
 set classes {clock address "data in" "write mask" enables "BIST enables" outputs "delay select" other}
+
+# Test runs only: PIN_CLASS_LEFT_OUT names a class that the sum leaves out,
+# so that the comparison with the power check can be shown to fail.
+set left_out [expr {[info exists ::env(PIN_CLASS_LEFT_OUT)] ? $::env(PIN_CLASS_LEFT_OUT) : ""}]
+if {$left_out ne "" && $left_out ni $classes} {
+  error "PIN_CLASS_LEFT_OUT must be one of: [join $classes {, }]"
+}
+
 set no_activity {}
 set instances {}
 set instance_macro {}
@@ -208,6 +216,9 @@ foreach cell $macro_cells {
       continue
     }
     set class [pin_class $name]
+    if {$class eq $left_out} {
+      continue
+    }
 
     set energy 0.0
     foreach group [expr {[dict exists $groups $name] ? [dict get $groups $name] : {}}] {

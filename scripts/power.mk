@@ -101,7 +101,7 @@ shift_power: $(TYPICAL_SPEF)
 
 # The macro share of the shift power, read pin by pin from the flush window
 # that make shift_power dumped and the macros' typical Liberty.
-.PHONY: macro_pin_power
+.PHONY: macro_pin_power macro_pin_power_fault
 
 macro_pin_power: $(TYPICAL_SPEF)
 	@test -f $(SHIFT_POWER_DIR)/window.vcd || { echo "macro_pin_power: no shift window, run make shift_power"; exit 1; }
@@ -109,3 +109,18 @@ macro_pin_power: $(TYPICAL_SPEF)
 	  $(LAYOUT) scripts/macro_pin_power.tcl > $(SHIFT_POWER_DIR)/macro_pins.log 2>&1 || { tail -5 $(SHIFT_POWER_DIR)/macro_pins.log; exit 1; }
 	@sed -n '/^Shift power of the SRAM macros/,$$p' $(SHIFT_POWER_DIR)/macro_pins.log
 	@grep -q '^macro pin power: all passed' $(SHIFT_POWER_DIR)/macro_pins.log
+
+# The sum of the pin classes must fail the comparison with the power check
+# when the data inputs, nearly all of the macros' shift power, are left out
+# of it. Every other line must still pass.
+macro_pin_power_fault: $(TYPICAL_SPEF)
+	@test -f $(SHIFT_POWER_DIR)/window.vcd || { echo "macro_pin_power_fault: no shift window, run make shift_power"; exit 1; }
+	@if DATABASE=$(ORFS_RESULTS)/6_final.odb SPEF=$(TYPICAL_SPEF) VCD=$(SHIFT_POWER_DIR)/window.vcd PIN_CLASS_LEFT_OUT="data in" \
+	  $(LAYOUT) scripts/macro_pin_power.tcl > $(SHIFT_POWER_DIR)/macro_pins_fault.log 2>&1; then \
+	  grep -E '^(pass|FAIL|macro pin power)' $(SHIFT_POWER_DIR)/macro_pins_fault.log; \
+	  echo "macro_pin_power_fault: FAILED, the sum without the data inputs passed"; exit 1; fi
+	@grep -E '^(pass|FAIL|macro pin power)' $(SHIFT_POWER_DIR)/macro_pins_fault.log
+	@grep -q '^FAIL  pin classes .* against the power check' $(SHIFT_POWER_DIR)/macro_pins_fault.log && \
+	  [ $$(grep -c '^FAIL' $(SHIFT_POWER_DIR)/macro_pins_fault.log) -eq 1 ] || \
+	  { tail -5 $(SHIFT_POWER_DIR)/macro_pins_fault.log; echo "macro_pin_power_fault: FAILED, the comparison is not the one line that failed"; exit 1; }
+	@echo "macro_pin_power_fault: the sum without the data inputs failed the comparison, as it must"

@@ -166,9 +166,10 @@ the project's own analysis with the same powers moved from 0.397% to
   (estimated in `runs/capture-power.rst`). The drop within a cycle is not
   analysed. The sign-off's worst drop rose with the decaps for a cause not
   found. The decap figure is a charge estimate, not a dynamic drop analysis.
-  `make macro_pin_power` splits the macros' share by pin class; its
-  consistency line compares its sum with the power check's figure from
-  the same activity, and it was not seen to fail on a bad input.
+  `make macro_pin_power` splits the macros' share by pin class, and its sum
+  must be within 10% of the power check's figure from the same activity.
+  It fails with the data inputs left out (`make macro_pin_power_fault`), but
+  a missing class under 10% of the figure would pass.
 - The slow and fast parasitics, and the timing views made from them, are
   estimates: capacitance is scaled by the kit's extraction corners and
   resistance stays nominal. The views give the `tg_edge_in` pins too little
@@ -199,6 +200,8 @@ final netlist with every SRAM enable held low.
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, placement, stitching, floorplan and placement checks |
 | `make final` | clock trees, routing, repair on the routed database, fill and GDS |
+| `make final_antenna_fault` | the finishing step's last antenna check on the final database with a repair diode taken off, passing only when it stops |
+| `make final_slack_fault` | the finishing step's last slack check with the pattern clock cut to 6.0 ns, and again with its hold uncertainty at 1.0 ns, passing only when it stops on each |
 | `make groute` | trial global route after placement and its congestion report |
 | `make groute_check` | the trial global route, failing on any overflow that `signoff/pending` does not list |
 | `make equiv` | equivalence of the placed netlist with the RTL |
@@ -222,11 +225,12 @@ final netlist with every SRAM enable held low.
 | `make stream_forced_rate` | the bench's streaming run at 8.0 ns with its within-rate pattern forced to 4 bytes a vector, passing only when that pattern underruns |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps at each grade's period (`CHECK_GRADES=125` for one), abstract pins against the DEF, netlists against the instances |
-| `make check_views_damaged` | the view check on seven damaged copies, passing only when each fails for its own damage |
+| `make check_views_damaged` | the view check on eight damaged copies, passing only when each fails for its own damage |
 | `make clock_report` | late clock arrivals at the registers and SRAM clock pins of each tree at every corner, held to the clock targets of the specification, section 7.2 |
 | `make tap_currents` | current of each supply tap in a sign-off run's IR analysis |
 | `make shift_power` | power of the final netlist during scan shift, from a simulated flush |
 | `make macro_pin_power` | the macros' share of the shift power by pin class |
+| `make macro_pin_power_fault` | the same with the data inputs left out of the class sum, passing only when the comparison with the power check alone fails |
 | `make capture_power GRADE=100` | random loads and captures on the final netlist: power of every capture cycle, the worst cycle's instance powers and its static drop on both rails against the specification's limit, and shift power with random data; `GRADE=125` at 8.0 ns, `capture_power_grades` for both (`runs/capture-power.rst`) |
 | `make capture_power_fault_window` | the window cut with the capture edges moved one capture period late, passing only when it fails for a window without an edge |
 | `make capture_power_fault_activity` | the capture power on a dump thinned to part of the pins, passing only when it fails on the pin cover |
@@ -263,8 +267,8 @@ command, option and message of the four project tools stays in `tools/`.
 | Abstract | `pseq.lef` | written from the final database, supply pins cut to the ten TopMetal2 taps, every layer obstructed |
 | Timing views | `pseq_slow_1p08V_125C.lib`, `pseq_typ_1p20V_25C.lib`, `pseq_fast_1p32V_m40C.lib`, and `pseq_125_<corner>.lib` of the 125 MHz part | one session a corner with that corner's libraries and SPEF, from the functional constraints without driving cells, at each grade's period |
 | Parasitics | `pseq_<corner>.spef` | extracted from the final database with the kit's reference rules, capacitance times 1.12 (slow) and 0.88 (fast) |
-| Netlist | `pseq.v` | final database with scan and BIST, fill cells left out |
-| Netlist with supplies | `pseq_pg.v` | the same with VDD and VSS |
+| Netlist | `pseq.v` | final database with scan and BIST, every cell with a signal pin (decap and fill cells left out) |
+| Netlist with supplies | `pseq_pg.v` | every cell with a device in the PDK's CDL, decaps included, with VDD and VSS (fill cells left out) |
 | Constraints | `pseq_func.sdc`, `pseq_shift.sdc`, `pseq_capture.sdc`, `pseq_bist.sdc`, and `pseq_125_<mode>.sdc` of the 125 MHz part | each mode read on the final database at all three corners and written out flat at its grade's period |
 | Chain definition | `pseq_chains.stil` | STIL ScanStructures of the 16 chains, traced on the final database |
 | Checks | `SHA256SUMS`, `figures.txt` | checksums, and port figures read back from the timing views |
