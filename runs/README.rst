@@ -149,3 +149,9 @@ decap-first is the first layout with the decaps ahead of detailed routing,
 which missed capture setup at 8.0 ns by 2 ps until the finishing step
 repaired the capture mode. ``release-1.5.rst`` records record-1.5 and
 release-1.5, and ``decap_ratio.png`` is the decap tile map of record-1.5.
+
+``ir-rise.rst`` records why the sign-off's worst VDD drop rose with the
+decaps. Its runs are reruns of the sign-off's drop analysis on copies of
+the release-1.4.1 and release-1.5 layouts, with the decaps drawn as fill
+in two of them, and have no row in the table. ``ir_rise_rail.png`` draws
+the drop along the rail of ``_34960_`` in those layouts.
