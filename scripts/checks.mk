@@ -80,11 +80,12 @@ SIGNOFF_ARGS ?=
 # cores, from the same final layout, and so does the sign-off of the 125 MHz
 # grade, on six. Its run has its own folder and log.
 #
-# SIGNOFF_SIDE_BY_SIDE is the number of sign-off configurations that run at
-# once. At 3 the metal-only stage's sign-offs start beside both parts; at 2
-# they wait until both parts are done, which lowers the run's peak memory
-# and lengthens it.
-SIGNOFF_SIDE_BY_SIDE ?= 3
+# SIGNOFF_SIDE_BY_SIDE is the number of whole sign-off configurations that
+# run at once. At 3 the metal-only stage's two sign-offs run one after the
+# other beside both parts. At 2 they wait until both parts are done and then
+# run side by side, beside the power and drop runs of BIST. Three at once
+# reached 39.8 GB of the machine's 47 GB.
+SIGNOFF_SIDE_BY_SIDE ?= 2
 PARTS_DONE           := build/signoff/parts.done
 ECO_WAIT_ARGS_3      :=
 ECO_WAIT_ARGS_2      := ECO_SIGNOFF_AFTER=$(PARTS_DONE)

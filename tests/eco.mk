@@ -162,8 +162,9 @@ eco_paths:
 
 # The change, its RTL and its synthesis are built first, and nothing is
 # judged if that fails. With ECO_SIGNOFF_AFTER set to a file, the two
-# sign-off runs wait until that file exists, for at most four hours, so
-# that a full sign-off run holds fewer configurations in memory at once.
+# sign-off runs wait until that file exists, for at most four hours, and
+# then run side by side, so that a full sign-off run holds two
+# configurations in memory at once and not three.
 ECO_SIGNOFF_AFTER ?=
 wait_for = timeout 14400 bash -c 'until [ -e $(1) ]; do sleep 20; done'
 
@@ -180,9 +181,16 @@ eco_checks:
 	step "a moved scan input fails the chain comparison" $(MAKE) --no-print-directory eco_chains_fault; \
 	step "equivalence with the patched RTL" $(MAKE) --no-print-directory eco_equiv; \
 	step "difference from the unchanged RTL" $(MAKE) --no-print-directory eco_equiv_fault; \
-	$(if $(ECO_SIGNOFF_AFTER),step "both parts' sign-off done first" $(call wait_for,$(ECO_SIGNOFF_AFTER));) \
-	step "sign-off of the changed layout" $(MAKE) --no-print-directory eco_signoff; \
-	step "sign-off of the changed layout, 125 MHz" $(MAKE) --no-print-directory eco_signoff_125; \
+	if [ -n '$(ECO_SIGNOFF_AFTER)' ]; then \
+	  step "both parts' sign-off done first" $(call wait_for,$(ECO_SIGNOFF_AFTER)); \
+	  $(MAKE) --no-print-directory eco_signoff_125 > build/eco/signoff_125.log 2>&1 & grade_pid=$$!; \
+	  step "sign-off of the changed layout" $(MAKE) --no-print-directory eco_signoff; \
+	  step "sign-off of the changed layout, 125 MHz (build/eco/signoff_125.log)" wait $$grade_pid; \
+	  tail -n 3 build/eco/signoff_125.log; \
+	else \
+	  step "sign-off of the changed layout" $(MAKE) --no-print-directory eco_signoff; \
+	  step "sign-off of the changed layout, 125 MHz" $(MAKE) --no-print-directory eco_signoff_125; \
+	fi; \
 	step "slack of the changed endpoints at both grades" $(MAKE) --no-print-directory eco_paths; \
 	if [ $$status -ne 0 ]; then echo "eco_checks: FAILED"; exit 1; fi; \
 	echo "eco_checks: all steps passed"
