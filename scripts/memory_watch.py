@@ -6,7 +6,8 @@
 
 Each line gives the time, the used memory (total less available, MiB) and
 the resident memory of the largest users, grouped by the sign-off run
-folder that a process names (build/signoff/NAME) or else by its program.
+folder or configuration that a process names (build/signoff/NAME or
+signoff/NAME.toml) or else by its program.
 With --summary FILE it prints the peak line of an earlier log instead.
 """
 
@@ -17,7 +18,7 @@ import sys
 import time
 from collections import defaultdict
 
-RUN_FOLDER = re.compile(r"signoff/([A-Za-z0-9_.]+)/")
+RUN_FOLDER = re.compile(r"signoff/([A-Za-z0-9_]+)(?:/|\.toml\b|\s|$)")
 
 
 def used_mib():
@@ -43,9 +44,9 @@ def users():
             continue
         if not command or resident == 0:
             continue
-        match = RUN_FOLDER.search(command)
+        runs = RUN_FOLDER.findall(command)
         program = os.path.basename(command.split()[0])
-        groups[f"{match.group(1)}:{program}" if match else program] += resident
+        groups[f"{runs[-1]}:{program}" if runs else program] += resident
     return sorted(groups.items(), key=lambda item: -item[1])
 
 
