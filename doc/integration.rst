@@ -125,8 +125,8 @@ check_views_damaged`` runs the same check on eight damaged copies and passes
 only if each copy fails for its own damage. The damages are a setup table of
 ``pe_compare[0]`` made 0.2 ns later in the slow view, ``tg_edge_in[0]``
 moved to the east edge of the abstract, one inverter left out of
-``pseq.v``, one decap left out of ``pseq_pg.v``, the fast view left out, and a statement in the abstract that the
-check does not read, all checked at 100 MHz, and the same setup table in the
+``pseq.v``, one decap left out of ``pseq_pg.v``, the fast view left out,
+and a statement in the abstract that the check does not read, all checked at 100 MHz, and the same setup table in the
 125 MHz slow view and ``pseq_125_func.sdc`` marked as written at 10.0 ns,
 both checked at 125 MHz.
 
@@ -194,9 +194,9 @@ and cell, under the rule of section 2. The check reads the devices of each
 cell from the PDK's CDL itself and the signal and supply pins of each cell
 from the database, and it requires every power pin in ``pseq_pg.v`` on
 ``VDD`` and every ground pin on ``VSS``. The final database of the
-release-1.5 layout holds the instances given in the following table, as
-counted by the database step of ``make check_views``
-(``scripts/check_views.tcl``).
+release-1.5.1 layout, which is release 1.5's, holds the instances given in
+the following table, as counted by the database step of ``make
+check_views`` (``scripts/check_views.tcl``).
 
 ======================== ==================== ========= ======== =========
 Instances                Cell                 Database  pseq.v   pseq_pg.v
@@ -1406,12 +1406,87 @@ function (Purus-PSEQ Specification, section 8.4). The flush's upper bound
 of shift power is 34.2 mW. Functional use after a scan session must start
 with an assertion of ``pat_rst_n`` (Purus-PSEQ Specification, section 8.3).
 
-17 Open Items
+17 Change Notice, Release 1.5.1
+===============================
+
+17.1 Change
+-----------
+
+Release 1.5.1 ships the layout of release 1.5, built again from the same
+RTL, constraints, floorplan and placement. The supply netlist changes, and
+the chip must take it. What changed is given in the following table.
+
+================== ==========================================================
+Area               Release 1.5.1 against 1.5
+================== ==========================================================
+``pseq_pg.v``      202,663 instances against 48,078: the 143,524
+                   ``sg13g2_decap_8`` and 11,061 ``sg13g2_decap_4`` cells are
+                   now in it, each with its two MOS devices and its ``VDD``
+                   and ``VSS`` pins. Release 1.5's supply netlist lacked
+                   them, so an LVS of the chip against it would have found
+                   about 309,000 devices in the GDS and not in the netlist.
+``pseq.v``         unchanged, every cell with a signal pin (section 2)
+``pseq.gds``       the same layout (431 cells, equal by KLayout's layout
+                   comparison); the file's checksum differs, because the GDS
+                   carries the time it was written
+LEF, Liberty,      unchanged, byte for byte (``SHA256SUMS``)
+SPEF, SDC, chains
+================== ==========================================================
+
+The rule is given in section 2: ``pseq_pg.v`` holds every cell that has a
+device in the PDK's CDL, and ``pseq.v`` every cell with a signal pin. Only
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` are in neither.
+
+17.2 Extra DRC Rules
+--------------------
+
+The sign-off's DRC leaves the PDK's extra rules out at this size. They were
+run on the release-1.5 GDS, which the release-1.5.1 layout repeats, by
+``make drc_extra`` at four threads: 862 rules (the 590 of the sign-off run
+and 272 extra), 0 markers, 3,082 s. They had passed on every GDS from
+release 1.0 to 1.4. Density rules were not run, since the block has no metal
+fill (section 5).
+
+17.3 Drop with the Decaps
+-------------------------
+
+The sign-off's worst VDD drop rose with the decaps (section 16.2) because of
+how its solver models the decaps' supply pins, not because the rail is
+weaker. The solver builds each rail from the rail shape and the supply pin
+shapes of every cell on it, with a node at the centre of each pin rectangle.
+Where two pin fingers on opposite sides of a rail overlap by a few
+nanometres in x, it joins the two halves of the rail through that sliver
+alone. At ``_34960_`` a 5 nm overlap of a flop's and a decap's VDD fingers
+becomes a 38 ohm resistor in series with a 99 um dead end of the rail, and
+drops 1.83 mV. The rail, its vias and the grid are identical to release
+1.4.1's, and metal added beside a rail cannot raise its resistance.
+
+The sign-off's figures stand as the command gives them, 0.512% and 0.638%
+for playback and 0.581% and 0.726% for BIST at 100 MHz and 125 MHz, all
+under 1.6%. The same analysis of the same layout with every decap drawn as
+fill of the same width gives 0.361% for playback at 100 MHz (release 1.4.1:
+0.356%). The 125 MHz and BIST figures were not rerun that way. A chip-level
+analysis with the same solver will see the same slivers on the block's rails.
+The cause, the network counts and the experiments are recorded in
+``runs/ir-rise.rst``.
+
+17.4 Building the Release
+-------------------------
+
+A release is built from a clean checkout after
+``scripts/install_packages.sh``, which installs from the package manager
+what the build calls (``pdftotext`` from poppler-utils among them) and names
+any program or tool that is missing. ``make signoff`` runs at most two
+whole sign-off configurations at once (``SIGNOFF_SIDE_BY_SIDE``), since
+three at once reached 39.8 GB of the machine's 47 GB. The needs of one
+release run are given in the README's build section.
+
+18 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the release-1.5 run
+- The views were built from the routed database that the release-1.5.1 run
   passed. Any rebuild of the layout needs every view, netlist and SDC built
   again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
@@ -1444,15 +1519,19 @@ The hand-off has the following limits at this build:
   views made from them, are therefore estimates of those corners, not
   extractions with calibrated corner rules.
 - The block has no metal fill, and the kit's density rules were not run on
-  it (section 5).
+  it (section 5). The kit's extra rules passed on the release-1.5 GDS, whose
+  content the release-1.5.1 GDS repeats (section 17.2), and were not run
+  again on the release-1.5.1 file itself.
+- ``pseq_pg.v`` was held to the database instance by instance and to the
+  PDK's CDL, but no LVS or power analysis has read it.
 - The drop analysis is static and averaged over each window. The bank that
   plays draws 9.2 mW during its own quarter of playback against 2.3 mW on
   average, and the BIST run, with all four banks at 10.1 mW at once, bounds
   that case. The SRAM power rests on the typical Liberty only and is an
   estimate. Capture power comes from random patterns at zero delay, not from
   the tester's patterns, and the drop within a cycle was not analysed
-  (section 16.4). The rise of the sign-off's worst drop with the decaps is
-  not explained (section 16.2).
+  (section 16.4). The sign-off's worst drop carries a model error of its
+  solver at the decaps' pins (section 17.3).
 - The decap estimate is a charge estimate only. No dynamic drop analysis
   was run.
 - The SRAM hold was tested at RTL, in the bench and in the zero-delay shift
@@ -1469,8 +1548,8 @@ The hand-off has the following limits at this build:
   adds a register that scan does not observe. The metal-only stage was
   tested on one planted change, a ``host_clk`` change whose timing and LVS
   the changed layout's sign-off judged at both grades (section 15.3). No
-  ``pat_clk`` change was planted, and no flipped or resized cell was
-  planted against the stage's instance check.
+  ``pat_clk`` change was planted. The stage's instance check stops a moved,
+  a flipped and a resized cell.
 - The trial global route of the placement ends 3 tracks over the adjusted
   capacity at a corner of dictionary 1 and at the bank channel's north
   mouth (``runs/trial-route-1.3.rst``). The routed layout has no overflow.

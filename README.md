@@ -14,21 +14,65 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.5.** One layout, closed at an 8.0 ns pattern period,
+**Status: release 1.5.1.** One layout, closed at an 8.0 ns pattern period,
 is signed off as a 100 MHz part and as a 125 MHz part, with decap cells in
 every free run of sites that holds one. Both parts give SIGNOFF PASS, with
 the testbench, gate simulation, coverage and mutants at each part's period,
-and so does the metal-only stage's changed layout at both grades. Capture
-power and its drop are analysed at both grades, and a formal proof answers
-the one surviving mutant.
+and so does the metal-only stage's changed layout at both grades. The
+supply netlist carries the decaps, the PDK's extra DRC rules pass on the
+GDS, and the rise of the sign-off's worst drop with the decaps is traced to
+its solver's model of their pins.
 
-From a clean checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the
-layout to GDS and gave SIGNOFF PASS for the 100 MHz part and for the
-125 MHz part (32 checks passed each) and for the metal-only stage's changed
-layout at 125 MHz, and 28 of its 29 own steps passed, in 115 minutes. The
-stage's 100 MHz sign-off was stopped there by the kernel's out-of-memory
-killer while another run shared the machine; run again alone in the same
-build (`make eco_signoff`) it gave SIGNOFF PASS (31 checks passed) (`runs/release-1.5.rst`).
+The release run from a clean checkout is recorded in `runs/release-1.5.1.rst`.
+
+## Release 1.5.1
+
+The figures of this release come from commit 9b014cf and from these runs:
+
+- record-1.5.1: `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record`
+  on the working checkout at 9b014cf. Every figure equals record-1.5's, so
+  `runs/signoff.csv` is unchanged.
+- release-1.5.1: `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  fb5bf58 (9b014cf with a change to the memory log only) with an empty
+  build folder, after `scripts/install_packages.sh`
+  (`runs/release-1.5.1.rst`).
+- drc-extra-1.5: `make drc_extra` on the release-1.5 GDS, whose content the
+  release-1.5.1 GDS repeats.
+- The drop analysis reruns of `runs/ir-rise.rst`.
+- `doc/integration.rst`, section 17, is the notice to chip integration.
+
+What changed:
+
+- `pseq_pg.v` holds every cell with a device in the PDK's CDL, read from the
+  CDL by `scripts/cdl_devices.py`: 202,663 instances, the 154,585 decaps
+  included, where release 1.5's held 48,078 and no decap. Only
+  `sg13g2_fill_1` and `sg13g2_fill_2` have no device. `pseq.v` holds every
+  cell with a signal pin and is unchanged. `make check_views` compares both
+  with the database instance by instance, and `make check_views_damaged`
+  sees a copy of `pseq_pg.v` without one decap fail.
+- `scripts/install_packages.sh` installs what the build calls from Debian's
+  packages and names what is missing; release 1.5 rebuilt on a new machine
+  only after `pdftotext` was installed by hand. `make ci` now runs the decap
+  report and its fault.
+- `make signoff` runs at most two whole sign-off configurations at once,
+  which held record-1.5.1 at 31.1 GiB against 39.8 GB with three.
+- The PDK's extra DRC rules ran on the GDS: 862 rules, 0 markers, 3,082 s.
+- The sign-off's worst VDD drop rose with the decaps (0.356% to 0.512% at
+  100 MHz) because its solver joins a rail's halves through the few
+  nanometres where the supply fingers of two cells on opposite sides of it
+  overlap, and the decaps multiplied such slivers; at `_34960_` a 5 nm
+  overlap becomes 38 ohm in series with a 99 um dead end. The rail and its
+  vias are identical to release 1.4.1's. The same analysis with the decaps
+  drawn as fill gives 0.361% (`runs/ir-rise.rst`). The sign-off's figures
+  stand.
+- The finishing step's antenna and slack stops (`make final_antenna_fault`,
+  `make final_slack_fault`), the pin-class sum of `make macro_pin_power`
+  (`make macro_pin_power_fault`) and the metal-only stage's instance check
+  on a flipped and a resized cell were seen to fail on bad inputs.
+
+No figure of the sign-off moved against release 1.5 (record-1.5.1 against
+record-1.5): setup +1.293 and +0.153 ns, hold +0.094 ns, power 61.32 and
+76.25 mW, VDD drop 0.512% and 0.638%, 48,063 placed cells.
 
 ## Release 1.5
 
@@ -106,7 +150,8 @@ What moved against release 1.4.1 is given in the following table
 The chains, the spare list and the abstract's pins are unchanged. The
 sign-off's worst VDD drop rose at the same cell with the grid unchanged;
 the project's own analysis with the same powers moved from 0.397% to
-0.407%, and the cause was not found (`doc/integration.rst`, section 16.2).
+0.407%. Release 1.5.1 found the cause in the sign-off solver's model of the
+decaps' pins (`doc/integration.rst`, section 17.3).
 
 ## Open items
 
@@ -131,8 +176,8 @@ the project's own analysis with the same powers moved from 0.397% to
 - The spare flops are not scan flops, so a change that uses one adds a
   register that scan does not observe. The metal-only stage was tested on
   one planted change, in `host_clk`, whose paths keep their slack at both
-  grades; no `pat_clk` change was planted. Its instance check was seen to
-  stop a moved cell, but no flipped or resized cell was planted against it.
+  grades; no `pat_clk` change was planted. Its instance check stops a
+  moved, a flipped and a resized cell (`make eco_refusals`).
 - OpenROAD's extraction, which sign-off runs, read one routed tie net in
   pieces that routing and LVS saw whole. The finishing step now routes such
   a net again, and the metal-only stage stops on one.
@@ -150,13 +195,11 @@ the project's own analysis with the same powers moved from 0.397% to
   planned 30,000. The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
-  this size. They passed in a separate run on the GDS of the release-1.4
-  build (drc-extra-1.4, `make drc_extra`, 862 rules, 0 markers, 45 minutes,
-  `runs/release-1.4.rst`), as they had on the 1.0 to 1.3 GDS. They were
-  not run on the release-1.5 GDS with its 154,585 decaps, since a run
-  beside the release run was stopped to keep the release run's cores. The
-  density rules were not run, because the layout has no metal fill; the
-  chip's fill must cover the block.
+  this size. They passed in a separate run on the release-1.5 GDS with its
+  154,585 decaps, which release 1.5.1 repeats (drc-extra-1.5,
+  `make drc_extra`, 862 rules, 0 markers, 3,082 s), as they had on the 1.0
+  to 1.4 GDS. The density rules were not run, because the layout has no
+  metal fill; the chip's fill must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
   an upper estimate from a flush (34.2 mW, record-1.5). Capture power and
@@ -164,8 +207,15 @@ the project's own analysis with the same powers moved from 0.397% to
   zero delay (record-1.5), not from the tester's patterns, and a pattern
   set can enable more SRAM ports in one capture than random data did
   (estimated in `runs/capture-power.rst`). The drop within a cycle is not
-  analysed. The sign-off's worst drop rose with the decaps for a cause not
-  found. The decap figure is a charge estimate, not a dynamic drop analysis.
+  analysed. The decap figure is a charge estimate, not a dynamic drop
+  analysis.
+- The sign-off's worst drop (0.512% at 100 MHz, 0.638% at 125 MHz) holds a
+  model error of its solver: where the supply fingers of two cells on
+  opposite sides of a rail overlap by a few nanometres, it joins the rail's
+  halves through that sliver alone, and the decaps multiplied such slivers
+  (`runs/ir-rise.rst`). The same analysis with the decaps drawn as fill
+  gives 0.361% at 100 MHz; the 125 MHz and BIST figures were not rerun that
+  way. The figures stand as the command gives them.
   `make macro_pin_power` splits the macros' share by pin class, and its sum
   must be within 10% of the power check's figure from the same activity.
   It fails with the data inputs left out (`make macro_pin_power_fault`), but
@@ -184,8 +234,17 @@ the project's own analysis with the same powers moved from 0.397% to
 
 ## Build and test
 
-The test command is `make ci`. It runs the sign-off command on the design
-description, the testbench (eleven runs), coverage and mutants at both
+On a new machine, `scripts/install_packages.sh` comes first. It installs
+from Debian's packages what the build calls and the machine may lack
+(`pdftotext` from poppler-utils for the decap report, `/usr/bin/time` for
+the stock flow, `patch`, `git`, `tcl`, `z3`, `rumur` and a few more), and
+then checks every program and installed tool that the build calls, naming
+the package or tool that is missing. It needs root for the installs;
+`--check` only checks, and `make signoff` and `make ci` run that check
+first. `.ci/run` calls it.
+
+The test command is `make ci`. It first checks the packages and tools, then
+runs the sign-off command on the design description, the testbench (eleven runs), coverage and mutants at both
 grades, the streaming run forced above the link's rate, the formal proof of
 the record fetch and its damaged copy, the RTL test of the SRAM hold and
 the open-gate bench runs, then synthesis,
@@ -193,8 +252,29 @@ floorplan, scan insertion and placement with their checks, a trial global
 route that must end with no overflow unless one is listed, the equivalence
 of the placed netlist with the RTL, and the early sign-off of the
 constraints. It then builds the final layout, holds the committed chain
-definition equal to the one traced on it, and shifts all 16 chains of the
-final netlist with every SRAM enable held low.
+definition equal to the one traced on it, sees the finishing step's last
+antenna and slack stops fire on damaged copies, shifts all 16 chains of the
+final netlist with every SRAM enable held low, and runs the capture power on
+eight patterns and the decap report and its fault on the final layout, with
+each part's playback power from the sign-off command's power check alone.
+Those figures are CI's, not the record's.
+
+A release is built by `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout after the install step, with nothing else on the machine. It
+rebuilds the layout and runs both parts' sign-off side by side, then the
+metal-only stage's two sign-offs side by side beside the power and drop
+runs of BIST, with every own step. `SIGNOFF_SIDE_BY_SIDE` sets how many
+whole sign-off configurations run at once: 2 by default, since 3 at once
+reached 39.8 GB of the machine's 47 GB. A release run needs the following,
+measured with `scripts/memory_watch.py` sampling every 10 s
+(`runs/release-1.5.1.rst`).
+
+| Need | Release run |
+|---|---|
+| Cores | 15; the two parts run at six threads each, the stage's two sign-offs at four, the BIST runs at eight |
+| Memory | 31.1 GiB of the machine's 47 at the peak (record-1.5.1), while both parts run their DRC and LVS |
+| Disk | about 13 GB for the build folder (release-1.5) |
+| Time | 98 minutes (record-1.5.1) |
 
 | Target | What it does |
 |---|---|
@@ -237,11 +317,12 @@ final netlist with every SRAM enable held low.
 | `make capture_power_ci` | eight patterns at the 100 MHz grade on the hand-off typical SPEF, and both fault runs, for the landing checks |
 | `make decap_report` | the block's decap against the switched capacitance of playback and the worst capture cycle at both grades, failing under 10 times at 125 MHz playback, and the 200 um tile map (`runs/decap_ratio.png`) |
 | `make decap_report_fault` | the decap report on the final DEF without its decaps, passing only when it fails for that |
+| `make decap_report_ci` | CI's decap report and its fault, after each part's power check alone and `make capture_power_ci` |
 | `make decap_trial DECAP_TRIAL=post_route\|forced\|pre_route` | one decap arrangement on a routed database and the sign-off DRC of its GDS, with `make decap_markers` tracing each M1.b marker (`runs/decap-cause.rst`) |
 | `make captured_valid_proof` | the proof that the vector memory's `captured_valid` needs no reset (Purus-PSEQ Test Scripts, section 11) |
 | `make captured_valid_proof_fault` | the same proof on a one-stage synchronizer and on a wrong `captured_valid`, passing only when both fail with a trace |
 | `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, capture power and drop at both grades, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
-| `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 40 minutes) |
+| `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 50 minutes at four threads) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
 | `make macro_power` | macro power from the traced accesses and the typical Liberty against the sign-off power runs, failing where the configured `macro_mw` falls short; `GRADE=125` for the 125 MHz part |
