@@ -69,6 +69,7 @@ decap-pre-route      final     -0.96   -1.48   0.05    n/r      0     2.75
 decap-first          final     -0.00   -0.00   0.09    n/r      0     2.75
 record-1.5           final     0.15    0.00    0.09    n/r      0     2.75
 release-1.5          final     0.15    0.00    0.09    n/r      0     2.75
+record-1.5.1         final     0.15    0.00    0.09    n/r      0     2.75
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -155,3 +156,11 @@ decaps. Its runs are reruns of the sign-off's drop analysis on copies of
 the release-1.4.1 and release-1.5 layouts, with the decaps drawn as fill
 in two of them, and have no row in the table. ``ir_rise_rail.png`` draws
 the drop along the rail of ``_34960_`` in those layouts.
+
+Release 1.5.1 rebuilt the release-1.5 layout, with identical final DEF,
+chain definition and spare list and a GDS of the same content, and changed
+the supply netlist, the install step and the order of the sign-off runs.
+``release-1.5.1.rst`` records record-1.5.1 and release-1.5.1, their peak
+memory, the runs that saw the new checks fail, and drc-extra-1.5, the
+PDK's extra DRC rules on the release-1.5 GDS, which is not a layout run and
+has no row in the table.

@@ -101,13 +101,28 @@ eco_refusals``):
    metal_eco: cell changed: output6622 sg13g2_buf_2 1962720 1769040 R180
    eco_refusals: every planted change was stopped
 
+The view check on a copy of ``pseq_pg.v`` without its first decap, among
+the eight damages of ``make check_views_damaged`` (8 minutes 20 s on the
+record-1.5.1 build):
+
+::
+
+   FAIL  pseq_pg.v: 202,662 instances, every cell with a device, database 227,502 less 24,839 (sg13g2_fill_1, sg13g2_fill_2) = 202,663, missing 1 (FILLER_0_0)
+   check_views_damaged: decap damage fails as it should
+
 ``scripts/install_packages.sh --check`` with ``pdftotext`` taken off the
-path:
+path, ``make tools_present`` with a simulator name that does not exist, and
+``make signoff SIGNOFF_SIDE_BY_SIDE=4``:
 
 ::
 
    install_packages: pdftotext missing, from Debian package poppler-utils
    install_packages: FAIL, the build cannot run here
+   tools_present: nosuch missing, see tools/README.rst
+   signoff: SIGNOFF_SIDE_BY_SIDE must be 2 or 3
+
+The metal-only stage's wait for both parts ends after four hours with a
+failed step; that time-out was not seen to fire.
 
 4 Record Run
 ------------
