@@ -1478,8 +1478,11 @@ A release is built from a clean checkout after
 what the build calls (``pdftotext`` from poppler-utils among them) and names
 any program or tool that is missing. ``make signoff`` runs at most two
 whole sign-off configurations at once (``SIGNOFF_SIDE_BY_SIDE``), since
-three at once reached 39.8 GB of the machine's 47 GB. The needs of one
-release run are given in the README's build section.
+three at once reached 39.8 GB of the machine's 47 GB. The release-1.5.1
+run, from a clean checkout with nothing else on the machine, took 101
+minutes on 15 cores, peaked at 30.7 GiB of used memory and left 13 GB in its
+build folder. It gave SIGNOFF PASS for both parts and for the metal-only
+stage's changed layout at both grades, and every own step passed.
 
 18 Open Items
 =============

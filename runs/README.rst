@@ -70,6 +70,7 @@ decap-first          final     -0.00   -0.00   0.09    n/r      0     2.75
 record-1.5           final     0.15    0.00    0.09    n/r      0     2.75
 release-1.5          final     0.15    0.00    0.09    n/r      0     2.75
 record-1.5.1         final     0.15    0.00    0.09    n/r      0     2.75
+release-1.5.1        final     0.15    0.00    0.09    n/r      0     2.75
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,

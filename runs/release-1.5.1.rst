@@ -160,4 +160,72 @@ peak was 27.8 GiB.
 release-1.5.1 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
 of fb5bf58 under the work folder, so that the lock applies, with an empty
 build folder, after ``scripts/install_packages.sh``, with nothing else on
-the machine. It was started after record-1.5.1 and CI.
+the machine, 101 minutes. The install step found every package present.
+The layout was rebuilt with a final DEF, chain definition and spare list
+identical to record-1.5.1's and release 1.5's, and a GDS of the same
+content. Its verdict lines:
+
+::
+
+   install_packages: every program and package the build calls is present
+   SIGNOFF PASS pseq: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pseq_125: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pseq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pseq_eco_125: 31 passed; not applicable: rebuilt, levels, faults
+   eco_checks: all steps passed
+   signoff: all steps passed
+
+All 34 own steps passed, the decap report and its fault among them
+(``decap_report: PASS, decap 5.8332 nF, 13.79 times C_sw of
+playback_125``), and every figure equals record-1.5.1's. The build folder
+holds 13 GB at the end.
+
+The peak of the machine's used memory was 30.7 GiB (65% of 47 GB), 14
+minutes into the metal-only stage's two sign-offs side by side, while both
+ran their DRC and LVS; the largest users were the 125 MHz stage's KLayout
+(7.6 GB) and the Python processes of both (6.5 and 5.2 GB). Both parts side
+by side peaked at 30.2 GiB, 25 minutes into their sign-off.
+
+6 Against Release 1.5
+---------------------
+
+What moved against release 1.5 is given in the following table. No
+sign-off figure moved.
+
+================================= =================== ===================
+Item                              release-1.5         release-1.5.1
+================================= =================== ===================
+final DEF, chains, spare list     a60af817, 7a9d0a50, identical
+                                  af861fbe (md5)
+GDS content                       431 cells           identical
+``pseq_pg.v`` instances           48,078, no decap    202,663, 154,585
+                                                      decaps
+``pseq.v`` instances              48,078              48,078, identical
+extra DRC rules on the GDS        not run             862 rules, 0 markers
+sign-off configurations at once   3                   2
+peak memory of the release run    39.8 GB (three at   30.7 GiB
+                                  once)
+release run on a new machine      stopped at the      install step first
+                                  decap report        (``pdftotext``)
+                                  without pdftotext
+release run, time                 115 min             101 min
+setup 100 / 125 MHz, hold         +1.293 / +0.153,    the same
+                                  +0.094 ns
+power 100 / 125 MHz               61.32 / 76.25 mW    the same
+VDD drop 100 / 125 MHz, sign-off  0.512 / 0.638%      the same; 0.361% at
+                                                      100 MHz with the
+                                                      decaps drawn as fill
+================================= =================== ===================
+
+7 Not Checked
+-------------
+
+- The extra DRC rules ran on the release-1.5 GDS file, whose content the
+  release-1.5.1 file repeats, and not on that file itself. Density rules
+  were not run, since the block has no metal fill.
+- No LVS or power analysis has read the new ``pseq_pg.v``; it was held to
+  the database and the PDK's CDL only.
+- The drop figures at 125 MHz and in BIST were not rerun with the decaps
+  drawn as fill, and VSS was not examined (``runs/ir-rise.rst``).
+- The install step was run on this machine, where every package was
+  present; its install branch was not run on a machine that lacks one.

@@ -23,7 +23,12 @@ supply netlist carries the decaps, the PDK's extra DRC rules pass on the
 GDS, and the rise of the sign-off's worst drop with the decaps is traced to
 its solver's model of their pins.
 
-The release run from a clean checkout is recorded in `runs/release-1.5.1.rst`.
+From a clean checkout, after `scripts/install_packages.sh`,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the layout to GDS and gave
+SIGNOFF PASS for the 100 MHz and 125 MHz parts (32 checks passed each) and
+for the metal-only stage's changed layout at both grades (31 each), and all
+34 of its own steps passed, in 101 minutes with a peak of 30.7 GiB
+(`runs/release-1.5.1.rst`).
 
 ## Release 1.5.1
 
@@ -55,7 +60,7 @@ What changed:
   only after `pdftotext` was installed by hand. `make ci` now runs the decap
   report and its fault.
 - `make signoff` runs at most two whole sign-off configurations at once,
-  which held record-1.5.1 at 31.1 GiB against 39.8 GB with three.
+  which held release-1.5.1 at 30.7 GiB against 39.8 GB with three.
 - The PDK's extra DRC rules ran on the GDS: 862 rules, 0 markers, 3,082 s.
 - The sign-off's worst VDD drop rose with the decaps (0.356% to 0.512% at
   100 MHz) because its solver joins a rail's halves through the few
@@ -272,9 +277,9 @@ measured with `scripts/memory_watch.py` sampling every 10 s
 | Need | Release run |
 |---|---|
 | Cores | 15; the two parts run at six threads each, the stage's two sign-offs at four, the BIST runs at eight |
-| Memory | 31.1 GiB of the machine's 47 at the peak (record-1.5.1), while both parts run their DRC and LVS |
-| Disk | about 13 GB for the build folder (release-1.5) |
-| Time | 98 minutes (record-1.5.1) |
+| Memory | 30.7 GiB of the machine's 47 at the peak (release-1.5.1), while the metal-only stage's two sign-offs run their DRC and LVS side by side; 30.2 GiB while both parts do |
+| Disk | 13 GB for the build folder (release-1.5.1) |
+| Time | 101 minutes (release-1.5.1) |
 
 | Target | What it does |
 |---|---|
