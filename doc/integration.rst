@@ -537,7 +537,7 @@ table.
 Chains    Length  Clock
 ========= ======= ============================================================
 0, 1      456     host_clk
-2         456     host_clk for its first 38 flops, then a lockup latch
+2         456     host_clk for its first 39 flops, then a lockup latch
                   (``scan_lockup_2_0``), then pat_clk
 3 to 11   456     pat_clk
 12 to 15  455     pat_clk
@@ -657,8 +657,9 @@ trst_n      at least one tck period, with ``tap_tms`` high while it rises
 
 Every reset may be used alone. No port accepts a transfer while the logic
 behind it is in reset. ``host_rx_ready`` and ``host_tx_valid`` stay low from
-the assertion of either link reset until the link flush ends, 9 to 12
-``host_clk`` cycles after the release. After a ``pat_rst_n`` the BIST
+the assertion of either link reset until the link flush ends, 8 to 12
+``host_clk`` cycles after the release (9 to 12 at the 100 MHz grade).
+After a ``pat_rst_n`` the BIST
 request must be seen low before a new run can start. In SCAN_MODE the port
 resets reach every flop directly, which is why the tester holds them high
 through shift and capture.
@@ -854,8 +855,8 @@ floorplan. What changed is given in the following table.
 Area               Release 1.2 against 1.1
 ================== ==========================================================
 function           unchanged. Each gated register keeps its load enable,
-                   and every bench run passes with the gates open and with
-                   them real (``make gate_check``, bench)
+                   and every bench run passes with the 89 new gates open
+                   and with them real (``make gate_check``, bench)
 clock trees        built by the project's script: eight loads to a buffer,
                    a trunk from each port, the SRAM pins on a tree of their
                    own (Purus-PSEQ Specification, section 7.2)
@@ -1159,10 +1160,10 @@ abstract           identical to release 1.3 (``make handoff_compare``)
 TAP                same instructions, same IDCODE (version 1)
 ================== ==========================================================
 
-The host link's streaming rate does not grow with the pattern clock. At
-125 MHz streaming keeps up while the pattern consumes at most 3.5 bytes a
-vector, averaged over a bank (specification, section 13.4), and the
-expect alignment covers round trips up to 64 ns.
+The host link keeps its 62.5 MHz clock, so it carries fewer bytes a
+pattern cycle at 125 MHz. The streaming limit there is 3.5 bytes a vector,
+averaged over a bank (specification, section 13.4), and the expect alignment
+covers round trips up to 64 ns.
 
 14.2 Clocks and Port Reference
 ------------------------------
@@ -1247,25 +1248,26 @@ goal of 65.0 mW. The supply taps and the grid are unchanged.
 
 Release 1.4.1 changes no RTL, constraint or layout script. The final DEF,
 the chain definition and the spare list are those of release 1.4, and every
-view of section 14 stands. The testbench's streaming run now follows the
-link's rate at each grade, so the 125 MHz part is signed off with its
-testbench, gate simulation, coverage and mutant runs, and the metal-only
+view of section 14 stands. The testbench's streaming run now expects the
+4-byte pattern to underrun at 8.0 ns, so the 125 MHz part is signed off with
+its testbench, gate simulation, coverage and mutant runs, and the metal-only
 stage signs off a changed layout against the limits of both grades.
 
 15.2 Streaming Limit
 --------------------
 
-The host link carries 8 words in 9 cycles of ``host_clk`` at 62.5 MHz at
-both grades, and a bank load of 1,024 words takes 1,027 link words. The
-rates that the chip's data sheet must state are given in the following
-table (Purus-PSEQ Specification, sections 4.4 and 13.4).
+The host link carries at least 8 words in 9 cycles of ``host_clk`` at the
+100 MHz grade and one word in every cycle at the 125 MHz grade, and a bank
+load of 1,024 words takes 1,027 link words. The rates that the chip's data
+sheet must state are given in the following table (Purus-PSEQ Specification,
+sections 4.4 and 13.4, which derive them).
 
 ========== ================= ========================= ======================
 Grade      Pattern period    Link, bytes a pattern     Streaming limit, bytes
                              cycle                     a vector over a bank
 ========== ================= ========================= ======================
 100 MHz    10.0 ns           4.43                      4.4
-125 MHz    8.0 ns            3.55                      3.5
+125 MHz    8.0 ns            3.99                      3.5
 ========== ================= ========================= ======================
 
 A pattern held in the four banks plays at the full rate at either grade.
@@ -1273,7 +1275,7 @@ A streamed pattern above the limit plays until the player reaches a bank
 that the host has not yet armed, and then stops with ``STATUS`` showing the
 underrun. The testbench streams a pattern at 3 bytes a vector to its end at
 8.0 ns and sees the 4-byte pattern underrun after 2,046 of 9,213 vectors
-(record-1.4.1).
+(record-1.4.1), with a host that is paced below the link's rate.
 
 15.3 Metal-Only Changes at 125 MHz
 ----------------------------------

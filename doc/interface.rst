@@ -12,7 +12,7 @@ Purus-PSEQ Pattern Sequencer: Interface
 The block has the ports in the following table. Pin ``p`` owns
 ``pe_vector[4p+3:4p]`` and ``pe_compare[2p+1:2p]``, with the bit meanings of
 section 2 of the Purus-PSEQ Specification. The only parameter is
-``EXPECT_DEPTH`` (default 12, legal 8 to 15).
+``EXPECT_DEPTH`` (default 8, legal 8 to 15).
 
 =================== ===== ===== ========= =====================================
 Port                Dir   Width Clock     Function
@@ -146,6 +146,7 @@ ARM while playing                               allowed; the bank joins the
                                                 pattern when the player reaches
                                                 it
 DISARM while playing                            REJECTED, armed bits unchanged
+STOP while idle                                 OK, nothing changes
 START while playing or BIST runs, or with the   REJECTED, nothing changes
 start bank unarmed
 ROUND_TRIP write while playing, or out of range REJECTED, value unchanged
@@ -154,12 +155,21 @@ fail-log write and READ_LOG in one cycle        both proceed; the reader sees
                                                 one cycle earlier
 fail record while the log is full               record dropped, overflow count
                                                 adds one
+CLEAR of the counters as a fail reaches them    the counters drop the fail, and
+                                                the log keeps its record, also
+                                                when the same CLEAR empties it
 CLEAR of the log and READ_LOG                   requests are served in order, so
                                                 a CLEAR after a READ_LOG takes
                                                 effect after its response
 READ_LOG while BIST runs                        REJECTED with no records; BIST
                                                 empties the log and keeps the
                                                 overflow count
+fail record while BIST runs                     the log drops the record without
+                                                an overflow count, and the
+                                                counters count the fail (BIST
+                                                starts once the player is idle,
+                                                so a pattern's last vectors can
+                                                fail during it)
 MBIST request during playback or a load         ignored; the instruction must be
                                                 changed and selected again
 request word while its reset is held            not accepted (ready low)

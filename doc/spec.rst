@@ -140,9 +140,9 @@ START is accepted only while the player is idle, BIST is not running, and the
 start bank is armed. When the next word lies in an unarmed bank, fetching
 waits. An underrun is a cycle in which the parser holds no complete record,
 the pattern has made at least one vector, fetching waits on an unarmed bank,
-and the prefetch FIFO is empty with no read in flight. It sets the underrun
-status bit and stops the pattern. Words fetched past the END record are
-discarded and are never an underrun.
+the prefetch FIFO is empty with no read in flight, and no repeat is in
+progress. It sets the underrun status bit and stops the pattern. Words
+fetched past the END record are discarded and are never an underrun.
 
 ARM sets only banks that are unarmed. When the player disarms a bank in the
 same cycle as an ARM that names it, the disarm wins, so a bank that was never
@@ -180,7 +180,8 @@ The following rules are exact to the cycle. The reference model follows them.
 
 A cycle after the first vector in which no vector is made while the player
 runs is a stall. During a stall ``pe_vector`` holds and the stall counter
-counts.
+counts. The cycle in which the player consumes END, meets a format error or
+an underrun, or takes a STOP is not a stall.
 
 4.3 Burst Rule
 --------------
@@ -205,14 +206,36 @@ Patterns held in the four banks play at the full rate under the burst rule. A
 longer pattern is streamed: the host reloads each bank after the player has
 disarmed it, and arms it again before the player needs it.
 
-The request FIFO of the link holds 8 words, and its pointers cross through
-four-stage synchronizers, so a freed entry is seen by the host side about
-nine host cycles after it is written. The link therefore carries 8 words in 9
-cycles of ``host_clk``, which at 62.5 MHz is 4.44 bytes per pattern cycle. A
-load of 1,024 words takes 1,025 request words and an ARM write two more, so
-streaming keeps up while the pattern consumes at most 4.4 bytes per vector,
-averaged over a bank. A pattern that consumes more runs until the player
-reaches a bank that is not yet armed, and then stops with an underrun.
+The request FIFO of the link holds 8 words, so the link's rate is set by
+the time after which the host can write an entry again. The write pointer
+crosses to the pattern side through a four-stage synchronizer, the engine
+takes the word in the cycle after it arrives, and the read pointer is
+registered at the next ``pat_clk`` edge, 4 to 5 pattern periods after the
+write. The host side samples it at the first ``host_clk`` edge after that,
+which is the third or the fourth edge after the write at 10.0 ns (40 to
+50 ns) and always the third at 8.0 ns (32 to 40 ns). Three more edges pass
+through the synchronizer, ``host_rx_ready`` is registered at the next, and
+the word that reuses the entry is taken at the edge after it. An entry is
+therefore reused 8 or 9 host cycles after it is written at the 100 MHz
+grade, depending on the phase of the clocks, and exactly 8 at the 125 MHz
+grade. The link takes at least 8 words in 9 cycles of ``host_clk`` at
+100 MHz and one word in every cycle at 125 MHz, which at 62.5 MHz is 4.44
+and 4.00 bytes a pattern cycle. The response FIFO has the same depth and
+synchronizers, and an entry is reused at most 80 ns plus five pattern
+periods after it is written, within 9 host cycles at 10.0 ns and 8 at
+8.0 ns, so responses leave at the same rates. These rates are derived from
+the design.
+
+A load of 1,024 words takes 1,025 request words and an ARM write two more, so
+streaming keeps up while the pattern consumes at most 4.43 bytes a vector at
+100 MHz and 3.99 bytes a vector at 125 MHz, averaged over a bank. This needs a
+host that offers a word in every cycle and sends the next request without
+waiting for a response. A pattern that consumes more runs until the player
+reaches a bank that is not yet armed, and then stops with an underrun. At
+exactly 4 bytes a vector at 125 MHz a bank plays for 1,024 host cycles and
+its load takes 1,027, so the host falls behind by three link words a bank and
+the pattern underruns once the host's lead is used up. The streaming limits
+of the data sheet are given in section 13.4.
 
 4.5 Playback Pipeline
 ---------------------
@@ -233,6 +256,9 @@ end of c+3  ``pe_vector`` takes all 256 state bits
 The state update is the one loop that cannot be pipelined. Each group's copy
 of the command drives only its own 32 state bits, so no select fans out to 256
 bits.
+
+START keeps the pin state that the last pattern left, so the keep and toggle
+groups of a new pattern start from it. Only ``pat_rst_n`` clears the state.
 
 5 Compare and Fail Capture
 ==========================
@@ -309,11 +335,12 @@ Opcode Name        Data words   Response
 0x01   WRITE_REG   1            header
 0x02   READ_REG    0            header and one data word
 0x10   LOAD_VECTOR count        header; address[11:0] is the first word, and
-                                addresses wrap from 4,095 to 0
+                                addresses wrap from 4,095 to 0; address bits
+                                31:12 are ignored
 0x11   LOAD_DICT   count        header; address[10:8] is the group and
                                 address[7:0] the first index, wrapping within
-                                the group; each word holds one entry in bits
-                                31:0
+                                the group; address bits 31:11 are ignored;
+                                each word holds one entry in bits 31:0
 0x20   READ_LOG    0            header and two words a record: the vector
                                 number in bits 31:0 and then the pin mask;
                                 count is the largest number of records wanted
@@ -322,7 +349,9 @@ other              0            header with status BAD_OPCODE
 
 The response header returns the opcode in bits 63:56 and the tag in bits
 55:48, gives the number of data words that follow in bits 47:32, and the
-status in bits 7:0. READ_LOG returns min(count, records held) records.
+status in bits 7:0. The other bits of a response header, and bits 63:32 of a
+record's vector-number word, are 0. READ_LOG returns min(count, records held)
+records.
 
 The status codes are listed in the following table.
 
@@ -491,8 +520,11 @@ host_rst_n  4 cycles of host_clk and 4 of   host side cleared and both link
             pat_clk, whichever is longer    FIFOs flushed; the engine drops the
                                             request it is receiving, the
                                             response it is sending and queued
-                                            responses. After the release the
-                                            link expects a header.
+                                            responses. The records already
+                                            read out for a response that the
+                                            reset drops are lost; the rest
+                                            stay in the log. After the release
+                                            the link expects a header.
 trst_n      one tck period                  TAP in Test-Logic-Reset, IR =
                                             IDCODE, test mode off, MBIST
                                             request low
@@ -509,8 +541,9 @@ two ``host_clk`` cycles in its reset synchronizer and two more before it sees
 the acknowledge, and then drops its request. The pattern side sees the request
 fall two ``pat_clk`` cycles later and drops the acknowledge on the next edge,
 which the host side sees after two more ``host_clk`` cycles. ``host_rx_ready``
-rises on the following edge. The link therefore opens 9 to 12 ``host_clk``
-cycles after a reset is released, depending on the phase of the two clocks.
+rises on the following edge. The link therefore opens 8 to 12 ``host_clk``
+cycles (9 to 12 at the 100 MHz grade) after a reset is released, depending
+on the phase of the two clocks.
 
 7.4 Clock-Domain Crossings
 --------------------------
@@ -536,8 +569,12 @@ pat_rst_n, host_rst_n            reset synchronizer in each domain that uses
 8.1 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions and data registers are given in the Purus-PSEQ Interface document.
+The TAP follows IEEE 1149.1 in its controller, the capture of its 4-bit
+instruction register, and the BYPASS and IDCODE instructions. The block
+builds no boundary-scan register, so SAMPLE/PRELOAD and EXTEST, which the
+standard requires with one, are not provided. Every code other than those
+of IDCODE, SCAN_MODE and MBIST selects BYPASS. The instructions and data
+registers are given in the Purus-PSEQ Interface document.
 SCAN_MODE sets ``test_mode``, which makes every reset synchronizer pass its
 port reset straight through, so the port resets control every flop during
 scan. TAP flops are not scanned, because they hold the test mode during shift.
@@ -609,8 +646,10 @@ memory BIST and the functional test that follow.
 
 ``sram_hold`` is low whenever ``scan_en`` is low, so function, capture and
 BIST, including BIST started through the TAP, are those of release 1.0.
-``scan_en`` high outside SCAN_MODE holds nothing, and the tester keeps
-``scan_en`` low in function.
+``scan_en`` high outside SCAN_MODE holds nothing, but it opens every clock
+gate, the write enables of the expect aligner included (section 8.5.1), so
+the compare is wrong while it is high, and ``scan_en`` must be low in
+function.
 
 8.5 Clock Gating
 ----------------
@@ -1251,16 +1290,24 @@ after it.
 13.4 Streaming at 125 MHz
 -------------------------
 
-The link carries 8 words in 9 cycles of ``host_clk`` (section 4.4). With
-1,024 pattern words in every 1,027 link words of a bank load, that is 4.43
-bytes a pattern cycle at 100 MHz and 3.55 bytes at 125 MHz. Even one word
-every host cycle would be exactly 4.0 bytes a cycle at 125 MHz, with no room
-for the request and ARM words. At the 125 MHz grade streaming therefore keeps
-up while the pattern consumes at most 3.5 bytes a vector, averaged over a
-bank, against 4.4 bytes at 100 MHz.
+The link takes at least 8 words in 9 cycles of ``host_clk`` at 100 MHz and
+one word in every cycle at 125 MHz, as derived in section 4.4. With 1,024
+pattern words in every 1,027 link words of a bank load, that is 4.43 bytes a
+pattern cycle at 100 MHz and 3.99 bytes at 125 MHz. The streaming limit of
+the data sheet is 4.4 bytes a vector at 100 MHz and 3.5 bytes a vector at
+125 MHz, averaged over a bank. The 125 MHz limit lies 12% below the link's
+rate, which leaves room for a host that cannot offer a word in every host
+cycle. No design of the block can carry 4 bytes a vector at 125 MHz without
+end, because one 64-bit word in every host cycle is all that the port takes,
+and every bank adds three words for the load header and the ARM write.
 
-The testbench's streaming run takes the link's rate from its own pattern
-period and streams the patterns given in the following table.
+The testbench's streaming run streams the patterns given in the following
+table, at each part's pattern period. Its host arms only the first bank
+ahead of START, sends each further bank as one LOAD_VECTOR, waits for the
+responses to the load and to the ARM write, and reads STATUS between banks,
+so it is paced below the link's rate. The run takes its rate threshold from
+8 words in 9 host cycles at either period (3.55 bytes at 8.0 ns), which
+puts every pattern of the table on the same side as the link's rate does.
 
 ========== ================= ============ ====================================
 Period     Pattern           Link rate    Expected
@@ -1268,20 +1315,22 @@ Period     Pattern           Link rate    Expected
 10.0 ns    4 bytes a vector  4.43 bytes   every vector, end of pattern
 10.0 ns    8 bytes a vector  4.43 bytes   underrun after at least 1,000
                                           vectors
-8.0 ns     4 bytes a vector  3.55 bytes   underrun after at least 1,000
+8.0 ns     4 bytes a vector  3.99 bytes   underrun after at least 1,000
                                           vectors
-8.0 ns     8 bytes a vector  3.55 bytes   underrun after at least 1,000
+8.0 ns     8 bytes a vector  3.99 bytes   underrun after at least 1,000
                                           vectors
-8.0 ns     3 bytes a vector  3.55 bytes   every vector, end of pattern
+8.0 ns     3 bytes a vector  3.99 bytes   every vector, end of pattern
 ========== ================= ============ ====================================
 
 The within-rate pattern at 8.0 ns is the largest whole rate below the link's.
 It is built from 5-byte toggle vectors, each followed by a repeat of two, so
 that every vector differs from the one before. At 10.0 ns the run is that of
-release 1.4, with the same patterns, draws and expectations. The 4-byte
-pattern underruns at 8.0 ns at the end of the first bank, after 2,046 of
-9,213 vectors, on the release-1.3 RTL as on the release-1.4 RTL. No design of
-the block can carry it, since the link's 64 bits at 62.5 MHz are the limit.
+release 1.4, with the same patterns, draws and expectations. At 8.0 ns the
+4-byte pattern underruns at the end of the first bank, after 2,046 of 9,213
+vectors (record-1.4.1), because the run's host is paced below the link's
+rate. A host at the link's rate with one bank armed ahead falls behind that
+pattern by only three link words a bank (section 4.4). No pattern between
+3.5 and 3.99 bytes a vector is streamed at 8.0 ns.
 
 13.5 Power, Drop and Hold
 -------------------------

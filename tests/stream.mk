@@ -11,9 +11,10 @@ STREAM_DIR := build/bench/stream_forced
 # ----------------------------------------------------------------------------
 
 # The bench's streaming run at 8.0 ns, with its within-rate pattern forced
-# to 4 bytes a vector, above the 3.55 bytes a cycle that the link carries
-# there. The target passes only when the run fails, and only by an underrun
-# of that pattern.
+# to 4 bytes a vector, above the 3.99 bytes a cycle that the link carries
+# there. The bench's host is paced below the link, so the pattern underruns
+# at the end of its first bank. The target passes only when the run fails,
+# and only by an underrun of that pattern.
 STREAM_PERIOD_NS    ?= 8.0
 STREAM_FORCED_BYTES ?= 4
 STREAM_PATTERN       = stream within the link rate at $(STREAM_FORCED_BYTES) bytes a vector

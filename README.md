@@ -161,10 +161,15 @@ decaps' pins (`doc/integration.rst`, section 17.3).
 ## Open items
 
 - At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
-  vector over a bank, against 4.4 at 100 MHz, because the host link's rate
-  does not grow with the pattern clock (specification, section 13.4). The
-  testbench's streaming run follows the link's rate of its period, so a
-  rate between the two is tested at 10.0 ns only.
+  vector over a bank, against 4.4 at 100 MHz, because the host link keeps
+  its 62.5 MHz clock. The link takes one word in every host cycle at 8.0 ns
+  and at least 8 words in 9 host cycles at 10.0 ns, which over a bank load
+  is 3.99 and 4.43 bytes a pattern cycle, so the 125 MHz limit keeps 12% of
+  margin. These rates are derived (specification, sections 4.4 and 13.4),
+  not measured by a test. The testbench's streaming run has a host that is
+  paced below the link's rate and takes 8 words in 9 host cycles as its
+  threshold at both periods. At 8.0 ns it streams 3, 4 and 8 bytes a vector,
+  so the limit of 3.5 bytes is not streamed at that grade.
 - The 125 MHz part keeps thin setup margins at the slow corner: +0.153 ns
   from `scan_en` to a bank's BIST enable in capture and +0.277 ns on the
   bank read, whose slack follows the SRAM lead (0.695 ns, at least 0.6 ns
@@ -368,7 +373,7 @@ section 2.1).
 |---|---|
 | `doc/spec.rst` | specification: record format, playback, burst rule, compare, packets, clocks, resets, test, floorplan, power, budgets, outline, speed grades |
 | `doc/interface.rst` | ports, registers, TAP registers, and the outcome where requests meet |
-| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration, and the notices of releases 1.1 to 1.4 |
+| `doc/integration.rst` | hand-off views, outline, taps, clocks, chains and BIST for chip integration, and the notices of releases 1.1 to 1.5.1 |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `model/README.rst` | the protocol models and what they leave out |
 | `tests/README.rst` | the scan-shift, SRAM hold, four-state and clock-gate tests |
