@@ -11,7 +11,7 @@
 FLOW_DIR       := build/flow/rtl
 EQUIV_NETLIST  := $(FLOW_DIR)/place_equiv.v
 RTL_FILES      := $(sort $(wildcard rtl/*.sv))
-BENCH_FILES    := model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv tb/pseq_tb.sv
+BENCH_FILES    := model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv tb/pseq_macro_probe.sv tb/pseq_tb.sv
 
 # The layout closes at the 125 MHz grade's pattern period. The constraints
 # read it from PATTERN_PERIOD_NS and are at 10.0 ns without it.

@@ -62,6 +62,7 @@
     "files": [
       "model/pseq_model_pkg.sv",
       "tb/pseq_bench_pkg.sv",
+      "tb/pseq_macro_probe.sv",
       "tb/pseq_tb.sv"
     ],
     "inc": [],
@@ -79,7 +80,8 @@
       "+test=resets",
       "+test=compare",
       "+test=tap",
-      "+test=scan_hold"
+      "+test=scan_hold",
+      "+test=drain,port_reset,memory_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -120,4 +120,27 @@ package pseq_bench_pkg;
     return group_state ^ 32'hAAAA_AAAA;
   endfunction
 
+  // ==========================================================================
+  // Edge rules
+  // ==========================================================================
+
+  // Judged in functional mode only, from the end of the first reset. The
+  // probes of the SRAM ports enter themselves under their instance names.
+  bit    edge_rules_on      = 1'b0;
+  string edge_rules_step    = "";
+  int    macro_edge_errors  = 0;
+  int    macro_step_moves   = 0;
+  string macro_step_first   = "";
+  string macro_port_kind[string];
+  bit    macro_write_open[string];
+
+  localparam int MACRO_PORTS        = 18;
+  localparam int MACRO_EDGE_REPORTS = 12;
+
+  function automatic bit macro_write_now(string kind);
+    foreach (macro_port_kind[name])
+      if (macro_port_kind[name] == kind && macro_write_open[name]) return 1'b1;
+    return 1'b0;
+  endfunction
+
 endpackage

@@ -24,6 +24,9 @@ module pseq_tb;
   localparam real SAMPLE_NS      = 0.1;
   localparam real RESET_NS       = 0.4;
 
+  // The host's own logic takes 40% of the host period outside the ports
+  localparam real HOST_OUTSIDE_NS = 0.4 * HOST_PERIOD_NS;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -176,12 +179,21 @@ module pseq_tb;
   logic         sampled_host_rst_n;
   logic         sampled_pat_rst_n;
 
+  // Host outputs as seen by a host whose own logic takes the outside budget
+  logic         early_rx_ready;
+  logic         early_tx_valid;
+  logic [63:0]  early_tx_data;
+
   initial begin
     #3.3;
     forever begin
       #(HOST_PERIOD_NS / 2.0);
       host_clk = 1'b0;
-      #(HOST_PERIOD_NS / 2.0 - SAMPLE_NS);
+      #(HOST_PERIOD_NS / 2.0 - HOST_OUTSIDE_NS);
+      early_rx_ready = host_rx_ready;
+      early_tx_valid = host_tx_valid;
+      early_tx_data  = host_tx_data;
+      #(HOST_OUTSIDE_NS - SAMPLE_NS);
       sampled_rx_valid   = host_rx_valid;
       sampled_rx_ready   = host_rx_ready;
       sampled_rx_data    = host_rx_data;
@@ -229,6 +241,10 @@ module pseq_tb;
   endfunction
 
   task automatic finish_run();
+    if (macro_port_kind.num() != MACRO_PORTS)
+      fail($sformatf("%0d SRAM ports probed, %0d expected", macro_port_kind.num(), MACRO_PORTS));
+    if (macro_edge_errors != 0)
+      fail($sformatf("SRAM input pins moved between clock edges %0d times", macro_edge_errors));
     $display("run ends at %0.0f ns", $realtime);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -244,6 +260,14 @@ module pseq_tb;
   // Rules checked in every run
   // ==========================================================================
 
+  // The host side takes pat_rst_n on host_clk edges, so the ports close at
+  // the second edge after its fall and a word can still pass at that edge.
+  localparam int PAT_CLOSE_EDGES = 2;
+
+  longint      pat_fall_cycle = 0;
+
+  always @(negedge pat_rst_n) pat_fall_cycle = host_cycle;
+
   logic        previous_tx_valid;
   logic        previous_tx_ready;
   logic [63:0] previous_tx_data;
@@ -253,8 +277,9 @@ module pseq_tb;
   always @(posedge host_clk) begin
     if (!sampled_host_rst_n && (sampled_rx_ready !== 1'b0 || sampled_tx_valid !== 1'b0))
       fail("host link active while host_rst_n is low");
-    if (!sampled_pat_rst_n && (sampled_rx_ready !== 1'b0 || sampled_tx_valid !== 1'b0))
-      fail("host link active while pat_rst_n is low");
+    if (!sampled_pat_rst_n && host_cycle > pat_fall_cycle + PAT_CLOSE_EDGES
+        && (sampled_rx_ready !== 1'b0 || sampled_tx_valid !== 1'b0))
+      fail($sformatf("host link active %0d host_clk edges after pat_rst_n fell", host_cycle - pat_fall_cycle - 1));
     if (sampled_host_rst_n && previous_host_rst_n === 1'b0 && (sampled_rx_ready || sampled_tx_valid))
       fail("host link active in the first cycle after host_rst_n");
     if (sampled_pat_rst_n && previous_pat_rst_n === 1'b0 && (sampled_rx_ready || sampled_tx_valid))
@@ -272,6 +297,74 @@ module pseq_tb;
 
   always @(negedge pat_clk)
     if (!pat_rst_n && pe_vector !== '0) fail("pe_vector nonzero while pat_rst_n is low");
+
+  // Host outputs move only at host_clk rising edges, or with host_rst_n
+  // itself. Every run judges this, because every transfer relies on it.
+  realtime     host_edge_ns       = -1.0;
+  realtime     host_reset_fall_ns = -1.0;
+  logic        port_ready_before;
+  logic        port_valid_before;
+  logic [63:0] port_data_before;
+
+  always @(posedge host_clk) host_edge_ns = $realtime;
+  always @(negedge host_rst_n) host_reset_fall_ns = $realtime;
+
+  always @(host_rx_ready, host_tx_valid, host_tx_data) begin
+    if ({host_rx_ready, host_tx_valid, host_tx_data} !== {port_ready_before, port_valid_before, port_data_before}
+        && edge_rules_on && host_rst_n === 1'b1 && $realtime != host_edge_ns && $realtime != host_reset_fall_ns)
+      fail($sformatf("host ports moved %0.3f ns after a host_clk edge: ready %b to %b, valid %b to %b, data %h to %h (%s)",
+                     $realtime - host_edge_ns, port_ready_before, host_rx_ready, port_valid_before, host_tx_valid,
+                     port_data_before, host_tx_data, edge_rules_step));
+    port_ready_before = host_rx_ready;
+    port_valid_before = host_tx_valid;
+    port_data_before  = host_tx_data;
+  end
+
+  // ==========================================================================
+  // Pattern reset at an offset
+  // ==========================================================================
+
+  // The bench names the edge, the transfer that must follow it and the
+  // offset. These processes move the pin, since class code cannot wake the
+  // design in Verilator. A host edge counts when a word will pass at the next
+  // one, a pattern edge when a bank or dictionary write is open.
+  typedef enum {OFFSET_NONE, OFFSET_HOST_RX, OFFSET_HOST_TX, OFFSET_BANK_WRITE, OFFSET_DICT_WRITE} offset_reset_t;
+
+  localparam real OFFSET_LOOK_NS = 0.1;
+
+  offset_reset_t offset_reset_kind  = OFFSET_NONE;
+  real           offset_reset_ns    = 1.0;
+  bit            offset_reset_fired = 1'b0;
+  realtime       offset_reset_fall_ns;
+
+  task automatic offset_reset_fall();
+    pat_rst_n            = 1'b0;
+    pat_rst_n_drive      = 1'b0;
+    offset_reset_fall_ns = $realtime;
+    offset_reset_kind    = OFFSET_NONE;
+    offset_reset_fired   = 1'b1;
+  endtask
+
+  always @(posedge host_clk) begin
+    if (offset_reset_kind == OFFSET_HOST_RX || offset_reset_kind == OFFSET_HOST_TX) begin
+      #(OFFSET_LOOK_NS);
+      if ((offset_reset_kind == OFFSET_HOST_RX && host_rx_ready === 1'b1 && rx_valid_drive === 1'b1)
+          || (offset_reset_kind == OFFSET_HOST_TX && host_tx_valid === 1'b1 && tx_ready_drive === 1'b1)) begin
+        #(offset_reset_ns - OFFSET_LOOK_NS);
+        offset_reset_fall();
+      end
+    end
+  end
+
+  always @(posedge pat_clk) begin
+    if (offset_reset_kind == OFFSET_BANK_WRITE || offset_reset_kind == OFFSET_DICT_WRITE) begin
+      #(OFFSET_LOOK_NS);
+      if (macro_write_now(offset_reset_kind == OFFSET_BANK_WRITE ? "bank" : "dictionary")) begin
+        #(offset_reset_ns - OFFSET_LOOK_NS);
+        offset_reset_fall();
+      end
+    end
+  end
 
   // Link closed until the flush handshake is complete
   localparam int LINK_OPEN_MIN = 9;
@@ -315,6 +408,8 @@ module pseq_tb;
 
     int          rx_gap_pct   = 0;
     int          tx_stall_pct = 0;
+    bit          host_view_early;
+    int          response_limit = 50000;
     bit          host_link_lock;
     bit          send_abort;
     bit          send_in_packet;
@@ -358,7 +453,8 @@ module pseq_tb;
           rx_valid_drive = 1'b0;
           return;
         end
-        if (sampled_rx_valid === 1'b1 && sampled_rx_ready === 1'b1 && sampled_rx_data === word) break;
+        if (sampled_rx_valid === 1'b1 && (host_view_early ? early_rx_ready : sampled_rx_ready) === 1'b1
+            && sampled_rx_data === word) break;
         if (cycles == 20000) begin
           fail("host_rx_ready stays low");
           rx_valid_drive = 1'b0;
@@ -413,7 +509,7 @@ module pseq_tb;
       int cycles = 0;
       response = null;
       if (tag == 8'hFF) return;
-      while (!response_ready[tag] && cycles < 50000) begin
+      while (!response_ready[tag] && cycles < response_limit) begin
         @(posedge host_clk);
         cycles++;
       end
@@ -502,8 +598,12 @@ module pseq_tb;
       tx_ready_drive = 1'b0;
       forever begin
         @(posedge host_clk);
-        if (sampled_tx_valid === 1'b1 && sampled_tx_ready && sampled_host_rst_n === 1'b1)
+        if (host_view_early) begin
+          if (early_tx_valid === 1'b1 && sampled_tx_ready && sampled_host_rst_n === 1'b1)
+            take_response_word(early_tx_data);
+        end else if (sampled_tx_valid === 1'b1 && sampled_tx_ready && sampled_host_rst_n === 1'b1) begin
           take_response_word(sampled_tx_data);
+        end
         tx_ready_drive = ($urandom_range(99) >= tx_stall_pct);
       end
     endtask
@@ -596,6 +696,24 @@ module pseq_tb;
     longint tap_idle_cycle;
     longint tap_capture_cycle;
 
+    // SCAN_MODE leaves functional mode, so the edge rules pause with it
+    bit     edge_rules_armed;
+    bit     scan_mode_loaded;
+
+    function automatic void update_edge_rules();
+      edge_rules_on = edge_rules_armed && !scan_mode_loaded;
+    endfunction
+
+    // Ends the step that the edge rules name in their messages, with a line
+    // for the SRAM pins that moved in it
+    function automatic void edge_step(input string next);
+      if (macro_step_moves != 0)
+        fail($sformatf("%s: SRAM input pins moved between clock edges %0d times, first %s", edge_rules_step,
+                       macro_step_moves, macro_step_first));
+      macro_step_moves = 0;
+      edge_rules_step  = next;
+    endfunction
+
     task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
       @(negedge tck);
       tms_drive = tms;
@@ -650,15 +768,25 @@ module pseq_tb;
       trst_n_drive = 1'b0;
       @(negedge tck);
       trst_n_drive = 1'b1;
+      scan_mode_loaded = 1'b0;
+      update_edge_rules();
     endtask
 
     // From Run-Test/Idle
     task automatic tap_load_ir(input logic [3:0] instruction, output logic [3:0] captured);
       logic [63:0] out;
+      if (instruction == IR_SCAN_MODE) begin
+        scan_mode_loaded = 1'b1;
+        update_edge_rules();
+      end
       tap_moves("1100");
       tap_shift(4, {60'h0, instruction}, out);
       captured = out[3:0];
       tap_update_to_idle();
+      if (instruction != IR_SCAN_MODE) begin
+        scan_mode_loaded = 1'b0;
+        update_edge_rules();
+      end
     endtask
 
     task automatic tap_scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -680,6 +808,19 @@ module pseq_tb;
     bit            inject_on;
     bit            inject_all;
     logic [63:0]   inject_table[int];
+
+    // Each cycle's response fails a few pins of its own, so that the mask of
+    // a fail record names the launch cycle of the vector that it compared
+    bit            cycle_fails_on;
+    logic [63:0]   cycle_fails[longint];
+    longint        fails_cycle[logic [63:0]];
+
+    // Changes of pe_vector, by cycle
+    bit            vector_watch_on;
+    logic [255:0]  watch_previous;
+    longint        watch_cycles[$];
+    logic [255:0]  watch_vectors[$];
+
     bit            respond_fail_all;
     longint        last_scan_en_cycle = -100;
     int            scan_edge_errors;
@@ -700,12 +841,33 @@ module pseq_tb;
 
     function automatic logic [63:0] injection_for(longint launch);
       longint number;
+      if (cycle_fails_on) return fails_of_cycle(launch);
       if (!inject_on || !check_aligned) return '0;
       number = launch - align_cycle;
       if (number < 0) return '0;
       if (inject_all) return '1;
       if (inject_table.exists(int'(number))) return inject_table[int'(number)];
       return '0;
+    endfunction
+
+    function automatic logic [63:0] fails_of_cycle(input longint launch);
+      logic [63:0] mask;
+      if (cycle_fails.exists(launch)) return cycle_fails[launch];
+      do begin
+        int pins = $urandom_range(4, 2);
+        mask = '0;
+        while ($countones(mask) < pins) mask[$urandom_range(63)] = 1'b1;
+      end while (fails_cycle.exists(mask));
+      cycle_fails[launch] = mask;
+      fails_cycle[mask]   = launch;
+      return mask;
+    endfunction
+
+    // First cycle after the given one in which pe_vector showed the vector
+    function automatic longint first_shown(input logic [255:0] vector, input longint after);
+      foreach (watch_cycles[i])
+        if (watch_cycles[i] > after && watch_vectors[i] === vector) return watch_cycles[i];
+      return -1;
     endfunction
 
     task automatic pin_side();
@@ -718,6 +880,11 @@ module pseq_tb;
 
         // responder
         launch_history[pat_cycle % 64] = pe_vector;
+        if (vector_watch_on && pe_vector !== watch_previous) begin
+          watch_cycles.push_back(pat_cycle);
+          watch_vectors.push_back(pe_vector);
+        end
+        watch_previous = pe_vector;
         launch = pat_cycle + 1 - round_trip;
         compare_drive = pin_response(launch_history[launch % 64], injection_for(launch),
                                   {$urandom, $urandom, $urandom, $urandom});
@@ -864,6 +1031,8 @@ module pseq_tb;
       if (expect_depth < 8 || expect_depth > 15)
         fail($sformatf("PARAMS reports EXPECT_DEPTH %0d", expect_depth));
       forget_pattern_state();
+      edge_rules_armed = 1'b1;
+      update_edge_rules();
     endtask
 
     // ==========================================================================
@@ -1239,6 +1408,7 @@ module pseq_tb;
     // ==========================================================================
 
     int words_at_reset;
+    int requests_at_reset;
 
     task automatic mark_abortable();
       foreach (pending_tag[i]) abort_allowed[pending_tag[i]] = 1'b1;
@@ -1279,18 +1449,45 @@ module pseq_tb;
       if (check != "") first_request_check(check);
     endtask
 
-    // Requests are marked as abortable only once the reset stands, since a
-    // header can still be taken before that.
     task automatic pulse_pat_reset(input string check = "");
       pat_rst_n_drive = 1'b0;
       wait_resets_applied();
+      hold_pat_reset(check, $realtime - 0.05);
+    endtask
+
+    // A word can still pass at the edge at which the ports close. Requests
+    // are therefore marked as abortable, and the words of a response
+    // counted, only after that edge.
+    task automatic hold_pat_reset(input string check, input realtime fall_ns);
+      realtime release_ns = fall_ns + 0.05 + reset_ns;
+      #(0.05);
+      while (host_cycle < pat_fall_cycle + PAT_CLOSE_EDGES) @(posedge host_clk);
+      #(0.05);
       mark_abortable();
-      words_at_reset = 0;
+      requests_at_reset = words_taken;
+      words_at_reset    = 0;
       if (collecting != null) words_at_reset = collecting.data.size();
-      #(reset_ns);
+      if (release_ns > $realtime) #(release_ns - $realtime);
       if (pe_vector !== '0) fail("pe_vector not cleared by pat_rst_n");
       release_resets(check);
       forget_pattern_state();
+    endtask
+
+    // Asserts pat_rst_n at the offset after the first edge that meets the
+    // condition, within the limit of host cycles, and returns whether it did
+    task automatic offset_pat_reset(input offset_reset_t kind, input real offset_ns, input string check,
+                                    output bit fired);
+      offset_reset_fired = 1'b0;
+      offset_reset_ns    = offset_ns;
+      offset_reset_kind  = kind;
+      for (int cycles = 0; cycles < 400 && !offset_reset_fired; cycles++) @(posedge host_clk);
+      fired = offset_reset_fired;
+      if (!fired) begin
+        offset_reset_kind = OFFSET_NONE;
+        fail({check, ": no cycle met the condition of the reset"});
+        return;
+      end
+      hold_pat_reset(check, offset_reset_fall_ns);
     endtask
 
     // The bench host is reset with the link, so its own packet and every
@@ -1827,8 +2024,10 @@ module pseq_tb;
     // Run: stream
     // ==========================================================================
 
-    // The link carries 8 words in 9 host cycles, and a bank of 1,024 words
-    // costs 1,025 request words and 2 ARM words.
+    // The threshold takes 8 words in 9 host cycles at either period. That is
+    // the link's rate at 10.0 ns, and below its one word every host cycle at
+    // 8.0 ns, where this run's host is paced below the link anyway. A bank of
+    // 1,024 words costs 1,025 request words and 2 ARM words.
     localparam int LINK_WORDS       = 8;
     localparam int LINK_HOST_CYCLES = 9;
     localparam int BANK_WORDS       = 1024;
@@ -1939,7 +2138,7 @@ module pseq_tb;
 
       load_random_dictionaries();
 
-      // 4 bytes a vector, within the link rate at 10.0 ns and above it at 8.0 ns
+      // 4 bytes a vector, within the threshold at 10.0 ns and above it at 8.0 ns
       pattern = new();
       pattern.add_toggle_all();
       while (pattern.num_words() < 4 * 1024 + 512) add_vector_of_length(pattern, 4, 100);
@@ -3071,6 +3270,554 @@ module pseq_tb;
       reload_and_play(0, "after the sweep");
     endtask
 
+    // ==========================================================================
+    // Run: drain
+    // ==========================================================================
+
+    // Entry of every group that drives and compares all of its pins
+    task automatic load_compare_entry(input int entry);
+      logic [31:0] entries[$];
+      for (int group = 0; group < 8; group++) begin
+        entries.delete();
+        entries.push_back(group_state(8'hFF, 8'hFF));
+        load_dictionary(group, entry, entries);
+      end
+    endtask
+
+    function automatic logic [255:0] entry_state(input int entry);
+      logic [255:0] state;
+      for (int group = 0; group < 8; group++) state[32*group +: 32] = dictionary[group][entry];
+      return state;
+    endfunction
+
+    // One index record and its repeat
+    function automatic pseq_pattern repeated_entry(input int entry, input int vectors);
+      pseq_pattern pattern = new();
+      bit   [7:0]  index[8];
+      foreach (index[g]) index[g] = 8'(entry);
+      pattern.add_index_all(index);
+      pattern.add_repeat(vectors - 1);
+      pattern.add_end();
+      return pattern;
+    endfunction
+
+    task automatic send_register_write(input logic [7:0] address, input logic [63:0] value,
+                                       ref logic [7:0] tags[$]);
+      logic [63:0] data[$];
+      logic [7:0]  tag;
+      data.push_back(value);
+      send_request(OP_WRITE_REG, 1, {24'h0, address}, data, 1'b0, tag);
+      tags.push_back(tag);
+    endtask
+
+    task automatic collect_statuses(input logic [7:0] tags[$], output logic [7:0] statuses[$]);
+      host_response response;
+      statuses.delete();
+      foreach (tags[i]) begin
+        wait_response(tags[i], response);
+        if (response == null || response.dropped) begin
+          statuses.push_back(8'hFF);
+        end else begin
+          statuses.push_back(response.status);
+          if (response.count != 0) fail($sformatf("register write %0d answered with %0d data words", i, response.count));
+        end
+      end
+    endtask
+
+    function automatic string status_list(input logic [7:0] statuses[$], input int first, input int step);
+      string list = "";
+      for (int i = first; i < statuses.size(); i += step)
+        list = {list, (statuses[i] === ST_OK) ? "O" : (statuses[i] === ST_REJECTED) ? "R" : "?"};
+      return list;
+    endfunction
+
+    // Pattern and vector of the launch cycle, for the messages
+    function automatic string launch_name(input logic [95:0] record, input longint bases[$], input string names[$],
+                                          input int vectors);
+      longint cycle;
+      if (!fails_cycle.exists(record[95:32])) return "pins of no cycle";
+      cycle = fails_cycle[record[95:32]];
+      foreach (bases[r])
+        if (cycle >= bases[r] && cycle < bases[r] + vectors)
+          return $sformatf("pins of %s vector %0d", names[r], cycle - bases[r]);
+      return $sformatf("pins of cycle %0d, outside every pattern", cycle - bases[0]);
+    endfunction
+
+    // Reads the whole log and holds it to the runs: each pattern numbers its
+    // vectors from 0, and every vector fails. A run that the pe_vector watch
+    // cannot see begins at the first cycle that a record names after the run
+    // before it.
+    task automatic check_drain_log(input string what, input longint known[$], input string names[$],
+                                   input int vectors);
+      logic [95:0] records[$];
+      logic [95:0] part[$];
+      logic [95:0] expected[$];
+      longint      bases[$];
+      int          counts[64];
+      int          wrong = 0;
+      logic [63:0] value;
+      logic [63:0] held;
+
+      read_register(REG_LOG_STATUS, held);
+      for (int i = 0; i < 20; i++) begin
+        read_log(100, part);
+        foreach (part[k]) records.push_back(part[k]);
+        if (part.size() == 0) break;
+      end
+
+      bases = known;
+      while (bases.size() < names.size()) begin
+        longint last = bases[bases.size() - 1] + vectors - 1;
+        longint next = -1;
+        foreach (records[i]) begin
+          if (fails_cycle.exists(records[i][95:32])) begin
+            longint cycle = fails_cycle[records[i][95:32]];
+            if (cycle > last && (next < 0 || cycle < next)) next = cycle;
+          end
+        end
+        if (next < 0) begin
+          fail($sformatf("%s: no record of %s run %0d", what, names[bases.size()], bases.size()));
+          break;
+        end
+        bases.push_back(next);
+      end
+
+      foreach (counts[p]) counts[p] = 0;
+      foreach (bases[r]) begin
+        for (int number = 0; number < vectors; number++) begin
+          logic [63:0] mask = 'x;
+          if (cycle_fails.exists(bases[r] + number)) mask = cycle_fails[bases[r] + number];
+          expected.push_back({mask, 32'(number)});
+          for (int p = 0; p < 64; p++) counts[p] += (mask[p] === 1'b1);
+        end
+      end
+
+      check_equal({what, ": LOG_STATUS"}, held, 64'(expected.size()));
+      if (records.size() != expected.size())
+        fail($sformatf("%s: %0d fail records, expected %0d for %0d patterns of %0d vectors", what,
+                       records.size(), expected.size(), bases.size(), vectors));
+      for (int i = 0; i < records.size() || i < expected.size(); i++) begin
+        if (i < records.size() && i < expected.size() && records[i] === expected[i]) continue;
+        wrong++;
+        if (wrong > 8) continue;
+        if (i >= records.size())
+          fail($sformatf("%s: record %0d missing, expected vector %0d with the %s", what, i, expected[i][31:0],
+                         launch_name(expected[i], bases, names, vectors)));
+        else if (i >= expected.size())
+          fail($sformatf("%s: record %0d beyond the expected, vector %0d with the %s", what, i, records[i][31:0],
+                         launch_name(records[i], bases, names, vectors)));
+        else
+          fail($sformatf("%s: record %0d is vector %0d with the %s, expected vector %0d with the %s", what, i,
+                         records[i][31:0], launch_name(records[i], bases, names, vectors), expected[i][31:0],
+                         launch_name(expected[i], bases, names, vectors)));
+      end
+      if (wrong > 8) fail($sformatf("%s: %0d records wrong in all", what, wrong));
+
+      for (int k = 0; k < 16; k++) begin
+        read_register(REG_FAIL_COUNT + 8'(k), value);
+        check_equal($sformatf("%s: FAIL_COUNT %0d", what, k), value,
+                    {16'(counts[4*k+3]), 16'(counts[4*k+2]), 16'(counts[4*k+1]), 16'(counts[4*k])});
+      end
+      $display("%s: %0d records of %0d patterns read", what, records.size(), bases.size());
+    endtask
+
+    task automatic run_drain();
+      pseq_pattern  pattern_a;
+      pseq_pattern  pattern_b;
+      pseq_pattern  pattern_c;
+      logic [255:0] state_a;
+      logic [255:0] state_b;
+      logic [255:0] state_c;
+      logic [7:0]   tags[$];
+      logic [7:0]   statuses[$];
+      logic [63:0]  value;
+      longint       bases[$];
+      longint       watch_from;
+      string        names[$];
+      int           accepted;
+      bit           taken;
+
+      // Entries 1 to 3 drive and compare every pin, each at its own levels,
+      // so that pe_vector shows where A and the first run of B begin.
+      for (int entry = 1; entry <= 3; entry++) load_compare_entry(entry);
+      state_a = entry_state(1);
+      state_b = entry_state(2);
+      state_c = entry_state(3);
+      if (state_a === state_b || state_b === state_c || state_a === state_c || state_a === pe_vector
+          || state_c === pe_vector)
+        fail("bench: the drain patterns cannot be told apart on pe_vector");
+      pattern_a = repeated_entry(1, 21);
+      pattern_b = repeated_entry(2, 21);
+      pattern_c = repeated_entry(3, 31);
+      place_pattern(pattern_a, 0, 1'b0);
+      place_pattern(pattern_b, 2048, 1'b0);
+      place_pattern(pattern_c, 1024, 1'b0);
+      set_round_trip(8);
+      clear_results();
+
+      watch_cycles.delete();
+      watch_vectors.delete();
+      watch_previous  = pe_vector;
+      vector_watch_on = 1'b1;
+      cycle_fails_on  = 1'b1;
+
+      // START A, then 20 pairs of ARM and START B back to back
+      edge_step("drain, START after END");
+      watch_from = pat_cycle;
+      tags.delete();
+      send_register_write(REG_ARM, 64'hF, tags);
+      send_register_write(REG_START, 64'd0, tags);
+      repeat (20) begin
+        send_register_write(REG_ARM, 64'hF, tags);
+        send_register_write(REG_START, 64'd2048, tags);
+      end
+      collect_statuses(tags, statuses);
+      wait_idle();
+      wait_pat(4 + expect_depth + 20);
+
+      $display("drain: START B answers %s", status_list(statuses, 3, 2));
+      for (int i = 0; i < statuses.size(); i += 2)
+        if (statuses[i] !== ST_OK) fail($sformatf("drain: ARM %0d got status %0d", i / 2, statuses[i]));
+      if (statuses[1] !== ST_OK) fail($sformatf("drain: START A got status %0d", statuses[1]));
+      if (statuses[3] !== ST_REJECTED)
+        fail($sformatf("drain: the first START B, decoded while A plays, got status %0d", statuses[3]));
+      accepted = 0;
+      for (int i = 3; i < statuses.size(); i += 2) begin
+        if (statuses[i] === ST_OK) accepted++;
+        else if (statuses[i] !== ST_REJECTED) fail($sformatf("drain: START B %0d got status %0d", i / 2, statuses[i]));
+      end
+      if (accepted == 0) fail("drain: no START B accepted after A ended");
+      read_status(value);
+      if (value[STATUS_RUNNING] !== 1'b0 || value[11:8] !== 4'b0001)
+        fail($sformatf("drain: STATUS %h after B", value));
+      read_register(REG_VECTORS, value);
+      check_equal("drain: VECTORS after B", value, 64'd21);
+      read_register(REG_STALLS, value);
+      check_equal("drain: STALLS after B", value, 64'd0);
+
+      bases.delete();
+      names.delete();
+      bases.push_back(first_shown(state_a, watch_from));
+      names.push_back("A");
+      if (bases[0] < 0) fail("drain: pe_vector never showed A");
+      if (accepted > 0) begin
+        bases.push_back(first_shown(state_b, bases[0]));
+        if (bases[1] < 0) fail("drain: pe_vector never showed B");
+      end
+      for (int run = 0; run < accepted; run++) names.push_back($sformatf("B%0d", run + 1));
+      if (bases[0] >= 0 && (accepted == 0 || bases[1] >= 0))
+        check_drain_log("drain, START after END", bases, names, 21);
+
+      // START, then 40 writes of ROUND_TRIP 7 back to back. The pin side keeps
+      // answering 8 cycles after every vector of the pattern.
+      edge_step("drain, ROUND_TRIP after END");
+      clear_results();
+      write_register(REG_ARM, 64'hF);
+      watch_from = pat_cycle;
+      tags.delete();
+      send_register_write(REG_START, 64'd1024, tags);
+      repeat (40) send_register_write(REG_ROUND_TRIP, 64'd7, tags);
+      collect_statuses(tags, statuses);
+      wait_idle();
+      wait_pat(4 + expect_depth + 20);
+
+      $display("drain: ROUND_TRIP answers %s", status_list(statuses, 1, 1));
+      if (statuses[0] !== ST_OK) fail($sformatf("drain: START C got status %0d", statuses[0]));
+      if (statuses[1] !== ST_REJECTED)
+        fail($sformatf("drain: the first ROUND_TRIP write, decoded while C plays, got status %0d", statuses[1]));
+      taken = 1'b0;
+      for (int i = 1; i < statuses.size(); i++) begin
+        if (statuses[i] === ST_OK) taken = 1'b1;
+        else if (statuses[i] !== ST_REJECTED || taken)
+          fail($sformatf("drain: ROUND_TRIP write %0d got status %0d", i - 1, statuses[i]));
+      end
+      if (!taken) fail("drain: no ROUND_TRIP write accepted after C ended");
+      read_register(REG_ROUND_TRIP, value);
+      check_equal("drain: ROUND_TRIP", value, 64'd7);
+      read_register(REG_VECTORS, value);
+      check_equal("drain: VECTORS after C", value, 64'd31);
+
+      bases.delete();
+      names.delete();
+      bases.push_back(first_shown(state_c, watch_from));
+      names.push_back("C");
+      if (bases[0] < 0) fail("drain: pe_vector never showed C");
+      else check_drain_log("drain, ROUND_TRIP after END", bases, names, 31);
+
+      cycle_fails_on  = 1'b0;
+      vector_watch_on = 1'b0;
+      round_trip      = 7;
+      set_round_trip(4);
+      edge_step("");
+    endtask
+
+    // ==========================================================================
+    // Run: port_reset
+    // ==========================================================================
+
+    // A host whose logic takes 6.4 ns outside the ports sees host_rx_ready
+    // and host_tx_valid as they stood that long before its edge. pat_rst_n
+    // falls at each offset of the host period after an edge at which a word
+    // will pass at the next one.
+    bit cut_done;
+
+    task automatic requests_after_cut(input string what);
+      host_response response;
+      logic [63:0]  value;
+      host_call(OP_NOP, 0, 32'h0, no_data, response);
+      if (response == null || response.dropped || response.status !== ST_OK || response.count != 0)
+        fail({what, ": NOP after the cut answered wrongly"});
+      read_register(REG_ROUND_TRIP, value);
+      check_equal({what, ": ROUND_TRIP after the cut"}, value, 64'd4);
+    endtask
+
+    task automatic cut_load(input real offset_ns);
+      string       what = $sformatf("pat_rst_n %.1f ns after a host edge in a load", offset_ns);
+      logic [63:0] words[$];
+      int          first;
+      int          cut_from;
+      bit          fired;
+
+      edge_step(what);
+      stale_words(160, words);
+      cut_done = 1'b0;
+      fork
+        begin
+          logic [7:0]   tag;
+          host_response response;
+          send_request(OP_LOAD_VECTOR, 160, 32'd3072, words, 1'b0, tag);
+          wait_response(tag, response);
+          if (response == null || response.dropped || response.status !== ST_ABORTED || response.count != 0)
+            fail({what, ": cut load not answered with one ABORTED header"});
+          cut_done = 1'b1;
+        end
+      join_none
+      first    = words_taken;
+      cut_from = $urandom_range(60, 20);
+      for (int cycles = 0; cycles < 400 && words_taken - first < cut_from; cycles++) @(posedge host_clk);
+      offset_pat_reset(OFFSET_HOST_RX, offset_ns, what, fired);
+      for (int cycles = 0; cycles < 2000 && !cut_done; cycles++) @(posedge host_clk);
+      if (!cut_done) fail({what, ": the rest of the cut load was never taken"});
+      requests_after_cut(what);
+      $display("%s: %0d words taken before the ports closed", what, requests_at_reset - first);
+    endtask
+
+    task automatic cut_response(input real offset_ns, input pseq_pattern pattern);
+      string        what = $sformatf("pat_rst_n %.1f ns after a host edge in a READ_LOG response", offset_ns);
+      logic [7:0]   log_tag;
+      logic [7:0]   nop_tag;
+      logic [95:0]  records_sent[$];
+      host_response response;
+      int           taken_before;
+      int           words_sent;
+      int           cut_at;
+      bit           fired;
+
+      edge_step(what);
+      arm_banks(banks_of(200, pattern.num_words()));
+      play_failing(200, {what, ": fail records"});
+      records_sent = log_expected;
+      words_sent   = 2 * records_sent.size();
+      send_request(OP_READ_LOG, records_sent.size(), 32'h0, no_data, 1'b0, log_tag);
+      send_request(OP_NOP, 0, 32'h0, no_data, 1'b0, nop_tag);
+      cut_at = $urandom_range(180, 20);
+      for (int cycles = 0; cycles < 2000; cycles++) begin
+        if (collecting != null && collecting.tag == log_tag && collecting.data.size() >= cut_at) break;
+        @(posedge host_clk);
+      end
+      if (collecting == null || collecting.tag != log_tag) fail({what, ": READ_LOG response never started"});
+      offset_pat_reset(OFFSET_HOST_TX, offset_ns, what, fired);
+      taken_before = words_at_reset;
+
+      wait_response(log_tag, response);
+      if (response == null || response.dropped) begin
+        fail({what, ": cut response lost"});
+      end else begin
+        if (response.data.size() != response.count || response.count != words_sent)
+          fail($sformatf("%s: cut response of %0d words, %0d announced, %0d expected", what,
+                         response.data.size(), response.count, words_sent));
+        for (int i = 0; i < response.data.size(); i++) begin
+          if (i >= taken_before && response.data[i] !== PAD_WORD) begin
+            fail($sformatf("%s: word %0d of the cut response is %h", what, i, response.data[i]));
+            break;
+          end
+        end
+        for (int i = 0; i + 1 < taken_before && i + 1 < response.data.size(); i += 2) begin
+          logic [95:0] expected = next_expected(records_sent);
+          if ({response.data[i+1], response.data[i][31:0]} !== expected)
+            fail($sformatf("%s: record %0d sent before the reset is wrong", what, i / 2));
+        end
+      end
+      wait_response(nop_tag, response);
+      if (response == null || response.dropped || response.status !== ST_ABORTED)
+        fail({what, ": NOP behind the cut response not answered with ABORTED"});
+      log_expected.delete();
+      requests_after_cut(what);
+      $display("%s: %0d of %0d response words taken before the ports closed", what, taken_before, words_sent);
+    endtask
+
+    task automatic run_port_reset();
+      pseq_pattern pattern;
+      int          errors_before;
+
+      load_compare_entry(5);
+      pattern = repeated_entry(5, 120);
+      place_pattern(pattern, 200, 1'b0);
+      host_view_early = 1'b1;
+      response_limit  = 600;
+      for (int target = 0; target < 2; target++) begin
+        for (int step = 0; step < 16; step++) begin
+          string what;
+          errors_before = error_count;
+          if (target == 0) cut_load(step + 0.5);
+          else cut_response(step + 0.5, pattern);
+          what = edge_rules_step;
+          edge_step("");
+
+          // A link out of frame stays so until a host_rst_n, so the next
+          // offset starts from one.
+          if (error_count != errors_before) begin
+            $display("port_reset: %s: %0d errors, host_rst_n follows", what, error_count - errors_before);
+            pulse_host_reset();
+            wait_link_ready();
+          end
+        end
+      end
+      host_view_early = 1'b0;
+      response_limit  = 50000;
+      edge_step("");
+    endtask
+
+    // ==========================================================================
+    // Run: memory_reset
+    // ==========================================================================
+
+    // Every dictionary entry, then records of every length up to the last
+    // byte of the memory, which holds END. A word or entry that differs from
+    // the load changes the pe_vector stream.
+    function automatic pseq_pattern whole_memory_pattern();
+      pseq_pattern pattern = new();
+      int          left;
+      for (int entry = 0; entry < 256; entry++) begin
+        bit [7:0] index[8];
+        foreach (index[g]) index[g] = 8'((entry + 37 * g) % 256);
+        pattern.add_index_all(index);
+      end
+      while (MEMORY_WORDS * 8 - 1 - pattern.num_bytes() > 25) begin
+        if ($urandom_range(9) == 0) pattern.add_repeat($urandom_range(4, 1));
+        else add_vector_of_length(pattern, $urandom_range(11, 3));
+      end
+      left = MEMORY_WORDS * 8 - 1 - pattern.num_bytes();
+      while (left > 0) begin
+        int length = (left > 14) ? 11 : (left > 11) ? 6 : left;
+        add_vector_of_length(pattern, length);
+        left -= length;
+      end
+      pattern.add_end();
+      return pattern;
+    endfunction
+
+    localparam int RELOAD_ADDRESS = 1024 + 480;
+    localparam int RELOAD_WORDS   = 64;
+    localparam int RELOAD_FIRST   = 64;
+    localparam int RELOAD_ENTRIES = 128;
+
+    // Bank 0 plays while the host reloads rows 480 to 543 of bank 1 with
+    // their own content, and pat_rst_n cuts the load in a write cycle.
+    task automatic cut_bank_load(input real offset_ns);
+      string       what = $sformatf("pat_rst_n %.2f ns into a bank write", offset_ns);
+      logic [63:0] words[$];
+      int          first;
+      int          cut_from;
+      bit          fired;
+
+      edge_step(what);
+      for (int i = 0; i < RELOAD_WORDS; i++) words.push_back(memory_shadow[RELOAD_ADDRESS + i]);
+      arm_banks(4'b0001);
+      write_register(REG_START, 64'd0);
+      cut_done = 1'b0;
+      fork
+        begin
+          logic [7:0]   tag;
+          host_response response;
+          send_request(OP_LOAD_VECTOR, RELOAD_WORDS, 32'(RELOAD_ADDRESS), words, 1'b0, tag);
+          wait_response(tag, response);
+          if (response == null || response.dropped || response.status !== ST_ABORTED)
+            fail({what, ": cut load not answered with ABORTED"});
+          cut_done = 1'b1;
+        end
+      join_none
+      first    = words_taken;
+      cut_from = $urandom_range(40, 4);
+      for (int cycles = 0; cycles < 400 && words_taken - first < cut_from; cycles++) @(posedge host_clk);
+      offset_pat_reset(OFFSET_BANK_WRITE, offset_ns, what, fired);
+      for (int cycles = 0; cycles < 4000 && !cut_done; cycles++) @(posedge host_clk);
+      if (!cut_done) fail({what, ": the rest of the cut load was never taken"});
+      write_vector_memory(RELOAD_ADDRESS, words);
+    endtask
+
+    // The player is idle, and the host reloads entries 64 to 191 of one
+    // dictionary with their own content.
+    task automatic cut_dictionary_load(input real offset_ns, input int group);
+      string       what = $sformatf("pat_rst_n %.2f ns into a write of dictionary %0d", offset_ns, group);
+      logic [31:0] entries[$];
+      logic [63:0] words[$];
+      int          first;
+      int          cut_from;
+      bit          fired;
+
+      edge_step(what);
+      for (int i = 0; i < RELOAD_ENTRIES; i++) begin
+        entries.push_back(dictionary[group][RELOAD_FIRST + i]);
+        words.push_back({$urandom, dictionary[group][RELOAD_FIRST + i]});
+      end
+      cut_done = 1'b0;
+      fork
+        begin
+          logic [7:0]   tag;
+          host_response response;
+          send_request(OP_LOAD_DICT, RELOAD_ENTRIES, {21'h0, 3'(group), 8'(RELOAD_FIRST)}, words, 1'b0, tag);
+          wait_response(tag, response);
+          if (response == null || response.dropped || response.status !== ST_ABORTED)
+            fail({what, ": cut load not answered with ABORTED"});
+          cut_done = 1'b1;
+        end
+      join_none
+      first    = words_taken;
+      cut_from = $urandom_range(80, 4);
+      for (int cycles = 0; cycles < 400 && words_taken - first < cut_from; cycles++) @(posedge host_clk);
+      offset_pat_reset(OFFSET_DICT_WRITE, offset_ns, what, fired);
+      for (int cycles = 0; cycles < 4000 && !cut_done; cycles++) @(posedge host_clk);
+      if (!cut_done) fail({what, ": the rest of the cut load was never taken"});
+      load_dictionary(group, RELOAD_FIRST, entries);
+    endtask
+
+    task automatic run_memory_reset();
+      pseq_pattern whole;
+      int          offsets = int'(pat_period_ns / 0.5);
+
+      load_random_dictionaries();
+      whole = whole_memory_pattern();
+      place_pattern(whole, 0);
+      edge_step("whole memory before the resets");
+      play_pattern(0, "whole memory before the resets", 40000);
+      for (int step = 0; step < 2 * offsets; step++) begin
+        string what;
+        int    errors_before;
+        errors_before = error_count;
+        if (step < offsets) cut_bank_load(0.25 + 0.5 * step);
+        else cut_dictionary_load(0.25 + 0.5 * (step - offsets), (step - offsets) % 8);
+        what = edge_rules_step;
+        edge_step("");
+        if (error_count != errors_before)
+          $display("memory_reset: %s: %0d errors", what, error_count - errors_before);
+      end
+      edge_step("whole memory after the resets");
+      arm_banks(4'hF);
+      play_pattern(0, "whole memory after the resets", 40000);
+      edge_step("");
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3078,7 +3825,10 @@ module pseq_tb;
   // ==========================================================================
 
   initial begin : main
-    bench run;
+    bench  run;
+    string names;
+    string name;
+    int    comma;
     run = new();
     #0.05;
     void'($urandom(seed));
@@ -3087,20 +3837,33 @@ module pseq_tb;
       run.pin_side();
     join_none
     run.power_on();
-    case (test_name)
-      "workload":    run.run_workload();
-      "bist":        run.run_bist();
-      "records":     run.run_records();
-      "burst":       run.run_burst();
-      "stream":      run.run_stream();
-      "host_reset":  run.run_resets_alone(1'b0);
-      "pat_reset":   run.run_resets_alone(1'b1);
-      "resets":      run.run_resets();
-      "compare":     run.run_compare();
-      "tap":         run.run_tap();
-      "scan_hold":   run.run_scan_hold();
-      default:       fail($sformatf("no test named %s", test_name));
-    endcase
+
+    // Names separated by commas run one after the other
+    names = test_name;
+    while (names.len() > 0) begin
+      comma = 0;
+      while (comma < names.len() && names[comma] != ",") comma++;
+      name  = names.substr(0, comma - 1);
+      names = (comma < names.len()) ? names.substr(comma + 1, names.len() - 1) : "";
+      $display("test %s", name);
+      case (name)
+        "workload":     run.run_workload();
+        "bist":         run.run_bist();
+        "records":      run.run_records();
+        "burst":        run.run_burst();
+        "stream":       run.run_stream();
+        "host_reset":   run.run_resets_alone(1'b0);
+        "pat_reset":    run.run_resets_alone(1'b1);
+        "resets":       run.run_resets();
+        "compare":      run.run_compare();
+        "tap":          run.run_tap();
+        "scan_hold":    run.run_scan_hold();
+        "drain":        run.run_drain();
+        "port_reset":   run.run_port_reset();
+        "memory_reset": run.run_memory_reset();
+        default:        fail($sformatf("no test named %s", name));
+      endcase
+    end
     run.wait_host(100);
     if (run.pending_tag.size() != 0 || run.collecting != null)
       fail($sformatf("%0d responses never arrived", run.pending_tag.size()));

@@ -20,7 +20,7 @@ GATE_CHECK_RTL   ?= rtl
 # have no load enable of their own, so they stay real gates and go
 # unchecked. Opening them would write every entry on every edge.
 GATE_CHECK_REAL  ?= u_expect_align.
-GATE_CHECK_BENCH := model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv tb/pseq_tb.sv
+GATE_CHECK_BENCH := model/pseq_model_pkg.sv tb/pseq_bench_pkg.sv tb/pseq_macro_probe.sv tb/pseq_tb.sv
 GATE_CHECK_TESTS := tests/gate_open_clock_gate.sv tests/gate_hold_check.sv tests/gate_groups.sv
 GATE_SRAM_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

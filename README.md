@@ -254,7 +254,7 @@ the package or tool that is missing. It needs root for the installs;
 first. `.ci/run` calls it.
 
 The test command is `make ci`. It first checks the packages and tools, then
-runs the sign-off command on the design description, the testbench (eleven runs), coverage and mutants at both
+runs the sign-off command on the design description, the testbench (twelve runs), coverage and mutants at both
 grades, the streaming run forced above the link's rate, the formal proof of
 the record fetch and its damaged copy, the RTL test of the SRAM hold and
 the open-gate bench runs, then synthesis,
