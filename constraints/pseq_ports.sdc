@@ -82,3 +82,8 @@ set_output_delay {*}$tap_outside -min 0.0         [get_ports tap_tdo]
 set_max_delay $grade_period -ignore_clock_latency -from [get_ports {pat_rst_n host_rst_n trst_n}]
 # Hold does not apply to an input without a clock, see the bound above.
 set_false_path -hold -from [get_ports {pat_rst_n host_rst_n trst_n}]
+
+# The host side's pattern reset and, in SCAN_MODE, the memory reset take
+# pat_rst_n into a first stage as data. The port gets an arrival so that the
+# bound above covers those paths too.
+set_input_delay 0.0 -clock [get_clocks pat_clk] [get_ports pat_rst_n]

@@ -657,8 +657,11 @@ trst_n      at least one tck period, with ``tap_tms`` high while it rises
 
 Every reset may be used alone. No port accepts a transfer while the logic
 behind it is in reset. ``host_rx_ready`` and ``host_tx_valid`` stay low from
-the assertion of either link reset until the link flush ends, 8 to 12
-``host_clk`` cycles after the release (9 to 12 at the 100 MHz grade).
+the assertion of ``host_rst_n``, and from the second ``host_clk`` edge after
+an assertion of ``pat_rst_n``, until the link flush ends, 8 to 12
+``host_clk`` cycles after the release (9 to 12 at the 100 MHz grade). A
+word that either port transfers up to that edge is counted by the link and
+belongs to the request or response that the reset cuts.
 After a ``pat_rst_n`` the BIST
 request must be seen low before a new run can start. In SCAN_MODE the port
 resets reach every flop directly, which is why the tester holds them high

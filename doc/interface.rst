@@ -150,6 +150,12 @@ STOP while idle                                 OK, nothing changes
 START while playing or BIST runs, or with the   REJECTED, nothing changes
 start bank unarmed
 ROUND_TRIP write while playing, or out of range REJECTED, value unchanged
+START or ROUND_TRIP write just after playback   held, with the requests behind
+                                                it, until EXPECT_DEPTH + 6
+                                                pattern cycles after the
+                                                player's last running cycle,
+                                                when the last vectors have been
+                                                compared; then the outcome above
 fail-log write and READ_LOG in one cycle        both proceed; the reader sees
                                                 only records written at least
                                                 one cycle earlier

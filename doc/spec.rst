@@ -495,13 +495,25 @@ not scanned (section 8.1). Its tree only meets the slew and fanout limits.
 ----------
 
 Each domain has an active-low reset, asserted asynchronously and released
-through a two-flop ``pseq_reset_sync`` on its own clock. The TAP is reset
-directly by ``trst_n``. TMS must be high while ``trst_n`` rises, which holds
+through a two-flop ``pseq_reset_sync`` on its own clock. Two of its uses
+assert on clock edges instead, through a ``pseq_reset_sync`` that samples
+the reset as it samples the release. The host side takes ``pat_rst_n`` that
+way, so that the host ports close on a ``host_clk`` edge at which the
+framing counts their last transfer. Every flop whose output reaches a macro
+input (the record fetch, the vector memory, the fail log, the BIST
+controller, and the engine's write enables and log read request) takes the
+pattern reset from such a synchronizer behind the first, so it is reset
+from the second or third ``pat_clk`` edge after the assertion and released
+two edges after the other pattern flops. No assertion of ``pat_rst_n``
+therefore changes a macro input between clock edges, and the engine's write
+address and data registers have no reset. The TAP is reset directly by
+``trst_n``. TMS must be high while ``trst_n`` rises, which holds
 the controller in Test-Logic-Reset across the release, so the first TMS bit
 after the release is taken.
 
 The effect of each reset alone is given in the following table. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset, and the link's
+framing counts every transfer that a port accepts.
 
 =========== =============================== ===================================
 Reset       Minimum length                  Effect alone
@@ -530,8 +542,13 @@ trst_n      one tck period                  TAP in Test-Logic-Reset, IR =
                                             request low
 =========== =============================== ===================================
 
-``host_rx_ready`` and ``host_tx_valid`` are low from the assertion of either
-link reset until the link flush is complete. The Gray pointers of the link
+``host_rx_ready`` and ``host_tx_valid`` are low from the assertion of
+``host_rst_n``, and from the second ``host_clk`` edge after the assertion of
+``pat_rst_n`` (the third when the assertion meets that edge's setup
+window), until the link flush is complete. A word that the host side takes
+up to that edge is counted by the framing and dropped with the request that
+the reset cuts, and a response word taken there counts toward its announced
+length. The Gray pointers of the link
 FIFOs cross through four-stage synchronizers and the flush request and
 acknowledge through two-stage ones, so a pointer cleared by a reset never
 arrives ahead of the flush that blocks its FIFO.

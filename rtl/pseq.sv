@@ -49,6 +49,20 @@ module pseq #(
     .rst_out_n (pat_rst_sync_n)
   );
 
+  // Every flop whose output reaches a macro input takes the pattern reset
+  // on a clock edge, two edges after the other flops in either direction,
+  // so that a reset never moves a macro input inside its clock window.
+  logic memory_rst_n;
+
+  pseq_reset_sync #(
+    .EDGE_ASSERT (1'b1)
+  ) u_memory_reset (
+    .clk       (pat_clk),
+    .rst_in_n  (pat_rst_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (memory_rst_n)
+  );
+
   // Chains are stitched into the netlist after placement
   assign scan_out = '0;
 
@@ -131,6 +145,7 @@ module pseq #(
   ) u_host_engine (
     .clk            (pat_clk),
     .rst_n          (pat_rst_sync_n),
+    .memory_rst_n   (memory_rst_n),
     .scan_en        (scan_en),
     .rx_valid       (rx_valid),
     .rx_data        (rx_data),
@@ -193,7 +208,7 @@ module pseq #(
 
   pseq_vector_memory u_vector_memory (
     .clk           (pat_clk),
-    .rst_n         (pat_rst_sync_n),
+    .rst_n         (memory_rst_n),
     .sram_hold     (sram_hold),
     .vm_wr_valid   (vm_wr_valid),
     .vm_wr_addr    (vm_wr_addr),
@@ -221,7 +236,7 @@ module pseq #(
 
   pseq_record_fetch u_record_fetch (
     .clk           (pat_clk),
-    .rst_n         (pat_rst_sync_n),
+    .rst_n         (memory_rst_n),
     .scan_en       (scan_en),
     .start         (start),
     .start_addr    (start_addr),
@@ -355,7 +370,7 @@ module pseq #(
 
   pseq_fail_log u_fail_log (
     .clk          (pat_clk),
-    .rst_n        (pat_rst_sync_n),
+    .rst_n        (memory_rst_n),
     .sram_hold    (sram_hold),
     .scan_en      (scan_en),
     .fail_valid   (fail_valid),
@@ -398,7 +413,7 @@ module pseq #(
 
   pseq_mbist u_mbist (
     .clk            (pat_clk),
-    .rst_n          (pat_rst_sync_n),
+    .rst_n          (memory_rst_n),
     .mbist_req      (mbist_req),
     .player_idle    (!running),
     .host_mem_busy  (host_mem_busy),

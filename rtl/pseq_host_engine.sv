@@ -7,6 +7,7 @@ module pseq_host_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
 
   input  logic        rx_valid,
@@ -170,10 +171,34 @@ module pseq_host_engine #(
     endcase
   end
 
+  // The last vectors of a pattern leave on pe_vector up to three cycles after
+  // the player stops and are compared ROUND_TRIP + 1 cycles later. START
+  // restarts the vector numbers and ROUND_TRIP moves the aligner's read
+  // pointer, so both wait here for EXPECT_DEPTH + 6 cycles after the last
+  // running cycle, which covers that drain at the deepest round trip.
+  localparam int         DRAIN_CYCLES = EXPECT_DEPTH + 6;
+  localparam logic [4:0] DRAIN_START  = 5'(DRAIN_CYCLES);
+
+  logic [4:0] drain_count;
+  logic       drain_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= 5'd0;
+    end else if (running) begin
+      drain_count <= DRAIN_START;
+    end else if (drain_count != 5'd0) begin
+      drain_count <= drain_count - 5'd1;
+    end
+  end
+
+  assign drain_hold = data_word & (packet_kind == PACKET_WRITE_REG) & !running & (drain_count != 5'd0) &
+                      ((packet_register == REG_START) | (packet_register == REG_ROUND_TRIP));
+
   // A response is needed for every header that carries no data and for the
   // last data word of a packet. Other words go through without the slot.
   assign needs_slot = (header_word & !opens_packet) | (data_word & packet_last);
-  assign in_take    = in_valid & (!needs_slot | slot_free);
+  assign in_take    = in_valid & (!needs_slot | slot_free) & !drain_hold;
   assign fill       = in_take & needs_slot;
 
   // ---------------------------------------------------------------------------
@@ -243,8 +268,10 @@ module pseq_host_engine #(
   assign dict_drop    = running | bist_busy;
   assign word_dropped = (vector_word & vector_drop) | (dict_word & dict_drop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The write enables reach the macros, so their reset is asserted on a
+  // clock edge too, never inside the macros' clock window.
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       vm_wr_valid   <= 1'b0;
       dict_wr_valid <= 1'b0;
     end else begin
@@ -270,22 +297,17 @@ module pseq_host_engine #(
     .gated_clk (dict_clk)
   );
 
-  always_ff @(posedge vector_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vm_wr_addr <= 12'd0;
-      vm_wr_data <= 64'd0;
-    end else if (vector_word) begin
+  // Address and data have no reset, so a reset never moves them under an
+  // enabled write
+  always_ff @(posedge vector_clk) begin
+    if (vector_word) begin
       vm_wr_addr <= packet_address;
       vm_wr_data <= in_data;
     end
   end
 
-  always_ff @(posedge dict_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dict_wr_group <= 3'd0;
-      dict_wr_index <= 8'd0;
-      dict_wr_data  <= 32'd0;
-    end else if (dict_word) begin
+  always_ff @(posedge dict_clk) begin
+    if (dict_word) begin
       dict_wr_group <= packet_group;
       dict_wr_index <= packet_address[7:0];
       dict_wr_data  <= in_data[31:0];
@@ -583,12 +605,9 @@ module pseq_host_engine #(
       log_left     <= 10'd0;
       log_pending  <= 1'b0;
       log_stale    <= 1'b0;
-      log_rd_req   <= 1'b0;
       record_valid <= 1'b0;
       record_upper <= 1'b0;
     end else begin
-      log_rd_req <= log_issue;
-
       if (log_issue)
         log_pending <= 1'b1;
       else if (log_rd_valid)
@@ -618,6 +637,15 @@ module pseq_host_engine #(
         if (tx_push && header_sent && response_kind == RESPONSE_LOG)
           record_upper <= !record_upper;
       end
+    end
+  end
+
+  // The request reads a log macro
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      log_rd_req <= 1'b0;
+    end else begin
+      log_rd_req <= log_issue;
     end
   end
 

@@ -79,7 +79,12 @@ module pseq_host_link (
     .rst_out_n (host_reset_n)
   );
 
-  pseq_reset_sync u_pat_reset_host (
+  // The pattern reset reaches the host side on a host_clk edge, so the
+  // ports close on the same edge at which the framing counts their last
+  // transfer.
+  pseq_reset_sync #(
+    .EDGE_ASSERT (1'b1)
+  ) u_pat_reset_host (
     .clk       (host_clk),
     .rst_in_n  (pat_rst_n),
     .test_mode (test_mode),
@@ -93,7 +98,7 @@ module pseq_host_link (
     .rst_out_n (pat_reset_n)
   );
 
-  // Either reset closes the ports and clears the host-side pointers at once.
+  // Either reset closes the ports and clears the host-side pointers.
   // Framing, the request queue and recovery state keep host_reset_n only, so
   // they survive a pattern reset.
   assign port_reset_n = host_reset_n & pat_reset_host_n;

@@ -2,7 +2,9 @@
 // pseq_reset_sync.sv    Reset synchronizer with scan bypass
 // ============================================================================
 
-module pseq_reset_sync (
+module pseq_reset_sync #(
+  parameter bit EDGE_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -10,13 +12,21 @@ module pseq_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       clear_n;
+  logic       first_in;
 
-  // Assert at once, release after two clk edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // Release after two clk edges. The plain synchronizer asserts at once.
+  // With EDGE_ASSERT the port reset is sampled like the release, so the
+  // output also falls only on an edge, for flops whose outputs must never
+  // change between edges.
+  assign clear_n  = EDGE_ASSERT ? 1'b1 : rst_in_n;
+  assign first_in = EDGE_ASSERT ? rst_in_n : 1'b1;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage <= 2'b00;
     end else begin
-      stage <= {stage[0], 1'b1};
+      stage <= {stage[0], first_in};
     end
   end
 

@@ -137,6 +137,8 @@ fetch_equiv_fault:
 RESET_SYNC_RTL         ?= rtl/pseq_reset_sync.sv
 RESET_SYNC_SOURCES     := tests/formal/reset_sync_proof.sby tests/formal/reset_sync_proof.sv tests/formal/reset_release_check.v
 RESET_SYNC_TASKS       := base_yices base_z3 step_yices step_z3
+MEMORY_RESET_SOURCES   := tests/formal/memory_reset_proof.sby tests/formal/memory_reset_proof.sv tests/formal/reset_release_check.v
+MEMORY_RESET_TASKS     := base_yices base_z3 prove_pdr
 CAPTURED_VALID_PATCH   := tests/formal/captured_valid_no_reset.patch
 CAPTURED_VALID_SOURCES := tests/formal/captured_valid_equiv.sby tests/formal/captured_valid_equiv.sv \
                           tests/formal/reset_release_check.v tests/formal/pseq_sram_1024x64_free.v \
@@ -154,6 +156,16 @@ CAPTURED_VALID_TASKS   ?= base_memory_yices base_memory_z3 base_fetch_yices base
 reset_sync_prepare = test -f $(STD_SLOW_LIB) || { echo "$(3): FAILED, no $(STD_SLOW_LIB)"; exit 1; }; \
   rm -rf $(2) && mkdir -p $(2) && \
   cp $(RESET_SYNC_SOURCES) $(2)/ && \
+  cp $(1) $(2)/pseq_reset_sync.sv && \
+  yosys -q -p "read_liberty -ignore_miss_func $(STD_SLOW_LIB); hierarchy -top sg13g2_mux2_1; write_verilog -noattr $(2)/sg13g2_mux2_1.v" || \
+  { echo "$(3): FAILED, the job could not be written"; exit 1; }
+
+# $(call memory_reset_prepare,RTL_FILE,FOLDER,TARGET) fills FOLDER with the
+# job of the edge-asserted memory and host-side resets. Their stages have no
+# simple inductive form, so the unbounded proof is left to PDR.
+memory_reset_prepare = test -f $(STD_SLOW_LIB) || { echo "$(3): FAILED, no $(STD_SLOW_LIB)"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2) && \
+  cp $(MEMORY_RESET_SOURCES) $(2)/ && \
   cp $(1) $(2)/pseq_reset_sync.sv && \
   yosys -q -p "read_liberty -ignore_miss_func $(STD_SLOW_LIB); hierarchy -top sg13g2_mux2_1; write_verilog -noattr $(2)/sg13g2_mux2_1.v" || \
   { echo "$(3): FAILED, the job could not be written"; exit 1; }
@@ -178,10 +190,13 @@ CAPTURED_VALID_DIR := $(FORMAL_DIR)/captured_valid
 captured_valid_proof: SHELL := /bin/bash
 captured_valid_proof:
 	@$(call reset_sync_prepare,$(RESET_SYNC_RTL),$(CAPTURED_VALID_DIR)/reset_sync,captured_valid_proof)
+	@$(call memory_reset_prepare,$(RESET_SYNC_RTL),$(CAPTURED_VALID_DIR)/memory_reset,captured_valid_proof)
 	@$(call captured_valid_prepare,$(CAPTURED_VALID_DIR)/equiv,,captured_valid_proof)
 	@$(call formal_run,$(CAPTURED_VALID_DIR)/reset_sync,reset_sync_proof,$(RESET_SYNC_TASKS))
+	@$(call formal_run,$(CAPTURED_VALID_DIR)/memory_reset,memory_reset_proof,$(MEMORY_RESET_TASKS))
 	@$(call formal_run,$(CAPTURED_VALID_DIR)/equiv,captured_valid_equiv,$(CAPTURED_VALID_TASKS))
 	@$(call formal_passed,$(CAPTURED_VALID_DIR)/reset_sync,$(RESET_SYNC_TASKS),reset_sync_proof,the pattern reset is released after two edges)
+	@$(call formal_passed,$(CAPTURED_VALID_DIR)/memory_reset,$(MEMORY_RESET_TASKS),memory_reset_proof,the memory reset keeps the release rules and changes only on edges)
 	@$(call formal_passed,$(CAPTURED_VALID_DIR)/equiv,$(CAPTURED_VALID_TASKS),captured_valid_proof,the mutant changes no output outside reset and the record fetch ignores it)
 
 # ----------------------------------------------------------------------------
@@ -195,6 +210,8 @@ CAPTURED_VALID_FAULT_DIR   := $(FORMAL_DIR)/captured_valid_fault
 RESET_SYNC_FAULT_PATCH     ?= tests/faults/reset_sync_one_stage.patch
 CAPTURED_VALID_FAULT_PATCH ?= tests/faults/captured_valid_from_rd_valid.patch
 RESET_SYNC_FAULT_TASKS     := base_yices base_z3
+MEMORY_RESET_FAULT_PATCH   ?= tests/faults/memory_reset_async.patch
+MEMORY_RESET_FAULT_TASKS   := base_yices base_z3
 CAPTURED_VALID_FAULT_TASKS := base_memory_yices base_memory_z3
 
 captured_valid_proof_fault: SHELL := /bin/bash
@@ -208,4 +225,10 @@ captured_valid_proof_fault:
 	@$(call formal_run,$(CAPTURED_VALID_FAULT_DIR)/equiv,captured_valid_equiv,$(CAPTURED_VALID_FAULT_TASKS))
 	@$(call formal_failed,$(CAPTURED_VALID_FAULT_DIR)/reset_sync,reset_sync_proof,$(RESET_SYNC_FAULT_TASKS),captured_valid_proof_fault)
 	@$(call formal_failed,$(CAPTURED_VALID_FAULT_DIR)/equiv,captured_valid_equiv,$(CAPTURED_VALID_FAULT_TASKS),captured_valid_proof_fault)
-	@echo "captured_valid_proof_fault: PASS, both proofs failed on their damaged copies, as they must"
+	mkdir -p $(CAPTURED_VALID_FAULT_DIR)/edge/rtl
+	cp $(RESET_SYNC_RTL) $(CAPTURED_VALID_FAULT_DIR)/edge/rtl/pseq_reset_sync.sv
+	patch -p1 -d $(CAPTURED_VALID_FAULT_DIR)/edge < $(MEMORY_RESET_FAULT_PATCH)
+	@$(call memory_reset_prepare,$(CAPTURED_VALID_FAULT_DIR)/edge/rtl/pseq_reset_sync.sv,$(CAPTURED_VALID_FAULT_DIR)/memory_reset,captured_valid_proof_fault)
+	@$(call formal_run,$(CAPTURED_VALID_FAULT_DIR)/memory_reset,memory_reset_proof,$(MEMORY_RESET_FAULT_TASKS))
+	@$(call formal_failed,$(CAPTURED_VALID_FAULT_DIR)/memory_reset,memory_reset_proof,$(MEMORY_RESET_FAULT_TASKS),captured_valid_proof_fault)
+	@echo "captured_valid_proof_fault: PASS, the three proofs failed on their damaged copies, as they must"

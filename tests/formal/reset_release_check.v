@@ -91,3 +91,59 @@ module first_step_flag (
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Changes only on rising edges
+// ----------------------------------------------------------------------------
+
+// A change of signal in any step but the first must fall in a step in which
+// clk rises, which is where the solver's model updates a flop.
+module edge_change_check (
+  input clk,
+  input signal
+);
+
+  reg clk_last    = 1'b1;
+  reg signal_last = 1'b0;
+  reg first       = 1'b1;
+
+  wire rising = clk && !clk_last;
+
+  always @($global_clock) begin
+    clk_last    <= clk;
+    signal_last <= signal;
+    first       <= 1'b0;
+  end
+
+  always @* begin
+    if (!first && signal != signal_last) begin
+      change_on_edge: assert (rising);
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Rising edges since the first step
+// ----------------------------------------------------------------------------
+
+// count saturates at 4, and edge_now marks the step of an edge, in which
+// count already includes it
+module edge_count (
+  input        clk,
+  output [2:0] count,
+  output       edge_now
+);
+
+  reg       clk_last     = 1'b1;
+  reg [2:0] edges_before = 3'd0;
+
+  assign edge_now = clk && !clk_last;
+  assign count    = (edge_now && edges_before != 3'd4) ? edges_before + 3'd1 : edges_before;
+
+  always @($global_clock) begin
+    clk_last     <= clk;
+    edges_before <= count;
+  end
+
+endmodule
