@@ -8,7 +8,7 @@ import pathlib
 import sys
 
 # Endpoints of the planted change in spare group 083
-ENDPOINTS = ["spare_g083_flop/D", "spare_g083_flop/RESET_B", "host_tx_data[0]"]
+ENDPOINTS = ["spare_g088_flop/D", "spare_g088_flop/RESET_B", "host_tx_data[0]"]
 MODES     = {"func", "shift", "capture", "bist"}
 
 parser = argparse.ArgumentParser()

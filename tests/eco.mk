@@ -127,9 +127,9 @@ eco_refusals:
 	@$(call eco_refused,eco_move_cell,change refused: invalid command name "move_instance")
 	@$(call eco_refused,eco_move_cell,metal_eco: cell changed,ECO_TEST_CELLS=1)
 	@$(call eco_refused,eco_flip_spare,change refused: invalid command name "flip_instance")
-	@$(call eco_refused,eco_flip_spare,metal_eco: cell changed: spare_g083_flop sg13g2_dfrbp_1 ,ECO_TEST_CELLS=1)
+	@$(call eco_refused,eco_flip_spare,metal_eco: cell changed: spare_g088_flop sg13g2_dfrbp_1 ,ECO_TEST_CELLS=1)
 	@$(call eco_refused,eco_resize_cell,change refused: invalid command name "resize_instance")
-	@$(call eco_refused,eco_resize_cell,metal_eco: cell changed: output6622 sg13g2_buf_2 ,ECO_TEST_CELLS=1)
+	@$(call eco_refused,eco_resize_cell,metal_eco: cell changed: output6543 sg13g2_buf_2 ,ECO_TEST_CELLS=1)
 	@$(call eco_refused,eco_open_input,is left open)
 	@echo "eco_refusals: every planted change was stopped"
 

@@ -8,7 +8,7 @@
 
 --- a/rtl/pseq.sv
 +++ b/rtl/pseq.sv
-@@ -77,7 +77,7 @@
+@@ -91,7 +91,7 @@
      .host_rx_data  (host_rx_data),
      .host_tx_valid (host_tx_valid),
      .host_tx_ready (host_tx_ready),
@@ -28,7 +28,7 @@
  
    output logic        rx_valid,
    output logic [63:0] rx_data,
-@@ -452,6 +452,8 @@
+@@ -457,6 +457,8 @@
    // Response FIFO and output register, host side
    // ---------------------------------------------------------------------------
  
@@ -37,7 +37,7 @@
    logic [3:0]  tx_read_binary;
    logic [3:0]  tx_read_binary_next;
    logic [3:0]  tx_write_gray_host;
-@@ -508,6 +510,16 @@
+@@ -513,6 +515,16 @@
      end
    end
  
