@@ -94,9 +94,12 @@ equiv: $(EQUIV_DIR)/job.yaml $(EQUIV_NETLIST)
 # Simulation
 # ----------------------------------------------------------------------------
 
-# Four-state run of a file list with its top, $(call simulate,LIST,TOP,ARGS).
-# Timing is off, so a netlist runs at zero delay.
-simulate = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 --error-exit 1 -f $(1) --top $(2) $(3)
+# Four-state run of a file list with its top, $(call simulate,LIST,TOP,ARGS),
+# on 4 threads. Timing is off, so a netlist runs at zero delay. A fourth
+# argument sets the thread count of the run and of its build, which
+# otherwise starts a thread for every core.
+simulate = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(or $(4),4) $(if $(4),--build-threads $(4)) \
+  --seed 1 --error-exit 1 -f $(1) --top $(2) $(3)
 
 .PHONY: FORCE
 FORCE:
