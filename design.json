@@ -62,7 +62,6 @@
     "files": [
       "model/pseq_model_pkg.sv",
       "tb/pseq_bench_pkg.sv",
-      "tb/pseq_macro_probe.sv",
       "tb/pseq_tb.sv"
     ],
     "inc": [],
@@ -81,7 +80,7 @@
       "+test=compare",
       "+test=tap",
       "+test=scan_hold",
-      "+test=drain,port_reset,memory_reset"
+      "+test=drain,port_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,6 +47,8 @@ step captured-valid-proof make captured_valid_proof
 step captured-valid-proof-fault make captured_valid_proof_fault
 step sram-hold-rtl make sram_hold_rtl
 step gate-check make gate_check
+step macro-probe-runs make macro_probe_runs
+step macro-probe-fault make macro_probe_fault
 
 # ----------------------------------------------------------------------------
 # Layout through placement and a trial global route

@@ -47,7 +47,7 @@ $(POWER_DIR)/files.f: $(DFT_DIR)/cells/cells.v FORCE
 macro_accesses: $(POWER_DIR)/files.f
 	@status=0; for run in $(POWER_RUNS); do \
 	  echo "macro_accesses: +test=$$run"; \
-	  $(call simulate,$(POWER_DIR)/files.f,pseq_tb,+test=$$run $(POWER_PERIOD_ARG)) > $(POWER_DIR)/$$run.log 2>&1; \
+	  $(call simulate,$(POWER_DIR)/files.f,pseq_tb,+test=$$run $(POWER_PERIOD_ARG) $(BENCH_PROBES)) > $(POWER_DIR)/$$run.log 2>&1; \
 	  result=$$?; grep -E '^FIGURE|BENCH' $(POWER_DIR)/$$run.log; \
 	  if [ $$result -ne 0 ] || ! tail -n 20 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
 	    echo "macro_accesses: +test=$$run FAILED, log in $(POWER_DIR)/$$run.log"; status=1; fi; \

@@ -32,23 +32,19 @@ name    = "underrun_never_set"
 build   = "sh tests/faults/underrun_never_set.sh"
 fails   = "bench:run/test=stream"
 
-# A START or ROUND_TRIP write acted on during the drain, host ports that
-# close one edge late, and a write moved by the reset each fail the run of
-# the drain and pattern reset tests.
+# A START or ROUND_TRIP write acted on during the drain and host ports that
+# close one edge late each fail the run of the drain and port reset tests.
+# A write moved by the reset shows at zero delay only to the SRAM probes,
+# which this bench may not bind, so make macro_probe_fault holds that fault.
 [[fault]]
 name    = "drain_not_held"
 build   = "sh tests/faults/drain_not_held.sh"
-fails   = "bench:run/test=drain,port_reset,memory_reset"
+fails   = "bench:run/test=drain,port_reset"
 
 [[fault]]
 name    = "ports_close_late"
 build   = "patch -s -p1 -i tests/faults/ports_close_late.patch"
-fails   = "bench:run/test=drain,port_reset,memory_reset"
-
-[[fault]]
-name    = "write_moved_by_reset"
-build   = "patch -s -p1 -i tests/faults/write_moved_by_reset.patch"
-fails   = "bench:run/test=drain,port_reset,memory_reset"
+fails   = "bench:run/test=drain,port_reset"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -125,8 +125,10 @@ package pseq_bench_pkg;
   // ==========================================================================
 
   // Judged in functional mode only, from the end of the first reset. The
-  // probes of the SRAM ports enter themselves under their instance names.
+  // probes of the SRAM ports enter themselves under their instance names,
+  // and their rule is judged only in a run given +macro_probes.
   bit    edge_rules_on      = 1'b0;
+  bit    macro_rule_on      = 1'b0;
   string edge_rules_step    = "";
   int    macro_edge_errors  = 0;
   int    macro_step_moves   = 0;

@@ -80,7 +80,7 @@ module pseq_macro_probe #(
     if (addr !== addr_before) moved = {moved, " ADDR"};
     if (din !== din_before) moved = {moved, " DIN"};
     if (bm !== bm_before) moved = {moved, " BM"};
-    if (moved != "" && edge_rules_on && $realtime != clock_edge_ns) report(moved, clock_edge_ns);
+    if (moved != "" && edge_rules_on && macro_rule_on && $realtime != clock_edge_ns) report(moved, clock_edge_ns);
     control_before = control;
     addr_before    = addr;
     din_before     = din;
@@ -109,7 +109,7 @@ module pseq_macro_probe #(
     if (bist_addr !== bist_addr_before) moved = {moved, " BIST_ADDR"};
     if (bist_din !== bist_din_before) moved = {moved, " BIST_DIN"};
     if (bist_bm !== bist_bm_before) moved = {moved, " BIST_BM"};
-    if (moved != "" && edge_rules_on && $realtime != bist_edge_ns) report(moved, bist_edge_ns);
+    if (moved != "" && edge_rules_on && macro_rule_on && $realtime != bist_edge_ns) report(moved, bist_edge_ns);
     bist_control_before = bist_control;
     bist_addr_before    = bist_addr;
     bist_din_before     = bist_din;

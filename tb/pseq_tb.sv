@@ -31,6 +31,7 @@ module pseq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", pat_period_ns)) pat_period_ns = 10.0;
+    macro_rule_on = $test$plusargs("macro_probes");
   end
 
   // ==========================================================================
@@ -240,11 +241,17 @@ module pseq_tb;
       fail($sformatf("%s: got %h, expected %h", what, actual, expected));
   endfunction
 
+  // A run that asks for the SRAM probes fails without all of them, so it
+  // cannot pass on a file list that lacks the probe file.
   task automatic finish_run();
-    if (macro_port_kind.num() != MACRO_PORTS)
-      fail($sformatf("%0d SRAM ports probed, %0d expected", macro_port_kind.num(), MACRO_PORTS));
-    if (macro_edge_errors != 0)
-      fail($sformatf("SRAM input pins moved between clock edges %0d times", macro_edge_errors));
+    if (macro_rule_on) begin
+      if (macro_port_kind.num() != MACRO_PORTS)
+        fail($sformatf("%0d SRAM ports probed, %0d expected", macro_port_kind.num(), MACRO_PORTS));
+      if (macro_edge_errors != 0)
+        fail($sformatf("SRAM input pins moved between clock edges %0d times", macro_edge_errors));
+    end else begin
+      $display("SRAM input rule not judged: no +macro_probes");
+    end
     $display("run ends at %0.0f ns", $realtime);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -3792,9 +3799,22 @@ module pseq_tb;
       load_dictionary(group, RELOAD_FIRST, entries);
     endtask
 
+    // The cuts are timed from the write cycles that the SRAM probes see, and
+    // at zero delay only their rule shows a moved write, so the run stops at
+    // once without all of them.
     task automatic run_memory_reset();
       pseq_pattern whole;
       int          offsets = int'(pat_period_ns / 0.5);
+
+      if (!macro_rule_on) begin
+        fail("memory_reset needs +macro_probes and the SRAM probes of tb/pseq_macro_probe.sv, and did not run");
+        return;
+      end
+      if (macro_port_kind.num() != MACRO_PORTS) begin
+        fail($sformatf("memory_reset needs the %0d SRAM probes of tb/pseq_macro_probe.sv, %0d found, and did not run",
+                       MACRO_PORTS, macro_port_kind.num()));
+        return;
+      end
 
       load_random_dictionaries();
       whole = whole_memory_pattern();

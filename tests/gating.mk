@@ -10,8 +10,9 @@ GATE_DIR := $(DFT_DIR)/gating
 # Open-gate bench runs
 # ----------------------------------------------------------------------------
 
-# Every bench run of design.json runs with the clock gates replaced by an
-# always-open model, and the registers behind each gate must hold at every
+# Every bench run of design.json, and the memory_reset run that only the
+# SRAM probes allow, runs with the probes and with the clock gates replaced
+# by an always-open model. The registers behind each gate must hold at every
 # edge at which the real gate would be closed. GATE_CHECK_RTL is a folder of
 # RTL, so a patched copy can be given.
 GATE_CHECK_RTL   ?= rtl
@@ -34,11 +35,12 @@ gate_check_run = mkdir -p $(2) && rm -f $(2)/run*.log && \
     ls $(1)/*.sv | grep -v '/pseq_clock_gate\.sv$$'; \
     printf '%s\n' $(GATE_CHECK_BENCH) $(GATE_CHECK_TESTS); } > $(2)/files.f && \
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt && \
+  echo '+test=memory_reset' >> $(2)/runs.txt && \
   index=0 && \
   while IFS= read -r plusargs; do \
     log=$(2)/run$$index.log; \
     echo "gate_check: run $$plusargs" > $$log; \
-    $(call simulate,$(2)/files.f,pseq_tb,$$plusargs $(if $(GATE_CHECK_REAL),+gate_real=$(GATE_CHECK_REAL))) >> $$log 2>&1 < /dev/null; \
+    $(call simulate,$(2)/files.f,pseq_tb,$$plusargs $(BENCH_PROBES) $(if $(GATE_CHECK_REAL),+gate_real=$(GATE_CHECK_REAL))) >> $$log 2>&1 < /dev/null; \
     echo "gate_check: exit $$?" >> $$log; \
     index=$$((index + 1)); \
   done < $(2)/runs.txt && \

@@ -23,7 +23,7 @@ stream_forced_rate: $(DFT_DIR)/cells/cells.v
 	@mkdir -p $(STREAM_DIR)
 	printf '%s\n' $(DFT_DIR)/cells/cells.v $(GATE_SRAM_MODELS) tests/cases/sg13g2_slgcp_1.v \
 	  $(RTL_FILES) $(BENCH_FILES) > $(STREAM_DIR)/files.f
-	@$(call simulate,$(STREAM_DIR)/files.f,pseq_tb,+test=stream +stream_within_bytes=$(STREAM_FORCED_BYTES) +period_ns=$(STREAM_PERIOD_NS)) \
+	@$(call simulate,$(STREAM_DIR)/files.f,pseq_tb,+test=stream +stream_within_bytes=$(STREAM_FORCED_BYTES) +period_ns=$(STREAM_PERIOD_NS) $(BENCH_PROBES)) \
 	  > $(STREAM_DIR)/stream.log 2>&1; \
 	  echo "stream_forced_rate: simulator exit $$?"; \
 	  grep -E '^stream |ERROR|^BENCH' $(STREAM_DIR)/stream.log || true

@@ -254,10 +254,12 @@ the package or tool that is missing. It needs root for the installs;
 first. `.ci/run` calls it.
 
 The test command is `make ci`. It first checks the packages and tools, then
-runs the sign-off command on the design description, the testbench (twelve runs), coverage and mutants at both
-grades, the streaming run forced above the link's rate, the formal proof of
-the record fetch and its damaged copy, the RTL test of the SRAM hold and
-the open-gate bench runs, then synthesis,
+runs the sign-off command on the design description, the testbench (twelve runs, without the SRAM probes), coverage and mutants at both
+grades, the streaming run forced above the link's rate, the formal proofs of
+the record fetch and of the vector memory's `captured_valid` with their
+damaged copies, the RTL test of the SRAM hold, the open-gate bench runs, and
+every bench test with the SRAM probes and their damaged copy
+(Purus-PSEQ Test Scripts, section 12), then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
 route that must end with no overflow unless one is listed, the equivalence
 of the placed netlist with the RTL, and the early sign-off of the
@@ -299,7 +301,7 @@ measured with `scripts/memory_watch.py` sampling every 10 s
 | `make scan_shift_swapped` | the final shift with two neighbouring cells of the chain definition swapped, passing only when the testbench reports those two cells |
 | `make scan_shift_gate_closed` | the final shift with one clock gate's test input tied low, passing only when the shift fails at the flops behind that gate |
 | `make sram_hold_rtl` | every SRAM enable low on every shift cycle of the RTL |
-| `make gate_check` | every bench run with the new clock gates open, failing where a register behind a closed gate changes |
+| `make gate_check` | every bench run of `design.json`, and memory_reset, with the SRAM probes and the new clock gates open, failing where a register behind a closed gate changes |
 | `make gate_check_fault` | the open-gate check on a copy with one gate closing too early, passing only when the check fails there |
 | `make xcheck` | four-state simulation: no control output unknown after each reset |
 | `make fetch_equiv` | formal proof that the record fetch equals release 1.3's at its ports in every cycle from reset (`tests/README.rst`, section 8) |
@@ -312,6 +314,8 @@ measured with `scripts/memory_watch.py` sampling every 10 s
 | `make eco_metal ECO=eco/NAME` | a metal-only change on a copy of the routed release database, into `build/eco/NAME` |
 | `make eco_checks` | the planted change and every check of the stage: refused changes, layers under Metal1, chains, equivalence both ways, the changed layout's sign-off at both grades (`signoff/pseq_eco.toml`, `signoff/pseq_eco_125.toml`) and the slack of its endpoints |
 | `make eco_paths` | worst setup and hold slack of the planted change's endpoints in every mode and corner of both sign-off runs of the change |
+| `make macro_probe_runs` | every bench test, memory_reset included, alone at 10.0 and 8.0 ns with the SRAM input probes that the sign-off's bench may not bind |
+| `make macro_probe_fault` | memory_reset with the probes on a copy whose reset moves a write in flight, passing only when it fails on the SRAM input rule |
 | `make stream_forced_rate` | the bench's streaming run at 8.0 ns with its within-rate pattern forced to 4 bytes a vector, passing only when that pattern underruns |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps at each grade's period (`CHECK_GRADES=125` for one), abstract pins against the DEF, netlists against the instances |
@@ -331,7 +335,7 @@ measured with `scripts/memory_watch.py` sampling every 10 s
 | `make decap_trial DECAP_TRIAL=post_route\|forced\|pre_route` | one decap arrangement on a routed database and the sign-off DRC of its GDS, with `make decap_markers` tracing each M1.b marker (`runs/decap-cause.rst`) |
 | `make captured_valid_proof` | the proof that the vector memory's `captured_valid` needs no reset (Purus-PSEQ Test Scripts, section 11) |
 | `make captured_valid_proof_fault` | the same proof on a one-stage synchronizer and on a wrong `captured_valid`, passing only when both fail with a trace |
-| `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, capture power and drop at both grades, the SRAM hold and clock-gate tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
+| `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, capture power and drop at both grades, the SRAM hold, clock-gate and SRAM probe tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 50 minutes at four threads) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
 | `make macro_accesses` | access trace of every SRAM port in the workload and BIST tests on the RTL |
