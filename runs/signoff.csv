@@ -6,19 +6,19 @@ pseq,bench_cycles,4060
 pseq,bench_playback_end_ns,116580
 pseq,bench_playback_start_ns,75990
 pseq,bench_vectors_per_1000_cycles,1000
-pseq,cell_area_um2,843086
+pseq,cell_area_um2,838347
 pseq,core_area_um2,5.00652e+06
 pseq,die_area_um2,5.1015e+06
-pseq,excepted_endpoints,18864
+pseq,excepted_endpoints,18648
 pseq,exceptions,17
-pseq,hold_slack_ns,0.094444
+pseq,hold_slack_ns,0.109962
 pseq,max_delays_ns,10
 pseq,period_ns,10
-pseq,power_mw,61.3207
-pseq,setup_slack_ns,1.29349
-pseq,synth_cells,32682
-pseq,timed_endpoints,88833
-pseq,wire_length_um,4.1689e+06
+pseq,power_mw,61.1782
+pseq,setup_slack_ns,1.32112
+pseq,synth_cells,32681
+pseq,timed_endpoints,88436
+pseq,wire_length_um,4.16541e+06
 pseq_125,bench_bist_cycles,10344
 pseq_125,bench_bist_end_ns,82835
 pseq_125,bench_bist_start_ns,1183
@@ -26,19 +26,19 @@ pseq_125,bench_cycles,4060
 pseq_125,bench_playback_end_ns,100936
 pseq_125,bench_playback_start_ns,68464
 pseq_125,bench_vectors_per_1000_cycles,1000
-pseq_125,cell_area_um2,843086
+pseq_125,cell_area_um2,838347
 pseq_125,core_area_um2,5.00652e+06
 pseq_125,die_area_um2,5.1015e+06
-pseq_125,excepted_endpoints,18864
+pseq_125,excepted_endpoints,18648
 pseq_125,exceptions,17
-pseq_125,hold_slack_ns,0.094444
+pseq_125,hold_slack_ns,0.109962
 pseq_125,max_delays_ns,18
 pseq_125,period_ns,8
-pseq_125,power_mw,76.2549
-pseq_125,setup_slack_ns,0.153492
-pseq_125,synth_cells,32682
-pseq_125,timed_endpoints,88833
-pseq_125,wire_length_um,4.1689e+06
+pseq_125,power_mw,76.0911
+pseq_125,setup_slack_ns,0.18112
+pseq_125,synth_cells,32681
+pseq_125,timed_endpoints,88436
+pseq_125,wire_length_um,4.16541e+06
 pseq_eco,bench_bist_cycles,10370
 pseq_eco,bench_bist_end_ns,103783
 pseq_eco,bench_bist_start_ns,1183
@@ -46,19 +46,19 @@ pseq_eco,bench_cycles,4060
 pseq_eco,bench_playback_end_ns,116580
 pseq_eco,bench_playback_start_ns,75990
 pseq_eco,bench_vectors_per_1000_cycles,1000
-pseq_eco,cell_area_um2,843086
+pseq_eco,cell_area_um2,838347
 pseq_eco,core_area_um2,5.00652e+06
 pseq_eco,die_area_um2,5.1015e+06
-pseq_eco,excepted_endpoints,18868
+pseq_eco,excepted_endpoints,18654
 pseq_eco,exceptions,17
-pseq_eco,hold_slack_ns,0.094444
+pseq_eco,hold_slack_ns,0.109962
 pseq_eco,max_delays_ns,10
 pseq_eco,period_ns,10
-pseq_eco,power_mw,61.3304
-pseq_eco,setup_slack_ns,1.29356
-pseq_eco,synth_cells,32677
-pseq_eco,timed_endpoints,88841
-pseq_eco,wire_length_um,4.16992e+06
+pseq_eco,power_mw,61.1861
+pseq_eco,setup_slack_ns,1.32107
+pseq_eco,synth_cells,32630
+pseq_eco,timed_endpoints,88444
+pseq_eco,wire_length_um,4.16573e+06
 pseq_eco_125,bench_bist_cycles,10344
 pseq_eco_125,bench_bist_end_ns,82835
 pseq_eco_125,bench_bist_start_ns,1183
@@ -66,19 +66,19 @@ pseq_eco_125,bench_cycles,4060
 pseq_eco_125,bench_playback_end_ns,100936
 pseq_eco_125,bench_playback_start_ns,68464
 pseq_eco_125,bench_vectors_per_1000_cycles,1000
-pseq_eco_125,cell_area_um2,843086
+pseq_eco_125,cell_area_um2,838347
 pseq_eco_125,core_area_um2,5.00652e+06
 pseq_eco_125,die_area_um2,5.1015e+06
-pseq_eco_125,excepted_endpoints,18868
+pseq_eco_125,excepted_endpoints,18654
 pseq_eco_125,exceptions,17
-pseq_eco_125,hold_slack_ns,0.094444
+pseq_eco_125,hold_slack_ns,0.109962
 pseq_eco_125,max_delays_ns,18
 pseq_eco_125,period_ns,8
-pseq_eco_125,power_mw,76.2634
-pseq_eco_125,setup_slack_ns,0.153563
-pseq_eco_125,synth_cells,32677
-pseq_eco_125,timed_endpoints,88841
-pseq_eco_125,wire_length_um,4.16992e+06
+pseq_eco_125,power_mw,76.0979
+pseq_eco_125,setup_slack_ns,0.181069
+pseq_eco_125,synth_cells,32630
+pseq_eco_125,timed_endpoints,88444
+pseq_eco_125,wire_length_um,4.16573e+06
 pseq_sram_hold,bench_bist_cycles,10370
 pseq_sram_hold,bench_bist_end_ns,103783
 pseq_sram_hold,bench_bist_start_ns,1183
