@@ -127,7 +127,7 @@ signoff:
 	step "open-gate bench runs" $(MAKE) --no-print-directory gate_check; \
 	step "open-gate check fails on an early-closing gate" $(MAKE) --no-print-directory gate_check_fault; \
 	step "bench runs with the SRAM probes" $(MAKE) --no-print-directory macro_probe_runs; \
-	step "SRAM probes fail on a write moved by the reset" $(MAKE) --no-print-directory macro_probe_fault; \
+	step "SRAM probes fail on the damaged reset copies" $(MAKE) --no-print-directory macro_probe_fault; \
 	step "shift fails through a closed clock gate" $(MAKE) --no-print-directory scan_shift_gate_closed; \
 	step "shift power on the final netlist" $(MAKE) --no-print-directory shift_power; \
 	step "macro shift power by pin class" $(MAKE) --no-print-directory macro_pin_power; \

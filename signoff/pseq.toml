@@ -32,13 +32,19 @@ name    = "underrun_never_set"
 build   = "sh tests/faults/underrun_never_set.sh"
 fails   = "bench:run/test=stream"
 
-# A START or ROUND_TRIP write acted on during the drain and host ports that
-# close one edge late each fail the run of the drain and port reset tests.
-# A write moved by the reset shows at zero delay only to the SRAM probes,
-# which this bench may not bind, so make macro_probe_fault holds that fault.
+# A START or ROUND_TRIP write acted on during the drain, a drain counter
+# whose bit 4 reads inverted and host ports that close one edge late each
+# fail the run of the drain and port reset tests. A write moved by the reset
+# shows at zero delay only to the SRAM probes, which this bench may not
+# bind, so make macro_probe_fault holds that fault.
 [[fault]]
 name    = "drain_not_held"
 build   = "sh tests/faults/drain_not_held.sh"
+fails   = "bench:run/test=drain,port_reset"
+
+[[fault]]
+name    = "drain_count_bit4_inverted"
+build   = "patch -s -p1 -i tests/faults/drain_count_bit4_inverted.patch"
 fails   = "bench:run/test=drain,port_reset"
 
 [[fault]]

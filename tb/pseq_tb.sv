@@ -423,6 +423,7 @@ module pseq_tb;
     logic [7:0]  send_tag;
     logic [7:0]  next_tag = 8'h00;
     int          words_taken;
+    realtime     word_taken_ns;
 
     // Outstanding requests in the order their headers were accepted
     logic [7:0]  pending_tag[$];
@@ -469,6 +470,7 @@ module pseq_tb;
         end
       end
       words_taken++;
+      word_taken_ns = $realtime;
       taken = 1'b1;
       rx_valid_drive = 1'b0;
     endtask
@@ -543,6 +545,7 @@ module pseq_tb;
     host_response collecting;
     int           collect_remaining;
     int           stray_words;
+    realtime      header_taken_ns[256];
 
     task automatic drop_pending();
       for (int tag = 0; tag < 256; tag++) begin
@@ -567,6 +570,7 @@ module pseq_tb;
           return;
         end
         tag = pending_tag.pop_front();
+        header_taken_ns[tag] = $realtime;
         collecting = new();
         collecting.opcode = pending_opcode.pop_front();
         collecting.tag    = tag;
@@ -811,6 +815,7 @@ module pseq_tb;
     logic [255:0]  launch_history[64];
     logic [159:0]  edge_history[4];
     longint        last_pat_reset_cycle = 0;
+    realtime       pat_cycle_ns;
 
     bit            inject_on;
     bit            inject_all;
@@ -883,6 +888,7 @@ module pseq_tb;
       forever begin
         @(negedge pat_clk);
         pat_cycle++;
+        pat_cycle_ns = $realtime;
         if (!pat_rst_n) last_pat_reset_cycle = pat_cycle;
 
         // responder
@@ -3355,7 +3361,7 @@ module pseq_tb;
     // cannot see begins at the first cycle that a record names after the run
     // before it.
     task automatic check_drain_log(input string what, input longint known[$], input string names[$],
-                                   input int vectors);
+                                   input int vectors, output longint runs[$]);
       logic [95:0] records[$];
       logic [95:0] part[$];
       logic [95:0] expected[$];
@@ -3426,7 +3432,60 @@ module pseq_tb;
                     {16'(counts[4*k+3]), 16'(counts[4*k+2]), 16'(counts[4*k+1]), 16'(counts[4*k])});
       end
       $display("%s: %0d records of %0d patterns read", what, records.size(), bases.size());
+      runs = bases;
     endtask
+
+    // Time of the rising edge at which pe_vector took the vector that the
+    // pin side saw in the given cycle
+    function automatic realtime vector_edge_ns(input longint cycle);
+      return pat_cycle_ns - (pat_cycle - cycle) * pat_period_ns - pat_period_ns / 2.0;
+    endfunction
+
+    // The bounds below are the time from an event to the host edge that
+    // takes the response header of a START or ROUND_TRIP write. They follow
+    // the Purus-PSEQ Specification, sections 4.2, 4.4, 4.5 and 6.2, and the
+    // Purus-PSEQ Interface, section 4.
+    //
+    // The response register holds a header for one edge before it is written
+    // into the response FIFO. The host side samples the FIFO's write pointer
+    // at the first host_clk edge after that write, three more edges pass
+    // through the synchronizer, host_tx_valid is registered at the next edge
+    // and the header is taken at the edge after it. The header is therefore
+    // taken more than 5 and at most 6 host periods after the FIFO write.
+    //
+    // A held write. END is consumed in the player's last running cycle L, the
+    // cycle after the last vector is made, and pe_vector takes a vector at the
+    // end of the third cycle after the one that makes it, so the last vector
+    // is taken at the end of L + 2. The write is taken, and its header made,
+    // N = EXPECT_DEPTH + 6 cycles after L, or N + 1 where the release cycle is
+    // counted in the hold. The FIFO write is N - 1 or N periods after the last
+    // vector, and the header is taken in
+    // ((N - 1) Tp + 5 Th, N Tp + 6 Th] after it. At EXPECT_DEPTH 8 that is
+    // (210, 236] ns at 10.0 ns and (184, 208] ns at 8.0 ns, so a hold three
+    // cycles longer or five shorter falls outside.
+    //
+    // A write that nothing holds. The read pointer of the request FIFO is
+    // registered 4 to 5 pattern periods after the host edge that passed the
+    // last word of the write, at the end of the cycle in which the engine
+    // takes it. The engine decodes the word from its input register either in
+    // that cycle or in the next, so the FIFO write follows that host edge by
+    // more than 5 and at most 7 pattern periods, and the header is taken in
+    // (5 Tp + 5 Th, 7 Tp + 6 Th] after it.
+    function automatic void check_answer_time(input string what, input realtime measured_ns,
+                                              input realtime lowest_ns, input realtime highest_ns);
+      $display("%s: header taken %0.1f ns after, bounds %0.1f to %0.1f ns", what, measured_ns, lowest_ns,
+               highest_ns);
+      if (measured_ns <= lowest_ns || measured_ns > highest_ns)
+        fail($sformatf("%s: header taken %0.1f ns after, outside %0.1f to %0.1f ns", what, measured_ns,
+                       lowest_ns, highest_ns));
+    endfunction
+
+    function automatic void check_held_time(input string what, input realtime answered_ns, input longint last_cycle);
+      int drain = expect_depth + 6;
+      check_answer_time({what, ", from the last vector"}, answered_ns - vector_edge_ns(last_cycle),
+                        (drain - 1) * pat_period_ns + 5.0 * HOST_PERIOD_NS,
+                        drain * pat_period_ns + 6.0 * HOST_PERIOD_NS);
+    endfunction
 
     task automatic run_drain();
       pseq_pattern  pattern_a;
@@ -3443,6 +3502,10 @@ module pseq_tb;
       string        names[$];
       int           accepted;
       bit           taken;
+      longint       runs[$];
+      realtime      answered[$];
+      realtime      sent_ns;
+      longint       last_cycle;
 
       // Entries 1 to 3 drive and compare every pin, each at its own levels,
       // so that pe_vector shows where A and the first run of B begin.
@@ -3513,7 +3576,7 @@ module pseq_tb;
       end
       for (int run = 0; run < accepted; run++) names.push_back($sformatf("B%0d", run + 1));
       if (bases[0] >= 0 && (accepted == 0 || bases[1] >= 0))
-        check_drain_log("drain, START after END", bases, names, 21);
+        check_drain_log("drain, START after END", bases, names, 21, runs);
 
       // START, then 40 writes of ROUND_TRIP 7 back to back. The pin side keeps
       // answering 8 cycles after every vector of the pattern.
@@ -3525,6 +3588,8 @@ module pseq_tb;
       send_register_write(REG_START, 64'd1024, tags);
       repeat (40) send_register_write(REG_ROUND_TRIP, 64'd7, tags);
       collect_statuses(tags, statuses);
+      answered.delete();
+      foreach (tags[i]) answered.push_back(header_taken_ns[tags[i]]);
       wait_idle();
       wait_pat(4 + expect_depth + 20);
 
@@ -3548,13 +3613,72 @@ module pseq_tb;
       names.delete();
       bases.push_back(first_shown(state_c, watch_from));
       names.push_back("C");
-      if (bases[0] < 0) fail("drain: pe_vector never showed C");
-      else check_drain_log("drain, ROUND_TRIP after END", bases, names, 31);
+      if (bases[0] < 0) begin
+        fail("drain: pe_vector never showed C");
+      end else begin
+        check_drain_log("drain, ROUND_TRIP after END", bases, names, 31, runs);
+        for (int i = 1; i < statuses.size(); i++) begin
+          if (statuses[i] !== ST_OK) continue;
+          check_held_time("drain, first ROUND_TRIP 7 accepted", answered[i], runs[0] + 30);
+          break;
+        end
+      end
 
-      cycle_fails_on  = 1'b0;
+      cycle_fails_on = 1'b0;
+      round_trip     = 7;
+      set_round_trip(8);
+
+      // One START and one ROUND_TRIP write of the same value, each sent
+      // alone so that its last word reaches the engine just after the
+      // player stops. Every bank is disarmed by the END, so the START is
+      // refused once the hold ends.
+      edge_step("drain, one write after END");
+      for (int step = 0; step < 2; step++) begin
+        string        what  = (step == 0) ? "drain, START after A" : "drain, ROUND_TRIP 8 after B";
+        logic [255:0] state = (step == 0) ? state_a : state_b;
+        write_register(REG_ARM, 64'hF);
+        watch_from = pat_cycle;
+        write_register(REG_START, (step == 0) ? 64'd0 : 64'd2048);
+        for (int cycles = 0; cycles < 200 && first_shown(state, watch_from) < 0; cycles++) @(negedge pat_clk);
+        if (first_shown(state, watch_from) < 0) begin
+          fail({what, ": pe_vector never showed the pattern"});
+          continue;
+        end
+        last_cycle = first_shown(state, watch_from) + 20;
+        while (pat_cycle < last_cycle - 4) @(negedge pat_clk);
+        tags.delete();
+        if (step == 0) send_register_write(REG_START, 64'd2048, tags);
+        else send_register_write(REG_ROUND_TRIP, 64'd8, tags);
+        sent_ns = word_taken_ns - vector_edge_ns(last_cycle);
+        collect_statuses(tags, statuses);
+        if (statuses[0] !== ((step == 0) ? ST_REJECTED : ST_OK))
+          fail($sformatf("%s: got status %0d", what, statuses[0]));
+
+        // By the bounds of a write that nothing holds, a word that passes the
+        // port less than 5 periods before the last vector is decoded after
+        // the last running cycle, and one that passes at most N - 9 periods
+        // after it is decoded before the hold ends.
+        if (sent_ns <= -5.0 * pat_period_ns || sent_ns > (expect_depth - 3) * pat_period_ns)
+          fail($sformatf("bench: %s sent %0.1f ns from the last vector, outside the hold", what, sent_ns));
+        check_held_time(what, header_taken_ns[tags[0]], last_cycle);
+        wait_idle();
+      end
       vector_watch_on = 1'b0;
-      round_trip      = 7;
       set_round_trip(4);
+
+      // START as the first request after a pattern reset, with every bank
+      // disarmed by it
+      edge_step("drain, START after pat_rst_n");
+      pulse_pat_reset();
+      tags.delete();
+      send_register_write(REG_START, 64'd1024, tags);
+      sent_ns = word_taken_ns;
+      collect_statuses(tags, statuses);
+      if (statuses[0] !== ST_REJECTED)
+        fail($sformatf("drain: START after pat_rst_n got status %0d", statuses[0]));
+      check_answer_time("drain, START after pat_rst_n: from its data word",
+                        header_taken_ns[tags[0]] - sent_ns,
+                        5.0 * pat_period_ns + 5.0 * HOST_PERIOD_NS, 7.0 * pat_period_ns + 6.0 * HOST_PERIOD_NS);
       edge_step("");
     endtask
 

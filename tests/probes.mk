@@ -59,28 +59,43 @@ macro_probe_runs: $(DFT_DIR)/cells/cells.v
 	echo "macro_probe_runs: all $(words $(PROBE_TESTS)) tests passed with the probes at $(PROBE_PERIODS) ns"
 
 # ----------------------------------------------------------------------------
-# Write moved by the reset
+# Damaged copies seen by the probes alone
 # ----------------------------------------------------------------------------
 
-# The patch moves a write in flight to row 0 or index 0 in a copy of the
-# RTL. The target passes only when memory_reset fails on the SRAM input
-# rule there.
-PROBE_FAULT_DIR   := $(PROBE_DIR)/fault
-PROBE_FAULT_PATCH ?= tests/faults/write_moved_by_reset.patch
-PROBE_FAULT_LOG   := $(PROBE_FAULT_DIR)/memory_reset.log
+# Each patch damages its own copy of the RTL. The first moves a write in
+# flight to row 0 or index 0, and the second inverts the bypass select of
+# the memory reset, so that it follows the asynchronous pattern reset. The
+# target passes only when memory_reset fails on the SRAM input rule on every
+# copy.
+PROBE_FAULT_DIR     := $(PROBE_DIR)/fault
+PROBE_FAULT_PATCHES ?= tests/faults/write_moved_by_reset.patch tests/faults/memory_reset_bypass_inverted.patch
+
+probe_fault_label_write_moved_by_reset         := the write moved
+probe_fault_label_memory_reset_bypass_inverted := the memory reset bypass inverted
+
+# $(call probe_fault_run,PATCH) runs memory_reset on the copy of one patch
+probe_fault_name = $(basename $(notdir $(1)))
+probe_fault_folder = $(PROBE_FAULT_DIR)/$(call probe_fault_name,$(1))
+probe_fault_label = $(or $(probe_fault_label_$(call probe_fault_name,$(1))),$(call probe_fault_name,$(1)))
+
+define probe_fault_run
+	mkdir -p $(call probe_fault_folder,$(1))/src
+	cp -r rtl $(call probe_fault_folder,$(1))/src/rtl
+	patch -s -p1 -d $(call probe_fault_folder,$(1))/src < $(1)
+	@$(call probe_files,$(addprefix $(call probe_fault_folder,$(1))/src/,$(RTL_FILES)),$(call probe_fault_folder,$(1))/files.f)
+	@$(call simulate,$(call probe_fault_folder,$(1))/files.f,pseq_tb,+test=memory_reset $(BENCH_PROBES),1) \
+	  > $(call probe_fault_folder,$(1))/memory_reset.log 2>&1 < /dev/null; \
+	  echo "macro_probe_fault: simulator exit $$?"
+	@grep -m 2 'ERROR .*SRAM input pins moved' $(call probe_fault_folder,$(1))/memory_reset.log || true
+	@grep -E '^[0-9]+ errors$$|^BENCH' $(call probe_fault_folder,$(1))/memory_reset.log || true
+	@grep -q '^BENCH FAIL' $(call probe_fault_folder,$(1))/memory_reset.log || \
+	  { echo "macro_probe_fault: FAILED, memory_reset did not fail with $(call probe_fault_label,$(1))"; exit 1; }
+	@grep -q 'ERROR .*SRAM input pins moved between clock edges' $(call probe_fault_folder,$(1))/memory_reset.log || \
+	  { echo "macro_probe_fault: FAILED, memory_reset did not fail on the SRAM input rule"; exit 1; }
+	@echo "macro_probe_fault: memory_reset failed on the SRAM input rule with $(call probe_fault_label,$(1)), as it must"
+
+endef
 
 macro_probe_fault: $(DFT_DIR)/cells/cells.v
-	rm -rf $(PROBE_FAULT_DIR) && mkdir -p $(PROBE_FAULT_DIR)/src
-	cp -r rtl $(PROBE_FAULT_DIR)/src/rtl
-	patch -s -p1 -d $(PROBE_FAULT_DIR)/src < $(PROBE_FAULT_PATCH)
-	@$(call probe_files,$(addprefix $(PROBE_FAULT_DIR)/src/,$(RTL_FILES)),$(PROBE_FAULT_DIR)/files.f)
-	@$(call simulate,$(PROBE_FAULT_DIR)/files.f,pseq_tb,+test=memory_reset $(BENCH_PROBES),1) \
-	  > $(PROBE_FAULT_LOG) 2>&1 < /dev/null; \
-	  echo "macro_probe_fault: simulator exit $$?"
-	@grep -m 2 'ERROR .*SRAM input pins moved' $(PROBE_FAULT_LOG) || true
-	@grep -E '^[0-9]+ errors$$|^BENCH' $(PROBE_FAULT_LOG) || true
-	@grep -q '^BENCH FAIL' $(PROBE_FAULT_LOG) || \
-	  { echo "macro_probe_fault: FAILED, memory_reset did not fail with the write moved"; exit 1; }
-	@grep -q 'ERROR .*SRAM input pins moved between clock edges' $(PROBE_FAULT_LOG) || \
-	  { echo "macro_probe_fault: FAILED, memory_reset did not fail on the SRAM input rule"; exit 1; }
-	@echo "macro_probe_fault: memory_reset failed on the SRAM input rule with the write moved, as it must"
+	rm -rf $(PROBE_FAULT_DIR)
+	$(foreach patch,$(PROBE_FAULT_PATCHES),$(call probe_fault_run,$(patch)))

@@ -315,7 +315,7 @@ measured with `scripts/memory_watch.py` sampling every 10 s
 | `make eco_checks` | the planted change and every check of the stage: refused changes, layers under Metal1, chains, equivalence both ways, the changed layout's sign-off at both grades (`signoff/pseq_eco.toml`, `signoff/pseq_eco_125.toml`) and the slack of its endpoints |
 | `make eco_paths` | worst setup and hold slack of the planted change's endpoints in every mode and corner of both sign-off runs of the change |
 | `make macro_probe_runs` | every bench test, memory_reset included, alone at 10.0 and 8.0 ns with the SRAM input probes that the sign-off's bench may not bind |
-| `make macro_probe_fault` | memory_reset with the probes on a copy whose reset moves a write in flight, passing only when it fails on the SRAM input rule |
+| `make macro_probe_fault` | memory_reset with the probes on a copy whose reset moves a write in flight and on one whose memory reset takes its scan bypass, passing only when each fails on the SRAM input rule |
 | `make stream_forced_rate` | the bench's streaming run at 8.0 ns with its within-rate pattern forced to 4 bytes a vector, passing only when that pattern underruns |
 | `make handoff` | GDS, LEF, Liberty and SPEF a corner, netlists, SDC by mode, chain definition |
 | `make check_views` | the hand-off views held to the routed database: timing against flat timing at each corner within 20 ps at each grade's period (`CHECK_GRADES=125` for one), abstract pins against the DEF, netlists against the instances |
