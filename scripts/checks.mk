@@ -116,6 +116,8 @@ signoff:
 	step "supply tap currents, BIST at 125 MHz" $(MAKE) --no-print-directory tap_currents SIGNOFF_RUN=build/signoff/pseq_125_bist; \
 	step "scan shift" $(MAKE) --no-print-directory scan_shift SCAN_STAGE=final; \
 	step "scan shift, two chain cells swapped" $(MAKE) --no-print-directory scan_shift_swapped; \
+	step "record_done mutant changes nothing" $(MAKE) --no-print-directory record_done_proof; \
+	step "record_done proof fails on a kept record_upper" $(MAKE) --no-print-directory record_done_proof_fault; \
 	step "SRAM hold at RTL" $(MAKE) --no-print-directory sram_hold_rtl; \
 	step "four-state reset" $(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RTL_FILES)"; \
 	step "floorplan on the final layout" env DEF=$(FLOW_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl; \

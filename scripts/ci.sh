@@ -45,6 +45,8 @@ step fetch-equiv make fetch_equiv
 step fetch-equiv-fault make fetch_equiv_fault
 step captured-valid-proof make captured_valid_proof
 step captured-valid-proof-fault make captured_valid_proof_fault
+step record-done-proof make record_done_proof
+step record-done-proof-fault make record_done_proof_fault
 step sram-hold-rtl make sram_hold_rtl
 step gate-check make gate_check
 step macro-probe-runs make macro_probe_runs

@@ -6,6 +6,7 @@ FORMAL_DIR := build/formal
 
 .PHONY: fetch_reference fetch_equiv fetch_equiv_fault
 .PHONY: captured_valid_proof captured_valid_proof_fault
+.PHONY: record_done_proof record_done_proof_fault
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -232,3 +233,59 @@ captured_valid_proof_fault:
 	@$(call formal_run,$(CAPTURED_VALID_FAULT_DIR)/memory_reset,memory_reset_proof,$(MEMORY_RESET_FAULT_TASKS))
 	@$(call formal_failed,$(CAPTURED_VALID_FAULT_DIR)/memory_reset,memory_reset_proof,$(MEMORY_RESET_FAULT_TASKS),captured_valid_proof_fault)
 	@echo "captured_valid_proof_fault: PASS, the three proofs failed on their damaged copies, as they must"
+
+# ----------------------------------------------------------------------------
+# Host engine with the record_done term stuck at 1
+# ----------------------------------------------------------------------------
+
+# The sign-off's surviving mutant drops the response_kind term of
+# record_done. The job proves that record_upper is high only in a busy log
+# response whose header has been sent, so the term never decides the
+# outcome. The equivalence task of the job is left out, see its comments.
+RECORD_DONE_RTL     ?= rtl/pseq_host_engine.sv
+RECORD_DONE_PATCH   := tests/formal/record_done_log_term.patch
+RECORD_DONE_SOURCES := tests/formal/record_done_equiv.sby tests/formal/record_done_equiv.sv \
+                       tests/formal/pseq_clock_gate_open.sv
+RECORD_DONE_TASKS   ?= base_z3 step_z3 prove_pdr
+RECORD_DONE_DIR     := $(FORMAL_DIR)/record_done
+
+# $(call record_done_prepare,RTL_FILE,FOLDER,TARGET) fills FOLDER with the
+# job. The mutant is written from RTL_FILE by the patch, with the module
+# renamed.
+record_done_prepare = rm -rf $(2) && mkdir -p $(2)/src/rtl && \
+  cp $(RECORD_DONE_SOURCES) $(2)/ && \
+  cp $(1) $(2)/pseq_host_engine.sv && \
+  cp $(1) $(2)/src/rtl/pseq_host_engine.sv && \
+  patch -s -p1 -d $(2)/src < $(RECORD_DONE_PATCH) && \
+  sed 's/^module pseq_host_engine \#($$/module pseq_host_engine_log_term \#(/' \
+    $(2)/src/rtl/pseq_host_engine.sv > $(2)/pseq_host_engine_log_term.sv || \
+  { echo "$(3): FAILED, the mutant could not be written"; exit 1; }; \
+  test $$(grep -c '^module pseq_host_engine_log_term \#($$' $(2)/pseq_host_engine_log_term.sv) -eq 1 || \
+    { echo "$(3): FAILED, the module line of the mutant was not renamed"; exit 1; }
+
+record_done_proof: SHELL := /bin/bash
+record_done_proof:
+	@$(call record_done_prepare,$(RECORD_DONE_RTL),$(RECORD_DONE_DIR),record_done_proof)
+	@$(call formal_run,$(RECORD_DONE_DIR),record_done_equiv,$(RECORD_DONE_TASKS))
+	@$(call formal_passed,$(RECORD_DONE_DIR),$(RECORD_DONE_TASKS),record_done_proof,record_upper is high only in a sent log response and the mutant's record_done equals the RTL's)
+
+# ----------------------------------------------------------------------------
+# Damaged record_upper flush
+# ----------------------------------------------------------------------------
+
+# On a copy whose flush leaves record_upper set, the base task must fail
+# from reset. The step and PDR tasks are not judged by formal_failed,
+# because their logs name no step.
+RECORD_DONE_FAULT_DIR   := $(FORMAL_DIR)/record_done_fault
+RECORD_DONE_FAULT_PATCH ?= tests/faults/record_upper_kept_at_flush.patch
+RECORD_DONE_FAULT_TASKS := base_z3
+
+record_done_proof_fault: SHELL := /bin/bash
+record_done_proof_fault:
+	rm -rf $(RECORD_DONE_FAULT_DIR) && mkdir -p $(RECORD_DONE_FAULT_DIR)/src/rtl
+	cp $(RECORD_DONE_RTL) $(RECORD_DONE_FAULT_DIR)/src/rtl/pseq_host_engine.sv
+	patch -p1 -d $(RECORD_DONE_FAULT_DIR)/src < $(RECORD_DONE_FAULT_PATCH)
+	@$(call record_done_prepare,$(RECORD_DONE_FAULT_DIR)/src/rtl/pseq_host_engine.sv,$(RECORD_DONE_FAULT_DIR)/job,record_done_proof_fault)
+	@$(call formal_run,$(RECORD_DONE_FAULT_DIR)/job,record_done_equiv,$(RECORD_DONE_FAULT_TASKS))
+	@$(call formal_failed,$(RECORD_DONE_FAULT_DIR)/job,record_done_equiv,$(RECORD_DONE_FAULT_TASKS),record_done_proof_fault)
+	@echo "record_done_proof_fault: PASS, the proof failed on the damaged copy, as it must"
