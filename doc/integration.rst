@@ -18,11 +18,11 @@ Metal5, TopMetal1 and TopMetal2. Note that signals also run on Metal5 above
 the SRAM macros, between the macros' own Metal5 supply stripes, so the top
 level must not route over the block below TopMetal1 (section 5).
 
-This hand-off is release 1.5. Its layout is that of release 1.4, closed at
-an 8.0 ns pattern period and delivered as a 100 MHz part and a 125 MHz part,
-with decap in the rows and the wires routed again around it. Release 1.5
-signs off both parts and the metal-only stage at both grades. Sections 11 to
-16 are the notices of releases 1.1 to 1.5,
+This hand-off is release 1.6. Its layout is built again from the RTL of
+release 1.6, with the floorplan and flow of release 1.5,
+closed at an 8.0 ns pattern period and delivered as a 100 MHz part and a
+125 MHz part. Release 1.6 signs off both parts and the metal-only stage at
+both grades. Sections 11 to 18 are the notices of releases 1.1 to 1.6,
 each against the release before it. The views are built by ``make
 signoff`` from a clean checkout of the release commit, on the database that
 the release run of the sign-off command passed. Figures in sections 2 to 10
@@ -194,21 +194,21 @@ and cell, under the rule of section 2. The check reads the devices of each
 cell from the PDK's CDL itself and the signal and supply pins of each cell
 from the database, and it requires every power pin in ``pseq_pg.v`` on
 ``VDD`` and every ground pin on ``VSS``. The final database of the
-release-1.5.1 layout, which is release 1.5's, holds the instances given in
-the following table, as counted by the database step of ``make
-check_views`` (``scripts/check_views.tcl``).
+release-1.6 layout holds the instances given in the following table, as
+counted by the database step of ``make check_views``
+(``scripts/check_views.tcl``) in record-1.6.
 
 ======================== ==================== ========= ======== =========
 Instances                Cell                 Database  pseq.v   pseq_pg.v
 ======================== ==================== ========= ======== =========
-logic and spare cells    LEF class CORE       47,798    47,798   47,798
-antenna diodes           ``sg13g2_antennanp`` 265       265      265
+logic and spare cells    LEF class CORE       47,153    47,153   47,153
+antenna diodes           ``sg13g2_antennanp`` 276       276      276
 SRAMs                    three macro cells    15        15       15
-decaps                   ``sg13g2_decap_8``   143,524   0        143,524
-decaps                   ``sg13g2_decap_4``   11,061    0        11,061
-fill                     ``sg13g2_fill_2``    12,015    0        0
-fill                     ``sg13g2_fill_1``    12,824    0        0
-all                                           227,502   48,078   202,663
+decaps                   ``sg13g2_decap_8``   143,284   0        143,284
+decaps                   ``sg13g2_decap_4``   11,687    0        11,687
+fill                     ``sg13g2_fill_2``    12,793    0        0
+fill                     ``sg13g2_fill_1``    13,056    0        0
+all                                           228,264   47,444   202,415
 ======================== ==================== ========= ======== =========
 
 The decap and fill cells are all of LEF class CORE SPACER. The block has no
@@ -536,16 +536,15 @@ table.
 ========= ======= ============================================================
 Chains    Length  Clock
 ========= ======= ============================================================
-0, 1      456     host_clk
-2         456     host_clk for its first 39 flops, then a lockup latch
+0, 1      457     host_clk
+2         457     host_clk for its first 37 flops, then a lockup latch
                   (``scan_lockup_2_0``), then pat_clk
-3 to 11   456     pat_clk
-12 to 15  455     pat_clk
+3 to 15   456     pat_clk
 ========= ======= ============================================================
 
 Up to release 1.3 the chains were 448 and 447 long, with lockup latches in
 chains 0 and 2. Release 1.4 adds 128 flops (section 14) and changes clock
-once.
+once, and release 1.6 adds seven (section 18).
 
 The TAP flops are not on any chain, because they hold the test mode during
 shift.
@@ -1489,12 +1488,92 @@ minutes on 15 cores, peaked at 30.7 GiB of used memory and left 13 GB in its
 build folder. It gave SIGNOFF PASS for both parts and for the metal-only
 stage's changed layout at both grades, and every own step passed.
 
-18 Open Items
+18 Change Notice, Release 1.6
+=============================
+
+18.1 Change
+-----------
+
+Release 1.6 mends three faults of the RTL and ships a layout built again
+from it, with the floorplan and flow of release 1.5. The chip must take
+every view again. What changed is given in the following table.
+
+================== ==========================================================
+Area               Release 1.6 against 1.5.1
+================== ==========================================================
+START, ROUND_TRIP  a write that the engine decodes after the player stops is
+                   held, with the requests behind it, until EXPECT_DEPTH + 6
+                   pattern cycles after the player's last running cycle
+                   (Purus-PSEQ Interface, section 4). The last vectors of a
+                   pattern are then numbered and compared as launched. A
+                   START right after END starts at most 14 cycles later
+host ports in a    ``host_rx_ready`` and ``host_tx_valid`` close at the
+pattern reset      second ``host_clk`` edge after ``pat_rst_n`` falls (the
+                   third if the fall meets that edge's setup window), on the
+                   edge at which the link counts their last transfer, and no
+                   longer between edges (section 9)
+pattern reset at   every flop whose output reaches a macro input is reset on
+the macros         a ``pat_clk`` edge, two or three edges after the fall, and
+                   released two edges after the other pattern flops; no
+                   assertion of ``pat_rst_n`` moves a macro input inside its
+                   clock window
+SDC                ``pat_rst_n`` gets an input arrival at ``pat_clk``, so
+                   that its bound of one pattern period covers the first
+                   stages that now take it as data
+layout, netlists,  built again; the chains are stitched again (section 7.1),
+chains, spares     and the spares are placed again, 117 groups of 14 cells
+                   (1,638) against 116 (1,624)
+================== ==========================================================
+
+18.2 Timing and Power
+---------------------
+
+The figures of record-1.6 against record-1.5.1 are given in the following
+table, at the slow corner for setup and the fast corner for hold, every mode
+included.
+
+================================ ==================== ====================
+Figure                           Release 1.5.1        Release 1.6
+================================ ==================== ====================
+setup, 100 MHz                   +1.293 ns            +1.321 ns
+setup, 125 MHz                   +0.153 ns            +0.181 ns
+hold, both parts                 +0.094 ns            +0.110 ns
+playback power, 100 / 125 MHz    61.32 / 76.25 mW     61.18 / 76.09 mW
+BIST power, 100 / 125 MHz        83.82 / 104.67 mW    83.66 / 104.48 mW
+VDD drop, playback 100 / 125 MHz 0.512 / 0.638%       0.357 / 0.445%
+VDD drop, BIST 100 / 125 MHz     0.581 / 0.726%       0.443 / 0.553%
+capture power, worst             116.4 / 145.4 mW     120.3 / 150.3 mW
+decap                            5.8332 nF            5.8360 nF
+``pat_clk`` registers, mean      1.775 ns             1.811 ns
+================================ ==================== ====================
+
+The worst setup path at both grades runs from ``scan_en`` to bank 0's
+``A_MEN`` in capture, and at 125 MHz in function the bank read has +0.260
+ns. The worst VDD drop fell with the grid unchanged and lies at another
+cell (``output6867``). It was not traced, and the solver's model of
+section 17.3 is unchanged. The
+``pat_clk`` registers' mean arrival misses the 1.8 ns target of Purus-PSEQ
+Specification, section 7.2, by 11 ps, and the ``host_clk`` registers lie
+0.103 ns after it against a window of 0.1 ns. Both are open items of the
+clock report, and every mode's setup and hold pass at both grades.
+
+18.3 Metal-Only Changes
+-----------------------
+
+A metal-only change names the nets and cells of the routed database, so the
+test change of the metal-only stage was written again for this layout
+(spare group 088, Purus-PSEQ Test Scripts, section 7). The release-1.5.1
+change is kept in ``eco/archive`` and applies to the release-1.5.1 layout
+alone. The stage's sign-off passed at both grades on this layout, with
+setup of 7.905 ns at ``host_tx_data[0]`` and hold of 0.192 ns at the spare
+flop (record-1.6).
+
+19 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the release-1.5.1 run
+- The views were built from the routed database that the record-1.6 run
   passed. Any rebuild of the layout needs every view, netlist and SDC built
   again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
@@ -1527,9 +1606,8 @@ The hand-off has the following limits at this build:
   views made from them, are therefore estimates of those corners, not
   extractions with calibrated corner rules.
 - The block has no metal fill, and the kit's density rules were not run on
-  it (section 5). The kit's extra rules passed on the release-1.5 GDS, whose
-  content the release-1.5.1 GDS repeats (section 17.2), and were not run
-  again on the release-1.5.1 file itself.
+  it (section 5). The kit's extra rules passed on the release-1.5 GDS
+  (section 17.2) and were not run on the release-1.6 GDS.
 - ``pseq_pg.v`` was held to the database instance by instance and to the
   PDK's CDL, but no LVS or power analysis has read it.
 - The drop analysis is static and averaged over each window. The bank that
@@ -1538,8 +1616,8 @@ The hand-off has the following limits at this build:
   that case. The SRAM power rests on the typical Liberty only and is an
   estimate. Capture power comes from random patterns at zero delay, not from
   the tester's patterns, and the drop within a cycle was not analysed
-  (section 16.4). The sign-off's worst drop carries a model error of its
-  solver at the decaps' pins (section 17.3).
+  (section 16.4). The sign-off's drop figures can carry the model error of
+  its solver at the decaps' pins (section 17.3).
 - The decap estimate is a charge estimate only. No dynamic drop analysis
   was run.
 - The SRAM hold was tested at RTL, in the bench and in the zero-delay shift
@@ -1564,7 +1642,16 @@ The hand-off has the following limits at this build:
 - At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
   vector over a bank (section 15.2). The chip's data sheet and the pattern
   compiler must hold patterns to the limit of the grade.
-- The 125 MHz part's setup slack at the slow corner is +0.153 ns, on the
-  path from ``scan_en`` to a bank's BIST enable in the capture mode, and
-  +0.277 ns in the functional mode on the bank read, whose slack follows the
+- The 125 MHz part's setup slack at the slow corner is +0.181 ns, on the
+  path from ``scan_en`` to bank 0's ``A_MEN`` in the capture mode, and
+  +0.260 ns in the functional mode on the bank read, whose slack follows the
   SRAM lead (specification, section 13.3).
+- The ``pat_clk`` registers' mean arrival at the slow corner is 1.811 ns
+  against the 1.8 ns target, and the ``host_clk`` registers lie 0.103 ns
+  after it against 0.1 ns (section 18.2, ``signoff/pending``).
+- The three mends of release 1.6 were tested at zero delay, on the RTL and
+  in the sign-off's gate simulation of the port-only runs. No simulation
+  with the macros' timing checks and the SRAM clock lead has been run, the
+  bench never produces the third ``host_clk`` edge that a ``pat_rst_n`` fall
+  in a setup window allows, and the SRAM input rule is judged on the RTL
+  only (Purus-PSEQ Test Scripts, section 12).

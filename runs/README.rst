@@ -71,6 +71,7 @@ record-1.5           final     0.15    0.00    0.09    n/r      0     2.75
 release-1.5          final     0.15    0.00    0.09    n/r      0     2.75
 record-1.5.1         final     0.15    0.00    0.09    n/r      0     2.75
 release-1.5.1        final     0.15    0.00    0.09    n/r      0     2.75
+record-1.6           final     0.18    0.00    0.11    n/r      0     2.74
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -165,3 +166,10 @@ the supply netlist, the install step and the order of the sign-off runs.
 memory, the runs that saw the new checks fail, and drc-extra-1.5, the
 PDK's extra DRC rules on the release-1.5 GDS, which is not a layout run and
 has no row in the table.
+
+Release 1.6 builds the layout again from RTL that holds START and
+ROUND_TRIP for the compare's drain and asserts two pattern resets on clock
+edges. ``release-1.6.rst`` records record-1.6, whose clock report missed
+two targets by 11 and 3 ps, the sign-off checks run alone after the drain
+test gained its timing steps, and the failures seen on the new checks.
+``layout.png`` shows the record-1.6 layout.

@@ -14,21 +14,84 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.5.1.** One layout, closed at an 8.0 ns pattern period,
-is signed off as a 100 MHz part and as a 125 MHz part, with decap cells in
-every free run of sites that holds one. Both parts give SIGNOFF PASS, with
-the testbench, gate simulation, coverage and mutants at each part's period,
-and so does the metal-only stage's changed layout at both grades. The
-supply netlist carries the decaps, the PDK's extra DRC rules pass on the
-GDS, and the rise of the sign-off's worst drop with the decaps is traced to
-its solver's model of their pins.
+**Status: release 1.6.** The RTL mends three faults: a START or ROUND_TRIP
+write right after a pattern acted on vectors still in the compare pipeline,
+a pattern reset closed the host ports between `host_clk` edges, and a
+pattern reset could move a macro input inside its clock window. The layout
+was built again from that RTL, closed at an 8.0 ns pattern period, and is
+signed off as a 100 MHz part and as a 125 MHz part. Both parts give SIGNOFF
+PASS, with the testbench, gate simulation, coverage and mutants at each
+part's period, and so does the metal-only stage's changed layout at both
+grades.
 
-From a clean checkout, after `scripts/install_packages.sh`,
-`make signoff SIGNOFF_ARGS=--release` rebuilt the layout to GDS and gave
-SIGNOFF PASS for the 100 MHz and 125 MHz parts (32 checks passed each) and
-for the metal-only stage's changed layout at both grades (31 each), and all
-34 of its own steps passed, in 101 minutes with a peak of 30.7 GiB
-(`runs/release-1.5.1.rst`).
+`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on the
+working checkout at d91d224 rebuilt the layout to GDS and gave SIGNOFF PASS
+for the 100 MHz and 125 MHz parts (31 checks passed each) and for the
+metal-only stage's changed layout at both grades (30 each), in 168
+minutes with a peak of 27.1 GiB. Of its own steps, every one passed but the
+clock report, whose two misses are now open items (`runs/release-1.6.rst`).
+The bench runs added after it, the drain timing steps and a proof of a
+surviving mutant, passed the sign-off's bench, coverage, gate simulation and
+fault checks alone (`--only`), and the mutant draw was not run again.
+
+## Release 1.6
+
+The figures of this release come from commit d91d224 and from these runs:
+
+- record-1.6: `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record`
+  on the working checkout at d91d224, with an empty build folder after
+  `scripts/install_packages.sh`, which installed `pdftotext` and `rumur`
+  on this machine. Its figures are the rows of `runs/signoff.csv`.
+- The bench, proof and probe runs named in `tests/README.rst`, sections 11
+  and 12.
+- `doc/integration.rst`, section 18, is the notice to chip integration.
+
+What changed:
+
+- START and ROUND_TRIP wait for the drain. A START or ROUND_TRIP write that
+  the engine decodes after the player stops is held for EXPECT_DEPTH + 6
+  pattern cycles after the player's last running cycle, with the requests
+  behind it (Purus-PSEQ Interface, section 4). Before, a START renumbered
+  the last vectors of the pattern before it and a ROUND_TRIP write lost or
+  doubled their compares. The outcome of every request is unchanged.
+- `pat_rst_n` reaches the host side on a `host_clk` edge. `host_rx_ready`
+  and `host_tx_valid` close at the second `host_clk` edge after the
+  assertion, on the edge at which the link's framing counts their last
+  transfer, where before they fell between edges and the link could end a
+  word off the host (Purus-PSEQ Specification, section 7.3).
+- Every flop whose output reaches a macro input takes the pattern reset on
+  a `pat_clk` edge, from an edge-asserted synchronizer behind the first, and
+  the engine's write address and data registers have no reset, so no
+  assertion of `pat_rst_n` moves a macro input inside its clock window.
+- The bench has a run `+test=drain,port_reset`, and every run checks that
+  the host ports change only on `host_clk` edges. The SRAM probes, which
+  the sign-off's bench may not bind into the design, run with
+  `+test=memory_reset` and every other test in `make macro_probe_runs`.
+  `make captured_valid_proof` proves the new synchronizer's release rules
+  and that its outputs change only on edges.
+- The metal-only stage's test change names the nets and cells of the new
+  layout. The release-1.5.1 change stays in `eco/archive/test_spare_1.5.1`,
+  outside make and CI; it runs at commit d60e5e1.
+
+What moved against release 1.5.1 is given in the following table
+(record-1.5.1 and record-1.6).
+
+| Figure | Release 1.5.1 | Release 1.6 |
+|---|---|---|
+| Setup, 125 MHz, capture / function | +0.153 / +0.277 ns | +0.181 / +0.260 ns |
+| Setup, 100 MHz, capture / function | +1.293 / +1.725 ns | +1.321 / +1.875 ns |
+| Hold, both parts | +0.094 ns | +0.110 ns |
+| Playback power, 100 / 125 MHz | 61.32 / 76.25 mW | 61.18 / 76.09 mW |
+| BIST power, 100 / 125 MHz | 83.82 / 104.67 mW | 83.66 / 104.48 mW |
+| VDD drop, playback 100 / 125 MHz | 0.512 / 0.638% | 0.357 / 0.445% |
+| VDD drop, BIST 100 / 125 MHz | 0.581 / 0.726% | 0.443 / 0.553% |
+| Capture power, worst, 100 / 125 MHz | 116.4 / 145.4 mW | 120.3 / 150.3 mW |
+| Cells in `pseq.v` / `pseq_pg.v` | 48,078 / 202,663 | 47,444 / 202,415 |
+| Spare groups | 116 | 117 |
+| Scan chains | 12 of 456, 4 of 455 | 3 of 457, 13 of 456 |
+| `pat_clk` registers, mean at slow | 1.775 ns (record-1.5) | 1.811 ns (target 1.8) |
+| `host_clk` after `pat_clk`, slow | 0.053 ns (record-1.4) | 0.103 ns (window 0.1) |
+| Mutants caught, all / control | 30 of 30 / 19 of 20 (record-1.4.1) | 28 of 30 / 18 of 20 |
 
 ## Release 1.5.1
 
@@ -170,10 +233,25 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   paced below the link's rate and takes 8 words in 9 host cycles as its
   threshold at both periods. At 8.0 ns it streams 3, 4 and 8 bytes a vector,
   so the limit of 3.5 bytes is not streamed at that grade.
-- The 125 MHz part keeps thin setup margins at the slow corner: +0.153 ns
-  from `scan_en` to a bank's BIST enable in capture and +0.277 ns on the
-  bank read, whose slack follows the SRAM lead (0.695 ns, at least 0.6 ns
-  held by the clock report).
+- The 125 MHz part keeps thin setup margins at the slow corner: +0.181 ns
+  from `scan_en` to bank 0's `A_MEN` in capture and +0.260 ns on the bank
+  read, whose slack follows the SRAM lead (0.746 ns, at least 0.6 ns held by
+  the clock report, record-1.6).
+- The rebuilt layout misses two clock targets of the specification, section
+  7.2, at the slow corner: the `pat_clk` registers arrive at a mean of
+  1.811 ns against 1.8 ns, and the `host_clk` registers 0.103 ns after them
+  against 0.1 ns (record-1.6). Both are open rows of `signoff/pending`. The
+  sign-off's setup and hold pass in every mode at both grades, shift
+  included, which times the link crossings as synchronous paths.
+- The mends of release 1.6 are tested at zero delay. The SRAM input rule and
+  `memory_reset` run on the RTL only, in `make macro_probe_runs`, because
+  the sign-off's bench may not bind the probes into the design, so its gate
+  simulation does not judge them. No simulation with the macros' timing
+  checks and the SRAM clock lead was run, and the bench never produces the
+  third `host_clk` edge that a `pat_rst_n` fall inside an edge's setup window
+  allows. The drain timing check allows one cycle either way where the
+  documents leave the release cycle open, and after a reset it cannot see a
+  hold of under about 20 cycles, since the link opens later than that.
 - The trial global route of the release-1.4 placement ends 3 tracks over
   the adjusted capacity on 3 gcell edges, at the north-west corner of
   dictionary 1 and the bank channel's north mouth (`signoff/pending`), as in
@@ -197,35 +275,36 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   reaches, and the list of gated registers in `tests/gate_groups.sv` must
   follow every change of the gates.
 - The host clock is balanced to the pattern clock at the slow corner only
-  (0.053 ns apart at slow, 0.028 ns at fast, record-1.4).
+  (0.103 ns apart at slow, 0.056 ns at fast, record-1.6).
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
   integration must know it.
-- The placed count is 48,063 cells, 1,624 of them spares, against the
-  planned 30,000. The aligner
+- The placed count is 47,429 cells, 1,638 of them spares in 117 groups,
+  against the planned 30,000 (record-1.6). The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
   this size. They passed in a separate run on the release-1.5 GDS with its
-  154,585 decaps, which release 1.5.1 repeats (drc-extra-1.5,
-  `make drc_extra`, 862 rules, 0 markers, 3,082 s), as they had on the 1.0
-  to 1.4 GDS. The density rules were not run, because the layout has no
+  154,585 decaps (drc-extra-1.5, `make drc_extra`, 862 rules, 0 markers,
+  3,082 s), as they had on the 1.0 to 1.4 GDS, and were not run on the
+  release-1.6 GDS. The density rules were not run, because the layout has no
   metal fill; the chip's fill must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
-  an upper estimate from a flush (34.2 mW, record-1.5). Capture power and
+  an upper estimate from a flush (34.1 mW, record-1.6). Capture power and
   its drop come from the project's own analysis of 32 random patterns at
-  zero delay (record-1.5), not from the tester's patterns, and a pattern
+  zero delay (120.3 and 150.3 mW at the worst, record-1.6), not from the
+  tester's patterns, and a pattern
   set can enable more SRAM ports in one capture than random data did
   (estimated in `runs/capture-power.rst`). The drop within a cycle is not
   analysed. The decap figure is a charge estimate, not a dynamic drop
   analysis.
-- The sign-off's worst drop (0.512% at 100 MHz, 0.638% at 125 MHz) holds a
-  model error of its solver: where the supply fingers of two cells on
-  opposite sides of a rail overlap by a few nanometres, it joins the rail's
-  halves through that sliver alone, and the decaps multiplied such slivers
-  (`runs/ir-rise.rst`). The same analysis with the decaps drawn as fill
-  gives 0.361% at 100 MHz; the 125 MHz and BIST figures were not rerun that
-  way. The figures stand as the command gives them.
+- The sign-off's drop solver joins a rail's halves through the few
+  nanometres where the supply fingers of two cells on opposite sides of it
+  overlap, and the decaps multiply such slivers (`runs/ir-rise.rst`, on the
+  release-1.5 layout, whose worst drop was 0.512% at 100 MHz). On the
+  release-1.6 layout the worst drop is 0.357% and 0.445% in playback and
+  0.443% and 0.553% in BIST, at another cell; it was not traced, and the
+  figures stand as the command gives them.
   `make macro_pin_power` splits the macros' share by pin class, and its sum
   must be within 10% of the power check's figure from the same activity.
   It fails with the data inputs left out (`make macro_pin_power_fault`), but
@@ -234,13 +313,15 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   estimates: capacitance is scaled by the kit's extraction corners and
   resistance stays nominal. The views give the `tg_edge_in` pins too little
   setup once their input slew exceeds about 0.3 ns.
-- One control mutant survives in the mutant report (`captured_valid` of the
-  vector memory is never reset); `make captured_valid_proof` proves that it
-  changes no port of the block, on the RTL and given the reset
-  synchronizer's proved two edges and a pattern reset after scan. Two mutants were set aside by the mutant run, both an
-  SRAM enable stuck at 1 in a wrapper (`a_men` of a fail-log slice and
-  `men` of a dictionary group). The mutant runs caught 30 of 30 and 19 of
-  20 at both grades (record-1.4.1), against the bars of 85% and 70%.
+- The mutant runs of record-1.6 caught 28 of 30 and 18 of 20 at both
+  grades, against the bars of 85% and 70%, and four mutants survived. The
+  drain counter's bit 4 inverted is now failed by the drain test's timing
+  steps, which the sign-off's fault check confirms on that change; the
+  memory reset's scan bypass inverted is invisible at the ports and fails
+  `make macro_probe_fault`; `captured_valid` never reset and the engine's
+  log term in `record_done` stuck at 1 change nothing, as `make
+  captured_valid_proof` and `make record_done_proof` prove on the RTL. The
+  draw was not run again after the timing steps were added.
 
 ## Build and test
 
@@ -256,8 +337,8 @@ first. `.ci/run` calls it.
 The test command is `make ci`. It first checks the packages and tools, then
 runs the sign-off command on the design description, the testbench (twelve runs, without the SRAM probes), coverage and mutants at both
 grades, the streaming run forced above the link's rate, the formal proofs of
-the record fetch and of the vector memory's `captured_valid` with their
-damaged copies, the RTL test of the SRAM hold, the open-gate bench runs, and
+the record fetch, of the vector memory's `captured_valid` and of the host
+engine's `record_done` with their damaged copies, the RTL test of the SRAM hold, the open-gate bench runs, and
 every bench test with the SRAM probes and their damaged copy
 (Purus-PSEQ Test Scripts, section 12), then synthesis,
 floorplan, scan insertion and placement with their checks, a trial global
@@ -277,16 +358,16 @@ rebuilds the layout and runs both parts' sign-off side by side, then the
 metal-only stage's two sign-offs side by side beside the power and drop
 runs of BIST, with every own step. `SIGNOFF_SIDE_BY_SIDE` sets how many
 whole sign-off configurations run at once: 2 by default, since 3 at once
-reached 39.8 GB of the machine's 47 GB. A release run needs the following,
-measured with `scripts/memory_watch.py` sampling every 10 s
-(`runs/release-1.5.1.rst`).
+reached 39.8 GB of the machine's 47 GB. A whole sign-off run needs the
+following, measured with `scripts/memory_watch.py` sampling every 10 s
+(`runs/release-1.5.1.rst`, `runs/release-1.6.rst`).
 
 | Need | Release run |
 |---|---|
 | Cores | 15; the two parts run at six threads each, the stage's two sign-offs at four, the BIST runs at eight |
-| Memory | 30.7 GiB of the machine's 47 at the peak (release-1.5.1), while the metal-only stage's two sign-offs run their DRC and LVS side by side; 30.2 GiB while both parts do |
-| Disk | 13 GB for the build folder (release-1.5.1) |
-| Time | 101 minutes (release-1.5.1) |
+| Memory | 30.7 GiB of the machine's 47 at the peak (release-1.5.1), while the metal-only stage's two sign-offs run their DRC and LVS side by side; 30.2 GiB while both parts do; 27.1 GiB in record-1.6 |
+| Disk | 13 GB for the build folder (release-1.5.1), 14 GB (record-1.6) |
+| Time | 101 minutes (release-1.5.1); 168 minutes in record-1.6, whose metal-only sign-offs took 87 minutes with test runs of up to eight threads beside them for part of the time |
 
 | Target | What it does |
 |---|---|
@@ -333,8 +414,10 @@ measured with `scripts/memory_watch.py` sampling every 10 s
 | `make decap_report_fault` | the decap report on the final DEF without its decaps, passing only when it fails for that |
 | `make decap_report_ci` | CI's decap report and its fault, after each part's power check alone and `make capture_power_ci` |
 | `make decap_trial DECAP_TRIAL=post_route\|forced\|pre_route` | one decap arrangement on a routed database and the sign-off DRC of its GDS, with `make decap_markers` tracing each M1.b marker (`runs/decap-cause.rst`) |
-| `make captured_valid_proof` | the proof that the vector memory's `captured_valid` needs no reset (Purus-PSEQ Test Scripts, section 11) |
-| `make captured_valid_proof_fault` | the same proof on a one-stage synchronizer and on a wrong `captured_valid`, passing only when both fail with a trace |
+| `make captured_valid_proof` | the proof that the vector memory's `captured_valid` needs no reset, with the release rules of the edge-asserted memory reset (Purus-PSEQ Test Scripts, section 11) |
+| `make captured_valid_proof_fault` | the same proof on a one-stage synchronizer, a wrong `captured_valid` and an edge-asserted synchronizer that asserts at once, passing only when each fails with a trace |
+| `make record_done_proof` | the proof that the host engine's `record_done` is unchanged with its log term stuck at 1 (Purus-PSEQ Test Scripts, section 13) |
+| `make record_done_proof_fault` | the same proof on an engine whose flush keeps `record_upper`, passing only when it fails with a trace |
 | `make signoff` | rebuild to GDS, the whole sign-off run of both parts (`signoff/pseq.toml`, `signoff/pseq_125.toml`), power and IR drop in BIST at both grades, macro power, scan shift on the final netlist, capture power and drop at both grades, the SRAM hold, clock-gate and SRAM probe tests, hand-off views and their check, the clock report, the `scan_en` slack in capture, every own check, and the metal-only stage's checks beside them |
 | `make drc_extra` | the sign-off DRC with the kit's extra rules switched on (about 50 minutes at four threads) |
 | `make chains_view` | copies the chain definition that `make final` writes to `views/pseq_chains.stil` |
