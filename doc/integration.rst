@@ -1636,9 +1636,8 @@ The hand-off has the following limits at this build:
   the changed layout's sign-off judged at both grades (section 15.3). No
   ``pat_clk`` change was planted. The stage's instance check stops a moved,
   a flipped and a resized cell.
-- The trial global route of the placement ends 3 tracks over the adjusted
-  capacity at a corner of dictionary 1 and at the bank channel's north
-  mouth (``runs/trial-route-1.3.rst``). The routed layout has no overflow.
+- The trial global route of the release-1.6 placement ends with no overflow
+  over the adjusted capacity, and the routed layout has none.
 - At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
   vector over a bank (section 15.2). The chip's data sheet and the pattern
   compiler must hold patterns to the limit of the grade.

@@ -102,6 +102,12 @@ pass at both grades, shift included.
 The peak of the machine's used memory was 27.1 GiB, during the metal-only
 stage's two sign-offs. The build folder holds 14 GB.
 
+CI on a clean clone of commit 1c20730 passed 24 of its 25 steps in 31
+minutes. Its trial global route of the new placement ended with no
+overflow, so ``make groute_check`` failed on the row
+``trial_route_overflow`` of ``signoff/pending``, which listed the 3 tracks
+of the release-1.4 placement. The row was removed.
+
 4 Sign-off Checks Run Alone
 ---------------------------
 

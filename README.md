@@ -252,11 +252,10 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   allows. The drain timing check allows one cycle either way where the
   documents leave the release cycle open, and after a reset it cannot see a
   hold of under about 20 cycles, since the link opens later than that.
-- The trial global route of the release-1.4 placement ends 3 tracks over
-  the adjusted capacity on 3 gcell edges, at the north-west corner of
-  dictionary 1 and the bank channel's north mouth (`signoff/pending`), as in
-  release 1.3; the aligner's padding took it from 23. The routed layout has
-  no overflow and no DRC marker.
+- The trial global route of the release-1.6 placement ends with no overflow
+  over the adjusted capacity (CI's `make groute_check` on 1c20730), where
+  the release-1.4 placement ended 3 tracks over, so `signoff/pending` no
+  longer lists it. The routed layout has no overflow and no DRC marker.
 - In capture, the 953 `host_clk` scan selects and gate test inputs take
   `scan_en` across from the pattern clock's budget, so they have the
   crossing bound of one pattern period of the grade and no hold check. The tester must keep `scan_en`
