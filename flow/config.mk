@@ -91,8 +91,12 @@ export CAP_MARGIN  = 20
 # The hooks build every tree themselves, eight loads to a buffer as the
 # Liberty fanout limit asks, with a trunk of wide buffers from each port.
 # Buffers 800 um apart on the trunk gave 0.2 ns less latency than 400 um
-# on placement estimates.
-export CLOCK_TRUNK_SPACING = 1200
+# on placement estimates. The router lays the trunks on Metal4 and Metal5,
+# where 809 um of trunk cost 24 ps at the slow corner on the release-1.6
+# layout and each buf_16 stage 0.15 to 0.17 ns, so a buffer goes in every
+# 2,000 um: at 1,200 um that layout's 1,616 um pattern trunk took a third
+# buffer, and its registers' mean arrival rose to 1.811 ns.
+export CLOCK_TRUNK_SPACING = 2000
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
