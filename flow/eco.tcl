@@ -33,6 +33,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
+
+# The host tree's delay cells are sized against the pattern clock on the
+# extracted wires before anything else changes.
+source [file join [file dirname [info script]] clock_balance.tcl]
 read_spef $::env(RESULTS_DIR)/6_eco.spef
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -138,6 +142,9 @@ foreach name $beside_decaps {
   if {$net eq "NULL"} {
     error "eco: no net $name in the layout"
   }
+  dict set touched [$net getName] $net
+}
+foreach net $::balance_nets {
   dict set touched [$net getName] $net
 }
 foreach inst [$block getInsts] {

@@ -13,7 +13,7 @@ LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/plan.tcl flow/floorplan.tcl flo
                   flow/post_pdn.tcl flow/pdn_edges.tcl flow/pdn_taps.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_replace.tcl flow/scan_stitch.tcl flow/fifo_padding.tcl flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_hold.tcl)
 CTS_SCRIPTS    := flow/clock_tree.tcl flow/clock_tree_build.tcl flow/post_cts.tcl flow/decap_fill.tcl
-FINAL_SCRIPTS  := flow/eco.tcl flow/final_checks.tcl flow/extract_check.tcl scripts/spef_split_nets.py \
+FINAL_SCRIPTS  := flow/eco.tcl flow/clock_balance.tcl flow/final_checks.tcl flow/extract_check.tcl scripts/spef_split_nets.py \
                   scripts/decap_conflicts.py
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/pseq/base
 ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/pseq/base

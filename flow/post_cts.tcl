@@ -210,9 +210,11 @@ set host_pins   [::register_clock_pins host_clk]
 set host_term   [$block findBTerm host_clk]
 set host_window 0.1
 
-# Placement estimates put the pattern clock 0.07 ns later against the host
-# clock than the routed layout does (its long trunk wires on the upper
-# layers), so the estimate aims at the host clock 0.05 ns ahead.
+# Placement estimates put the pattern clock 0.07 to 0.13 ns later against
+# the host clock than the routed layout does (its long trunk wires on the
+# upper layers), so the estimate aims at the host clock 0.05 ns ahead, and
+# the finishing step sizes these cells again on the extracted wires
+# (flow/clock_balance.tcl).
 set host_aim 0.05
 
 proc ::host_gap {register_pins host_pins} {
