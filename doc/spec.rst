@@ -438,8 +438,10 @@ slew at the registers within the sign-off limit. A leaf that stays early at
 its smallest size gets a ``sg13g2_buf_2`` or a delay cell in front (290
 leaves in the release-1.2 layout).
 
-A trunk of ``sg13g2_buf_16`` buffers, at most 1,200 um apart, runs from the
-port to the median of the top nodes. For ``pat_clk`` it runs south through the
+A trunk of ``sg13g2_buf_16`` buffers, at most 2,000 um apart, runs from the
+port to the median of the top nodes. A buffer stage costs 0.15 to 0.17 ns at
+the slow corner and 800 um of routed trunk about 25 ps, so the trunk takes as
+few buffers as that spacing allows. For ``pat_clk`` it runs south through the
 host column to the middle band, so that no tree level crosses the die twice.
 The trunk and the upper levels of the trees, the clock nets that reach no
 register or macro, are routed on Metal3 to Metal5, and the tree builder puts
@@ -485,9 +487,14 @@ tester clock and times the link's crossings and the lockup latches as
 synchronous paths, so the mean register arrival of ``host_clk`` must lie
 within 0.1 ns of the ``pat_clk`` registers' at the slow corner. Delay cells go
 between the ``host_clk`` port and its trunk while the host tree is earlier by
-more than that, each of the size that leaves the smallest gap. A host tree
-later than the window could not be made earlier this way, and the clock report
-of the final layout holds the gap either way. ``tck`` needs no balance,
+more than that, each of the size that leaves the smallest gap on placement
+estimates. The estimates misjudge the pattern tree's long trunk nets by 0.1 ns
+or more, so the finishing step times the last two delay cells again at every
+size, and out of the tree, on the extracted routed layout at the slow corner's
+capacitance, and keeps the choice that puts the host mean nearest the pattern
+mean; it stops the layout if that is more than 0.1 ns away. A host tree later
+than the window with no delay cell could not be made earlier this way, and the
+clock report of the final layout holds the gap either way. ``tck`` needs no balance,
 because the TAP is asynchronous to both trees in every mode and its flops are
 not scanned (section 8.1). Its tree only meets the slew and fanout limits.
 
