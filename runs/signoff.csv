@@ -6,16 +6,16 @@ pseq,bench_cycles,4060
 pseq,bench_playback_end_ns,116580
 pseq,bench_playback_start_ns,75990
 pseq,bench_vectors_per_1000_cycles,1000
-pseq,cell_area_um2,838347
+pseq,cell_area_um2,832053
 pseq,core_area_um2,5.00652e+06
 pseq,die_area_um2,5.1015e+06
 pseq,excepted_endpoints,18648
 pseq,exceptions,17
-pseq,hold_slack_ns,0.109962
+pseq,hold_slack_ns,0.109863
 pseq,max_delays_ns,10
 pseq,period_ns,10
-pseq,power_mw,61.1782
-pseq,setup_slack_ns,1.32112
+pseq,power_mw,61.0852
+pseq,setup_slack_ns,1.52358
 pseq,synth_cells,32681
 pseq,timed_endpoints,88436
 pseq,wire_length_um,4.16541e+06
@@ -26,16 +26,16 @@ pseq_125,bench_cycles,4060
 pseq_125,bench_playback_end_ns,100936
 pseq_125,bench_playback_start_ns,68464
 pseq_125,bench_vectors_per_1000_cycles,1000
-pseq_125,cell_area_um2,838347
+pseq_125,cell_area_um2,832053
 pseq_125,core_area_um2,5.00652e+06
 pseq_125,die_area_um2,5.1015e+06
 pseq_125,excepted_endpoints,18648
 pseq_125,exceptions,17
-pseq_125,hold_slack_ns,0.109962
+pseq_125,hold_slack_ns,0.109863
 pseq_125,max_delays_ns,18
 pseq_125,period_ns,8
-pseq_125,power_mw,76.0911
-pseq_125,setup_slack_ns,0.18112
+pseq_125,power_mw,75.974
+pseq_125,setup_slack_ns,0.24068
 pseq_125,synth_cells,32681
 pseq_125,timed_endpoints,88436
 pseq_125,wire_length_um,4.16541e+06
