@@ -5,7 +5,8 @@
 # Spare group 088 lies 95 um from the host_tx_valid flop and 77 um from the
 # output buffer output6543 of host_tx_data[0] on the north edge (centre to
 # centre, x plus y). net6607 is the Q net of host_tx_valid (5 loads, 7
-# after the change) and net9409 its reset, net6543 the Q net of
+# after the change) and net9411 its reset's buffer input (6 loads, 7 after the
+# change; the flop's own reset net9409 already drives 8), net6543 the Q net of
 # host_tx_data[0]. The leaf of host_tx_valid holds 8 loads already, so the
 # spare flop is clocked from clock_tree_host_clk_1_22_net, the nearest
 # host_clk leaf with fewer than 8 loads (7, the link's response count),
@@ -19,7 +20,7 @@ create_net eco_tx_data0
 # host_tx_valid one cycle late
 connect spare_g088_flop D       net6607
 connect spare_g088_flop CLK     clock_tree_host_clk_1_22_net
-connect spare_g088_flop RESET_B net9409
+connect spare_g088_flop RESET_B net9411
 connect spare_g088_flop Q       eco_tx_valid_last
 
 # Idle from the second cycle without host_tx_valid

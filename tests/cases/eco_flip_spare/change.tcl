@@ -12,7 +12,7 @@ create_net eco_tx_data0
 # host_tx_valid one cycle late
 connect spare_g088_flop D       net6607
 connect spare_g088_flop CLK     clock_tree_host_clk_1_22_net
-connect spare_g088_flop RESET_B net9409
+connect spare_g088_flop RESET_B net9411
 connect spare_g088_flop Q       eco_tx_valid_last
 
 # Idle from the second cycle without host_tx_valid
