@@ -18,11 +18,13 @@ Metal5, TopMetal1 and TopMetal2. Note that signals also run on Metal5 above
 the SRAM macros, between the macros' own Metal5 supply stripes, so the top
 level must not route over the block below TopMetal1 (section 5).
 
-This hand-off is release 1.6. Its layout is built again from the RTL of
-release 1.6, with the floorplan and flow of release 1.5,
-closed at an 8.0 ns pattern period and delivered as a 100 MHz part and a
-125 MHz part. Release 1.6 signs off both parts and the metal-only stage at
-both grades. Sections 11 to 18 are the notices of releases 1.1 to 1.6,
+This hand-off is release 1.6.1. Its layout is built from the RTL of
+release 1.6, with the floorplan of release 1.5 and the clock trees of
+release 1.6.1, closed at an 8.0 ns pattern period and delivered as a
+100 MHz part and a 125 MHz part. Release 1.6.1 signs off both parts; the
+metal-only stage's sign-off of its test change is not signed off on this
+layout (section 19.4). Sections 11 to 19 are the notices of
+releases 1.1 to 1.6.1,
 each against the release before it. The views are built by ``make
 signoff`` from a clean checkout of the release commit, on the database that
 the release run of the sign-off command passed. Figures in sections 2 to 10
@@ -194,21 +196,21 @@ and cell, under the rule of section 2. The check reads the devices of each
 cell from the PDK's CDL itself and the signal and supply pins of each cell
 from the database, and it requires every power pin in ``pseq_pg.v`` on
 ``VDD`` and every ground pin on ``VSS``. The final database of the
-release-1.6 layout holds the instances given in the following table, as
+release-1.6.1 layout holds the instances given in the following table, as
 counted by the database step of ``make check_views``
-(``scripts/check_views.tcl``) in record-1.6.
+(``scripts/check_views.tcl``) in release-1.6.1.
 
 ======================== ==================== ========= ======== =========
 Instances                Cell                 Database  pseq.v   pseq_pg.v
 ======================== ==================== ========= ======== =========
-logic and spare cells    LEF class CORE       47,153    47,153   47,153
-antenna diodes           ``sg13g2_antennanp`` 276       276      276
+logic and spare cells    LEF class CORE       46,434    46,434   46,434
+antenna diodes           ``sg13g2_antennanp`` 277       277      277
 SRAMs                    three macro cells    15        15       15
-decaps                   ``sg13g2_decap_8``   143,284   0        143,284
-decaps                   ``sg13g2_decap_4``   11,687    0        11,687
-fill                     ``sg13g2_fill_2``    12,793    0        0
-fill                     ``sg13g2_fill_1``    13,056    0        0
-all                                           228,264   47,444   202,415
+decaps                   ``sg13g2_decap_8``   143,928   0        143,928
+decaps                   ``sg13g2_decap_4``   11,482    0        11,482
+fill                     ``sg13g2_fill_2``    12,724    0        0
+fill                     ``sg13g2_fill_1``    12,975    0        0
+all                                           227,835   46,726   202,136
 ======================== ==================== ========= ======== =========
 
 The decap and fill cells are all of LEF class CORE SPACER. The block has no
@@ -1552,10 +1554,10 @@ The worst setup path at both grades runs from ``scan_en`` to bank 0's
 ns. The worst VDD drop fell with the grid unchanged and lies at another
 cell (``output6867``). It was not traced, and the solver's model of
 section 17.3 is unchanged. The
-``pat_clk`` registers' mean arrival misses the 1.8 ns target of Purus-PSEQ
-Specification, section 7.2, by 11 ps, and the ``host_clk`` registers lie
-0.103 ns after it against a window of 0.1 ns. Both are open items of the
-clock report, and every mode's setup and hold pass at both grades.
+``pat_clk`` registers' mean arrival missed the 1.8 ns target of Purus-PSEQ
+Specification, section 7.2, by 11 ps, and the ``host_clk`` registers lay
+0.103 ns after it against a window of 0.1 ns; release 1.6.1 meets both
+(section 19.2).
 
 18.3 Metal-Only Changes
 -----------------------
@@ -1568,13 +1570,115 @@ alone. The stage's sign-off passed at both grades on this layout, with
 setup of 7.905 ns at ``host_tx_data[0]`` and hold of 0.192 ns at the spare
 flop (record-1.6).
 
-19 Open Items
+19 Change Notice, Release 1.6.1
+===============================
+
+19.1 Change
+-----------
+
+Release 1.6.1 keeps the RTL, constraints, floorplan and placement of
+release 1.6 and builds the clock trees again from the tree stage on. The
+chip must take every view again. What changed is given in the following
+table.
+
+================== ==========================================================
+Area               Release 1.6.1 against 1.6
+================== ==========================================================
+clock trunks       a buffer every 2,000 um instead of every 1,200 um; the
+                   ``pat_clk`` register trunk and the SRAM trunk each lose
+                   one ``sg13g2_buf_16``
+host clock delay   the finishing step sizes the delay cells ahead of the
+                   ``host_clk`` tree again on the extracted layout; this
+                   layout keeps one ``sg13g2_dlygate4sd3_1``
+repairs            every repair after the tree stage was made again, so
+                   repair cells and their nets carry new names; the reset
+                   net of ``host_tx_valid`` is ``net9409``
+chains, spares     the same chains and order; spare group 115 moved by
+                   0.96 um, the other 116 groups stand where they stood
+================== ==========================================================
+
+19.2 Clocks
+-----------
+
+The arrivals at the sinks of each tree, as in section 6.2, written by
+``make clock_report`` in the release-1.6.1 run, are given in the following table.
+
+========= ========= ========== ===== ======= ======= ======= =======
+Clock     Corner    Sinks      Count Min     Mean    Max     Spread
+========= ========= ========== ===== ======= ======= ======= =======
+pat_clk   slow      registers  6,348 1.642   1.751   1.941   0.299
+pat_clk   slow      SRAM pins  36    0.876   1.021   1.159   0.283
+host_clk  slow      registers  951   1.677   1.817   1.862   0.184
+tck       slow      registers  67    0.686   0.831   0.847   0.161
+pat_clk   typical   registers  6,348 1.052   1.120   1.280   0.228
+pat_clk   typical   SRAM pins  36    0.538   0.673   0.801   0.263
+host_clk  typical   registers  951   1.053   1.148   1.179   0.125
+tck       typical   registers  67    0.425   0.546   0.557   0.133
+pat_clk   fast      registers  6,348 0.700   0.747   0.892   0.192
+pat_clk   fast      SRAM pins  36    0.346   0.465   0.579   0.232
+host_clk  fast      registers  951   0.707   0.770   0.791   0.084
+tck       fast      registers  67    0.279   0.382   0.391   0.112
+========= ========= ========== ===== ======= ======= ======= =======
+
+The figures are in ns. Every target of Purus-PSEQ Specification, section
+7.2, is met: the ``pat_clk`` registers' mean at the slow corner is
+1.751 ns (1.8 ns at most, 1.811 ns in release 1.6), their spread 0.299 ns
+(0.331 ns at most), the SRAM lead 0.730 ns at the slow corner (0.6 to
+1.0 ns) and 0.282 ns at the fast corner (0.2 ns at least), and the
+``host_clk`` registers lie 0.066 ns after the ``pat_clk`` registers' mean
+(0.1 ns at most, 0.103 ns in release 1.6) and 0.023 ns after it at the fast
+corner. The registers arrive about 0.06 ns earlier than in release 1.6 at
+the slow corner and the SRAM pins 0.044 ns earlier, so the top's clock tree
+must allow for the new latencies.
+
+19.3 Timing and Power
+---------------------
+
+The figures of release-1.6.1 against record-1.6 are given in the following
+table, at the slow corner for setup and the fast corner for hold, every
+mode included.
+
+================================ ==================== ====================
+Figure                           Release 1.6          Release 1.6.1
+================================ ==================== ====================
+setup, 100 MHz                   +1.321 ns            +1.524 ns
+setup, 125 MHz                   +0.181 ns            +0.241 ns
+hold, both parts                 +0.110 ns            +0.110 ns
+playback power, 100 / 125 MHz    61.18 / 76.09 mW     61.09 / 75.97 mW
+BIST power, 100 / 125 MHz        83.66 / 104.48 mW    83.59 / 104.39 mW
+VDD drop, playback 100 / 125 MHz 0.357 / 0.445%       0.375 / 0.468%
+VDD drop, BIST 100 / 125 MHz     0.443 / 0.553%       0.465 / 0.581%
+capture power, worst             120.3 / 150.3 mW     120.1 / 150.1 mW
+decap                            5.8360 nF            5.8572 nF
+placed cells                     47,429               46,711
+================================ ==================== ====================
+
+The worst setup path at 125 MHz is now the bank read from bank 0 into
+``bank_capture[0][51]``, in the functional, capture and BIST modes alike;
+at 100 MHz it runs from ``scan_en`` to dictionary 1's SRAM in capture. The
+repairs after the tree stage put in 678 fewer fanout buffers. The worst
+VDD drop lies at the clock buffer ``clock_tree_pat_clk_2_388`` and was not
+traced.
+
+19.4 Metal-Only Changes
+-----------------------
+
+The metal-only stage's test change was written again for the new reset net
+name (Purus-PSEQ Test Scripts, section 7). The first release-1.6 change is
+kept in ``eco/archive`` and applies to the record-1.6 layout alone. In
+release-1.6.1 the stage's sign-offs failed the fanout limit of 8 at the
+reset net that the change had taken (9 pins); the change now takes the
+buffer input of that net, 7 pins with the spare flop, and the changed
+layout's full sign-off was not run again, so the stage is not signed off
+on this layout (``runs/release-1.6.1.rst``, section 5).
+
+20 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the record-1.6 run
-  passed. Any rebuild of the layout needs every view, netlist and SDC built
+- The views were built from the routed database that the release-1.6.1
+  run passed. Any rebuild of the layout needs every view, netlist and SDC built
   again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
   in them because the mode holds it low. The test modes are timed with the
@@ -1607,7 +1711,7 @@ The hand-off has the following limits at this build:
   extractions with calibrated corner rules.
 - The block has no metal fill, and the kit's density rules were not run on
   it (section 5). The kit's extra rules passed on the release-1.5 GDS
-  (section 17.2) and were not run on the release-1.6 GDS.
+  (section 17.2) and were not run on the release-1.6 or 1.6.1 GDS.
 - ``pseq_pg.v`` was held to the database instance by instance and to the
   PDK's CDL, but no LVS or power analysis has read it.
 - The drop analysis is static and averaged over each window. The bank that
@@ -1641,13 +1745,12 @@ The hand-off has the following limits at this build:
 - At the 125 MHz grade a streamed pattern must average at most 3.5 bytes a
   vector over a bank (section 15.2). The chip's data sheet and the pattern
   compiler must hold patterns to the limit of the grade.
-- The 125 MHz part's setup slack at the slow corner is +0.181 ns, on the
-  path from ``scan_en`` to bank 0's ``A_MEN`` in the capture mode, and
-  +0.260 ns in the functional mode on the bank read, whose slack follows the
-  SRAM lead (specification, section 13.3).
-- The ``pat_clk`` registers' mean arrival at the slow corner is 1.811 ns
-  against the 1.8 ns target, and the ``host_clk`` registers lie 0.103 ns
-  after it against 0.1 ns (section 18.2, ``signoff/pending``).
+- The 125 MHz part's setup slack at the slow corner is +0.241 ns, on the
+  bank read in the functional, capture and BIST modes, whose slack follows
+  the SRAM lead (specification, section 13.3).
+- The ``host_clk`` registers lie 0.066 ns after the ``pat_clk`` registers'
+  mean at the slow corner, within the 0.1 ns window (section 19.2); the
+  finishing step keeps the tree stage's single delay cell there.
 - The three mends of release 1.6 were tested at zero delay, on the RTL and
   in the sign-off's gate simulation of the port-only runs. No simulation
   with the macros' timing checks and the SRAM clock lead has been run, the

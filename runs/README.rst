@@ -72,6 +72,11 @@ release-1.5          final     0.15    0.00    0.09    n/r      0     2.75
 record-1.5.1         final     0.15    0.00    0.09    n/r      0     2.75
 release-1.5.1        final     0.15    0.00    0.09    n/r      0     2.75
 record-1.6           final     0.18    0.00    0.11    n/r      0     2.74
+ref-1.5.1            final     n/r     n/r     n/r     n/r      n/r   n/r
+host-trim            final     n/r     n/r     n/r     n/r      n/r   n/r
+trunk-2000           final     n/r     n/r     n/r     n/r      n/r   n/r
+record-1.6.1         final     0.24    0.00    0.11    n/r      n/r   2.74
+release-1.6.1        final     0.24    0.00    0.11    n/r      0     2.74
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -172,4 +177,13 @@ ROUND_TRIP for the compare's drain and asserts two pattern resets on clock
 edges. ``release-1.6.rst`` records record-1.6, whose clock report missed
 two targets by 11 and 3 ps, the sign-off checks run alone after the drain
 test gained its timing steps, and the failures seen on the new checks.
-``layout.png`` shows the record-1.6 layout.
+Release 1.6.1 keeps that RTL and builds the clock trunks with fewer
+buffers and the host clock's delay cells on the extracted layout.
+``release-1.6.1.rst`` records the cause of record-1.6's two clock misses,
+found against ref-1.5.1 (the release-1.5.1 layout built again from
+d60e5e1), the trials host-trim (the new balance alone on the record-1.6
+layout) and trunk-2000 (both changes), whose figures are the clock report's
+and the finishing step's, record-1.6.1 (both parts' figures written by
+the sign-off alone) and release-1.6.1, whose metal-only stage failed on its
+test change. ``layout.png`` shows the
+release-1.6.1 layout.

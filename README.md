@@ -14,25 +14,86 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.6.** The RTL mends three faults: a START or ROUND_TRIP
-write right after a pattern acted on vectors still in the compare pipeline,
-a pattern reset closed the host ports between `host_clk` edges, and a
-pattern reset could move a macro input inside its clock window. The layout
-was built again from that RTL, closed at an 8.0 ns pattern period, and is
-signed off as a 100 MHz part and as a 125 MHz part. Both parts give SIGNOFF
-PASS, with the testbench, gate simulation, coverage and mutants at each
-part's period, and so does the metal-only stage's changed layout at both
-grades.
+**Status: release 1.6.1.** Release 1.6 mended three faults of the RTL: a
+START or ROUND_TRIP write right after a pattern acted on vectors still in
+the compare pipeline, a pattern reset closed the host ports between
+`host_clk` edges, and a pattern reset could move a macro input inside its
+clock window. Release 1.6.1 keeps that RTL and builds the clock trunks and
+the host clock's delay cells so that the layout meets every clock target of
+the specification, section 7.2. The layout is closed at an 8.0 ns pattern
+period and both parts are signed off, as a 100 MHz part and as a 125 MHz part.
 
-`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on the
-working checkout at d91d224 rebuilt the layout to GDS and gave SIGNOFF PASS
-for the 100 MHz and 125 MHz parts (31 checks passed each) and for the
-metal-only stage's changed layout at both grades (30 each), in 168
-minutes with a peak of 27.1 GiB. Of its own steps, every one passed but the
-clock report, whose two misses are now open items (`runs/release-1.6.rst`).
-The bench runs added after it, the drain timing steps and a proof of a
-surviving mutant, passed the sign-off's bench, coverage, gate simulation and
-fault checks alone (`--only`), and the mutant draw was not run again.
+`make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--record` on a clean
+clone of a22dc10 with an empty build folder (release-1.6.1) rebuilt the
+layout to GDS and gave SIGNOFF PASS for the 100 MHz and 125 MHz parts (32
+checks passed each, the mutant draw among them), and every own step but
+the metal-only stage passed, the clock report among them, in 219 minutes
+with a peak of 28.1 GiB (`runs/release-1.6.1.rst`). The run as a whole
+ended `signoff: FAILED`: the metal-only stage's two sign-offs of its planted test change failed
+their electrical check (SIGNOFF FAIL, 29 passed), because the change
+connected its spare flop to a reset net that already drove 8 pins. The
+change now uses a net of that reset with 6 loads (commit df7acce); on the
+release-1.6.1 layout it builds, its refusals, equivalence and difference
+checks pass, and the sign-off's electrical check alone (`--only`)
+passes, 37 of 37 items. The two sign-offs of the changed layout were
+not run again, so the metal-only stage is not signed off on this layout,
+and no single `make signoff` of the final commit has passed whole. The
+commits after a22dc10 change that test change and documents only.
+
+## Release 1.6.1
+
+The figures of this release come from commit a22dc10 and from these runs:
+
+- record-1.6.1: `signoff run --only size,placement,power,slack,constrained,exceptions --record`
+  for each part on the new layout, whose figures are the `pseq` and
+  `pseq_125` rows of `runs/signoff.csv` but for the wire length.
+- release-1.6.1: `make signoff SIGNOFF_ARGS=--release
+  ECO_SIGNOFF_ARGS=--record` on a clean clone of a22dc10 with an empty
+  build folder, after `scripts/install_packages.sh`.
+- The trials ref-1.5.1, host-trim and trunk-2000 of `runs/release-1.6.1.rst`,
+  which found the cause of release 1.6's clock misses.
+- `doc/integration.rst`, section 19, is the notice to chip integration.
+
+What changed:
+
+- The clock trunks take a buffer every 2,000 um, where they took one every
+  1,200 um. On the rebuilt placement the pattern trunk runs 1,616 um from
+  the port to the median of its tree's top nodes, and a third buffer there
+  had raised the `pat_clk` registers' mean arrival at the slow corner to
+  1.811 ns against the target of 1.8 ns. A buf_16 stage costs 0.15 to
+  0.17 ns and 800 um of routed trunk on Metal4 and Metal5 about 25 ps.
+- The finishing step sizes the host clock's delay cells again on its own
+  extraction, at the slow corner's capacitance, and stops if the host
+  registers stay more than 0.1 ns from the pattern registers' mean
+  (`flow/clock_balance.tcl`). The tree stage sizes them on placement
+  estimates, which misjudge the pattern trunk's long nets by 0.1 ns or
+  more; in release 1.6 they left the host registers 0.103 ns late.
+- The metal-only stage's test change connects the reset of
+  `host_tx_valid` by its new net name on this layout (`net9411`, the input
+  of the buffer that drives the flop's own reset net). The first release-1.6 change stays in
+  `eco/archive/test_spare_1.6`, outside make and CI; it runs at commit
+  24e106b.
+- `signoff/pending` is empty.
+
+What moved against release 1.6 is given in the following table
+(record-1.6 and release-1.6.1).
+
+| Figure | Release 1.6 | Release 1.6.1 |
+|---|---|---|
+| `pat_clk` registers, mean / spread at slow | 1.811 / 0.294 ns (target 1.8 / 0.331) | 1.751 / 0.299 ns |
+| `host_clk` after `pat_clk`, slow / fast | 0.103 / 0.056 ns (window 0.1) | 0.066 / 0.023 ns |
+| SRAM lead, slow / fast | 0.746 / 0.290 ns | 0.730 / 0.282 ns |
+| Setup, 125 MHz, worst | +0.181 ns (capture, `scan_en` to bank 0) | +0.241 ns (bank read, function, capture and BIST) |
+| Setup, 100 MHz, worst | +1.321 ns (capture) | +1.524 ns (capture, `scan_en` to dictionary 1) |
+| Hold, both parts | +0.110 ns | +0.110 ns |
+| Playback power, 100 / 125 MHz | 61.18 / 76.09 mW | 61.09 / 75.97 mW |
+| BIST power, 100 / 125 MHz | 83.66 / 104.48 mW | 83.59 / 104.39 mW |
+| VDD drop, playback 100 / 125 MHz | 0.357 / 0.445% | 0.375 / 0.468% |
+| VDD drop, BIST 100 / 125 MHz | 0.443 / 0.553% | 0.465 / 0.581% |
+| Capture power, worst, 100 / 125 MHz | 120.3 / 150.3 mW | 120.1 / 150.1 mW |
+| Decap | 5.8360 nF, 13.83x | 5.8572 nF, 13.90x |
+| Placed cells | 47,429 | 46,711 |
+| Mutants caught, all / control | 28 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
 
 ## Release 1.6
 
@@ -233,16 +294,14 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   paced below the link's rate and takes 8 words in 9 host cycles as its
   threshold at both periods. At 8.0 ns it streams 3, 4 and 8 bytes a vector,
   so the limit of 3.5 bytes is not streamed at that grade.
-- The 125 MHz part keeps thin setup margins at the slow corner: +0.181 ns
-  from `scan_en` to bank 0's `A_MEN` in capture and +0.260 ns on the bank
-  read, whose slack follows the SRAM lead (0.746 ns, at least 0.6 ns held by
-  the clock report, record-1.6).
-- The rebuilt layout misses two clock targets of the specification, section
-  7.2, at the slow corner: the `pat_clk` registers arrive at a mean of
-  1.811 ns against 1.8 ns, and the `host_clk` registers 0.103 ns after them
-  against 0.1 ns (record-1.6). Both are open rows of `signoff/pending`. The
-  sign-off's setup and hold pass in every mode at both grades, shift
-  included, which times the link crossings as synchronous paths.
+- The 125 MHz part keeps a thin setup margin at the slow corner: +0.241 ns
+  on the bank read from bank 0 into `bank_capture[0][51]`, in function,
+  capture and BIST, whose slack follows the SRAM lead (0.730 ns, at least
+  0.6 ns held by the clock report, release-1.6.1).
+- The `host_clk` registers lie 0.066 ns after the `pat_clk` registers'
+  mean at the slow corner (release-1.6.1), within the window of 0.1 ns. The
+  finishing step can only take out or resize the delay cells that the tree
+  stage put in, and on this layout the one cell it kept leaves that gap.
 - The mends of release 1.6 are tested at zero delay. The SRAM input rule and
   `memory_reset` run on the RTL only, in `make macro_probe_runs`, because
   the sign-off's bench may not bind the probes into the design, so its gate
@@ -274,24 +333,24 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   reaches, and the list of gated registers in `tests/gate_groups.sv` must
   follow every change of the gates.
 - The host clock is balanced to the pattern clock at the slow corner only
-  (0.103 ns apart at slow, 0.056 ns at fast, record-1.6).
+  (0.066 ns apart at slow, 0.023 ns at fast, release-1.6.1).
 - Signals cross the macros on Metal5, which the plan meant to avoid. The
   route is clean and the macros' own Metal5 grid connects, but the top-level
   integration must know it.
-- The placed count is 47,429 cells, 1,638 of them spares in 117 groups,
-  against the planned 30,000 (record-1.6). The aligner
+- The placed count is 46,711 cells, 1,638 of them spares in 117 groups,
+  against the planned 30,000 (release-1.6.1). The aligner
   and the expect buffer take about twice their estimates.
 - The whole run leaves the kit's extra DRC rules out, as a release does at
   this size. They passed in a separate run on the release-1.5 GDS with its
   154,585 decaps (drc-extra-1.5, `make drc_extra`, 862 rules, 0 markers,
   3,082 s), as they had on the 1.0 to 1.4 GDS, and were not run on the
-  release-1.6 GDS. The density rules were not run, because the layout has no
+  release-1.6 or release-1.6.1 GDS. The density rules were not run, because the layout has no
   metal fill; the chip's fill must cover the block.
 - The SRAM power rests on counted accesses and the typical Liberty only, and
   the drop analysis is static and averaged over each window. Shift power is
-  an upper estimate from a flush (34.1 mW, record-1.6). Capture power and
+  an upper estimate from a flush (34.1 mW, release-1.6.1). Capture power and
   its drop come from the project's own analysis of 32 random patterns at
-  zero delay (120.3 and 150.3 mW at the worst, record-1.6), not from the
+  zero delay (120.1 and 150.1 mW at the worst, release-1.6.1), not from the
   tester's patterns, and a pattern
   set can enable more SRAM ports in one capture than random data did
   (estimated in `runs/capture-power.rst`). The drop within a cycle is not
@@ -301,9 +360,9 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   nanometres where the supply fingers of two cells on opposite sides of it
   overlap, and the decaps multiply such slivers (`runs/ir-rise.rst`, on the
   release-1.5 layout, whose worst drop was 0.512% at 100 MHz). On the
-  release-1.6 layout the worst drop is 0.357% and 0.445% in playback and
-  0.443% and 0.553% in BIST, at another cell; it was not traced, and the
-  figures stand as the command gives them.
+  release-1.6.1 layout the worst drop is 0.375% and 0.468% in playback and
+  0.465% and 0.581% in BIST, at the clock buffer `clock_tree_pat_clk_2_388`;
+  it was not traced, and the figures stand as the command gives them.
   `make macro_pin_power` splits the macros' share by pin class, and its sum
   must be within 10% of the power check's figure from the same activity.
   It fails with the data inputs left out (`make macro_pin_power_fault`), but
@@ -312,15 +371,14 @@ decaps' pins (`doc/integration.rst`, section 17.3).
   estimates: capacitance is scaled by the kit's extraction corners and
   resistance stays nominal. The views give the `tg_edge_in` pins too little
   setup once their input slew exceeds about 0.3 ns.
-- The mutant runs of record-1.6 caught 28 of 30 and 18 of 20 at both
-  grades, against the bars of 85% and 70%, and four mutants survived. The
-  drain counter's bit 4 inverted is now failed by the drain test's timing
-  steps, which the sign-off's fault check confirms on that change; the
-  memory reset's scan bypass inverted is invisible at the ports and fails
-  `make macro_probe_fault`; `captured_valid` never reset and the engine's
-  log term in `record_done` stuck at 1 change nothing, as `make
-  captured_valid_proof` and `make record_done_proof` prove on the RTL. The
-  draw was not run again after the timing steps were added.
+- The mutant runs of release-1.6.1 caught 29 of 30 and 18 of 20 at both
+  grades, against the bars of 85% and 70%, each draw with one mutant set
+  aside. The drain counter's bit 4 inverted, a survivor of record-1.6, is
+  now caught by the drain test. Three survive: the memory reset's scan
+  bypass inverted is invisible at the ports and fails `make
+  macro_probe_fault`; `captured_valid` never reset and the engine's log
+  term in `record_done` stuck at 1 change nothing, as `make
+  captured_valid_proof` and `make record_done_proof` prove on the RTL.
 
 ## Build and test
 
@@ -352,21 +410,26 @@ each part's playback power from the sign-off command's power check alone.
 Those figures are CI's, not the record's.
 
 A release is built by `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout after the install step, with nothing else on the machine. It
+checkout after the install step, with nothing else on the machine. A
+release run compares the main figures with `runs/signoff.csv` and may not
+write it, so a layout that moves a figure past the record's bound has its
+parts' rows written first, by `signoff run ... --only ... --record` on that
+layout, and committed; `ECO_SIGNOFF_ARGS=--record` lets the metal-only
+stage's two sign-offs, which are not the release, write theirs. It
 rebuilds the layout and runs both parts' sign-off side by side, then the
 metal-only stage's two sign-offs side by side beside the power and drop
 runs of BIST, with every own step. `SIGNOFF_SIDE_BY_SIDE` sets how many
 whole sign-off configurations run at once: 2 by default, since 3 at once
 reached 39.8 GB of the machine's 47 GB. A whole sign-off run needs the
 following, measured with `scripts/memory_watch.py` sampling every 10 s
-(`runs/release-1.5.1.rst`, `runs/release-1.6.rst`).
+(`runs/release-1.5.1.rst`, `runs/release-1.6.rst`, `runs/release-1.6.1.rst`).
 
 | Need | Release run |
 |---|---|
 | Cores | 15; the two parts run at six threads each, the stage's two sign-offs at four, the BIST runs at eight |
-| Memory | 30.7 GiB of the machine's 47 at the peak (release-1.5.1), while the metal-only stage's two sign-offs run their DRC and LVS side by side; 30.2 GiB while both parts do; 27.1 GiB in record-1.6 |
-| Disk | 13 GB for the build folder (release-1.5.1), 14 GB (record-1.6) |
-| Time | 101 minutes (release-1.5.1); 168 minutes in record-1.6, whose metal-only sign-offs took 87 minutes with test runs of up to eight threads beside them for part of the time |
+| Memory | 30.7 GiB of the machine's 47 at the peak (release-1.5.1), while the metal-only stage's two sign-offs run their DRC and LVS side by side; 30.2 GiB while both parts do; 28.1 GiB in release-1.6.1 |
+| Disk | 13 GB for the build folder (release-1.5.1, release-1.6.1) |
+| Time | 101 minutes (release-1.5.1); 219 minutes in release-1.6.1, of which both parts took 86 and the metal-only stage's two sign-offs 110, failing |
 
 | Target | What it does |
 |---|---|
