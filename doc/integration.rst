@@ -21,9 +21,9 @@ level must not route over the block below TopMetal1 (section 5).
 This hand-off is release 1.6.1. Its layout is built from the RTL of
 release 1.6, with the floorplan of release 1.5 and the clock trees of
 release 1.6.1, closed at an 8.0 ns pattern period and delivered as a
-100 MHz part and a 125 MHz part. Release 1.6.1 signs off both parts; the
-metal-only stage's sign-off of its test change is not signed off on this
-layout (section 19.4). Sections 11 to 19 are the notices of
+100 MHz part and a 125 MHz part. Release 1.6.1 is not signed off: the
+last whole sign-off run passed both parts and failed the metal-only
+stage's sign-offs of its test change (section 19.4). Sections 11 to 19 are the notices of
 releases 1.1 to 1.6.1,
 each against the release before it. The views are built by ``make
 signoff`` from a clean checkout of the release commit, on the database that

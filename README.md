@@ -4,9 +4,9 @@ Purus-PSEQ is the compressed pattern sequencer of a 64-channel tester pin
 controller. It reads compressed records from four 1024 x 64 vector-memory
 banks, rebuilds the 256-bit drive and expect word of all 64 pins every cycle
 of the pattern clock from eight 256 x 32 dictionaries, and sends it to the pin
-electronics. One layout is signed off as a 100 MHz part and as a 125 MHz
-part. The comparator return is compared after a programmable
-round trip, and fails are counted per pin and logged into three 512 x 32
+electronics. One layout is built as a 100 MHz part and as a 125 MHz part;
+it is not signed off (see the status below). The comparator return is
+compared after a programmable round trip, and fails are counted per pin and logged into three 512 x 32
 two-port macros. A 64-bit host link loads memories and reads results in band,
 a 160-bit edge-placement bus passes through two register stages, and full
 scan, March C- memory BIST and an IEEE 1149.1 TAP complete the block. It is
@@ -14,31 +14,23 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.6.1.** Release 1.6 mended three faults of the RTL: a
-START or ROUND_TRIP write right after a pattern acted on vectors still in
-the compare pipeline, a pattern reset closed the host ports between
-`host_clk` edges, and a pattern reset could move a macro input inside its
-clock window. Release 1.6.1 keeps that RTL and builds the clock trunks and
-the host clock's delay cells so that the layout meets every clock target of
-the specification, section 7.2. The layout is closed at an 8.0 ns pattern
-period and both parts are signed off, as a 100 MHz part and as a 125 MHz part.
+**Status: release 1.6.1, not signed off.** Release 1.6 mended three faults
+of the RTL: a START or ROUND_TRIP write right after a pattern acted on
+vectors still in the compare pipeline, a pattern reset closed the host
+ports between `host_clk` edges, and a pattern reset could move a macro
+input inside its clock window. Release 1.6.1 keeps that RTL and builds the
+clock trunks and the host clock's delay cells so that the layout meets
+every clock target of the specification, section 7.2. The layout is closed
+at an 8.0 ns pattern period as a 100 MHz part and a 125 MHz part.
 
-`make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--record` on a clean
-clone of a22dc10 with an empty build folder (release-1.6.1) rebuilt the
-layout to GDS and gave SIGNOFF PASS for the 100 MHz and 125 MHz parts (32
-checks passed each, the mutant draw among them), and every own step but
-the metal-only stage passed, the clock report among them, in 219 minutes
-with a peak of 28.1 GiB (`runs/release-1.6.1.rst`). The run as a whole
-ended `signoff: FAILED`: the metal-only stage's two sign-offs of its planted test change failed
-their electrical check (SIGNOFF FAIL, 29 passed), because the change
-connected its spare flop to a reset net that already drove 8 pins. The
-change now uses a net of that reset with 6 loads (commit df7acce); on the
-release-1.6.1 layout it builds, its refusals, equivalence and difference
-checks pass, and the sign-off's electrical check alone (`--only`)
-passes, 37 of 37 items. The two sign-offs of the changed layout were
-not run again, so the metal-only stage is not signed off on this layout,
-and no single `make signoff` of the final commit has passed whole. The
-commits after a22dc10 change that test change and documents only.
+The block is not signed off, because no whole `make signoff` of the final
+commit has passed. The last whole run, release-1.6.1 on a22dc10, gave
+SIGNOFF PASS for both parts and failed in the metal-only stage: the
+sign-offs of its planted test change (`signoff/pseq_eco.toml`,
+`signoff/pseq_eco_125.toml`) gave SIGNOFF FAIL on the electrical check,
+`rebuffer9409/X` driving 9 pins against 8 at most
+(`runs/release-1.6.1.rst`). The test change now connects its spare flop's
+reset to a net of 6 loads; the whole run has not yet been made on it.
 
 ## Release 1.6.1
 
