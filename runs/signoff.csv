@@ -46,19 +46,19 @@ pseq_eco,bench_cycles,4060
 pseq_eco,bench_playback_end_ns,116580
 pseq_eco,bench_playback_start_ns,75990
 pseq_eco,bench_vectors_per_1000_cycles,1000
-pseq_eco,cell_area_um2,838347
+pseq_eco,cell_area_um2,832053
 pseq_eco,core_area_um2,5.00652e+06
 pseq_eco,die_area_um2,5.1015e+06
 pseq_eco,excepted_endpoints,18654
 pseq_eco,exceptions,17
-pseq_eco,hold_slack_ns,0.109962
+pseq_eco,hold_slack_ns,0.109863
 pseq_eco,max_delays_ns,10
 pseq_eco,period_ns,10
-pseq_eco,power_mw,61.1861
-pseq_eco,setup_slack_ns,1.32107
+pseq_eco,power_mw,61.0933
+pseq_eco,setup_slack_ns,1.52248
 pseq_eco,synth_cells,32630
 pseq_eco,timed_endpoints,88444
-pseq_eco,wire_length_um,4.16573e+06
+pseq_eco,wire_length_um,4.16159e+06
 pseq_eco_125,bench_bist_cycles,10344
 pseq_eco_125,bench_bist_end_ns,82835
 pseq_eco_125,bench_bist_start_ns,1183
@@ -66,19 +66,19 @@ pseq_eco_125,bench_cycles,4060
 pseq_eco_125,bench_playback_end_ns,100936
 pseq_eco_125,bench_playback_start_ns,68464
 pseq_eco_125,bench_vectors_per_1000_cycles,1000
-pseq_eco_125,cell_area_um2,838347
+pseq_eco_125,cell_area_um2,832053
 pseq_eco_125,core_area_um2,5.00652e+06
 pseq_eco_125,die_area_um2,5.1015e+06
 pseq_eco_125,excepted_endpoints,18654
 pseq_eco_125,exceptions,17
-pseq_eco_125,hold_slack_ns,0.109962
+pseq_eco_125,hold_slack_ns,0.109863
 pseq_eco_125,max_delays_ns,18
 pseq_eco_125,period_ns,8
-pseq_eco_125,power_mw,76.0979
-pseq_eco_125,setup_slack_ns,0.181069
+pseq_eco_125,power_mw,75.9809
+pseq_eco_125,setup_slack_ns,0.241704
 pseq_eco_125,synth_cells,32630
 pseq_eco_125,timed_endpoints,88444
-pseq_eco_125,wire_length_um,4.16573e+06
+pseq_eco_125,wire_length_um,4.16159e+06
 pseq_sram_hold,bench_bist_cycles,10370
 pseq_sram_hold,bench_bist_end_ns,103783
 pseq_sram_hold,bench_bist_start_ns,1183
