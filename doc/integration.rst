@@ -21,9 +21,9 @@ level must not route over the block below TopMetal1 (section 5).
 This hand-off is release 1.6.1. Its layout is built from the RTL of
 release 1.6, with the floorplan of release 1.5 and the clock trees of
 release 1.6.1, closed at an 8.0 ns pattern period and delivered as a
-100 MHz part and a 125 MHz part. Release 1.6.1 is not signed off: the
-last whole sign-off run passed both parts and failed the metal-only
-stage's sign-offs of its test change (section 19.4). Sections 11 to 19 are the notices of
+100 MHz part and a 125 MHz part. Release 1.6.1 is signed off: the whole
+sign-off run of its final sources (final-1.6.1) passed both parts and the
+metal-only stage's sign-offs of its test change (section 19.4). Sections 11 to 19 are the notices of
 releases 1.1 to 1.6.1,
 each against the release before it. The views are built by ``make
 signoff`` from a clean checkout of the release commit, on the database that
@@ -1663,23 +1663,33 @@ traced.
 19.4 Metal-Only Changes
 -----------------------
 
-The metal-only stage's test change was written again for the new reset net
-name (Purus-PSEQ Test Scripts, section 7). The first release-1.6 change is
-kept in ``eco/archive`` and applies to the record-1.6 layout alone. In
-release-1.6.1 the stage's sign-offs failed the fanout limit of 8 at the
-reset net that the change had taken (9 pins); the change now takes the
-buffer input of that net, 7 pins with the spare flop, and the changed
-layout's full sign-off was not run again, so the stage is not signed off
-on this layout (``runs/release-1.6.1.rst``, section 5).
+The metal-only stage's test change was written again for this layout
+(spare group 088, Purus-PSEQ Test Scripts, section 7). Its spare flop takes
+the reset of ``host_tx_valid`` from ``net9411``, ahead of the buffer that
+drives the flop's own reset net, which has 6 loads and 7 after the change.
+The release-1.6 change is kept in ``eco/archive`` and applies to the
+record-1.6 layout alone. The stage's sign-off passed at both grades on this
+layout (final-1.6.1), with the worst slack of the change's endpoints given
+in the following table (``make eco_paths``), as in section 15.3.
+
+============================= ========== =========== ===========
+Endpoint                      Figure     100 MHz     125 MHz
+============================= ========== =========== ===========
+``host_tx_data[0]``           setup      7.922       7.922
+``spare_g088_flop/D``         setup      14.558      14.558
+``spare_g088_flop/RESET_B``   recovery   8.322       6.322
+``spare_g088_flop/D``         hold       0.192       0.192
+``host_tx_data[0]``           hold       0.192       0.192
+============================= ========== =========== ===========
 
 20 Open Items
 =============
 
 The hand-off has the following limits at this build:
 
-- The views were built from the routed database that the release-1.6.1
-  run passed. Any rebuild of the layout needs every view, netlist and SDC built
-  again.
+- The views were built from the routed database that the final-1.6.1
+  run passed, which equals release-1.6.1's. Any rebuild of the layout
+  needs every view, netlist and SDC built again.
 - The timing views cover the functional mode only. ``scan_en`` has no arc
   in them because the mode holds it low. The test modes are timed with the
   netlist, the SPEF and their own SDC.

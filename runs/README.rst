@@ -77,6 +77,7 @@ host-trim            final     n/r     n/r     n/r     n/r      n/r   n/r
 trunk-2000           final     n/r     n/r     n/r     n/r      n/r   n/r
 record-1.6.1         final     0.24    0.00    0.11    n/r      n/r   2.74
 release-1.6.1        final     0.24    0.00    0.11    n/r      0     2.74
+final-1.6.1          final     0.24    0.00    0.11    n/r      0     2.74
 ==================== ========= ======= ======= ======= ======== ===== ============
 
 The records are ``floorplan-channels.rst`` for the runs up to scan-stitched,
@@ -184,6 +185,7 @@ found against ref-1.5.1 (the release-1.5.1 layout built again from
 d60e5e1), the trials host-trim (the new balance alone on the record-1.6
 layout) and trunk-2000 (both changes), whose figures are the clock report's
 and the finishing step's, record-1.6.1 (both parts' figures written by
-the sign-off alone) and release-1.6.1, whose metal-only stage failed on its
-test change. ``layout.png`` shows the
-release-1.6.1 layout.
+the sign-off alone), release-1.6.1, whose metal-only stage failed on its
+test change, and final-1.6.1, the whole run of the final sources with the
+test change on a reset net with room for its flop, which passed every
+level on the same layout. ``layout.png`` shows the release-1.6.1 layout.

@@ -272,11 +272,74 @@ against 1,488). The worst VDD drop lies at the clock buffer
   the nets that carry the tree's non-default rule did not follow
   ``set_wire_rc``, and ``set_wire_rc -clock`` changed no clock arrival.
 - The routing check did not write its figures in record-1.6.1 (section 4).
-- No whole ``make signoff`` of the final commit passed: the metal-only
-  stage's two sign-offs were not run again after its test change moved to
-  ``net9411``.
+- Section 8 gives the whole run of the final sources (final-1.6.1), which
+  passed every level.
 - No CI run was made on a22dc10 before the release run.
 - The PDK's extra DRC rules and the density rules were not run on the
   release-1.6.1 GDS.
 - The mends of release 1.6 stay tested at zero delay, and the SRAM input
   rule on the RTL only (``runs/release-1.6.rst``, section 6).
+
+8 Run of the Final Sources
+--------------------------
+
+final-1.6.1 is ``make signoff SIGNOFF_ARGS=--release
+ECO_SIGNOFF_ARGS=--record`` on a clean clone of 1f90a71 under ``/work``,
+whose sources differ from a22dc10 only in the test change's reset net
+(``net9411``, 6 loads) and in documents, with an empty build folder, after
+``scripts/install_packages.sh`` ("every program and package the build
+calls is present"), with nothing else on the machine. Its verdict lines:
+
+::
+
+   SIGNOFF PASS pseq: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pseq_125: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pseq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pseq_eco_125: 30 passed; not applicable: rebuilt, levels, faults, record
+   eco_checks: all steps passed
+   signoff: all steps passed
+
+The changed layout's electrical check passed 37 of 37 items at each grade.
+Every step of the metal-only stage passed: the planted refusals, the layer
+comparison and its fault, the chain comparison and its fault, the
+equivalence with the patched RTL and the difference from the unchanged RTL
+(at ``host_tx_data[0]`` in frame 79). The worst slack of the change's
+endpoints (``make eco_paths``) is given in the following table, setup and
+recovery at the slow corner and hold at the fast corner, over the four
+modes.
+
+============================= ========== =========== ===========
+Endpoint                      Figure     100 MHz     125 MHz
+============================= ========== =========== ===========
+``host_tx_data[0]``           setup      7.922       7.922
+``spare_g088_flop/D``         setup      14.558      14.558
+``spare_g088_flop/RESET_B``   recovery   8.322       6.322
+``spare_g088_flop/D``         hold       0.192       0.192
+``host_tx_data[0]``           hold       0.192       0.192
+============================= ========== =========== ===========
+
+The stage's two sign-offs wrote the ``pseq_eco`` and ``pseq_eco_125`` rows
+of the clone's ``runs/signoff.csv``, which were copied to the repository
+and committed; they replace the rows of release 1.6, given in the following
+table.
+
+================================= =================== ===================
+Row                               release 1.6         final-1.6.1
+================================= =================== ===================
+setup, 100 / 125 MHz              +1.321 / +0.181 ns  +1.522 / +0.242 ns
+hold, both                        +0.110 ns           +0.110 ns
+power, 100 / 125 MHz              61.19 / 76.10 mW    61.09 / 75.98 mW
+cell area                         838,347 um2         832,053 um2
+wire                              4,165,730 um        4,161,590 um
+================================= =================== ===================
+
+The parts' figures, every own step's figure line, the mutant draws (29 of
+30 and 18 of 20 at each grade) and the clock report equal release-1.6.1's.
+The final DEF equals release-1.6.1's (``build/flow/rtl/final.def``,
+sha256 62d31fd1...), as do the hand-off checksums but that of ``pseq.gds``, whose
+content KLayout's layout comparison found equal to release-1.6.1's. The
+run took 189 minutes, of which the metal-only stage's two sign-offs took
+94 (5,652 s) after both parts; the machine's used memory peaked at
+30.0 GiB while both parts ran their DRC side by side (KLayout and Python
+processes), and the build folder holds 13 GB. ``build/release.log`` of the
+run is not kept in the repository; the lines above are copied from it.

@@ -4,9 +4,9 @@ Purus-PSEQ is the compressed pattern sequencer of a 64-channel tester pin
 controller. It reads compressed records from four 1024 x 64 vector-memory
 banks, rebuilds the 256-bit drive and expect word of all 64 pins every cycle
 of the pattern clock from eight 256 x 32 dictionaries, and sends it to the pin
-electronics. One layout is built as a 100 MHz part and as a 125 MHz part;
-it is not signed off (see the status below). The comparator return is
-compared after a programmable round trip, and fails are counted per pin and logged into three 512 x 32
+electronics. One layout is signed off as a 100 MHz part and as a 125 MHz
+part. The comparator return is compared after a programmable round trip,
+and fails are counted per pin and logged into three 512 x 32
 two-port macros. A 64-bit host link loads memories and reads results in band,
 a 160-bit edge-placement bus passes through two register stages, and full
 scan, March C- memory BIST and an IEEE 1149.1 TAP complete the block. It is
@@ -14,34 +14,41 @@ one flat level, `pseq`, in IHP SG13G2, with 15 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.6.1, not signed off.** Release 1.6 mended three faults
-of the RTL: a START or ROUND_TRIP write right after a pattern acted on
-vectors still in the compare pipeline, a pattern reset closed the host
-ports between `host_clk` edges, and a pattern reset could move a macro
-input inside its clock window. Release 1.6.1 keeps that RTL and builds the
-clock trunks and the host clock's delay cells so that the layout meets
-every clock target of the specification, section 7.2. The layout is closed
-at an 8.0 ns pattern period as a 100 MHz part and a 125 MHz part.
+**Status: release 1.6.1.** Release 1.6 mended three faults of the RTL: a
+START or ROUND_TRIP write right after a pattern acted on vectors still in
+the compare pipeline, a pattern reset closed the host ports between
+`host_clk` edges, and a pattern reset could move a macro input inside its
+clock window. Release 1.6.1 keeps that RTL and builds the clock trunks and
+the host clock's delay cells so that the layout meets every clock target of
+the specification, section 7.2. The layout is closed at an 8.0 ns pattern
+period and signed off as a 100 MHz part and as a 125 MHz part.
 
-The block is not signed off, because no whole `make signoff` of the final
-commit has passed. The last whole run, release-1.6.1 on a22dc10, gave
-SIGNOFF PASS for both parts and failed in the metal-only stage: the
-sign-offs of its planted test change (`signoff/pseq_eco.toml`,
-`signoff/pseq_eco_125.toml`) gave SIGNOFF FAIL on the electrical check,
-`rebuffer9409/X` driving 9 pins against 8 at most
-(`runs/release-1.6.1.rst`). The test change now connects its spare flop's
-reset to a net of 6 loads; the whole run has not yet been made on it.
+`make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--record` on a clean
+clone of 1f90a71 with an empty build folder (final-1.6.1) rebuilt the
+layout to GDS and gave SIGNOFF PASS at every level: the 100 MHz and
+125 MHz parts with 32 checks each, the mutant draw among them, and the
+metal-only stage's two sign-offs of its planted test change with 30 checks
+each. Every own step passed, the clock report among them (`eco_checks: all
+steps passed`, `signoff: all steps passed`), in 189 minutes with a peak of
+30.0 GiB (`runs/release-1.6.1.rst`, section 8). Its final DEF, figures
+and hand-off files equal release-1.6.1's, the GDS file in content though
+not in bytes. The commits after 1f90a71 change documents and the stage's
+rows of `runs/signoff.csv` only.
 
 ## Release 1.6.1
 
-The figures of this release come from commit a22dc10 and from these runs:
+The figures of this release come from these runs:
 
 - record-1.6.1: `signoff run --only size,placement,power,slack,constrained,exceptions --record`
-  for each part on the new layout, whose figures are the `pseq` and
-  `pseq_125` rows of `runs/signoff.csv` but for the wire length.
+  for each part on the new layout (a22dc10), whose figures are the `pseq`
+  and `pseq_125` rows of `runs/signoff.csv` but for the wire length.
 - release-1.6.1: `make signoff SIGNOFF_ARGS=--release
   ECO_SIGNOFF_ARGS=--record` on a clean clone of a22dc10 with an empty
-  build folder, after `scripts/install_packages.sh`.
+  build folder, after `scripts/install_packages.sh`, which gave the
+  figures of the parts and of the own steps below.
+- final-1.6.1: the same on a clean clone of 1f90a71, which repeated those
+  figures and gave the metal-only stage's, the `pseq_eco` and
+  `pseq_eco_125` rows of `runs/signoff.csv`.
 - The trials ref-1.5.1, host-trim and trunk-2000 of `runs/release-1.6.1.rst`,
   which found the cause of release 1.6's clock misses.
 - `doc/integration.rst`, section 19, is the notice to chip integration.
@@ -60,11 +67,12 @@ What changed:
   (`flow/clock_balance.tcl`). The tree stage sizes them on placement
   estimates, which misjudge the pattern trunk's long nets by 0.1 ns or
   more; in release 1.6 they left the host registers 0.103 ns late.
-- The metal-only stage's test change connects the reset of
-  `host_tx_valid` by its new net name on this layout (`net9411`, the input
-  of the buffer that drives the flop's own reset net). The first release-1.6 change stays in
-  `eco/archive/test_spare_1.6`, outside make and CI; it runs at commit
-  24e106b.
+- The metal-only stage's test change takes its spare flop's reset from
+  `net9411`, the reset of `host_tx_valid` ahead of the buffer that drives
+  the flop's own reset net, with 6 loads and 7 after the change. The
+  changed layout's sign-off passes at both grades (final-1.6.1). The
+  release-1.6 change stays in `eco/archive/test_spare_1.6`, outside make
+  and CI; it runs at commit 24e106b.
 - `signoff/pending` is empty.
 
 What moved against release 1.6 is given in the following table
@@ -419,9 +427,9 @@ following, measured with `scripts/memory_watch.py` sampling every 10 s
 | Need | Release run |
 |---|---|
 | Cores | 15; the two parts run at six threads each, the stage's two sign-offs at four, the BIST runs at eight |
-| Memory | 30.7 GiB of the machine's 47 at the peak (release-1.5.1), while the metal-only stage's two sign-offs run their DRC and LVS side by side; 30.2 GiB while both parts do; 28.1 GiB in release-1.6.1 |
-| Disk | 13 GB for the build folder (release-1.5.1, release-1.6.1) |
-| Time | 101 minutes (release-1.5.1); 219 minutes in release-1.6.1, of which both parts took 86 and the metal-only stage's two sign-offs 110, failing |
+| Memory | 30.0 GiB of the machine's 47 at the peak in final-1.6.1, while both parts run their DRC side by side; 30.7 GiB in release-1.5.1, while the metal-only stage's two sign-offs ran their DRC and LVS |
+| Disk | 13 GB for the build folder (release-1.5.1, final-1.6.1) |
+| Time | 189 minutes in final-1.6.1, of which the metal-only stage's two sign-offs took 94 after both parts; 101 minutes in release-1.5.1 |
 
 | Target | What it does |
 |---|---|
